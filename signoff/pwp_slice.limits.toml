@@ -1,0 +1,39 @@
+# Riohacha-PWP slice partition: limits from the specification
+kind = "block"
+kit = "asap7"
+# twice the planned 22,000 cells of one slice
+cells = 44000
+
+[timing]
+
+# core clock, 850 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+# scan shift, 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+# slice share of the 3% static drop per rail
+[limits]
+ir_drop_pct = 1.0
+
+[power]
+corner = "SS"
+macro_mw.fakeregfile_64x64 = 1.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
