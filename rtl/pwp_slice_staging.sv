@@ -1,0 +1,213 @@
+// Slice staging slots and pack read port
+
+module pwp_slice_staging
+  import pwp_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   active,
+
+  // Allocation
+  input  logic                   commit,
+  input  logic [QUAD_BITS-1:0]   commit_word,
+  output logic                   slot_free_any,
+  output logic [SLOT_BITS-1:0]   free_slot,
+  output logic [1:0]             slots_waiting,
+
+  // Tile-buffer response
+  input  logic                   rsp_valid,
+  input  logic [SLOT_BITS-1:0]   rsp_tag,
+  input  logic [255:0]           rsp_data,
+
+  // Pack read
+  input  logic                   pack_req,
+  input  logic                   pack_req_parity,
+
+  // Outputs to the pins
+  output logic                   pack_ready_q,
+  output logic                   pack_ready_parity_q,
+  output logic                   pack_rsp_valid_q,
+  output logic [QUAD_BITS-1:0]   pack_rsp_quad_q,
+  output logic [255:0]           pack_rsp_data_q
+);
+
+  localparam int SLOTS = STAGE_SLOTS;
+
+  logic [SLOTS-1:0]     free_q;
+  logic [SLOTS-1:0]     ready_q;
+  logic [QUAD_BITS-1:0] slot_word_q [SLOTS];
+  logic [SLOT_BITS:0]   ready_order_q [SLOTS];
+  logic [SLOT_BITS:0]   order_read_q;
+  logic [SLOT_BITS:0]   order_write_q;
+  logic                 oldest_valid_q;
+  logic [SLOT_BITS-1:0] oldest_slot_q;
+  logic                 oldest_parity_q;
+  logic                 read_pending_q;
+  logic [SLOT_BITS-1:0] read_slot_q;
+
+  logic [SLOTS-1:0]     slot_parity;
+  logic [SLOTS-1:0]     waiting;
+  logic                 response;
+  logic                 request;
+  logic                 read;
+  logic [SLOT_BITS-1:0] read_slot;
+  logic                 oldest_load;
+  logic                 order_empty;
+  logic [SLOT_BITS:0]   order_entry;
+  logic                 order_push;
+  logic [255:0]         read_data;
+
+  // Collect slot parities
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_parity[i] = slot_word_q[i][QUAD_PARITY_BIT];
+    end
+  end
+
+  // Offer the lowest free slot
+  assign slot_free_any = |free_q;
+  assign free_slot = lowest_slot(free_q);
+
+  // Count slots still waiting for their response, per parity
+  assign waiting = ~free_q & ~ready_q;
+  assign slots_waiting[0] = |(waiting & ~slot_parity);
+  assign slots_waiting[1] = |(waiting & slot_parity);
+
+  // Keep ready slots in response order, the oldest in a register of its own. A token passes only when
+  // every earlier slot of its bin is ready and the next bin's quads issue after it, so the oldest ready
+  // slot is always of the oldest bin.
+  assign response = active && rsp_valid;
+  assign request = active && pack_req;
+  assign read_slot = oldest_slot_q;
+  assign read = request && oldest_valid_q && oldest_parity_q == pack_req_parity;
+  assign oldest_load = !oldest_valid_q || read;
+  assign order_empty = order_read_q == order_write_q;
+  assign order_entry = ready_order_q[order_read_q[SLOT_BITS-1:0]];
+  assign order_push = response && !(oldest_load && order_empty);
+
+  // Refill the oldest slot from the order, or straight from a response
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      oldest_valid_q <= 1'b0;
+    end else if (oldest_load) begin
+      oldest_valid_q <= !order_empty || response;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (oldest_load) begin
+      if (order_empty) begin
+        oldest_slot_q <= rsp_tag;
+        oldest_parity_q <= slot_parity[rsp_tag];
+      end else begin
+        oldest_slot_q <= order_entry[SLOT_BITS-1:0];
+        oldest_parity_q <= order_entry[SLOT_BITS];
+      end
+    end
+  end
+
+  // Queue the other responses with their parity; the pointers carry a wrap bit
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      order_read_q <= '0;
+      order_write_q <= '0;
+    end else begin
+      if (order_push) begin
+        order_write_q <= order_write_q + (SLOT_BITS + 1)'(1);
+      end
+      if (oldest_load && !order_empty) begin
+        order_read_q <= order_read_q + (SLOT_BITS + 1)'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response) begin
+      ready_order_q[order_write_q[SLOT_BITS-1:0]] <= {slot_parity[rsp_tag], rsp_tag};
+    end
+  end
+
+  // Track slot states
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_q <= '1;
+      ready_q <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (commit && free_slot == SLOT_BITS'(i)) begin
+          free_q[i] <= 1'b0;
+        end else if (read && read_slot == SLOT_BITS'(i)) begin
+          free_q[i] <= 1'b1;
+        end
+        if (response && rsp_tag == SLOT_BITS'(i)) begin
+          ready_q[i] <= 1'b1;
+        end else if (read && read_slot == SLOT_BITS'(i)) begin
+          ready_q[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Keep the quad word of each slot
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (commit && free_slot == SLOT_BITS'(i)) begin
+        slot_word_q[i] <= commit_word;
+      end
+    end
+  end
+
+  // Stage the colors, one SRAM per pixel
+  for (genvar p = 0; p < 4; p++) begin : g_pixel
+    pwp_sram_64x64 u_sram (
+      .clk           (clk),
+      .read_enable   (read),
+      .read_address  (read_slot),
+      .read_data     (read_data[64*p +: 64]),
+      .write_enable  (response),
+      .write_address (rsp_tag),
+      .write_data    (rsp_data[64*p +: 64]),
+      .write_mask    ('1)
+    );
+  end
+
+  // Signal a ready slot
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pack_ready_q <= 1'b0;
+    end else begin
+      pack_ready_q <= response;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response) begin
+      pack_ready_parity_q <= slot_parity[rsp_tag];
+    end
+  end
+
+  // Return the quad the cycle after the SRAM read
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pending_q <= 1'b0;
+      pack_rsp_valid_q <= 1'b0;
+    end else begin
+      read_pending_q <= read;
+      pack_rsp_valid_q <= read_pending_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      read_slot_q <= read_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending_q) begin
+      pack_rsp_quad_q <= slot_word_q[read_slot_q];
+      pack_rsp_data_q <= read_data;
+    end
+  end
+
+endmodule
