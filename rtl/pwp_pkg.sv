@@ -3,7 +3,7 @@
 package pwp_pkg;
 
   // Sizing
-  localparam int QUAD_QUEUE_DEPTH = 32;
+  localparam int QUAD_QUEUE_DEPTH = 48;
   localparam int NUM_SLICES = 8;
   localparam int STAGE_SLOTS = 64;
 
