@@ -1,0 +1,67 @@
+# Implementation flow rules
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+THREADS ?= 4
+PYTHON ?= python3
+
+# Tools
+SYNTHESIS ?= gatesyn
+LAYOUT ?= laypnr
+VIEWER ?= openroad
+
+# Slow corner, three thresholds, register file last
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVORS := LVT RVT SLVT
+SS_CELL_LIBS := $(foreach vt,$(VT_FLAVORS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib
+SS_LIBS := $(SS_CELL_LIBS) $(MACRO_LIBS)
+
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# Cells kept out of synthesis: weak drives, flops without a scan twin, latches, scan flops and all gates but one
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*
+
+export PLATFORM_DIR THREADS
+
+# Synthesis of level $(1) from $(1)_RTL under $(1)_SDC into $(1)_DIR/synth
+define synthesis_rules
+$($(1)_DIR)/synth/$(1).v: $($(1)_RTL) $($(1)_SDC) tools/synth.tcl tools/flow.mk
+	@mkdir -p $$(@D)
+	@echo "synthesis: $(1)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_RTL="$($(1)_RTL)" SYNTH_SDC=$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) \
+	$(SYNTHESIS) tools/synth.tcl > $$(@D)/synth.log 2>&1 || (tail -30 $$(@D)/synth.log; exit 1)
+	@grep -h "^Cell count\|^Chip area\|^SLVT" $$(@D)/summary.rpt || true
+endef
+
+# Layout stage $(2) of level $(1): runs $(1)_FLOW/$(2).tcl on $(3), writes $(2).odb and $(2).def
+define layout_stage
+$($(1)_DIR)/$(2).odb: $(3) $($(1)_FLOW)/$(2).tcl $($(1)_FLOW_DEPS) $($(1)_SDC) tools/flow.mk
+	@echo "layout: $(1) $(2)"
+	@LEVEL=$(1) STAGE=$(2) RESULTS=$($(1)_DIR) INPUT=$(3) SDC_FILE=$($(1)_SDC) FLOW_DIR=$($(1)_FLOW) \
+	NETLIST=$($(1)_DIR)/synth/$(1).v LIB_FILES="$(SS_LIBS)" TECH_LEF=$(TECH_LEF) \
+	CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" PYTHON=$(PYTHON) \
+	$(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $($(1)_DIR)/$(2).log $($(1)_FLOW)/$(2).tcl \
+	> /dev/null 2>&1 || (grep -h "ERROR\|Error" $($(1)_DIR)/$(2).log | tail -20; exit 1)
+endef
+
+# Picture of the DEF of stage $(2) of level $(1)
+define layout_image
+$($(1)_DIR)/$(2).png: $($(1)_DIR)/$(2).odb flow/common/image.tcl
+	@DEF_FILE=$($(1)_DIR)/$(2).def IMAGE=$$@ TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS)" \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit flow/common/image.tcl \
+	> $($(1)_DIR)/$(2).image.log 2>&1 && test -s $$@ || (tail -20 $($(1)_DIR)/$(2).image.log; exit 1)
+endef
