@@ -1,0 +1,77 @@
+# Layout checks and counts
+
+# Stop on a macro off the placement grid, outside the core, overlapping another or in a foreign orientation
+proc check_macros {orientations} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set faults {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "$name is [$inst getPlacementStatus]"
+    }
+    if {[$inst getOrient] ni $orientations} {
+      lappend faults "$name has orientation [$inst getOrient]"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+      lappend faults "$name is off the site grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name leaves the core"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach fault $faults {
+    puts "macro check: $fault"
+  }
+  if {[llength $faults]} {
+    error "macro check: [llength $faults] faults"
+  }
+  puts "macro check: [expr {[llength $boxes] / 2}] macros legal"
+}
+
+# Masters that get placement padding: flops, and cells with at least so many signal pins
+proc padded_masters {least_signal_pins} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master getType] eq "CORE_WELLTAP"} continue
+    set signal_pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+      }
+    }
+    if {[regexp {^(DFF|SDF)} [$master getName]] || $signal_pins >= $least_signal_pins} {
+      dict incr masters [$master getName]
+    }
+  }
+  return $masters
+}
+
+# Stop on a supply net with an open shape or an unconnected cell
+proc check_supplies {args} {
+  foreach net {VDD VSS} {
+    check_power_grid -net $net {*}$args
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "supply check: [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+  puts "supply check: VDD and VSS connected"
+}

@@ -1,0 +1,43 @@
+# Slice placement repair and legalisation
+
+source $::env(FLOW_DIR)/settings.tcl
+source flow/common/load.tcl
+source flow/common/checks.tcl
+
+load_design
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $clock_layer
+set_routing_layers -signal $signal_layers -clock [join $cts_layers -]
+set_dont_use $dont_use_cells
+
+set padded [padded_masters $padding_least_signal_pins]
+set_placement_padding -masters [dict keys $padded] -left $padding_sites -right $padding_sites
+
+# Buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+repair_design
+
+# Legalise
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros {R0 MY}
+check_supplies
+
+# Reports at the slow corner with ideal clocks
+estimate_parasitics -placement
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
+report_design_area > $reports/place_area.rpt
+report_wns -digits 1 > $reports/place_summary.rpt
+report_tns -digits 1 >> $reports/place_summary.rpt
+report_design_area >> $reports/place_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout >> $reports/place_summary.rpt
+puts [exec cat $reports/place_summary.rpt]
+
+save_stage
