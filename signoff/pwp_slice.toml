@@ -1,0 +1,26 @@
+# Slice partition sign-off
+include = "signoff/pwp_slice.limits.toml"
+design = "designs/pwp_slice.json"
+
+[files]
+synth = "build/pwp_slice/synth/pwp_slice.v"
+def = "build/pwp_slice/final.def"
+gds = "build/pwp_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pwp_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pwp_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"

@@ -1,0 +1,47 @@
+# Top level sign-off
+include = "signoff/pwp_top.limits.toml"
+design = "designs/pwp_top.json"
+patience = 3
+
+[files]
+synth = "build/pwp_top/synth/pwp_top.v"
+def = "build/pwp_top/final.def"
+gds = "build/pwp_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pwp_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pwp_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "pwp_slice"
+lef = "build/pwp_slice/views/pwp_slice.lef"
+gds = "build/pwp_slice/final.gds"
+lib = { slow = "build/pwp_slice/views/pwp_slice_SS.lib", typical = "build/pwp_slice/views/pwp_slice_TT.lib", fast = "build/pwp_slice/views/pwp_slice_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# Reset synchronizers, functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "rst_axil_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, synchronized for assertion and release"
+
+# Scan shift: test_mode takes the raw reset ports past the synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_axil_n"]
+modes = ["shift"]
+reason = "in test mode the reset ports drive the reset nets directly, under the tester's control"
