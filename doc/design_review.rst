@@ -1,0 +1,181 @@
+==================================
+Riohacha-PWP design review
+==================================
+
+The plan was reviewed before design work, with only the statement of work and the plan as input. Each finding below
+was shown with a concrete failing case, and each fix is in the specification. No fix eases a requirement. A later
+change of the bin and reset rules was reviewed in the same way (R9 to R12), and the protocol models added their own
+findings.
+
+Bench runs are named by their plusarg, so ``test=bins`` is the testbench run with ``+test=bins``.
+
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 33 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The end-of-bin marker stopped at the top. The tail of bin k waits in a slice queue behind a hazard while
+       bin k+1 issues in other slices, and the packer mixes both bins in one warp.
+     - high
+     - End-of-bin token into all eight queues. Bin parity on quad words, requests, completions and lane quad words.
+       The packer serves the oldest open bin and closes it when all eight slices report the token.
+     - ``test=bins``, ``test=workload`` over several bins, message model
+   * - R2
+     - A merged increment and decrement writes two fields, but the bypass compared one quad address. A second
+       completion for the same quad in the next cycle reads the stale word and writes back old counts.
+     - high
+     - Same-word bypass. Each bank keeps its last write's word address, data and mask, and the modify stage takes
+       every masked field from it on a word match.
+     - ``test=hazards`` with this sequence, pipeline model
+   * - R3
+     - Counts rose by coverage and fell by the written mask. A discarded pixel kept its count at 1, and the next
+       quad on it waited forever.
+     - high
+     - The bank returns one completion per delivered quad with the quad's coverage mask, discards included.
+     - ``test=workload`` and ``test=hazards``, whose shader model discards random pixels and whole quads
+   * - R4
+     - A valid and ready request behind a registered slice port sends only every other cycle. A two-pixel-wide
+       vertical primitive then runs at one quad per cycle.
+     - medium
+     - Credit flow control, with credits returned as the bank dequeues.
+     - ``test=narrow``, two quads per cycle
+   * - R5
+     - A core reset alone stopped ``clk_axil`` or ran it at 850 MHz, so an AXI read in flight never completed. At
+       power-up the AXI flops saw no edge during reset.
+     - high
+     - The divider is touched only by a joint reset, and ``rst_axil_n`` is counted in ``clk_axil`` edges. R11
+       replaced the open gate of the first fix.
+     - ``test=reset_core``, ``test=reset_axi`` and ``test=reset_joint`` (each reset alone in traffic, both
+       together, random start state, access in the first cycle after each), ``test=axi``
+   * - R6
+     - After a core reset alone in mid-traffic, a stale response arrives during the clear, and a completion of a
+       quad issued before the reset zeroes the count of a new quad on the same pixels.
+     - high
+     - ``rst_n`` also resets the bank's request and completion paths and the shader's lane input. Output valids drop
+       when reset asserts, and nothing is accepted during reset or the clear.
+     - ``test=reset_core`` with the bank and shader models reset on ``rst_n``
+   * - R7
+     - The first slice outline was sized to exactly 53% and reached 59.5% with taps, padding and hold buffers at a
+       queue depth of 48.
+     - high
+     - Slice widened to 153.36 x 68.04 um for depth 48, padding from the first placement, outline re-derived from
+       the first synthesis and frozen at 53%.
+     - utilization check of the placed and routed slice, floorplan check in CI
+   * - R8
+     - A staging macro's current along an M5 strap between two top via stacks was counted by neither level's IR
+       analysis.
+     - high
+     - The slice's IR analysis feeds its straps only at the stack positions, which are the same in the slice frame
+       in both arms. At least two straps of each supply over each macro.
+     - slice sign-off IR with those sources, top IR, flat drop at a macro in the IR run record
+
+
+Review of the bin and reset rules
+=================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 33 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9
+     - One parity bit cannot tell bin N from bin N+2. With bin N held by a hazard, bin N+1 short and bin N+2
+       arriving, completions and ready quads of N and N+2 share a parity and are counted together.
+     - high
+     - At most two bins are open. The top holds ``rast_ready`` low rather than accept a quad of bin N+2 until bin N
+       is closed and all its completions have returned.
+     - ``test=bins`` with three short bins behind a held hazard, message model
+   * - R10
+     - Warps still in the shader after a core reset return completions that decrement the counts of new quads.
+     - high
+     - ``rst_n`` also cancels every warp the shader has accepted and its queued tile-buffer writes, within 64
+       cycles, and the minimum length of 128 cycles covers that.
+     - ``test=reset_core`` with warps queued in the shader model, message model
+   * - R11
+     - The gate held open during a joint reset forwards ``clk`` at 850 MHz on ``clk_axil_out`` to a master timed
+       for 425 MHz.
+     - high
+     - At the start of a joint reset the divider is cleared for one cycle with the gate closed and then keeps
+       dividing by two. Only ``test_mode`` holds the gate open.
+     - ``test=reset_joint``, and the bench's clock check of every ``clk_axil_out`` period in every run
+   * - R12
+     - An asynchronous reset assertion reaches live flops at an arbitrary phase, so part of a pipeline resets one
+       cycle before the rest, or a flop goes metastable.
+     - high
+     - Both resets are synchronized for assertion and release. Only the synchronized resets drive flops and valid
+       gating, timed as ordinary paths, and the synchronizer cycles are added to each minimum length.
+     - ``test=reset_core``, ``test=reset_axi`` and ``test=reset_joint`` at random assertion phases,
+       clock-domain crossing check in sign-off, four-state reset simulation
+
+
+Protocol models
+===============
+
+The message model and the pipeline model are run by ``make model``, each with a fault variant that must fail. What
+they leave out is stated in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 33 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Owed completions counted at the lane-port handshake. Bin 0's last warp waits on a low ``lane_ready``, the top
+       sees nothing owed for parity 0, releases the hold and accepts a quad of bin 2 before bin 0's write.
+     - high
+     - A completion is owed from the cycle in which the packer requests the quad.
+     - variant ``pwp_messages_early_hold``, ``test=bins`` with lane back-pressure across a bin boundary
+   * - M2
+     - The bin N+2 hold stopped quads only. A lone end-of-bin marker of bin N+2 puts a token of parity P into the
+       slices while the reports of bin N are still being collected.
+     - high
+     - The hold keeps ``rast_ready`` low for every transfer, markers included.
+     - message model, ``test=bins`` with a lone marker offered during the hold
+   * - M3
+     - A quad increments only counts of zero, so no count exceeds one and the overflow error can never be set. A
+       test cannot reach it and a mutant on it survives.
+     - low
+     - Overflow report and its ERROR bits removed. Underflow stays, reachable only by a completion for a quad never
+       delivered.
+     - both models (count invariant), ``test=count_error``
+   * - M4
+     - No port tells the tile buffer when its half of parity P may pass from bin N to bin N+2.
+     - medium
+     - None at the ports. The block sends no request of bin N+2 before every completion of bin N has returned, and
+       the integration notes give the tile buffer that rule.
+     - message model (no read of bin N+2 while bin N is live), ``test=bins``
+   * - M5
+     - Core reset without the bank reset. An old request's credit returns after the clear, on top of the preset
+       credits, and the slice overfills the bank.
+     - high
+     - The integration rule of R6, which resets the banks' request paths with ``rst_n``.
+     - variant ``pwp_messages_core_reset``, ``test=reset_core`` with TBUF_CREDITS at 1
+   * - M6
+     - With IDLE_TIMEOUT at 0 and no partial warp on a blocked head, one quad waits in the warp while the next quad
+       on its pixels blocks the head, and nothing can move.
+     - high
+     - None needed. The plan's partial warp on a blocked head covers it, and the variant without it deadlocks.
+     - variant ``pwp_messages_no_partial``, ``test=axi`` and ``test=hazards`` with the timeout at 0
+   * - M7
+     - The last-write register keeps only the increment's field of a merged write, and the next update of the word
+       restores a stale count (the sequence of R2).
+     - high
+     - Every masked field of the last write is bypassed, as in R2.
+     - variant ``pwp_pipeline_weak``, ``test=hazards`` with the completion swept around the merge

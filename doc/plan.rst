@@ -1,0 +1,729 @@
+=======================================
+Riohacha-PWP pixel wave packer
+=======================================
+
+Riohacha-PWP is the pixel wave packer of a shader core in a tile-based mobile GPU. It takes up to two 2x2 quads per
+cycle from the rasterizer, holds each quad until no earlier quad still has a tile-buffer write pending on its pixels,
+fetches the quad's destination colors from the tile buffer, and packs ready quads into 32-lane warps for the shader.
+The block runs at 850 MHz (period 1176 ps) in the ASAP7 kit. It is built as eight identical hardened slices
+(``pwp_slice``, instances ``u_slice0`` to ``u_slice7``) under one top level (``pwp_top``).
+
+The ports and registers, with every case in which two requests meet on one resource, are specified in the interface
+specification, and the rules for the chip around the block are in the integration notes.
+
+Without hazards and without back-pressure the block accepts two quads per cycle and issues one warp every four cycles.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Unit
+     - Level
+     - Function
+   * - Input stage
+     - top
+     - Registers both rasterizer lanes and the end-of-bin marker, and appends the bin parity.
+   * - Distributor
+     - top
+     - Decodes the slice of each quad, registers it toward that slice, and writes an end-of-bin token into all eight
+       slice queues behind the bin's last quads.
+   * - Credit counters
+     - top
+     - Count the free entries of each slice queue, so that ``rast_ready`` needs no round trip over the arms.
+   * - Bin tracker
+     - top
+     - Counts the open bins and the quads of each parity still awaiting their write completion, and holds
+       ``rast_ready`` low at the limit of two open bins.
+   * - Packer
+     - top
+     - Chooses up to two slices with ready quads of the oldest open bin per cycle, reads one quad from each through
+       the 8-to-2 color select, and forms warps.
+   * - Lane-port stage
+     - top
+     - A queue of six 512-bit beats with their quad words, whose head drives the lane port from flops.
+   * - Configuration
+     - top
+     - AXI4-Lite slave with the configuration, status and counter registers, on ``clk_axil``.
+   * - Clock and reset
+     - top
+     - The divide-by-two clock gate for ``clk_axil``, and one synchronizer for each reset.
+   * - Quad queue
+     - slice
+     - In-order queue of ``QUAD_QUEUE_DEPTH`` entries in flops. Each entry holds a quad word or an end-of-bin token.
+   * - Scoreboard
+     - slice
+     - A 4-bit pending-write count for each of the slice's 2048 pixels, in two register-file banks, with the
+       check, increment and decrement pipeline and its same-word bypass.
+   * - Request port
+     - slice
+     - Sends one tile-buffer read request per cycle at most, under credits returned by the bank.
+   * - Staging
+     - slice
+     - 64 slots of fetched color in four register files, one per quad pixel, with the quad words in flops.
+
+``QUAD_QUEUE_DEPTH`` is set in the package ``pwp_pkg``. It is 48, may be chosen from 16 to 48, and is never overridden
+at instantiation. The slice holds one more entry than that in its check register.
+
+
+Quad format and slice mapping
+=============================
+
+A quad is a 33-bit word. The rasterizer sends bits 31 to 0 and the top appends the parity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 5:0
+     - x
+     - Quad column in the 128x128-pixel bin, which is 64 quads wide.
+   * - 11:6
+     - y
+     - Quad row.
+   * - 15:12
+     - mask
+     - Coverage. Bit p covers pixel p, with p = {dy, dx}, so pixel 0 is top left and pixel 3 bottom right.
+   * - 31:16
+     - prim
+     - Primitive tag, carried to the shader unchanged.
+   * - 32
+     - parity
+     - Bin parity. Bin 0 after a core reset has parity 0, and the parity flips after every end-of-bin marker.
+
+The distributor sends quad (x, y) to slice s = {y[0], x[1:0]}. Each slice therefore owns an interleaved eighth of the
+bin, and the eight quads of any aligned block of four by two quads go to eight different slices. Inside the slice the
+quad index is idx = {y[5:1], x[5:2]}, so each slice holds 512 quads or 2048 pixels.
+
+.. list-table:: Derived addresses inside a slice
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - Scoreboard word w
+     - idx[8:2], 7 bits, four quads of 16 bits per word
+   * - Scoreboard bank
+     - w[0]
+   * - Register-file address in the bank
+     - w[6:1]
+   * - Field of the quad in the word
+     - idx[1:0]
+   * - Count of pixel p of field q
+     - bits [16q + 4p +: 4] of the word
+   * - Color of pixel p in a 256-bit quad bus
+     - bits [64p +: 64], RGBA16F
+   * - Lane-port beat
+     - ``lane_data[255:0]`` belongs to ``lane_quad0``, ``lane_data[511:256]`` to ``lane_quad1``
+
+
+Normal operation
+================
+
+Pipeline
+--------
+
+The input stage registers both lanes of every transfer. Lane 0 is older than lane 1, and the order of quads bound for
+one slice is kept from the rasterizer to that slice's queue. The distributor registers each quad toward its slice, and
+the slice registers it again at its port, so the wire along each arm has a full cycle. Both lanes can target the same
+slice, which then enqueues two entries in one cycle.
+
+The slice checks the head of its queue against the scoreboard. A quad whose covered pixels all have a count of zero
+is hazard-free. It takes a free staging slot, its counts are incremented, and a read request goes to the tile-buffer
+bank with the slot as its tag. A quad with a hazard stays at the head, every later entry of that slice waits behind
+it, and the slice reports the blocked head to the packer. The head of the next bin waits in the same way on a pixel
+that still has a write pending from the last bin.
+
+The table follows one hazard-free quad without contention. Cycle 0 is the cycle in which ``rast_valid`` and
+``rast_ready`` are both high. The tile-buffer request must reach the ``tbuf_`` port no later than cycle 10. The path
+cannot be deepened past that limit to ease timing, and the testbench asserts it on every quad that meets no hazard,
+no full queue and no missing credit.
+
+.. list-table:: Hazard-free quad, rasterizer handshake to tile-buffer request
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Cycle
+     - Place
+     - Work in the cycle, registered at its end
+   * - 0
+     - top, west edge
+     - Handshake. The input stage captures both lanes and the end-of-bin marker.
+   * - 1
+     - top, distributor
+     - Slice decode of each lane, parity appended, quad registered toward its slice.
+   * - 2
+     - arm wire
+     - The quad crosses up to 330 um of M7 or M6 and is captured by the slice's port register.
+   * - 3
+     - slice, queue
+     - The quad is written into the queue.
+   * - 4
+     - slice, dispatch
+     - The queue head moves to the check register, and its word address is presented to its scoreboard bank.
+       The freed entry's credit is registered.
+   * - 5
+     - slice, scoreboard modify
+     - Read data, same-word bypass, check, slot and credit test, commit. The increment is written and the
+       request is registered at the port.
+   * - 6
+     - slice and top, ``tbuf_`` port
+     - ``tbuf_req_valid`` is high at the slice pin and, through the strip's buffers, at the top pin.
+
+The latency is therefore 6 cycles, which leaves 4 cycles of the limit unused. A quad also needs a free staging
+slot and a request credit in cycle 5. Without them it stays in the check register and reads its counts again in every
+cycle until it commits.
+
+Scoreboard
+----------
+
+Each slice keeps a 4-bit pending-write count for each of its 2048 pixels. One 64-bit word holds four quads of 16 bits,
+and the 128 words are split over two 64x64 register-file banks by word address bit 0. A count rises when a quad issues
+its tile-buffer read and falls when the tile buffer returns the write completion of that quad.
+
+Every count update is a read, modify and write of one word. The update reads in cycle n and writes in cycle n+1, with
+the write mask set for the fields that it changes. The next update of the same word reads in cycle n+1 and would get
+the stale word, so each bank keeps the address, data and mask of its last write. When the word addresses match, the
+modify stage takes every field set in that mask from the last write instead of from the read data. This same-word
+bypass is one cycle deep by design. The loop through it holds the register-file access, the field select, the zero
+check and the new counts. The commit decision of the same cycle also selects the next quad's word address, so the
+next read can follow in the cycle after. The loop must close at 1176 ps less the 35 ps uncertainty.
+
+.. list-table:: Scoreboard loop budget at SS, 0.63 V, 100 C
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - ps
+     - Left
+   * - Period less setup uncertainty
+     - 1141
+     - 1141
+   * - Register-file clock to data, 218 ps with the 10% derate
+     - 240
+     - 901
+   * - Register-file write setup, 50 ps with the 10% derate
+     - 55
+     - 846
+   * - Bypass select, zero check, commit, new counts and next read address
+     - 846
+     - 0
+
+The word compare is made in the read cycle and registered, so the modify stage only selects on its result.
+
+A completion decrements the counts of its coverage mask, which are exactly the counts that its quad incremented. An
+increment and a decrement that reach the same bank in one cycle are merged when they address the same word, and the
+merged update writes both fields. When they address different words the decrement goes first, because completions
+have no back-pressure, and the head's read is repeated in the next cycle. The check of a merged update sees the
+counts before the decrement, so a head that overlaps the completing quad's pixels is still found blocked and
+retries.
+
+A decrement of a zero count is an error. The slice leaves the count at zero, pulses ``pack_err_underflow``, and the
+top sets the slice's sticky bit in the ERROR register. An increment commits only on counts of zero, so every count is
+0 or 1 in operation and no count can overflow.
+
+After a core reset the slice writes zero to all 64 words of both banks, which takes 64 cycles, before it takes a quad.
+During the clear ``pack_clearing`` is high, and responses and completions are dropped.
+
+Tile-buffer requests
+--------------------
+
+A request carries the 9-bit quad index, the 6-bit staging slot as its tag and the bin parity. Requests are flow
+controlled by credits. The slice's credit counter is loaded from ``cfg_tbuf_credits`` when the scoreboard clear ends
+(a value of 0 acts as 1), a request takes one credit, and each ``tbuf_req_credit`` pulse returns one when the bank
+dequeues a request. The bank must be able to hold as many requests as the credits that it was given. With credits a
+slice sends one request per cycle behind its registered ports, which a valid and ready handshake would halve.
+
+Staging
+-------
+
+The tile-buffer response (256 bits, four RGBA16F pixels) is written into the four staging register files at the slot
+address, one file per pixel, and the slot becomes ready. The 33-bit quad word of each slot is kept in flops beside the
+files. A slot is free, waiting for its response, or ready. The lowest free slot is allocated when a request commits,
+and a slot is freed in the cycle in which the packer's read of it is issued to the files. The earliest new response to
+that slot arrives several cycles after the read has left, so a response and a read never meet on one slot.
+
+Each slice reports every slot that becomes ready with one ``pack_ready`` pulse and its parity, and keeps its ready
+slots in the order in which their responses arrived. When the packer requests a quad of a parity, the slice returns
+its oldest ready slot, 3 cycles after the request at its pins, provided that slot has the requested parity. A token
+passes only once every earlier slot of its bin is ready, and the next bin's quads issue after it, so the oldest ready
+slot always belongs to the oldest bin that the slice still holds. Two quads of one slice that share a pixel are never
+in staging together, because the second waits for the first one's completion.
+
+Packer
+------
+
+The packer serves only the oldest bin that it has not yet closed. It counts the ready quads that each slice has
+reported for each parity, chooses up to two slices with ready quads of that bin in each cycle in round-robin order,
+and requests one quad from each. Three cycles later the two quads come back through the 8-to-2 color select and form
+one 512-bit beat, and four beats form one 32-lane warp. When only one slice has ready quads, the packer takes one quad
+per cycle from it and completes the beat in the next cycle. Beats wait in a six-entry lane-port stage, and the packer
+plans a beat only when an entry is reserved for it. A warp never mixes bins.
+
+A beat that would take the last ready quads of the bin is planned only as the last beat of its warp, and only when one
+of these conditions holds:
+
+#. The bin is done. Every slice has reported the bin's end-of-bin token with ``pack_eob``, so no more quads of the
+   bin will become ready.
+#. A slice reports a head blocked by a hazard. The head may be waiting for the completion of a quad that the packer
+   holds, so the packer issues the warp with the quads it has.
+#. IDLE_TIMEOUT cycles have passed in which no quad was accepted from the rasterizer and no slot became ready. A
+   value of 0 disables the timeout.
+
+Otherwise the packer waits for more quads. A warp therefore has fewer than four beats, or its last beat one quad,
+only under one of these conditions. Without the first two a warp could wait for a quad that can only issue once
+that same warp has been written.
+
+Bins
+----
+
+The end-of-bin marker on the rasterizer port ends the bin after the lanes of the same transfer, and may come with no
+valid lane. The distributor then writes a token with the bin's parity into all eight slice queues, behind the bin's
+last quads, at one queue credit each. A slice reports the token with ``pack_eob`` once the token has left the queue
+head and every slot of that parity allocated before it has become ready.
+
+A slice port never takes a token and a quad in the same cycle. When the marker comes with lanes, the tokens follow
+the lanes one cycle later, and ``rast_ready`` is low for that one cycle.
+
+The packer closes the bin when the bin is done and its last ready quad has been planned into a beat, and then serves
+the other parity. A bin is retired when it is closed and every completion of its quads has returned. The top counts a
+completion as owed from the cycle in which the packer requests the quad from its slice, and keeps one owed count per
+parity. Counting only at the lane-port handshake would miss a last warp that waits on a low ``lane_ready``, and
+would retire its bin too early.
+
+One parity bit can tell bin N from bin N+1 but not from bin N+2, so at most two bins are open. The top counts the bins
+whose end-of-bin marker it has accepted and that are not yet retired. When that count reaches two, the next transfer
+would belong to bin N+2, so the top holds ``rast_ready`` low until bin N has been retired. The hold covers every
+transfer, a lone end-of-bin marker included, because a token of bin N+2 would be taken for one of bin N. The block
+therefore sends no read request of bin N+2 to any bank before every completion of bin N has come back, which lets the
+tile buffer reuse the half of that parity. A bin with no quads closes when all eight tokens have been reported, and
+issues no warp.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 1176 ps
+     - Port ``clk``. Every slice flop and every top flop outside the AXI domain.
+   * - ``clk_axil``
+     - 2352 ps
+     - ``clk`` through the clock-gate wrapper ``pwp_clock_gate`` (the kit's ICG) with an enable that toggles every
+       cycle. It is synchronous to ``clk`` and the tree builder balances it with the core tree.
+   * - ``clk_axil_out``
+     - 2352 ps
+     - ``clk_axil`` forwarded to the output port ``clk_axil_out``, for the AXI4-Lite master.
+   * - shift
+     - 10 000 ps
+     - ``clk`` in scan shift. Every other clock runs at that period.
+
+Because ``clk_axil`` is ``clk`` gated in alternate cycles, it is high for 588 ps and low for 1764 ps, and only its
+rising edges are used. Paths between ``clk`` and ``clk_axil`` are ordinary synchronous paths of one ``clk`` period
+and need no synchronizer. The ERROR clear crosses from the AXI domain as a toggle with its mask, so that the core
+sees exactly one clear per write.
+
+The divider has one rule for reset. A joint reset is a cycle in which the core's synchronized reset and a copy of the
+AXI reset synchronized on ``clk`` are both asserted. In the first cycle of a joint reset the enable flop is cleared,
+so the gate stays closed for that cycle, and from the next cycle the enable toggles again. The divider thus starts
+from a known phase, which a four-state simulation also sees, and one period of ``clk_axil`` stretches to three
+``clk`` cycles at most. No period is ever shorter than two ``clk`` cycles in functional mode, so the AXI flops'
+synchronous resets see a rising edge at least every three core cycles during the joint reset. Neither reset alone
+touches the divider, so a reset of one domain neither stops ``clk_axil`` nor moves its phase. Only ``test_mode``
+holds the gate open, and ``clk_axil`` then equals ``clk``.
+
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``rst_axil_n`` the AXI domain. Both are asynchronous active-low inputs. Each has
+a synchronizer wrapper, a plain chain of two flops that samples the input, so that assertion as well as release is
+synchronous to the clock of the logic that it resets. ``rst_n`` is synchronized on ``clk``, and ``rst_axil_n`` on
+``clk_axil`` for the AXI slave and once more on ``clk`` for the divider. No ASAP7 scan flop has an asynchronous reset,
+so every other flop has a synchronous reset. Only the synchronized resets drive flops and valid gating, and those
+nets are timed as ordinary paths.
+
+The slice registers the top's synchronized ``rst_n`` once more and uses that copy, so a slice enters and leaves reset
+one cycle after the top. If ``rst_n`` is first sampled low at rising edge e, the top's outputs drop after edge e+1
+and the slices' outputs, the ``tbuf_`` ports among them, after edge e+2. If ``rst_n`` is first sampled high at edge
+r, the slices leave reset after edge r+2 and clear their scoreboards until edge r+66, and ``rast_ready`` rises after
+edge r+68.
+
+No port accepts a transfer while the logic behind it is in reset. Output valids and readies drop in the cycle in
+which the synchronized reset that governs them asserts. During a core reset and the scoreboard clear that follows it,
+``rast_ready`` is low and responses, completions and credit returns are dropped.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Effect in its own domain
+     - What the other domain sees
+   * - ``rst_n``
+     - Every queue, scoreboard, slot, warp, counter and the ERROR register return to reset. ``rast_ready``,
+       ``tbuf_req_valid`` and ``lane_valid`` drop, and a beat waiting on the lane port is discarded. After release
+       each slice clears its scoreboard for 64 cycles, loads its request credits, and then accepts quads. The next
+       bin has parity 0.
+     - ``clk_axil`` keeps running with its phase. AXI transfers complete normally. STATUS reads 0x100, and
+       ERROR, QUAD_COUNT and WARP_COUNT read 0, until the clear ends. IDLE_TIMEOUT and TBUF_CREDITS keep their
+       values.
+   * - ``rst_axil_n``
+     - The slave and both configuration registers return to reset. ``axil_awready``, ``axil_wready``,
+       ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` drop, and a transfer in flight is abandoned.
+     - The core keeps running. The packer uses the idle timeout of 256 at once. The credit value of 8 takes effect
+       at the next scoreboard clear. ERROR is a core-domain register, so errors reported during the reset are kept.
+   * - both
+     - Both of the above. The divider restarts with a known phase as described under Clocks.
+     - Not applicable.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Reset
+     - Minimum
+     - Derivation
+   * - ``rst_n``
+     - 128 ``clk`` cycles
+     - 2 synchronizer cycles and 1 cycle of the slice's registered copy, plus the 64 cycles within which the tile
+       buffer and the shader finish or cancel every read and write of the block, make 67 cycles. The rest covers
+       the partners' own reset synchronizers.
+   * - ``rst_axil_n``
+     - 8 ``clk_axil`` cycles
+     - 2 synchronizer cycles and 1 cycle for the slave's synchronous reset, counted in ``clk_axil`` edges. The
+       clock copy for the divider needs 2 ``clk`` cycles, which is one ``clk_axil`` cycle. The rest covers the
+       stretched period at the start of a joint reset and the master's own synchronizer.
+
+``rst_n`` must also reset the tile-buffer banks' request and completion paths and the shader's lane input, and cancel
+every warp that the shader has accepted, with its queued tile-buffer writes. Without this a completion of a warp
+issued before the reset would later decrement the count of a new quad on the same pixels and let a read pass a
+pending write. The integration notes state this rule for the chip.
+
+
+Scan and test
+=============
+
+``test_mode`` selects the raw reset inputs as the flops' reset and holds the divider gate open. In scan shift
+(``scan_en`` high) every flop, the AXI domain's included, shifts on ``clk`` at 100 MHz. Full scan replaces every
+flop but the synchronizer flops. Clock gates are the kit's ICG with ``test_mode`` on the test pin of the divider's
+gate and ``scan_en`` on that of every other gate.
+
+Each slice has four chains and the top has four, so the top has 36 chain inputs and outputs. Chain c of slice s is
+``scan_in[4s + c]`` and ``scan_out[4s + c]``, and the top's chains are bits 35 to 32. The RTL ties the scan outputs
+to 0, and the flow inserts and stitches the chains after a first placement.
+
+.. list-table:: Chain lengths, estimated at a queue depth of 48
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Flops
+     - Chains
+     - Flops per chain
+   * - Slice
+     - about 4 800
+     - 4
+     - about 1 200
+   * - Top
+     - about 5 000
+     - 4
+     - about 1 250
+
+The top's figure is dominated by the lane-port stage (six beats of 580 bits). A full load at 100 MHz takes about
+12.5 us.
+
+
+Memories
+========
+
+The block holds 48 macros, six ``fakeregfile_64x64`` (64 words of 64 bits, one read and one write port, bit write
+mask, 8.36 x 28.00 um) in each slice and none in the top. Each slice uses two as scoreboard banks and four as staging
+files. Every macro sits behind the wrapper ``pwp_sram_64x64``. The read port gives data in the cycle after the address,
+and a read and a write of one word in one cycle return the old word.
+
+The kit ships no simulation model with the macro's pins, so the project keeps its own. The Liberty view is a
+typical-only view with a 218 ps clock-to-data delay and 50 ps of setup and hold, and timing adds a 10% derate on the
+macro at every corner. Every figure that rests on that view is an estimate. With the derate each macro input needs
+about 55 ps of hold margin, so a channel for hold buffers is left in front of every macro's pin edge.
+
+
+Floorplan
+=========
+
+Slice size
+----------
+
+The slice is wide and short. Its width sets the number of M6 and M7 tracks available to the buses that cross it, and
+its height sets the length of the arms and therefore of the longest wire. The outline was sized for a queue depth of
+48, with taps, padding and hold buffers counted, and is fixed at RTL freeze.
+
+.. list-table:: Slice area at a queue depth of 48 (estimates)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Count
+     - um\ :sup:`2`
+   * - Scan flops (queue 1 632, slot words 2 112, port registers 670, scoreboard and control about 400), each
+       1.35 um wide plus one 0.054 um padding site on each side
+     - 4 800
+     - 1 890
+   * - Other cells, the rest of the planned budget of 22 000 cells at about 0.09 um\ :sup:`2` each
+     - 17 500
+     - 1 580
+   * - Padding of cells with five or more signal pins
+     - 1 700
+     - 50
+   * - Taps, clock buffers, hold buffers at macro pins and ports
+     -
+     - 430
+   * - Standard cells in all
+     -
+     - 3 950
+   * - Macros, 6 x 8.36 x 28.00
+     - 6
+     - 1 405
+
+The first cut of the outline is 2840 sites by 252 rows, 153.36 x 68.04 um or 10 435 um\ :sup:`2`. The budget above
+fills (3 950 + 1 405) / 10 435 = 51% of it. The outline is re-derived from the first synthesis of the full RTL at 53%
+of the routed slice before it is frozen, keeping the height so that the arms do not change, or shrinking both sides
+where the clock pin and the staging corner allow. The slice's tile-buffer pins are on its east edge and its
+pins to the top on its south edge, and the clock pin is in the middle of the south edge. Each macro has its pins on one
+long edge, so the macros stand in facing pairs with a channel between their pin edges for the wiring and the hold
+buffers. The four staging files form two pairs in the southeast corner, between the tile-buffer pins on the east edge
+and the packer pins on the south edge, and the ``pack_rsp_data`` pins sit at the ends of their channels. The two
+scoreboard banks form one pair centred on the north edge, next to the queue and the check logic.
+
+Outline
+-------
+
+The outline is an L of 469.08 x 469.08 um around the tile buffer, which fills a notch of 310.32 x 310.32 um at the
+northeast corner. The top's own logic holds the southwest corner of 158.76 x 158.76 um. Four slices sit along each
+notch edge with their tile-buffer pins facing the notch, the northern arm running north from the corner and the
+eastern arm running east.
+
+.. list-table:: Slice placement
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Slices
+     - Orientation
+     - Position
+   * - 4 to 7
+     - R0
+     - Northern arm, stacked along the notch's west edge, slice 4 nearest the corner. The east edge faces the notch
+       and the south edge faces the corner.
+   * - 0 to 3
+     - MXR90
+     - Eastern arm, in a row along the notch's south edge, slice 0 nearest the corner. The transpose turns the east
+       edge north, toward the notch, and the south edge west, toward the corner.
+
+A production FinFET process forbids rotated gates, while the ASAP7 rules do not. The eastern slices depend on that.
+
+Slice origins along an arm lie on a 2.16 um grid. That is the least common multiple of the site width (0.054 um),
+the row height (0.27 um) and the M4 and M5 pitch (0.048 um), so every slice's rows and pins meet the top's rows and
+tracks. Across an arm the origin only has to meet the M4 or M5 track of the slice's south-edge pins. The slice pitch
+is the largest multiple of 2.16 um that leaves a channel of at most 12 um, 37 x 2.16 = 79.92 um.
+
+.. list-table:: Outline dimensions
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Region
+     - Size (um)
+     - Derivation
+   * - Arm width, corner width and height
+     - 158.76
+     - Outer margin, slice and strip.
+   * - Outer margin
+     - 1.056
+     - 158.76 - 4.32 - 153.36 = 1.08, rounded down to the M5 and M4 track, 22 x 0.048.
+   * - Strip between slices and notch
+     - 4.344
+     - At least 4.32 (16 rows) for about 300 port buffers per slice and their hold buffers.
+   * - Gap between corner and slice 4 or slice 0
+     - 1.08
+     - Slice 4 starts at 159.84, which is 74 x 2.16.
+   * - Channel between slices
+     - 11.88
+     - Slice pitch 79.92 less 68.04, within the 12 um limit.
+   * - Slice origins along each arm
+     - 159.84, 239.76, 319.68, 399.60
+     - 159.84 + 79.92 k for slices 4 + k and k.
+   * - Far-end margin
+     - 1.44
+     - Slice 7 ends at 467.64.
+   * - Arm length
+     - 310.32
+     - 469.08 - 158.76.
+
+The corner is far larger than the top's own cells need, about 2 900 um\ :sup:`2` in 25 200 um\ :sup:`2`. Its size
+is set by the two arm widths, and the spare area serves the turn of the long buses and the lane-port pins.
+
+The rasterizer, AXI4-Lite, clock, reset and test ports enter on the corner's west edge on M4, 244 pins in 158.76 um.
+The lane port leaves on the corner's south edge on M5, 583 pins. Each slice's tile-buffer ports reach the notch edge
+through the strip, 296 pins in 68.04 um, on M4 in the northern arm and on M5 in the eastern arm.
+
+Routing layers and tracks
+-------------------------
+
+Slices route on M1 to M5, and the top on M1 to M7. M8 and M9 carry power. Every fourth M6 and M7 track over the whole
+outline is reserved for chip routing that crosses the GPU, and the top places no wire and no via on it. Flops and
+cells with five or more signal pins get one site of padding on each side from the first placement, so that the
+density the placer sees is the density that the rule makes. Clock nets above the leaf level use M4 and M5 in the
+slices and M6 and M7 in the top.
+
+Each slice exchanges 387 signals with the top besides its clock (83 inputs and 304 outputs, of which 256 are color).
+The signals of slices 5 to 7 run south on M7 over slice 4, and those of slices 1 to 3 run west on M6 over slice 0.
+
+.. list-table:: Track budget of the long buses over slice 4 (M7) and slice 0 (M6)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Tracks
+   * - Tracks across the 153.36 um slice, at 0.064 um
+     - 2 396
+   * - After reserving every fourth track
+     - 1 797
+   * - Lost to power via stacks, one track at each of the 80 strap columns
+     - 80
+   * - Clock trunk and its shields
+     - 5
+   * - Available
+     - 1 712
+   * - Needed by three slices, 3 x 387
+     - 1 161
+   * - Use
+     - 68%
+
+The longest of these wires runs from slice 7's south edge to the packer, about 330 um. On M7 (12.5 ohm and
+0.147 fF per um) that is about 4.1 kohm and 49 fF, roughly 80 ps of wire delay, so it fits one cycle from a slice
+flop to a top flop. The packer's 8-to-2 color select sits between those wires and the lane-port stage in that same
+cycle. Repeaters, where slew needs them, stand in the channels and the corner.
+
+
+Power grid and IR drop
+======================
+
+Each slice has M1 and M2 rails and M5 straps every 1.92 um, alternately VDD and VSS, with its supply pins on M5, so at
+least two straps of each supply cross every macro. M4 carries no straps, because straps parallel to the M2 rails would
+leave no channel for the rail vias. The top has an M8 and M9 mesh with via stacks down to the slices' M5 straps and to
+its own M1 to M5 grid in the corner, the channels and the strips. Over the northern arm the stacks hang from M8 lines,
+and over the eastern arm from M9 lines.
+
+The slice fixes its stack positions in its own frame, one stack on every M5 strap in five rows at y = 6.48 + 12.96 k
+um (k = 0 to 4). Over each slice the top runs one M8 line (northern arm) or M9 line (eastern arm) on each of those
+rows. Slice origins and the slice pitch of 79.92 um (999 tracks of 0.08 um) are on the M8 and M9 grid, so the rows
+land on tracks in every slice. Over the corner, the channels and the strips the mesh pitch is free. The 2.16 um grid
+is not a multiple of the M6 and M7 pitch, so the reserved tracks fall at a different phase in each slice. Each stack
+therefore lands on the nearest unreserved M6 and M7 track, within 0.13 um of its position in the slice frame, which
+changes no IR figure.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. The slice gets 1.0%
+(6.3 mV at 0.63 V) and the top 2.0% (12.6 mV), at the SS corner, taking 1.5 mW for each macro, which is 2.4 mA. The
+slice's own analysis feeds its straps only at the stack positions, so the strap between two stacks counts in the
+slice's share and the top's analysis ends at the stacks.
+
+
+Clock tree
+==========
+
+``clk`` enters on the west edge of the corner. The top builds a trunk on M7 up the northern arm and on M6 along the
+eastern arm, with a drop in each channel, or in the gap beside the corner, to the clock pin in the middle of the
+slice's south edge. Each slice builds its own tree on M4 and M5 from that pin. The top's own registers are given the
+slices' insertion delay, so that every core-domain register meets the 100 ps skew target in flat timing. The
+``clk_axil`` gate sits at the root of the top's tree, and its subtree is balanced with the core tree because the
+AXI paths to and from the core are timed as ordinary paths.
+
+
+Protocol models
+===============
+
+The ordering and bin rules are checked by two Murphi models, and ``make model`` runs them outside CI. The message
+model holds the traffic of two slices as atomic messages, from the rasterizer through the queues, the scoreboard
+counts, the staging slots, the tile-buffer requests, responses, credits and completions, the packer and the shader's
+write-back. It checks that no read passes a pending write, that no read or write of bin N+2 happens while bin N still
+has one to come, that counts equal the quads in flight, that warps never mix bins, that at most two bins are open, and
+that no state is stuck. The pipeline model follows one slice's scoreboard cycle by cycle, with the read, modify and
+write stages, the merge, the decrement priority and the same-word bypass, and checks after every cycle that the counts
+equal the pending writes. A fault variant of each rule must fail, and each counterexample is a directed test.
+
+The rules that the models forced are in the sections above. Owed completions are counted from the packer's request,
+the bin N+2 hold also stops a lone marker, the partial warp on a blocked head is needed when the idle timeout is 0, and
+a core reset without the integration rule lets an old credit return after the clear and overfill the credit counter.
+They also show that no count exceeds one. The other choices made in the models agree with the RTL. A slice's ready and
+end-of-bin reports reach the packer in order, a bin with no quads closes without a beat, the close waits for room on
+the lane port, the slot order within a bin and the order of responses and completions are free, and the check of a
+merged update sees the counts before the decrement.
+
+.. list-table:: What the models leave out
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Model
+     - Left out
+   * - Message
+     - Cycle timing (requests, responses, pulses and credit returns are atomic), colors, primitive tags and written
+       masks, the idle timeout (either off or free to fire), more than one core reset per run, the AXI domain. Sizes
+       are 2 slices, 2 pixels, 2 slots, a queue of 2, a warp of 2 quads and 1 credit. Liveness is checked as the
+       absence of stuck states only, because the full liveness check ran past five minutes.
+   * - Pipeline
+     - Two quads per cycle (one enters), slot and credit logic (a stall input only), completions earlier than two
+       cycles after issue, counts wider than 2 bits. A held quad is re-read every second cycle, where the RTL re-reads
+       it every cycle, and the last write is kept until the next one, where the RTL keeps it for the one cycle in which
+       a read can miss it.
+
+
+Targets
+=======
+
+Every target holds at the SS corner (0.63 V, 100 C) with OCV. Hold also closes at the FF corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Core clock
+     - 850 MHz (1176 ps)
+   * - AXI clock
+     - 425 MHz, core clock divided by two in the block, synchronous to it
+   * - Scan shift clock
+     - 100 MHz
+   * - Clock uncertainty
+     - 35 ps setup, 8 ps hold
+   * - Input and output delay
+     - rasterizer 530 ps, tile-buffer ports 410 ps, lane port 590 ps, AXI4-Lite 1180 ps
+   * - Core-domain skew
+     - 100 ps through the hierarchy
+   * - Vt mix
+     - SLVT at most 35% of cells, LVT unrestricted
+   * - Slice utilization
+     - 53%
+   * - Top channels between slices
+     - at most 12 um wide
+   * - Static IR drop
+     - 3% per rail in all, 1.0% slice and 2.0% top, 1.5 mW per macro
+   * - Modes
+     - functional and scan shift, full scan, clock gating
+   * - Throughput, hazard-free workload
+     - two quads accepted per cycle, one warp every four cycles
+   * - Latency, hazard-free quad without contention
+     - at most 10 cycles from the rasterizer handshake to the tile-buffer request
+   * - Manufacturability rules
+     - zero violations of the padding, clock-layer and reserved-track rules in the routed databases
