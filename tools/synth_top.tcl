@@ -1,0 +1,52 @@
+# Top synthesis script, hardened slices as black boxes
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+file mkdir $out
+set_thread_count $::env(THREADS)
+
+# Libraries, slow corner, the slice's timing view last
+foreach lib [concat $::env(SYNTH_LIBS) $::env(SYNTH_BLOCK_LIBS)] {
+  read_liberty $lib
+}
+foreach lef $::env(SYNTH_LEFS) {
+  read_lef $lef
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Barred cells
+set_dont_use $::env(SYNTH_DONT_USE)
+unset_dont_use $::env(SYNTH_CLOCK_GATE)
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
+
+# Registers as written, stored uninverted
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Clock gates from register enables
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+
+# Design with the hardened blocks left as instances
+set box_options [concat {*}[lmap block $::env(SYNTH_BLACKBOXES) { list -blackbox $block }]]
+read_rtl -top $top -unit_per_file {*}$box_options {*}$::env(SYNTH_RTL)
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# Build
+synthesize -stages $out/stages
+write_verilog $out/$top.v
+write_hints $out/hints
+
+# Reports
+report_cell_usage > $out/cells.rpt
+report_design_area > $out/area.rpt
+report_checks -path_count 20 > $out/timing.rpt
+report_wns > $out/wns.rpt
+
+# Cell count and threshold mix, blocks left out
+set cells [lmap cell [get_cells *] { expr {[get_property $cell ref_name] in $::env(SYNTH_BLACKBOXES) ? [continue] : $cell} }]
+set slvt [llength [lsearch -all [lmap cell $cells {get_property $cell ref_name}] *_SL]]
+set file [open $out/summary.rpt w]
+puts $file "Cell count: [llength $cells]"
+puts $file "SLVT share: [format %.1f [expr {100.0 * $slvt / [llength $cells]}]]%"
+close $file
