@@ -1,0 +1,280 @@
+# Top floorplan planner
+
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+# Limits and margins in microns
+CHANNEL_LIMIT = 12.0
+STRIP_LEAST = 4.32
+ARM_START_MARGIN = 1.08
+EDGE_PIN_MARGIN = 2.0
+PIN_DEPTH = 0.3
+ROW_HALO = (0.432, 0.27)
+
+# Offset of an M6 track from a supply strap's centre that still lands a stack's first via on the strap (dbu)
+STACK_TOLERANCE = 33
+
+# Port groups on the outer edges, in order along each edge
+WEST_GROUPS = ["axil_", "rst_axil_n", "clk_axil_out", "clk", "rst_n", "rast_", "scan_", "test_mode"]
+SOUTH_GROUPS = ["lane_"]
+
+# Slices along each arm, nearest the notch corner first
+NORTH_ARM = [4, 5, 6, 7]
+EAST_ARM = [0, 1, 2, 3]
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def first_at_least(value, rules):
+    """Smallest integer >= value with value % modulus == residue for every rule."""
+    period = math.lcm(*[modulus for modulus, _ in rules])
+    for candidate in range(value, value + period):
+        if all(candidate % modulus == residue % modulus for modulus, residue in rules):
+            return candidate
+    raise ValueError(f"no position meets {rules}")
+
+
+def last_at_most(value, rules):
+    period = math.lcm(*[modulus for modulus, _ in rules])
+    for candidate in range(value, value - period, -1):
+        if all(candidate % modulus == residue % modulus for modulus, residue in rules):
+            return candidate
+    raise ValueError(f"no position meets {rules}")
+
+
+def common_residue(values, modulus):
+    counts = {}
+    for value in values:
+        counts[value % modulus] = counts.get(value % modulus, 0) + 1
+    return max(counts, key=counts.get)
+
+
+def slice_index(name):
+    digits = re.search(r"(\d+)$", name)
+    if not digits:
+        raise ValueError(f"slice instance {name} has no index")
+    return int(digits.group(1))
+
+
+def pin_side(shape, width, height):
+    _, x0, y0, x1, y1 = shape
+    sides = {"west": x0 == 0, "east": x1 == width, "south": y0 == 0, "north": y1 == height}
+    return [side for side, touches in sides.items() if touches]
+
+
+def transform(orientation, origin, x, y):
+    """Slice-frame point to die point for the two orientations in use."""
+    if orientation == "R0":
+        return origin[0] + x, origin[1] + y
+    if orientation == "MXR90":
+        return origin[0] + y, origin[1] + x
+    raise ValueError(orientation)
+
+
+def main():
+    description = json.loads(Path(sys.argv[1]).read_text())
+    out_dir = Path(sys.argv[2])
+    dbu = description["dbu"]
+    um = lambda value: round(value * dbu)
+
+    # Read the outline: bounding box and the notch corner
+    points = [tuple(point) for point in description["outline"]]
+    die_x = max(x for x, _ in points)
+    die_y = max(y for _, y in points)
+    inner = [p for p in points if 0 < p[0] < die_x and 0 < p[1] < die_y]
+    if len(inner) != 1:
+        raise SystemExit("floorplan.py: the outline is not an L with one notch corner")
+    corner_x, corner_y = inner[0]
+    print(f"floorplan.py: outline {die_x / dbu} x {die_y / dbu} um, notch corner at ({corner_x / dbu}, {corner_y / dbu})")
+
+    # Read the slice abstract
+    slice_width, slice_height = description["slice"]["size"]
+    slice_pins = description["slice"]["pins"]
+    signal_pins = {name: pin for name, pin in slice_pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    east_pins = {name for name, pin in signal_pins.items() if "east" in pin_side(pin["shapes"][0], slice_width, slice_height)}
+    south_pins = {name for name, pin in signal_pins.items() if "south" in pin_side(pin["shapes"][0], slice_width, slice_height)}
+    print(f"floorplan.py: slice {slice_width / dbu} x {slice_height / dbu} um, "
+          f"{len(east_pins)} pins on its east edge, {len(south_pins)} on its south edge")
+
+    # Derive the grids a slice origin must keep so that its pins sit on the top's tracks
+    tracks = description["tracks"]
+    site_width, site_height = description["site"]
+    m4_origin, _, m4_step = tracks["M4"]["y"]
+    m5_origin, _, m5_step = tracks["M5"]["x"]
+    east_centers = [(s[2] + s[4]) // 2 for name in east_pins for s in signal_pins[name]["shapes"]]
+    south_centers = [(s[1] + s[3]) // 2 for name in south_pins for s in signal_pins[name]["shapes"]]
+    east_residue = common_residue(east_centers, m4_step)
+    south_residue = common_residue(south_centers, m5_step)
+
+    # North arm in R0: east pins on M4 rows of y, south pins on M5 columns of x
+    north_along = [(m4_step, m4_origin - east_residue), (site_height, 0)]
+    north_cross = [(m5_step, m5_origin - south_residue)]
+
+    # East arm transposed: east pins face north on M5 columns, south pins face west on M4 rows
+    east_along = [(m5_step, m5_origin - east_residue), (site_width, 0)]
+    east_cross = [(m4_step, m4_origin - south_residue)]
+
+    # Place slices along each arm with equal channels, at most the limit
+    along_rules = north_along + east_along
+    period = math.lcm(*[modulus for modulus, _ in along_rules])
+    pitch = (slice_height + um(CHANNEL_LIMIT)) // period * period
+    channel = pitch - slice_height
+    north_first = first_at_least(corner_y + um(ARM_START_MARGIN), along_rules)
+    east_first = first_at_least(corner_x + um(ARM_START_MARGIN), along_rules)
+    north_cross_at = last_at_most(corner_x - um(STRIP_LEAST) - slice_width, north_cross)
+    east_cross_at = last_at_most(corner_y - um(STRIP_LEAST) - slice_width, east_cross)
+
+    # Move the east arm's slices down by pin grid steps until every supply strap, which runs along the arm there,
+    # has a free M6 track close enough to its centre for a via stack
+    m6_origin, _, m6_step = tracks["M6"]["y"]
+    every = description["reserved_every"]
+    strap_centers = [(shape[1] + shape[3]) // 2 for name, pin in slice_pins.items() if pin["use"] in ("POWER", "GROUND")
+                     for shape in pin["shapes"] if shape[0] == "M5"]
+    def strap_has_track(center):
+        for k in range((center - STACK_TOLERANCE - m6_origin) // m6_step, (center + STACK_TOLERANCE - m6_origin) // m6_step + 2):
+            if k % every and abs(m6_origin + k * m6_step - center) <= STACK_TOLERANCE:
+                return True
+        return False
+    cross_period = math.lcm(*[modulus for modulus, _ in east_cross])
+    while not all(strap_has_track(east_cross_at + center) for center in strap_centers):
+        east_cross_at -= cross_period
+        if east_cross_at < 0:
+            raise SystemExit("floorplan.py: no east arm position gives every supply strap a free M6 track")
+    if north_cross_at < 0 or east_cross_at < 0:
+        raise SystemExit("floorplan.py: the slice does not fit across an arm with its strip")
+
+    places = {}
+    for position, index in enumerate(NORTH_ARM):
+        origin = (north_cross_at, north_first + position * pitch)
+        places[index] = {"orientation": "R0", "origin": origin, "box": (origin[0], origin[1], origin[0] + slice_width, origin[1] + slice_height), "tbuf_side": "east", "clock_side": "south", "arm": "north"}
+    for position, index in enumerate(EAST_ARM):
+        origin = (east_first + position * pitch, east_cross_at)
+        places[index] = {"orientation": "MXR90", "origin": origin, "box": (origin[0], origin[1], origin[0] + slice_height, origin[1] + slice_width), "tbuf_side": "north", "clock_side": "west", "arm": "east"}
+    if places[NORTH_ARM[-1]]["box"][3] > die_y or places[EAST_ARM[-1]]["box"][2] > die_x:
+        raise SystemExit("floorplan.py: four slices and their channels do not fit along an arm")
+
+    north_strip = corner_x - (north_cross_at + slice_width)
+    east_strip = corner_y - (east_cross_at + slice_width)
+    print(f"floorplan.py: slice pitch {pitch / dbu} um, channels {channel / dbu} um, "
+          f"strips {north_strip / dbu} um (north arm) and {east_strip / dbu} um (east arm)")
+
+    instances = {slice_index(name): name for name in description["slices"]}
+    if sorted(instances) != list(range(8)):
+        raise SystemExit(f"floorplan.py: expected slices 0 to 7, found {sorted(instances)}")
+
+    # Put each tbuf_ port on the notch edge across from its slice pin
+    pin_places = []
+    placed = set()
+    ports = description["ports"]
+    for port, info in sorted(ports.items(), key=lambda item: natural_key(item[0])):
+        reached = [(inst, pin) for inst, pin in info["slice_pins"] if pin in east_pins]
+        if not reached:
+            continue
+        if len(reached) != 1:
+            raise SystemExit(f"floorplan.py: port {port} reaches {len(reached)} slice tbuf_ pins")
+        inst, pin = reached[0]
+        place = places[slice_index(inst)]
+        layer, x0, y0, x1, y1 = signal_pins[pin]["shapes"][0]
+        center = transform(place["orientation"], place["origin"], (x0 + x1) // 2, (y0 + y1) // 2)
+        if place["tbuf_side"] == "east":
+            pin_places.append((port, "M4", corner_x - um(PIN_DEPTH) // 2, center[1], um(PIN_DEPTH), m4_step // 2))
+        else:
+            pin_places.append((port, "M5", center[0], corner_y - um(PIN_DEPTH) // 2, m5_step // 2, um(PIN_DEPTH)))
+        placed.add(port)
+
+    # Spread the other ports along the corner's west and south edges, grouped by interface
+    def grouped(groups):
+        chosen = []
+        for prefix in groups:
+            members = [port for port in ports if port not in placed
+                       and (port.startswith(prefix) if prefix.endswith("_") else port.split("[")[0] == prefix)]
+            chosen += sorted(members, key=natural_key)
+            placed.update(members)
+        return chosen
+
+    west = grouped(WEST_GROUPS)
+    south = grouped(SOUTH_GROUPS)
+    missing = sorted(set(ports) - placed, key=natural_key)
+    if missing:
+        raise SystemExit(f"floorplan.py: no edge for ports {missing[:5]}")
+
+    def spread(count, low, high, origin, step):
+        first = (low - origin + step - 1) // step
+        last = (high - origin) // step
+        if last - first + 1 < count:
+            raise SystemExit("floorplan.py: too many ports for an edge")
+        return [origin + (first + (i * (last - first)) // max(count - 1, 1)) * step for i in range(count)]
+
+    for port, y in zip(west, spread(len(west), um(EDGE_PIN_MARGIN), corner_y - um(EDGE_PIN_MARGIN), m4_origin, m4_step)):
+        pin_places.append((port, "M4", um(PIN_DEPTH) // 2, y, um(PIN_DEPTH), m4_step // 2))
+    for port, x in zip(south, spread(len(south), um(EDGE_PIN_MARGIN), corner_x - um(EDGE_PIN_MARGIN), m5_origin, m5_step)):
+        pin_places.append((port, "M5", x, um(PIN_DEPTH) // 2, m5_step // 2, um(PIN_DEPTH)))
+    print(f"floorplan.py: {len(pin_places) - len(west) - len(south)} ports on the notch edges, {len(west)} west, {len(south)} south")
+
+    # Reserve every fourth M6 and M7 track, clipped to the L
+    every = description["reserved_every"]
+    reserved = {}
+    for layer in description["layer_widths"]:
+        info = tracks[layer]
+        horizontal = info["direction"] == "HORIZONTAL"
+        origin, count, step = info["y"] if horizontal else info["x"]
+        half = description["layer_widths"][layer] // 2
+        rects = []
+        for k in range(0, count, every):
+            center = origin + k * step
+            low, high = center - half, center + half
+            notch_edge, far_edge, arm_end = (corner_y, die_x, corner_x) if horizontal else (corner_x, die_y, corner_y)
+            spans = []
+            if low < notch_edge:
+                spans.append((low, min(high, notch_edge), far_edge))
+            if high > notch_edge:
+                spans.append((max(low, notch_edge), high, arm_end))
+            for span_low, span_high, length in spans:
+                rects.append((0, span_low, length, span_high) if horizontal else (span_low, 0, span_high, length))
+        reserved[layer] = rects
+
+    # Count M7 tracks over slice 4, against the signals of the slices beyond it
+    m7_origin, m7_count, m7_step = tracks["M7"]["x"]
+    x0, _, x1, _ = places[NORTH_ARM[0]]["box"]
+    over = [k for k in range(m7_count) if x0 <= m7_origin + k * m7_step <= x1]
+    over_reserved = [k for k in over if k % every == 0]
+    crossing = sum(1 for name in south_pins if signal_pins[name]["use"] != "CLOCK") * (len(NORTH_ARM) - 1)
+    budget = {"tracks": len(over), "reserved": len(over_reserved), "free": len(over) - len(over_reserved), "needed": crossing}
+    print(f"floorplan.py: M7 over slice {NORTH_ARM[0]}: {budget['tracks']} tracks, {budget['free']} after reservation, "
+          f"{crossing} needed by slices {NORTH_ARM[1]} to {NORTH_ARM[-1]} ({100 * crossing / budget['free']:.0f}%)")
+
+    # Write the plan for the stages
+    lines = ["# Floorplan plan, written by flow/top/floorplan.py", ""]
+    lines.append("set slice_places {")
+    for index in sorted(places):
+        place = places[index]
+        lines.append(f"    {instances[index]} {place['origin'][0] / dbu} {place['origin'][1] / dbu} {place['orientation']}")
+    lines += ["}", "", "set slice_sides {"]
+    lines += [f"    {instances[index]} {places[index]['tbuf_side']} {places[index]['clock_side']}" for index in sorted(places)]
+    lines += ["}", "", f"set row_halo_x {ROW_HALO[0]}", f"set row_halo_y {ROW_HALO[1]}", "", "set pin_places {"]
+    for port, layer, x, y, width, height in pin_places:
+        lines.append(f"    {{{port}}} {layer} {x / dbu} {y / dbu} {width / dbu} {height / dbu}")
+    lines += ["}", "", "set reserved_tracks {"]
+    for layer, rects in reserved.items():
+        lines.append(f"    {layer} {{")
+        lines += [f"        {{{' '.join(str(v) for v in rect)}}}" for rect in rects]
+        lines.append("    }")
+    lines += ["}", ""]
+    (out_dir / "floorplan_plan.tcl").write_text("\n".join(lines))
+
+    plan = {
+        "dbu": dbu, "die": [die_x, die_y], "notch_corner": [corner_x, corner_y], "pitch": pitch, "channel": channel,
+        "strips": {"north": north_strip, "east": east_strip},
+        "slices": {instances[index]: {**places[index], "index": index} for index in places},
+        "slice_size": [slice_width, slice_height], "m7_over_first_north_slice": budget,
+    }
+    (out_dir / "floorplan_plan.json").write_text(json.dumps(plan, indent=1))
+
+
+if __name__ == "__main__":
+    main()

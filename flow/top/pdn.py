@@ -1,0 +1,246 @@
+# Top power mesh and via stack planner
+
+import json
+import sys
+from pathlib import Path
+
+# Pad sizes around a stack's vias (dbu)
+M6_PAD_REACH = 100
+M7_PAD_REACH = 120
+M8_PAD_REACH = 120
+HALF_WIDTH = {"M6": 16, "M7": 16, "M8": 20}
+
+# Offset of an M6 track from a horizontal strap's centre that still lands the first via on the strap (dbu)
+STACK_TOLERANCE = 33
+
+# Margin of a stack inside the line it lands on, and of a cut array inside its crossing (dbu)
+LINE_MARGIN = 150
+
+# Farthest an M6 jog takes a stack from its strap's centre to a free or shared M7 track (dbu)
+JOG_REACH = 200
+CUT_MARGIN = 20
+
+
+class Tracks:
+    """One layer's routing tracks, of which every n-th is reserved for chip routing."""
+
+    def __init__(self, pattern, every):
+        self.origin, self.count, self.step = pattern
+        self.every = every
+
+    def free_near(self, target, low, high, taken=()):
+        """The free track nearest the target within [low, high], one that stacks already take if there is one."""
+        first = max(0, -(-(low - self.origin) // self.step))
+        last = min(self.count - 1, (high - self.origin) // self.step)
+        candidates = [self.origin + k * self.step for k in range(first, last + 1) if k % self.every]
+        if not candidates:
+            return None
+        return min(candidates, key=lambda position: (position not in taken, abs(position - target), position))
+
+    def is_reserved(self, position):
+        k, rest = divmod(position - self.origin, self.step)
+        return rest == 0 and k % self.every == 0
+
+
+def pair(center, width, spacing):
+    """Power line below or left of the centre, ground line above or right of it."""
+    return [("VDD", center - spacing // 2 - width, center - spacing // 2),
+            ("VSS", center + spacing // 2, center + spacing // 2 + width)]
+
+
+def overlap(a, b):
+    x0, y0 = max(a[0], b[0]), max(a[1], b[1])
+    x1, y1 = min(a[2], b[2]), min(a[3], b[3])
+    return (x0, y0, x1, y1) if x0 < x1 and y0 < y1 else None
+
+
+def main():
+    results = Path(sys.argv[1])
+    description = json.loads((results / "floorplan.json").read_text())
+    plan = json.loads((results / "floorplan_plan.json").read_text())
+    grid = json.loads((results / "pdn.json").read_text())
+    dbu = plan["dbu"]
+    die_x, die_y = plan["die"]
+    corner_x, corner_y = plan["notch_corner"]
+    slice_width, slice_height = plan["slice_size"]
+    slice_pitch = plan["pitch"]
+    mesh = grid["mesh"]
+    width, spacing, pitch = mesh["width"], mesh["spacing"], mesh["pitch"]
+    half_pair = spacing // 2 + width
+    m6 = Tracks(grid["tracks"]["M6"], grid["reserved_every"])
+    m7 = Tracks(grid["tracks"]["M7"], grid["reserved_every"])
+
+    # Stack rows in the slice's frame: the slice's own, and the next ones into the channel beyond it
+    rows = list(grid["stack_rows"])
+    while rows[-1] + pitch <= slice_pitch + rows[0] - pitch // 2:
+        rows.append(rows[-1] + pitch)
+
+    north = sorted((s for s in plan["slices"].values() if s["arm"] == "north"), key=lambda s: s["origin"][1])
+    east = sorted((s for s in plan["slices"].values() if s["arm"] == "east"), key=lambda s: s["origin"][0])
+
+    # M8 rows: at the stack rows of each northern slice, then on down through the corner at the same pitch
+    m8 = []
+    for place in north:
+        for row in rows:
+            center = place["origin"][1] + row
+            if center + half_pair <= die_y:
+                m8 += [(net, 0, low, corner_x, high) for net, low, high in pair(center, width, spacing)]
+
+    # One narrower pair along the eastern strip, across the whole die, joins the two arms' meshes
+    strip_low = max(place["box"][3] for place in east)
+    strip_center = (strip_low + corner_y) // 2
+    m8 += [(net, 0, low, die_x, high) for net, low, high in pair(strip_center, mesh["strip_width"], spacing)]
+    strip_bottom = strip_center - spacing // 2 - mesh["strip_width"]
+
+    corner_rows = []
+    center = north[0]["origin"][1] + rows[0] - pitch
+    while center - half_pair >= 0:
+        if center + half_pair + spacing <= strip_bottom:
+            corner_rows.append(center)
+        center -= pitch
+    for center in corner_rows:
+        m8 += [(net, 0, low, corner_x, high) for net, low, high in pair(center, width, spacing)]
+
+    # Short M8 rows in the eastern channels, at the corner's rows, for the channels' own straps
+    for before, after in zip(east, east[1:]):
+        for center in corner_rows:
+            m8 += [(net, before["box"][2], low, after["box"][0], high) for net, low, high in pair(center, width, spacing)]
+
+    # M9 columns: at the stack rows of each eastern slice, and on west through the corner and the northern arm
+    m9 = []
+    for place in east:
+        for row in rows:
+            center = place["origin"][0] + row
+            if center + half_pair <= die_x:
+                m9 += [(net, low, 0, high, corner_y) for net, low, high in pair(center, width, spacing)]
+    center = east[0]["origin"][0] + rows[0] - pitch
+    while center - half_pair >= 0:
+        m9 += [(net, low, 0, high, die_y) for net, low, high in pair(center, width, spacing)]
+        center -= pitch
+
+    shapes = [(net, "M8", *box) for net, *box in m8] + [(net, "M9", *box) for net, *box in m9]
+
+    # Cut arrays where a row and a column of one net cross
+    crossings = []
+    for row_net, *row_box in m8:
+        for column_net, *column_box in m9:
+            if row_net != column_net:
+                continue
+            box = overlap(row_box, column_box)
+            if box is None:
+                continue
+            counts = [max(1, (box[i + 2] - box[i] - 2 * CUT_MARGIN - mesh["cut"]) // mesh["cut_pitch"] + 1) for i in (0, 1)]
+            crossings.append((row_net, *box, counts[1], counts[0]))
+
+    # Supply straps below the mesh: the slices' from their abstract, the top's own from its grid
+    strap_pins = [(name, shape) for name, pin in description["slice"]["pins"].items() if pin["use"] in ("POWER", "GROUND")
+                  for shape in pin["shapes"] if shape[0] == "M5"]
+    vertical_straps = [(net, tuple(box)) for net, *box in grid["straps"] if box[3] - box[1] > box[2] - box[0]]
+    horizontal_straps = []
+    owner = {}
+    for index, place in enumerate(north + east):
+        ox, oy = place["origin"]
+        for net, (_, x0, y0, x1, y1) in strap_pins:
+            if place["orientation"] == "R0":
+                box = (ox + x0, oy + y0, ox + x1, oy + y1)
+                vertical_straps.append((net, box))
+            else:
+                box = (ox + y0, oy + x0, ox + y1, oy + x1)
+                horizontal_straps.append((net, box))
+            owner[box] = place
+    feeds = {}
+
+    vias = []
+    stacks = []
+
+    # Share tracks between stacks wherever they can, so that fewer are lost to the buses
+    m6_taken, m7_taken = set(), set()
+
+    # Stack from a horizontal M5 strap to an M9 column: all four vias in one place, on free M6 and M7 tracks
+    for net, strap in horizontal_straps:
+        for column_net, *column in m9:
+            box = overlap(strap, column) if column_net == net else None
+            if box is None or box[2] - box[0] < 2 * LINE_MARGIN:
+                continue
+            center_y = (strap[1] + strap[3]) // 2
+            y6 = m6.free_near(center_y, center_y - STACK_TOLERANCE, center_y + STACK_TOLERANCE)
+            x7 = m7.free_near((column[0] + column[2]) // 2, box[0] + LINE_MARGIN, box[2] - LINE_MARGIN)
+            if y6 is None or x7 is None:
+                raise SystemExit(f"pdn.py: no free track for a stack on the {net} strap at y {center_y / dbu}")
+            shapes.append((net, "M6", x7 - M6_PAD_REACH, y6 - HALF_WIDTH["M6"], x7 + M6_PAD_REACH, y6 + HALF_WIDTH["M6"]))
+            shapes.append((net, "M7", x7 - HALF_WIDTH["M7"], y6 - M7_PAD_REACH, x7 + HALF_WIDTH["M7"], y6 + M7_PAD_REACH))
+            shapes.append((net, "M8", x7 - M8_PAD_REACH, y6 - HALF_WIDTH["M8"], x7 + M8_PAD_REACH, y6 + HALF_WIDTH["M8"]))
+            vias += [(net, "VIA56", x7, y6), (net, "VIA67", x7, y6), (net, "VIA78", x7, y6), (net, "VIA89", x7, y6)]
+            stacks.append(("M9", net, x7, y6))
+            place = owner[strap]
+            feeds.setdefault(place["index"], []).append((net, y6 - place["origin"][1], x7 - place["origin"][0]))
+            m6_taken.add(y6)
+            m7_taken.add(x7)
+
+    # Stack from a vertical M5 strap to an M8 row: V5 on the strap, then a short M6 jog to a free M7 track
+    for net, strap in vertical_straps:
+        for line_net, *line in m8:
+            box = overlap(strap, line) if line_net == net else None
+            if box is None or box[3] - box[1] < 2 * LINE_MARGIN:
+                continue
+            center_x = (strap[0] + strap[2]) // 2
+            y6 = m6.free_near((line[1] + line[3]) // 2, box[1] + LINE_MARGIN, box[3] - LINE_MARGIN, m6_taken)
+            x7 = m7.free_near(center_x, max(line[0] + LINE_MARGIN, center_x - JOG_REACH), min(line[2] - LINE_MARGIN, center_x + JOG_REACH), m7_taken)
+            if y6 is None or x7 is None:
+                raise SystemExit(f"pdn.py: no free track for a stack on the {net} strap at x {center_x / dbu}")
+            shapes.append((net, "M6", min(center_x, x7) - M6_PAD_REACH, y6 - HALF_WIDTH["M6"], max(center_x, x7) + M6_PAD_REACH, y6 + HALF_WIDTH["M6"]))
+            shapes.append((net, "M7", x7 - HALF_WIDTH["M7"], y6 - M7_PAD_REACH, x7 + HALF_WIDTH["M7"], y6 + M7_PAD_REACH))
+            vias += [(net, "VIA56", center_x, y6), (net, "VIA67", x7, y6), (net, "VIA78", x7, y6)]
+            stacks.append(("M8", net, x7, y6))
+            if strap in owner:
+                place = owner[strap]
+                feeds.setdefault(place["index"], []).append((net, center_x - place["origin"][0], y6 - place["origin"][1]))
+            m6_taken.add(y6)
+            m7_taken.add(x7)
+
+    # Compare where the stacks meet each slice's straps, in the slice's own frame; the reserved tracks' period
+    # does not divide the slice pitch, so the points may differ by a track from slice to slice
+    reference = sorted(feeds[north[0]["index"]], key=lambda f: (f[0], round(f[1] / 1000), round(f[2] / 1000)))
+    spread = 0
+    for index, points in feeds.items():
+        points = sorted(points, key=lambda f: (f[0], round(f[1] / 1000), round(f[2] / 1000)))
+        if len(points) != len(reference) or any(a[0] != b[0] for a, b in zip(points, reference)):
+            raise SystemExit(f"pdn.py: slice {index} gets {len(points)} stacks, slice {north[0]['index']} {len(reference)}")
+        spread = max([spread] + [max(abs(a[1] - b[1]), abs(a[2] - b[2])) for a, b in zip(points, reference)])
+    print(f"pdn.py: each slice gets {len(reference)} stacks; their points in the slice frame agree within {spread / dbu} um")
+    (results / "slice_feeds.json").write_text(json.dumps(
+        {"dbu": dbu, "spread": spread, "points": [{"net": net, "x": x, "y": y} for net, x, y in reference]}, indent=0))
+
+    # Refuse any stack pad on a reserved track
+    for net, layer, x0, y0, x1, y1 in shapes:
+        if layer == "M6" and m6.is_reserved((y0 + y1) // 2) or layer == "M7" and m7.is_reserved((x0 + x1) // 2):
+            raise SystemExit(f"pdn.py: a {net} stack pad lies on a reserved {layer} track")
+
+    # Count the tracks that stacks take from the buses over the first slice of each arm
+    first_north, first_east = north[0]["box"], east[0]["box"]
+    m7_lost = {x for _, _, x, y in stacks if first_north[0] <= x <= first_north[2] and y >= first_north[1]}
+    m6_lost = {y for _, _, x, y in stacks if first_east[1] <= y <= first_east[3] and x >= first_east[0]}
+    budget = plan["m7_over_first_north_slice"]
+    free = budget["free"] - len(m7_lost)
+    print(f"pdn.py: {len(m8)} M8 rows, {len(m9)} M9 columns, {len(crossings)} crossings, {len(stacks)} stacks")
+    print(f"pdn.py: stacks take {len(m7_lost)} M7 tracks over the first northern slice and {len(m6_lost)} M6 tracks "
+          f"over the first eastern slice; {free} M7 tracks stay free there, {budget['needed']} needed "
+          f"({100 * budget['needed'] / free:.0f}%)")
+
+    # Write the plan for the stage
+    lines = ["# Power mesh plan, written by flow/top/pdn.py", "", "set mesh_shapes {"]
+    lines += [f"    {{{' '.join(str(v) for v in shape)}}}" for shape in shapes]
+    lines += ["}", "", "set stack_vias {"]
+    lines += [f"    {{{' '.join(str(v) for v in via)}}}" for via in vias]
+    lines += ["}", "", "set mesh_crossings {"]
+    lines += [f"    {{{' '.join(str(v) for v in crossing)}}}" for crossing in crossings]
+    lines += ["}", ""]
+    (results / "pdn_plan.tcl").write_text("\n".join(lines))
+    summary = {"m8_lines": len(m8), "m9_lines": len(m9), "crossings": len(crossings), "stacks": len(stacks),
+               "m7_lost_over_first_north_slice": len(m7_lost), "m6_lost_over_first_east_slice": len(m6_lost),
+               "m7_free_after_stacks": free, "m7_needed": budget["needed"], "slice_feed_spread": spread}
+    (results / "pdn_plan.json").write_text(json.dumps(summary, indent=1))
+
+
+if __name__ == "__main__":
+    main()
