@@ -24,3 +24,38 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# Port budgets toward the tile buffer and toward the top, in both modes
+[[timing.port]]
+name = "tbuf_*"
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "quad_*"
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "pack_*"
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

@@ -45,3 +45,45 @@ scheme = "other"
 from = ["rst_n", "rst_axil_n"]
 modes = ["shift"]
 reason = "in test mode the reset ports drive the reset nets directly, under the tester's control"
+
+# Port budgets in shift mode, the same as in functional mode
+[[timing.port]]
+name = "rast_*"
+modes = ["shift"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "tbuf_*"
+modes = ["shift"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "lane_*"
+modes = ["shift"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift"]
+input_ns = [0.0, 1.18]
+output_ns = [0.0, 1.18]
+
+# Tester ports: scan data in both modes, resets in shift mode, where they act directly
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 0.7]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
