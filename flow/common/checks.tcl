@@ -75,3 +75,39 @@ proc check_supplies {args} {
   }
   puts "supply check: VDD and VSS connected"
 }
+
+# Worst setup and hold slack and their sums in each corner, in ps
+proc report_corner_slack {corners} {
+  set lines {}
+  foreach corner $corners {
+    set scene [sta::find_corner $corner]
+    lappend lines [format "%-5s setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %9.1f ps" $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  return [join $lines \n]
+}
+
+# Timing reports of a stage in each corner: summary, worst paths, clock tree and limits
+proc report_stage_timing {stage corners clock} {
+  set reports $::env(RESULTS)/reports
+  file mkdir $reports
+  set summary [open $reports/${stage}_summary.rpt w]
+  puts $summary [report_corner_slack $corners]
+  close $summary
+  foreach corner $corners {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > $reports/${stage}_${corner}_setup.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
+      > $reports/${stage}_${corner}_hold.rpt
+    report_clock_skew -corner $corner -digits 1 >> $reports/${stage}_summary.rpt
+    report_clock_skew -hold -corner $corner -digits 1 >> $reports/${stage}_summary.rpt
+    report_clock_latency -corner $corner -digits 1 >> $reports/${stage}_summary.rpt
+    set mean [mean_clock_arrival $clock $corner]
+    exec echo [format "%s mean insertion delay of %s at the registers %.1f ps" $corner $clock [expr {$mean}]] \
+      >> $reports/${stage}_summary.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout >> $reports/${stage}_summary.rpt
+  report_design_area >> $reports/${stage}_summary.rpt
+  puts [exec cat $reports/${stage}_summary.rpt]
+}

@@ -6,6 +6,10 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-# Draw cells, macros and pins without wires
-save_image -resolution 0.1 -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} [file normalize $::env(IMAGE)]
+# Draw cells, macros and pins, and the wires only where asked
+set wires [expr {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)}]
+set options {}
+foreach kind {Signal Clock Power Ground} {
+  lappend options -display_option [list Nets/$kind [expr {$wires ? "true" : "false"}]]
+}
+save_image -resolution 0.1 {*}$options [file normalize $::env(IMAGE)]

@@ -6,10 +6,12 @@ source flow/common/checks.tcl
 
 load_design
 read_constraints
+free_test_controls $test_control_ports
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal $signal_layers -clock [join $cts_layers -]
 set_dont_use $dont_use_cells
+apply_tool_settings
 
 set padded [padded_masters $padding_least_signal_pins]
 set_placement_padding -masters [dict keys $padded] -left $padding_sites -right $padding_sites
@@ -18,6 +20,13 @@ set_placement_padding -masters [dict keys $padded] -left $padding_sites -right $
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 repair_design
+
+# Check that the scan enable reaches its pins through a buffer tree
+set scan_enable_loads [llength [get_pins -of_objects [get_nets -of_objects [get_ports $scan_port_enable]] -filter "direction == input"]]
+puts "place: scan enable port net drives $scan_enable_loads pins"
+if {$scan_enable_loads > $scan_enable_fanout} {
+  error "place: scan enable drives $scan_enable_loads pins, no buffer tree"
+}
 
 # Legalise
 detailed_placement

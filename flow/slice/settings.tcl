@@ -12,6 +12,8 @@ set macro_master fakeregfile_64x64
 set staging_pattern {*staging*}
 set scoreboard_pattern {*scoreboard*}
 set macro_channel 14.04
+set macro_corridor 6.48
+set macro_pair_gap 1.08
 set macro_grid_y 2.16
 set least_row_length 14.0
 
@@ -29,15 +31,24 @@ set scan_chain_count 4
 set scan_exclude_patterns {*reset_sync*}
 set scan_port_enable scan_en
 set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_band_height 4.32
+set test_control_ports {scan_en}
+set scan_enable_fanout 32
 
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_strap_width 0.12
+set m5_strap_width 0.408
 set m5_strap_pitch 3.84
 set m5_strap_offset 0.96
 set stack_row_pitch 12.96
 set stack_row_offset 6.48
+set stack_line_offset 1.3
+set stack_line_reach 0.6
+set stack_strap_reach 0.03
+set top_track_offset 0.016
+set top_track_pitch 0.064
+set top_reserved_every 4
 
 # Placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*}
@@ -48,4 +59,23 @@ set place_density 0.62
 set clock_layer M5
 set cts_layers {M4 M5}
 set signal_layers M2-M5
-set scan_stitch_script ""
+set hold_room_width 3.0
+set hold_room_density 50
+
+# Clock tree
+set macro_clock_pins {rclk wclk}
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set cts_cluster_size 24
+set cts_cluster_diameter 20
+
+# Timing repair
+set timing_corners {slow fast}
+set setup_margin 0
+set hold_margin 15
+set routed_hold_margin 12
+
+# Routing and fill
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+  DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
