@@ -1,5 +1,6 @@
 # Slice partition sign-off
-include = "signoff/pwp_slice.limits.toml"
+# The IR run feeds the straps only at the top's via stacks, which the power-grid stage writes
+include = ["signoff/pwp_slice.limits.toml", "build/pwp_slice/power_sources.toml"]
 design = "designs/pwp_slice.json"
 
 [files]
