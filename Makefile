@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 include tools/flow.mk
 include tools/slice.mk
 include tools/top.mk
+include tools/check.mk
 include model/model.mk
 
 .DEFAULT_GOAL := place
@@ -29,3 +30,7 @@ bench:
 early: slice-global-place top-synth
 	$(SIGNOFF) run signoff/pwp_slice.toml --early $(pwp_slice_DIR)/global_place.def
 	$(SIGNOFF) run signoff/pwp_top.toml --early $(pwp_top_DIR)/synth/pwp_top.v
+
+# Equivalence, floorplan and scan checks
+.PHONY: check
+check: check-floorplan check-floorplan-faults check-equivalence check-equivalence-fault

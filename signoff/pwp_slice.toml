@@ -1,12 +1,15 @@
 # Slice partition sign-off
 # The IR run feeds the straps only at the top's via stacks, which the power-grid stage writes
-include = ["signoff/pwp_slice.limits.toml", "build/pwp_slice/power_sources.toml"]
+include = ["signoff/pwp_slice.limits.toml", "$build/pwp_slice/power_sources.toml"]
 design = "designs/pwp_slice.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/pwp_slice/synth/pwp_slice.v"
-def = "build/pwp_slice/final.def"
-gds = "build/pwp_slice/final.gds"
+synth = "$build/pwp_slice/synth/pwp_slice.v"
+def = "$build/pwp_slice/final.def"
+gds = "$build/pwp_slice/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,12 +1,15 @@
 # Top level sign-off
 include = "signoff/pwp_top.limits.toml"
 design = "designs/pwp_top.json"
+
+[vars]
+build = "build"
 patience = 3
 
 [files]
-synth = "build/pwp_top/synth/pwp_top.v"
-def = "build/pwp_top/final.def"
-gds = "build/pwp_top/final.gds"
+synth = "$build/pwp_top/synth/pwp_top.v"
+def = "$build/pwp_top/final.def"
+gds = "$build/pwp_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -22,9 +25,9 @@ model = ["tb/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "pwp_slice"
-lef = "build/pwp_slice/views/pwp_slice.lef"
-gds = "build/pwp_slice/final.gds"
-lib = { slow = "build/pwp_slice/views/pwp_slice_SS.lib", typical = "build/pwp_slice/views/pwp_slice_TT.lib", fast = "build/pwp_slice/views/pwp_slice_FF.lib" }
+lef = "$build/pwp_slice/views/pwp_slice.lef"
+gds = "$build/pwp_slice/final.gds"
+lib = { slow = "$build/pwp_slice/views/pwp_slice_SS.lib", typical = "$build/pwp_slice/views/pwp_slice_TT.lib", fast = "$build/pwp_slice/views/pwp_slice_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
