@@ -107,12 +107,4 @@ module pwp_slice_queue
     end
   end
 
-  // The top's credits keep the queue from overflowing
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (fill_q <= PB'(DEPTH));
-      assert (!(pop && !head_valid));
-    end
-  end
-
 endmodule

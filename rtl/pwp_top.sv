@@ -63,6 +63,7 @@ module pwp_top
 );
 
   logic                        core_reset_n;
+  logic                        check_enable;
   logic                        axil_reset_core_n;
   logic                        axil_reset_n;
   logic                        clk_axil;
@@ -146,6 +147,10 @@ module pwp_top
     .reset_out_n (core_reset_n)
   );
 
+  // Enable the internal checks only once the core reset has reached every flop
+  // The raw port covers the synchronizer's first cycles, whose output starts unknown.
+  assign check_enable = rst_n && core_reset_n;
+
   pwp_reset_sync u_reset_sync_divider (
     .clk         (clk),
     .test_mode   (test_mode),
@@ -193,6 +198,7 @@ module pwp_top
   pwp_top_distributor u_distributor (
     .clk               (clk),
     .reset_n           (core_reset_n),
+    .check_enable      (check_enable),
     .rast_valid        (rast_valid),
     .rast_eob          (rast_eob),
     .accept            (accept),
@@ -225,6 +231,7 @@ module pwp_top
   pwp_top_credits u_credits (
     .clk         (clk),
     .reset_n     (core_reset_n),
+    .check_enable (check_enable),
     .lane0_hit   (lane0_hit),
     .lane1_hit   (lane1_hit),
     .in_eob      (in_eob),
@@ -262,6 +269,7 @@ module pwp_top
   pwp_top_packer u_packer (
     .clk               (clk),
     .reset_n           (core_reset_n),
+    .check_enable      (check_enable),
     .ready_reg         (ready_reg),
     .ready_parity_reg  (ready_parity_reg),
     .eob_reg           (eob_reg),
@@ -293,6 +301,7 @@ module pwp_top
   pwp_top_lane u_lane (
     .clk             (clk),
     .reset_n         (core_reset_n),
+    .check_enable    (check_enable),
     .beat_reserve    (beat_reserve),
     .beat_slot_free  (beat_slot_free),
     .beat_write      (beat_write),

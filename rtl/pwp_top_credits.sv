@@ -5,6 +5,7 @@ module pwp_top_credits
 (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  check_enable,
 
   input  logic [NUM_SLICES-1:0] lane0_hit,
   input  logic [NUM_SLICES-1:0] lane1_hit,
@@ -50,7 +51,7 @@ module pwp_top_credits
 
   // Check that no queue can overflow
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (check_enable) begin
       for (int s = 0; s < NUM_SLICES; s++) begin
         assert (credit[s] <= CREDIT_BITS'(QUAD_QUEUE_DEPTH));
         assert (credit[s] + CREDIT_BITS'(quad_credit[s]) >= CREDIT_BITS'(lane0_hit[s]) + CREDIT_BITS'(lane1_hit[s]) + CREDIT_BITS'(in_eob));

@@ -5,6 +5,7 @@ module pwp_top_distributor
 (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          check_enable,
 
   // Rasterizer side
   input  logic [1:0]                    rast_valid,
@@ -170,7 +171,7 @@ module pwp_top_distributor
 
   // Check the open-bin and token rules
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (check_enable) begin
       assert (!(token_pending && (|in_valid || in_eob)));
       assert (ended_bins <= 2'd2);
       assert (!(retire && ended_bins == 2'd0));

@@ -3,6 +3,7 @@
 module pwp_top_lane (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         check_enable,
 
   // Beat slots
   input  logic         beat_reserve,
@@ -96,7 +97,7 @@ module pwp_top_lane (
 
   // Check the slot accounting
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (check_enable) begin
       assert (fill <= reserved);
       assert (!(beat_write && write_index >= COUNT_BITS'(DEPTH)));
     end

@@ -5,6 +5,7 @@ module pwp_top_packer
 (
   input  logic                       clk,
   input  logic                       reset_n,
+  input  logic                       check_enable,
 
   // Registered slice reports
   input  logic [NUM_SLICES-1:0]      ready_reg,
@@ -321,7 +322,7 @@ module pwp_top_packer
 
   // Check the response timing and the pool
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (check_enable) begin
       assert (!command[SLICE_PACK_LATENCY].take0 || pack_rsp_valid[command[SLICE_PACK_LATENCY].slice0]);
       assert (!command[SLICE_PACK_LATENCY].take1 || pack_rsp_valid[command[SLICE_PACK_LATENCY].slice1]);
       assert (!(close && (half_open || beat_index != 2'd0) && !plan.commit));
