@@ -4,7 +4,7 @@ pwp_top_DIR ?= $(BUILD)/pwp_top
 pwp_top_RTL ?= rtl/pwp_pkg.sv $(filter-out rtl/pwp_pkg.sv,$(wildcard rtl/*.sv))
 pwp_top_SDC ?= constraints/pwp_top_func.sdc
 pwp_top_FLOW := flow/top
-pwp_top_FLOW_DEPS := $(pwp_top_FLOW)/settings.tcl $(wildcard flow/common/*.tcl)
+pwp_top_FLOW_DEPS := $(pwp_top_FLOW)/settings.tcl $(pwp_top_FLOW)/constraints.tcl $(wildcard flow/common/*.tcl)
 
 # Slice views and stack rows from the slice flow
 pwp_slice_DIR ?= $(BUILD)/pwp_slice
@@ -12,6 +12,8 @@ SLICE_VIEWS ?= $(pwp_slice_DIR)/views
 SLICE_STACKS ?= $(pwp_slice_DIR)/via_stacks.tcl
 SLICE_LEF ?= $(SLICE_VIEWS)/pwp_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/pwp_slice_SS.lib
+SLICE_LIB_FAST ?= $(SLICE_VIEWS)/pwp_slice_FF.lib
+SLICE_GDS ?= $(pwp_slice_DIR)/final.gds
 
 # Synthesis with the slices as black boxes timed by their view
 $(pwp_top_DIR)/synth/pwp_top.v: $(pwp_top_RTL) $(pwp_top_SDC) $(SLICE_LIB_SLOW) tools/synth_top.tcl tools/top.mk
@@ -24,21 +26,33 @@ $(pwp_top_DIR)/synth/pwp_top.v: $(pwp_top_RTL) $(pwp_top_SDC) $(SLICE_LIB_SLOW) 
 	$(SYNTHESIS) tools/synth_top.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	@grep -h "^Cell count\|^SLVT" $(@D)/summary.rpt || true
 
-# Layout stages; every stage reads the slice's abstract and timing view
+# Layout stages; every stage reads the slice's abstract and its SS view, and from the clock tree on its FF view too
 # The stage rule expands the LEF and Liberty lists when it is called, so the slice's views join them around the calls.
 cell_macro_lefs := $(MACRO_LEFS)
 cell_ss_libs := $(SS_LIBS)
+cell_ff_libs := $(FF_LIBS)
 MACRO_LEFS := $(cell_macro_lefs) $(SLICE_LEF)
 SS_LIBS := $(cell_ss_libs) $(SLICE_LIB_SLOW)
+FF_LIBS := $(cell_ff_libs) $(SLICE_LIB_FAST)
 $(eval $(call layout_stage,pwp_top,floorplan,$(pwp_top_DIR)/synth/pwp_top.v))
 $(eval $(call layout_stage,pwp_top,pdn,$(pwp_top_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pwp_top,place,$(pwp_top_DIR)/pdn.odb))
+$(eval $(call layout_stage,pwp_top,cts,$(pwp_top_DIR)/place.odb))
+$(eval $(call layout_stage,pwp_top,global_route,$(pwp_top_DIR)/cts.odb))
+$(eval $(call layout_stage,pwp_top,route,$(pwp_top_DIR)/global_route.odb))
+$(eval $(call layout_stage,pwp_top,final,$(pwp_top_DIR)/route.odb))
 MACRO_LEFS := $(cell_macro_lefs)
 SS_LIBS := $(cell_ss_libs)
+FF_LIBS := $(cell_ff_libs)
 $(pwp_top_DIR)/floorplan.odb: $(pwp_top_FLOW)/floorplan.py
 $(pwp_top_DIR)/pdn.odb: $(pwp_top_FLOW)/pdn.py $(SLICE_STACKS)
 $(pwp_top_DIR)/pdn.odb: export SLICE_STACKS := $(SLICE_STACKS)
 $(pwp_top_DIR)/floorplan.odb $(pwp_top_DIR)/pdn.odb $(pwp_top_DIR)/place.odb: $(SLICE_LEF) $(SLICE_LIB_SLOW)
+$(pwp_top_DIR)/place.odb: $(pwp_top_FLOW)/scan.tcl
+$(pwp_top_DIR)/cts.odb $(pwp_top_DIR)/global_route.odb $(pwp_top_DIR)/route.odb $(pwp_top_DIR)/final.odb: \
+  $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+$(pwp_top_DIR)/cts.odb: export SLICE_LIB_SLOW := $(SLICE_LIB_SLOW)
+$(pwp_top_DIR)/cts.odb: export SLICE_LIB_FAST := $(SLICE_LIB_FAST)
 
 # Pictures of each stage's DEF, whole and at the notch corner
 $(pwp_top_DIR)/%.png: $(pwp_top_DIR)/%.odb $(pwp_top_FLOW)/image.tcl
@@ -53,3 +67,39 @@ top-pdn: $(pwp_top_DIR)/pdn.odb $(pwp_top_DIR)/pdn.png
 top-place: $(pwp_top_DIR)/place.odb $(pwp_top_DIR)/place.png
 top-images: $(pwp_top_DIR)/floorplan.png $(pwp_top_DIR)/pdn.png $(pwp_top_DIR)/place.png
 top-ci: top-place
+
+# Final database and netlist; the mesh layers get their resistance in the final stage
+$(pwp_top_DIR)/final.def $(pwp_top_DIR)/final.v: $(pwp_top_DIR)/final.odb
+
+# Parasitics of the final database and the routed timing of both corners, in a session of its own
+$(pwp_top_DIR)/final.spef: $(pwp_top_DIR)/final.odb $(pwp_top_FLOW)/parasitics.tcl $(pwp_top_FLOW_DEPS) $(pwp_top_SDC) \
+  $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+	@echo "parasitics: pwp_top"
+	@LEVEL=pwp_top STAGE=parasitics RESULTS=$(pwp_top_DIR) INPUT=$(pwp_top_DIR)/final.odb SDC_FILE=$(pwp_top_SDC) \
+	FLOW_DIR=$(pwp_top_FLOW) LIB_FILES="$(SS_LIBS) $(SLICE_LIB_SLOW)" FAST_LIB_FILES="$(FF_LIBS) $(SLICE_LIB_FAST)" \
+	TECH_LEF=$(TECH_LEF) PYTHON=$(PYTHON) \
+	$(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(pwp_top_DIR)/parasitics.log $(pwp_top_FLOW)/parasitics.tcl \
+	> /dev/null 2>&1 || (grep -h "ERROR\|Error" $(pwp_top_DIR)/parasitics.log | tail -20; rm -f $@; exit 1)
+
+# GDS: the final DEF streamed by KLayout with the cells' layouts and the slice's GDS merged in; the slice's register
+# files have no layout and stay empty cells
+$(pwp_top_DIR)/final.gds: $(pwp_top_DIR)/final.odb $(SLICE_GDS)
+	@echo "gds: pwp_top"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	--output $(pwp_top_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF) \
+	--reference-dir $(abspath $(pwp_top_DIR)) > $(pwp_top_DIR)/gds.log 2>&1
+	@GDS_ALLOW_EMPTY="$(GDS_EMPTY_CELLS)" $(KLAYOUT) -zz -rd design_name=pwp_top -rd in_def=$(pwp_top_DIR)/final.def \
+	-rd in_files="$(CELL_GDS) $(SLICE_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(pwp_top_DIR)/klayout.lyt \
+	-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(pwp_top_DIR)/gds.log 2>&1 || (tail -20 $(pwp_top_DIR)/gds.log; exit 1)
+	@grep -h "ERROR" $(pwp_top_DIR)/gds.log && exit 1 || true
+
+# Routed picture with the signal and clock wires and without the supply mesh, so that slices and channels show
+$(pwp_top_DIR)/final.png: export IMAGE_WIRES := 1
+
+.PHONY: top-cts top-global-route top-route top-final top-gds top-spef
+top-cts: $(pwp_top_DIR)/cts.odb
+top-global-route: $(pwp_top_DIR)/global_route.odb
+top-route: $(pwp_top_DIR)/route.odb
+top-final: $(pwp_top_DIR)/final.gds $(pwp_top_DIR)/final.png $(pwp_top_DIR)/final.spef
+top-gds: $(pwp_top_DIR)/final.gds
+top-spef: $(pwp_top_DIR)/final.spef
