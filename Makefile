@@ -34,3 +34,26 @@ early: slice-global-place top-synth
 # Equivalence, floorplan and scan checks
 .PHONY: check
 check: check-floorplan check-floorplan-faults check-equivalence check-equivalence-fault
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: slice-gds slice-views top-final
+	@mkdir -p $(HANDOFF)/pwp_slice $(HANDOFF)/pwp_top
+	cp $(pwp_slice_DIR)/final.gds $(pwp_slice_DIR)/final.v $(pwp_slice_DIR)/final.spef $(HANDOFF)/pwp_slice/
+	cp $(pwp_slice_DIR)/views/pwp_slice.lef $(pwp_slice_DIR)/views/pwp_slice_*.lib $(HANDOFF)/pwp_slice/
+	cp constraints/pwp_slice_func.sdc constraints/pwp_slice_shift.sdc $(HANDOFF)/pwp_slice/
+	cp $(pwp_top_DIR)/final.gds $(pwp_top_DIR)/final.v $(pwp_top_DIR)/final.spef $(HANDOFF)/pwp_top/
+	cp constraints/pwp_top_func.sdc constraints/pwp_top_shift.sdc $(HANDOFF)/pwp_top/
+	@echo "handoff: views of both levels in $(HANDOFF)"
+
+# Every level from a clean checkout to GDS, then the sign-off command and the project's own checks
+.PHONY: signoff
+# Run every part to its end and fail afterwards, so that one run lists every miss
+signoff: handoff
+	status=0; \
+	$(SIGNOFF) run signoff/pwp_slice.toml -D build=$(BUILD) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/pwp_top.toml -D build=$(BUILD) -j $(THREADS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

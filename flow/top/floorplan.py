@@ -12,10 +12,11 @@ STRIP_LEAST = 4.32
 ARM_START_MARGIN = 1.08
 EDGE_PIN_MARGIN = 2.0
 PIN_DEPTH = 0.3
-ROW_HALO = (0.432, 0.27)
 
-# Offset of an M6 track from a supply strap's centre that still lands a stack's first via on the strap (dbu)
-STACK_TOLERANCE = 33
+# Width of the pins on the notch edges, just over the end-of-line width of M4 and M5: the router takes the notch for
+# an obstruction, and a narrower pin's end against it breaks the end-of-line rules, which no wire mends
+NOTCH_PIN_WIDTH = 0.036
+ROW_HALO = (0.432, 0.27)
 
 # Port groups on the outer edges, in order along each edge
 WEST_GROUPS = ["axil_", "rst_axil_n", "clk_axil_out", "clk", "rst_n", "rast_", "scan_", "test_mode"]
@@ -111,13 +112,23 @@ def main():
     east_residue = common_residue(east_centers, m4_step)
     south_residue = common_residue(south_centers, m5_step)
 
+    # Keep every slice origin on a whole period of the reserved M6 and M7 tracks, so that the slice's via stack points,
+    # which its record gives on its own free tracks, land on free tracks of the top in every slice and both arms;
+    # the slice's tracks start where the top's do
+    m6_origin, _, m6_step = tracks["M6"]["y"]
+    m7_origin, _, m7_step = tracks["M7"]["x"]
+    every = description["reserved_every"]
+    if (m6_origin, m6_step) != (m7_origin, m7_step):
+        raise SystemExit("floorplan.py: M6 and M7 tracks differ, so a transposed slice cannot keep its stack points")
+    reserved_period = [(m6_step * every, 0)]
+
     # North arm in R0: east pins on M4 rows of y, south pins on M5 columns of x
-    north_along = [(m4_step, m4_origin - east_residue), (site_height, 0)]
-    north_cross = [(m5_step, m5_origin - south_residue)]
+    north_along = [(m4_step, m4_origin - east_residue), (site_height, 0)] + reserved_period
+    north_cross = [(m5_step, m5_origin - south_residue)] + reserved_period
 
     # East arm transposed: east pins face north on M5 columns, south pins face west on M4 rows
-    east_along = [(m5_step, m5_origin - east_residue), (site_width, 0)]
-    east_cross = [(m4_step, m4_origin - south_residue)]
+    east_along = [(m5_step, m5_origin - east_residue), (site_width, 0)] + reserved_period
+    east_cross = [(m4_step, m4_origin - south_residue)] + reserved_period
 
     # Place slices along each arm with equal channels, at most the limit
     along_rules = north_along + east_along
@@ -129,22 +140,6 @@ def main():
     north_cross_at = last_at_most(corner_x - um(STRIP_LEAST) - slice_width, north_cross)
     east_cross_at = last_at_most(corner_y - um(STRIP_LEAST) - slice_width, east_cross)
 
-    # Move the east arm's slices down by pin grid steps until every supply strap, which runs along the arm there,
-    # has a free M6 track close enough to its centre for a via stack
-    m6_origin, _, m6_step = tracks["M6"]["y"]
-    every = description["reserved_every"]
-    strap_centers = [(shape[1] + shape[3]) // 2 for name, pin in slice_pins.items() if pin["use"] in ("POWER", "GROUND")
-                     for shape in pin["shapes"] if shape[0] == "M5"]
-    def strap_has_track(center):
-        for k in range((center - STACK_TOLERANCE - m6_origin) // m6_step, (center + STACK_TOLERANCE - m6_origin) // m6_step + 2):
-            if k % every and abs(m6_origin + k * m6_step - center) <= STACK_TOLERANCE:
-                return True
-        return False
-    cross_period = math.lcm(*[modulus for modulus, _ in east_cross])
-    while not all(strap_has_track(east_cross_at + center) for center in strap_centers):
-        east_cross_at -= cross_period
-        if east_cross_at < 0:
-            raise SystemExit("floorplan.py: no east arm position gives every supply strap a free M6 track")
     if north_cross_at < 0 or east_cross_at < 0:
         raise SystemExit("floorplan.py: the slice does not fit across an arm with its strip")
 
@@ -182,9 +177,9 @@ def main():
         layer, x0, y0, x1, y1 = signal_pins[pin]["shapes"][0]
         center = transform(place["orientation"], place["origin"], (x0 + x1) // 2, (y0 + y1) // 2)
         if place["tbuf_side"] == "east":
-            pin_places.append((port, "M4", corner_x - um(PIN_DEPTH) // 2, center[1], um(PIN_DEPTH), m4_step // 2))
+            pin_places.append((port, "M4", corner_x - um(PIN_DEPTH) // 2, center[1], um(PIN_DEPTH), um(NOTCH_PIN_WIDTH)))
         else:
-            pin_places.append((port, "M5", center[0], corner_y - um(PIN_DEPTH) // 2, m5_step // 2, um(PIN_DEPTH)))
+            pin_places.append((port, "M5", center[0], corner_y - um(PIN_DEPTH) // 2, um(NOTCH_PIN_WIDTH), um(PIN_DEPTH)))
         placed.add(port)
 
     # Spread the other ports along the corner's west and south edges, grouped by interface

@@ -10,9 +10,6 @@ M7_PAD_REACH = 120
 M8_PAD_REACH = 120
 HALF_WIDTH = {"M6": 16, "M7": 16, "M8": 20}
 
-# Offset of an M6 track from a horizontal strap's centre that still lands the first via on the strap (dbu)
-STACK_TOLERANCE = 33
-
 # Margin of a stack inside the line it lands on, and of a cut array inside its crossing (dbu)
 LINE_MARGIN = 150
 
@@ -36,6 +33,11 @@ class Tracks:
         if not candidates:
             return None
         return min(candidates, key=lambda position: (position not in taken, abs(position - target), position))
+
+    def is_free(self, position):
+        """On a track of this layer that is not reserved."""
+        k, rest = divmod(position - self.origin, self.step)
+        return rest == 0 and 0 <= k < self.count and k % self.every != 0
 
     def is_reserved(self, position):
         k, rest = divmod(position - self.origin, self.step)
@@ -63,17 +65,18 @@ def main():
     die_x, die_y = plan["die"]
     corner_x, corner_y = plan["notch_corner"]
     slice_width, slice_height = plan["slice_size"]
-    slice_pitch = plan["pitch"]
     mesh = grid["mesh"]
     width, spacing, pitch = mesh["width"], mesh["spacing"], mesh["pitch"]
     half_pair = spacing // 2 + width
     m6 = Tracks(grid["tracks"]["M6"], grid["reserved_every"])
     m7 = Tracks(grid["tracks"]["M7"], grid["reserved_every"])
 
-    # Stack rows in the slice's frame: the slice's own, and the next ones into the channel beyond it
+    # Stack rows in the slice's frame: the slice's own, and one in the middle of the channel beyond it for the
+    # channel's straps, where a pair fits between the slices
     rows = list(grid["stack_rows"])
-    while rows[-1] + pitch <= slice_pitch + rows[0] - pitch // 2:
-        rows.append(rows[-1] + pitch)
+    channel_row = slice_height + plan["channel"] // 2
+    if plan["channel"] >= 2 * half_pair + 2 * LINE_MARGIN:
+        rows.append(channel_row)
 
     north = sorted((s for s in plan["slices"].values() if s["arm"] == "north"), key=lambda s: s["origin"][1])
     east = sorted((s for s in plan["slices"].values() if s["arm"] == "east"), key=lambda s: s["origin"][0])
@@ -132,52 +135,46 @@ def main():
             counts = [max(1, (box[i + 2] - box[i] - 2 * CUT_MARGIN - mesh["cut"]) // mesh["cut_pitch"] + 1) for i in (0, 1)]
             crossings.append((row_net, *box, counts[1], counts[0]))
 
-    # Supply straps below the mesh: the slices' from their abstract, the top's own from its grid
-    strap_pins = [(name, shape) for name, pin in description["slice"]["pins"].items() if pin["use"] in ("POWER", "GROUND")
-                  for shape in pin["shapes"] if shape[0] == "M5"]
+    # The top's own straps from its grid; the slices' straps get their stacks at the points of the slice's record
     vertical_straps = [(net, tuple(box)) for net, *box in grid["straps"] if box[3] - box[1] > box[2] - box[0]]
-    horizontal_straps = []
-    owner = {}
-    for index, place in enumerate(north + east):
-        ox, oy = place["origin"]
-        for net, (_, x0, y0, x1, y1) in strap_pins:
-            if place["orientation"] == "R0":
-                box = (ox + x0, oy + y0, ox + x1, oy + y1)
-                vertical_straps.append((net, box))
-            else:
-                box = (ox + y0, oy + x0, ox + y1, oy + x1)
-                horizontal_straps.append((net, box))
-            owner[box] = place
-    feeds = {}
-
     vias = []
     stacks = []
 
-    # Share tracks between stacks wherever they can, so that fewer are lost to the buses
+    def full_stack(net, x, y, top_layer):
+        """Pads and vias from an M5 strap to an M8 line or an M9 column, all at one point."""
+        shapes.append((net, "M6", x - M6_PAD_REACH, y - HALF_WIDTH["M6"], x + M6_PAD_REACH, y + HALF_WIDTH["M6"]))
+        shapes.append((net, "M7", x - HALF_WIDTH["M7"], y - M7_PAD_REACH, x + HALF_WIDTH["M7"], y + M7_PAD_REACH))
+        vias.extend([(net, "VIA56", x, y), (net, "VIA67", x, y), (net, "VIA78", x, y)])
+        if top_layer == "M9":
+            shapes.append((net, "M8", x - M8_PAD_REACH, y - HALF_WIDTH["M8"], x + M8_PAD_REACH, y + HALF_WIDTH["M8"]))
+            vias.append((net, "VIA89", x, y))
+        stacks.append((top_layer, net, x, y))
+
+    # Put a stack on every point of the slice's record in each slice, turned into the top's frame; each point must
+    # land on free M6 and M7 tracks and inside a mesh line of its net
+    record = grid["slice_stacks"]
+    if not record:
+        raise SystemExit("pdn.py: the slice's via stack record lists no stack positions")
+    for place in north + east:
+        ox, oy = place["origin"]
+        for net, points in record.items():
+            for sx, sy in points:
+                if place["orientation"] == "R0":
+                    x, y, layer, lines = ox + sx, oy + sy, "M8", m8
+                else:
+                    x, y, layer, lines = ox + sy, oy + sx, "M9", m9
+                if not (m6.is_free(y) and m7.is_free(x)):
+                    raise SystemExit(f"pdn.py: the {net} stack at ({sx / dbu}, {sy / dbu}) of {place['index']} misses a free M6 or M7 track")
+                if not any(line_net == net and line[0] <= x <= line[2] and line[1] <= y <= line[3] for line_net, *line in lines):
+                    raise SystemExit(f"pdn.py: the {net} stack at ({sx / dbu}, {sy / dbu}) of {place['index']} lies on no {layer} line of its net")
+                full_stack(net, x, y, layer)
+    print(f"pdn.py: {sum(len(points) for points in record.values())} stacks a slice at the points of the slice's record")
+    (results / "slice_feeds.json").write_text(json.dumps(
+        {"dbu": dbu, "points": [{"net": net, "x": x, "y": y} for net, points in record.items() for x, y in points]}, indent=0))
+
+    # Stack from each of the top's own vertical M5 straps to an M8 row: V5 on the strap, then a short M6 jog to a free
+    # M7 track, sharing tracks between stacks wherever they can, so that fewer are lost to the buses
     m6_taken, m7_taken = set(), set()
-
-    # Stack from a horizontal M5 strap to an M9 column: all four vias in one place, on free M6 and M7 tracks
-    for net, strap in horizontal_straps:
-        for column_net, *column in m9:
-            box = overlap(strap, column) if column_net == net else None
-            if box is None or box[2] - box[0] < 2 * LINE_MARGIN:
-                continue
-            center_y = (strap[1] + strap[3]) // 2
-            y6 = m6.free_near(center_y, center_y - STACK_TOLERANCE, center_y + STACK_TOLERANCE)
-            x7 = m7.free_near((column[0] + column[2]) // 2, box[0] + LINE_MARGIN, box[2] - LINE_MARGIN)
-            if y6 is None or x7 is None:
-                raise SystemExit(f"pdn.py: no free track for a stack on the {net} strap at y {center_y / dbu}")
-            shapes.append((net, "M6", x7 - M6_PAD_REACH, y6 - HALF_WIDTH["M6"], x7 + M6_PAD_REACH, y6 + HALF_WIDTH["M6"]))
-            shapes.append((net, "M7", x7 - HALF_WIDTH["M7"], y6 - M7_PAD_REACH, x7 + HALF_WIDTH["M7"], y6 + M7_PAD_REACH))
-            shapes.append((net, "M8", x7 - M8_PAD_REACH, y6 - HALF_WIDTH["M8"], x7 + M8_PAD_REACH, y6 + HALF_WIDTH["M8"]))
-            vias += [(net, "VIA56", x7, y6), (net, "VIA67", x7, y6), (net, "VIA78", x7, y6), (net, "VIA89", x7, y6)]
-            stacks.append(("M9", net, x7, y6))
-            place = owner[strap]
-            feeds.setdefault(place["index"], []).append((net, y6 - place["origin"][1], x7 - place["origin"][0]))
-            m6_taken.add(y6)
-            m7_taken.add(x7)
-
-    # Stack from a vertical M5 strap to an M8 row: V5 on the strap, then a short M6 jog to a free M7 track
     for net, strap in vertical_straps:
         for line_net, *line in m8:
             box = overlap(strap, line) if line_net == net else None
@@ -192,24 +189,8 @@ def main():
             shapes.append((net, "M7", x7 - HALF_WIDTH["M7"], y6 - M7_PAD_REACH, x7 + HALF_WIDTH["M7"], y6 + M7_PAD_REACH))
             vias += [(net, "VIA56", center_x, y6), (net, "VIA67", x7, y6), (net, "VIA78", x7, y6)]
             stacks.append(("M8", net, x7, y6))
-            if strap in owner:
-                place = owner[strap]
-                feeds.setdefault(place["index"], []).append((net, center_x - place["origin"][0], y6 - place["origin"][1]))
             m6_taken.add(y6)
             m7_taken.add(x7)
-
-    # Compare where the stacks meet each slice's straps, in the slice's own frame; the reserved tracks' period
-    # does not divide the slice pitch, so the points may differ by a track from slice to slice
-    reference = sorted(feeds[north[0]["index"]], key=lambda f: (f[0], round(f[1] / 1000), round(f[2] / 1000)))
-    spread = 0
-    for index, points in feeds.items():
-        points = sorted(points, key=lambda f: (f[0], round(f[1] / 1000), round(f[2] / 1000)))
-        if len(points) != len(reference) or any(a[0] != b[0] for a, b in zip(points, reference)):
-            raise SystemExit(f"pdn.py: slice {index} gets {len(points)} stacks, slice {north[0]['index']} {len(reference)}")
-        spread = max([spread] + [max(abs(a[1] - b[1]), abs(a[2] - b[2])) for a, b in zip(points, reference)])
-    print(f"pdn.py: each slice gets {len(reference)} stacks; their points in the slice frame agree within {spread / dbu} um")
-    (results / "slice_feeds.json").write_text(json.dumps(
-        {"dbu": dbu, "spread": spread, "points": [{"net": net, "x": x, "y": y} for net, x, y in reference]}, indent=0))
 
     # Refuse any stack pad on a reserved track
     for net, layer, x0, y0, x1, y1 in shapes:
@@ -238,7 +219,7 @@ def main():
     (results / "pdn_plan.tcl").write_text("\n".join(lines))
     summary = {"m8_lines": len(m8), "m9_lines": len(m9), "crossings": len(crossings), "stacks": len(stacks),
                "m7_lost_over_first_north_slice": len(m7_lost), "m6_lost_over_first_east_slice": len(m6_lost),
-               "m7_free_after_stacks": free, "m7_needed": budget["needed"], "slice_feed_spread": spread}
+               "m7_free_after_stacks": free, "m7_needed": budget["needed"]}
     (results / "pdn_plan.json").write_text(json.dumps(summary, indent=1))
 
 

@@ -67,8 +67,13 @@ foreach via_name {VIA56 VIA67 VIA78 VIA89} {
     lappend vias $via_name [json_array {*}$shapes]
 }
 source $::env(SLICE_STACKS)
+set record {}
+foreach {net_name points} [list VDD [expr {[info exists slice_stacks_vdd] ? $slice_stacks_vdd : {}}] VSS [expr {[info exists slice_stacks_vss] ? $slice_stacks_vss : {}}]] {
+    lappend record $net_name [json_array {*}[lmap point $points { json_array {*}[lmap value $point { expr {round($value * $dbu)} }] }]]
+}
 set description [json_object \
     straps [json_array {*}$straps] tracks [json_object {*}$tracks] reserved_every $reserved_every \
+    slice_stacks [json_object {*}$record] \
     vias [json_object {*}$vias] stack_rows [json_array {*}[lmap row $slice_stack_rows { expr {round($row * $dbu)} }]] \
     mesh [json_object width [expr {round($mesh_width * $dbu)}] spacing [expr {round($mesh_spacing * $dbu)}] \
         pitch [expr {round($mesh_pitch * $dbu)}] strip_width [expr {round($strip_mesh_width * $dbu)}] \

@@ -14,6 +14,18 @@ set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# Swap in scan flops and chain them in name order, so that every chain port has its load before the ports are buffered
+source $::env(FLOW_DIR)/scan.tcl
+source flow/common/chains.tcl
+set scan_flops [lsort -dictionary [swap_scan_flops $scan_port_enable $scan_exclude_patterns]]
+set share [expr {int(ceil([llength $scan_flops] / double($scan_chain_count)))}]
+set chains {}
+for {set c 0} {$c < $scan_chain_count} {incr c} {
+    lappend chains [lrange $scan_flops [expr {$c * $share}] [expr {($c + 1) * $share - 1}]]
+}
+connect_top_chains $chains $scan_first_port
+global_connect
+
 # Pad flops and cells with five or more signal pins by one site on each side
 set block [ord::get_db_block]
 set padded {}
@@ -35,6 +47,15 @@ buffer_ports
 
 # Place
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Stitch the chains again by location and write their order
+set chains [order_chains_by_location $scan_flops $scan_chain_count $scan_band_height]
+connect_top_chains $chains $scan_first_port
+set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $slice_master ? [$inst getName] : [continue]} }]
+check_top_chains $chains $scan_exclude_patterns [lsort -dictionary $slices] $slice_chain_count
+write_top_chains $chains $scan_first_port [lsort -dictionary $slices] $slice_chain_count $::env(RESULTS)/scan_chains.txt
+
+# Repair with the scan enable free, so that it gets a buffer tree
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -43,6 +64,29 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Confirm the scan enable's tree: its port drives one buffer, and count the tree's buffers and inverters and its largest fanout
+set enable_loads [llength [[[$block findBTerm $scan_port_enable] getNet] getITerms]]
+if {$enable_loads != 1} {
+    error "place: the scan enable port drives $enable_loads pins"
+}
+set tree_nets [list [[$block findBTerm $scan_port_enable] getNet]]
+set tree_buffers 0
+set largest_fanout 0
+while {[llength $tree_nets]} {
+    set net [lindex $tree_nets 0]
+    set tree_nets [lrange $tree_nets 1 end]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set largest_fanout [expr {max($largest_fanout, [llength $loads])}]
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            incr tree_buffers
+            lappend tree_nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+puts "place: scan enable tree of $tree_buffers buffers and inverters, largest fanout $largest_fanout"
 
 # Report with the test controls held as the functional mode holds them
 set_case_analysis 0 [get_ports $case_ports]

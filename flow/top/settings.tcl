@@ -25,6 +25,14 @@ set strip_mesh_width 1.0
 set mesh_cut 0.04
 set mesh_cut_pitch 0.114
 
+# Scan: four chains of the top's own flops on ports 32 to 35, after the slices' four each
+set scan_chain_count 4
+set scan_first_port 32
+set slice_chain_count 4
+set scan_exclude_patterns {*reset_sync*}
+set scan_port_enable scan_en
+set scan_band_height 4.32
+
 # Placement
 set padding_sites 1
 set padding_least_signal_pins 5
@@ -32,3 +40,28 @@ set place_density 0.55
 set clock_layer M7
 set case_ports {test_mode scan_en}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*}
+
+# Clock tree: the slices' clock pins are sinks that carry their insertion delay, so the tree builder delays the top's
+# registers by it
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 30
+set cts_cluster_size 24
+set cts_cluster_diameter 20
+set timing_corners {slow fast}
+set slice_clock_delay_cell BUFx4_ASAP7_75t_L
+set slice_clock_delay_least 15
+
+# Timing repair
+set setup_margin 0
+set hold_margin 10
+
+# Routing and fill
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+    DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+
+# Final reports: the mesh layers' resistance from the extraction rules, which the platform leaves out
+set mesh_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Detailed routing: wall time after which a route that does not close stops with its violations left
+set route_time_limit 1200
