@@ -33,10 +33,14 @@ set_input_delay {*}$outside -min 0 $tbuf_inputs
 set_output_delay {*}$outside -max 410 $tbuf_outputs
 set_output_delay {*}$outside -min 0 $tbuf_outputs
 
-# Scan chain ends
-set_input_delay {*}$outside -max 700 [get_ports {scan_in[*] scan_en scan_mode}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] scan_en scan_mode}]
-set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]
+# Test controls, held by case analysis above
+set_input_delay {*}$outside -max 700 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
+
+# Scan chain ends, which nothing samples while scan_en is low, so they get the whole period
+set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # On-chip variation

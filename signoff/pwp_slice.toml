@@ -55,8 +55,16 @@ input_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_ns = [0.0, 0.7]
 output_ns = [0.0, 0.7]
+
+# Chain ends in functional mode, which nothing outside samples
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # Drivers and loads of every port
 [[timing.port]]

@@ -77,8 +77,16 @@ output_ns = [0.0, 1.18]
 # Tester ports: scan data in both modes, resets in shift mode, where they act directly
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_ns = [0.0, 0.7]
 output_ns = [0.0, 0.7]
+
+# Chain ends in functional mode, which nothing outside samples
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "rst_*"
