@@ -1,0 +1,110 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command, with the commit that it ran on. Slack is in ps at the SS
+corner for setup and at the FF corner for hold, negative when missed. Placement figures use ideal clocks. A record
+follows for each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 8 16 9 9 9 9 9 18
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - slice-01
+     - c8139c8
+     - slice
+     - placement
+     - +72
+     - 0
+     - +19
+     - --
+     - --
+     - 11,663 cells, 40% of the first-cut core
+   * - slice-02
+     - 0e40167
+     - slice
+     - placement
+     - met
+     - 0
+     - met
+     - --
+     - --
+     - 13,140 cells, 43.3%
+   * - slice-03
+     - f55281b
+     - slice
+     - power grid, failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 224 rows, 9,275 um2 core
+   * - slice-04
+     - d23d8f8
+     - slice
+     - routed GDS
+     - +46.7
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 50.9% routed
+   * - signoff-slice-01
+     - 2cf7671
+     - slice
+     - full sign-off, FAIL
+     - +63.3
+     - 0
+     - +10.6
+     - --
+     - 0
+     - 50.85%
+   * - top-01
+     - f47d37a
+     - top
+     - placement
+     - +93
+     - 0
+     - --
+     - --
+     - --
+     - 21,217 cells, stand-in slice view
+   * - early-top-01
+     - d575981
+     - top
+     - early sign-off, PARTIAL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - constraints of both modes pass
+   * - top-02
+     - 8d3210c
+     - top
+     - detailed route, failed
+     - -60.0
+     - -1,106
+     - +11.8
+     - 0
+     - 54,243
+     - 36,330 own cells, 4,549 um2
+
+The records:
+
+.. toctree::
+
+   slice-02-size
+   slice-03-outline
+   signoff-slice-01
+   top-02-routing
