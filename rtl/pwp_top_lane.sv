@@ -30,9 +30,11 @@ module pwp_top_lane (
   output logic         warp_issued
 );
 
-  // Cover the five cycles from a reserved slot to the first cycle its beat can leave, plus one
-  localparam int DEPTH = 6;
+  // Cover the six cycles from a reserved slot to the first cycle its beat can leave, plus one
+  localparam int DEPTH = 7;
+  localparam int STORE = DEPTH - 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int POINTER_BITS = $clog2(STORE);
 
   typedef struct packed {
     logic [255:0] data1;
@@ -43,19 +45,25 @@ module pwp_top_lane (
     logic         last;
   } beat_t;
 
-  beat_t                 entry [DEPTH];
-  beat_t                 incoming;
-  logic [COUNT_BITS-1:0] fill;
-  logic [COUNT_BITS-1:0] reserved;
-  logic                  pop;
-  logic [COUNT_BITS-1:0] write_index;
+  beat_t                   entry [STORE];
+  beat_t                   incoming;
+  beat_t                   oldest;
+  beat_t                   head;
+  logic                    head_valid;
+  logic                    head_load;
+  logic                    head_fill;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   stored;
+  logic [COUNT_BITS-1:0]   reserved;
+  logic                    pop;
 
   assign incoming = '{data1: beat_data1, data0: beat_data0, quad1: beat_quad1, quad0: beat_quad0,
                       valid1: beat_valid1, last: beat_last};
 
-  assign lane_valid = (fill != '0) && reset_n;
+  assign lane_valid = head_valid && reset_n;
   assign pop = lane_valid && lane_ready;
-  assign warp_issued = pop && entry[0].last;
+  assign warp_issued = pop && head.last;
 
   // Reserve a slot per planned beat, freed when the beat leaves
   always_ff @(posedge clk) begin
@@ -68,38 +76,71 @@ module pwp_top_lane (
 
   assign beat_slot_free = reserved < COUNT_BITS'(DEPTH);
 
-  // Shift out at the head so the lane port is driven by flops
-  assign write_index = fill - COUNT_BITS'(pop);
-
+  // Write every beat at the write pointer
+  // Only the head register waits on lane_ready; the stored entries never shift.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (beat_write && (write_index == COUNT_BITS'(i))) begin
+    for (int i = 0; i < STORE; i++) begin
+      if (beat_write && (write_pointer == POINTER_BITS'(i))) begin
         entry[i] <= incoming;
-      end else if (pop && (i < DEPTH - 1)) begin
-        entry[i] <= entry[(i < DEPTH - 1) ? i + 1 : i];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      fill <= '0;
-    end else begin
-      fill <= fill + COUNT_BITS'(beat_write) - COUNT_BITS'(pop);
+  // Pick the oldest stored beat
+  always_comb begin
+    oldest = entry[0];
+    for (int i = 1; i < STORE; i++) begin
+      if (read_pointer == POINTER_BITS'(i)) begin
+        oldest = entry[i];
+      end
     end
   end
 
-  assign lane_data = {entry[0].data1, entry[0].data0};
-  assign lane_quad0 = entry[0].quad0;
-  assign lane_quad1 = entry[0].quad1;
-  assign lane_quad_valid = {entry[0].valid1, 1'b1};
-  assign lane_last = entry[0].last;
+  // Refill the head from the oldest stored beat, or straight from the packer when none is stored
+  // A beat that goes straight to the head was also written at the write pointer, so the read pointer
+  // steps over that copy.
+  assign head_load = !head_valid || lane_ready;
+  assign head_fill = (stored != '0) || beat_write;
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head <= (stored != '0) ? oldest : incoming;
+    end
+  end
+
+  // Advance the pointers and the stored count
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_valid <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored <= '0;
+    end else begin
+      if (head_load) begin
+        head_valid <= head_fill;
+      end
+      if (beat_write) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(STORE - 1)) ? '0 : write_pointer + POINTER_BITS'(1);
+      end
+      if (head_load && head_fill) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(STORE - 1)) ? '0 : read_pointer + POINTER_BITS'(1);
+      end
+      stored <= stored + COUNT_BITS'(beat_write) - COUNT_BITS'(head_load && head_fill);
+    end
+  end
+
+  assign lane_data = {head.data1, head.data0};
+  assign lane_quad0 = head.quad0;
+  assign lane_quad1 = head.quad1;
+  assign lane_quad_valid = {head.valid1, 1'b1};
+  assign lane_last = head.last;
 
   // Check the slot accounting
   always_ff @(posedge clk) begin
     if (check_enable) begin
-      assert (fill <= reserved);
-      assert (!(beat_write && write_index >= COUNT_BITS'(DEPTH)));
+      assert (stored + COUNT_BITS'(head_valid) <= reserved);
+      assert (!(beat_write && stored >= COUNT_BITS'(STORE)));
+      assert (!(stored != '0 && !head_valid));
     end
   end
 

@@ -56,9 +56,7 @@ module pwp_top_packer
     logic [2:0] slice0;
     logic       take1;
     logic [2:0] slice1;
-    logic       half_start;
     logic       commit;
-    logic       from_hold;
     logic       last;
   } command_t;
 
@@ -87,6 +85,7 @@ module pwp_top_packer
   logic                  end_allowed;
   logic                  warp_full;
   command_t              plan;
+  logic                  half_start;
   logic                  close;
   logic [NUM_SLICES-1:0] request;
 
@@ -95,8 +94,6 @@ module pwp_top_packer
   logic [32:0]           select_quad1;
   logic [255:0]          select_data0;
   logic [255:0]          select_data1;
-  logic [32:0]           hold_quad;
-  logic [255:0]          hold_data;
 
   // Find the lowest set bit
   function automatic logic [2:0] lowest(input logic [NUM_SLICES-1:0] bits);
@@ -138,6 +135,7 @@ module pwp_top_packer
   // every warp that is started has a quad left to continue it.
   always_comb begin
     plan = '0;
+    half_start = 1'b0;
     close = 1'b0;
     if (!half_open) begin
       if (found_two) begin
@@ -154,7 +152,7 @@ module pwp_top_packer
         if (total >= TOTAL_BITS'(2)) begin
           plan.take0 = 1'b1;
           plan.slice0 = first_slice;
-          plan.half_start = 1'b1;
+          half_start = 1'b1;
         end else if (beat_slot_free && end_allowed) begin
           plan.take0 = 1'b1;
           plan.slice0 = first_slice;
@@ -170,7 +168,6 @@ module pwp_top_packer
         plan.take1 = 1'b1;
         plan.slice1 = first_slice;
         plan.commit = 1'b1;
-        plan.from_hold = 1'b1;
         plan.last = warp_full || (total == TOTAL_BITS'(1));
         close = bin_done && (total == TOTAL_BITS'(1));
       end
@@ -204,7 +201,7 @@ module pwp_top_packer
       if (plan.commit) begin
         beat_index <= plan.last ? 2'd0 : beat_index + 2'd1;
       end
-      if (plan.half_start) begin
+      if (half_start) begin
         half_open <= 1'b1;
       end else if (plan.commit) begin
         half_open <= 1'b0;
@@ -304,21 +301,30 @@ module pwp_top_packer
   assign select_quad1 = pack_rsp_quad[33*command[SLICE_PACK_LATENCY].slice1 +: 33];
   assign select_data1 = pack_rsp_data[256*command[SLICE_PACK_LATENCY].slice1 +: 256];
 
-  // Hold lane 0 of a beat that takes two cycles
+  // Register the selected quads before the lane stage
+  // The wire from a slice's output flop and the select take the whole cycle. Lane 0 loads only
+  // with a quad of its own, so it also holds the first half of a beat that takes two cycles.
   always_ff @(posedge clk) begin
-    if (command[SLICE_PACK_LATENCY].half_start) begin
-      hold_quad <= select_quad0;
-      hold_data <= select_data0;
+    if (command[SLICE_PACK_LATENCY].take0) begin
+      beat_quad0 <= select_quad0;
+      beat_data0 <= select_data0;
+    end
+    beat_quad1 <= select_quad1;
+    beat_data1 <= select_data1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_write <= 1'b0;
+    end else begin
+      beat_write <= command[SLICE_PACK_LATENCY].commit;
     end
   end
 
-  assign beat_write = command[SLICE_PACK_LATENCY].commit;
-  assign beat_quad0 = command[SLICE_PACK_LATENCY].from_hold ? hold_quad : select_quad0;
-  assign beat_data0 = command[SLICE_PACK_LATENCY].from_hold ? hold_data : select_data0;
-  assign beat_quad1 = select_quad1;
-  assign beat_data1 = select_data1;
-  assign beat_valid1 = command[SLICE_PACK_LATENCY].take1;
-  assign beat_last = command[SLICE_PACK_LATENCY].last;
+  always_ff @(posedge clk) begin
+    beat_valid1 <= command[SLICE_PACK_LATENCY].take1;
+    beat_last <= command[SLICE_PACK_LATENCY].last;
+  end
 
   // Check the response timing and the pool
   always_ff @(posedge clk) begin
