@@ -132,8 +132,9 @@ module pwp_top_lane (
   assign lane_data = {head.data1, head.data0};
   assign lane_quad0 = head.quad0;
   assign lane_quad1 = head.quad1;
-  assign lane_quad_valid = {head.valid1, 1'b1};
-  assign lane_last = head.last;
+  // Drive the beat's control bits low between beats, since the head's payload has no reset
+  assign lane_quad_valid = lane_valid ? {head.valid1, 1'b1} : 2'b00;
+  assign lane_last = lane_valid && head.last;
 
   // Check the slot accounting
   always_ff @(posedge clk) begin
