@@ -1,0 +1,174 @@
+# Project checks beside sign-off
+
+SIMULATOR ?= poppy
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_TIMEOUT ?= 1800
+CHECK_PYTHON ?= timeout $(CHECK_TIMEOUT) $(VIEWER) -python -exit -no_splash
+CHECK_CASES ?= tests/cases/check_faults.tsv
+CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+SEQ_MODEL ?= $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MACRO_MODEL ?= tb/fakeregfile_64x64.sv
+
+# The checks read the databases as they stand and fail on a missing one; build the levels first
+ROUTED_SLICE_DEF ?= $(pwp_slice_DIR)/final.def
+ROUTED_TOP_DEF ?= $(pwp_top_DIR)/final.def
+SLICE_NETLIST ?= $(pwp_slice_DIR)/final.v
+SLICE_SPEF ?= $(pwp_slice_DIR)/final.spef
+SLICE_CHAINS ?= $(pwp_slice_DIR)/scan_chains.txt
+TOP_CHAINS ?= $(pwp_top_DIR)/scan_chains.txt
+CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF)
+SLICE_LEVEL = --level slice $(ROUTED_SLICE_DEF) flow/slice/settings.tcl
+TOP_LEVEL = --level top $(ROUTED_TOP_DEF) flow/top/settings.tcl
+
+# Top netlist and parasitics for flat timing: the final ones, or an estimate from a stage's database
+FLAT_TOP_STAGE ?= final
+FLAT_DIR ?= $(CHECKS_DIR)/flat
+FLAT_TOP_NETLIST ?= $(pwp_top_DIR)/$(FLAT_TOP_STAGE).v
+FLAT_ESTIMATE ?= $(if $(filter final,$(FLAT_TOP_STAGE)),,1)
+ifeq ($(FLAT_ESTIMATE),1)
+FLAT_TOP_SPEF ?= $(FLAT_DIR)/top_$(FLAT_TOP_STAGE).spef
+else
+FLAT_TOP_SPEF ?= $(pwp_top_DIR)/final.spef
+endif
+FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
+
+# Four-state simulation of the RTL, and of the synthesized netlists
+FOUR_STATE_RTL = rtl/pwp_pkg.sv $(filter-out rtl/pwp_pkg.sv,$(wildcard rtl/*.sv))
+FOUR_STATE_OPTIONS = --top pwp_xcheck_tb -nospecify --threads $(THREADS)
+
+.PHONY: checks checks-faults check-rules check-targets check-flat-timing check-four-state check-four-state-netlist \
+  check-scan-shift check-cell-models
+checks: check-rules check-targets check-flat-timing check-four-state check-scan-shift
+
+# Manufacturability rules on both routed levels
+check-rules:
+	@echo "rules: $(ROUTED_SLICE_DEF) and $(ROUTED_TOP_DEF)"
+	@$(CHECK_PYTHON) checks/rules.py $(SLICE_LEVEL) $(TOP_LEVEL) --lef $(CHECK_LEFS) --report $(CHECKS_DIR)/rules.rpt
+
+# Utilization, channels and SLVT share from the routed levels
+check-targets:
+	@echo "targets: $(ROUTED_SLICE_DEF) and $(ROUTED_TOP_DEF)"
+	@$(CHECK_PYTHON) checks/targets.py layout $(SLICE_LEVEL) $(TOP_LEVEL) --lef $(CHECK_LEFS) \
+	  --report $(CHECKS_DIR)/targets.rpt
+
+# One timing session a mode and corner: $(1) mode, $(2) corner, $(3) libraries, $(4) slice parasitics, $(5) output
+define flat_session
+	@echo "flat timing: $(1) at $(2)"
+	@mkdir -p $(5)
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(5) FLAT_SLICES="$(FLAT_SLICES)" FLAT_MACROS=fakeregfile_64x64 \
+	FLAT_LIBS="$(3)" FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	FLAT_SDC=constraints/pwp_top_$(1).sdc FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(4) \
+	timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(5)/session.log checks/flat_timing.tcl \
+	  > /dev/null 2>&1; status=$$?; grep -h "^flat timing: setup\|^flat timing: annotation\|^flat timing: [0-9]* register\|^flat timing: done" \
+	  $(5)/session.log; if [ $$status -ne 0 ]; then grep -h "Error\|ERROR\|no file" $(5)/session.log | tail -3; \
+	  echo "flat timing: $(1) at $(2) did not finish (exit $$status)"; fi
+endef
+
+check-flat-timing:
+	$(if $(filter 1,$(FLAT_ESTIMATE)),$(estimate_top_spef))
+	@rm -rf $(FLAT_DIR)/func_SS $(FLAT_DIR)/func_FF $(FLAT_DIR)/shift_SS $(FLAT_DIR)/shift_FF
+	@echo "flat timing: top $(FLAT_TOP_NETLIST) with $(FLAT_TOP_SPEF), slices $(SLICE_NETLIST) with $(SLICE_SPEF)"
+	$(call flat_session,func,SS,$(SS_LIBS),$(SLICE_SPEF),$(FLAT_DIR)/func_SS)
+	$(call flat_session,func,FF,$(FF_LIBS),$(SLICE_SPEF),$(FLAT_DIR)/func_FF)
+	$(call flat_session,shift,SS,$(SS_LIBS),$(SLICE_SPEF),$(FLAT_DIR)/shift_SS)
+	$(call flat_session,shift,FF,$(FF_LIBS),$(SLICE_SPEF),$(FLAT_DIR)/shift_FF)
+	@$(PYTHON) checks/targets.py timing --flat $(FLAT_DIR) --report $(FLAT_DIR)/timing.rpt
+
+# Parasitics estimated from the global routes of an earlier top database, while the routed one is missing
+define estimate_top_spef
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat timing: estimating the top's parasitics from $(pwp_top_DIR)/$(FLAT_TOP_STAGE).odb"
+	@ESTIMATE_LIBS="$(SS_LIBS) $(SLICE_LIB_SLOW)" ESTIMATE_DB=$(pwp_top_DIR)/$(FLAT_TOP_STAGE).odb \
+	ESTIMATE_SPEF=$(FLAT_TOP_SPEF) timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) \
+	  -log $(FLAT_DIR)/estimate_$(FLAT_TOP_STAGE).log checks/estimate_spef.tcl > /dev/null 2>&1 \
+	  || (tail -5 $(FLAT_DIR)/estimate_$(FLAT_TOP_STAGE).log; exit 1)
+endef
+
+# Kit cell models in every threshold flavor, as run-time copies
+check-cell-models: $(CHECKS_DIR)/cells/cells.f
+$(CHECKS_DIR)/cells/cells.f: checks/cell_models.py
+	@$(PYTHON) checks/cell_models.py --models $(CELL_MODELS) --out $(@D)
+
+# Four-state run of the RTL from the unknown state through both resets
+check-four-state:
+	@mkdir -p $(CHECKS_DIR)/four_state/rtl
+	@echo "four-state: RTL of pwp_top from the unknown state"
+	@cd $(CHECKS_DIR)/four_state/rtl && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim $(abspath $(SEQ_MODEL) $(MACRO_MODEL) $(FOUR_STATE_RTL)) \
+	  $(abspath tb/pwp_xcheck_tb.sv) $(FOUR_STATE_OPTIONS) > sim.log 2>&1; status=$$?; \
+	  grep -h "^xcheck\|ERROR\|FATAL" sim.log; grep -q "^xcheck: pass" sim.log && [ $$status -eq 0 ]
+
+# The same on the synthesized netlists of both levels with the kit's cell models
+check-four-state-netlist: $(CHECKS_DIR)/cells/cells.f
+	@mkdir -p $(CHECKS_DIR)/four_state/netlist
+	@echo "four-state: synthesized netlists of pwp_top and pwp_slice from the unknown state"
+	@cd $(CHECKS_DIR)/four_state/netlist && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -f $(abspath $<) $(abspath $(MACRO_MODEL)) \
+	  $(abspath $(pwp_slice_DIR)/synth/pwp_slice.v $(pwp_top_DIR)/synth/pwp_top.v tb/pwp_xcheck_tb.sv) \
+	  $(FOUR_STATE_OPTIONS) > sim.log 2>&1; status=$$?; \
+	  grep -h "^xcheck\|ERROR\|FATAL" sim.log; grep -q "^xcheck: pass" sim.log && [ $$status -eq 0 ]
+
+# Shift a pattern through every chain of a level's final netlist: $(1) level, $(2) netlists, $(3) chain options,
+# $(4) defines
+define scan_shift
+	@mkdir -p $(CHECKS_DIR)/scan/$(1)
+	@echo "scan shift: $(1)"
+	@$(PYTHON) checks/scan_chains.py --level $(1) $(3) --out $(CHECKS_DIR)/scan/$(1)
+	@cd $(CHECKS_DIR)/scan/$(1) && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -f $(abspath $(CHECKS_DIR)/cells/cells.f) $(abspath $(MACRO_MODEL) $(2)) \
+	  $(abspath tb/pwp_scan_tb.sv) +incdir+. $(4) --top pwp_scan_tb -nospecify --threads $(THREADS) > sim.log 2>&1; \
+	  status=$$?; grep -h "^scan shift\|ERROR" sim.log | grep -v "cycles, "; \
+	  grep -q "^scan shift: pass" sim.log && [ $$status -eq 0 ]
+endef
+
+check-scan-shift: $(CHECKS_DIR)/cells/cells.f
+	$(call scan_shift,slice,$(SLICE_NETLIST),--chains $(SLICE_CHAINS) --netlist $(SLICE_NETLIST),)
+	$(call scan_shift,top,$(SLICE_NETLIST) $(pwp_top_DIR)/final.v,--chains $(TOP_CHAINS) \
+	  --netlist $(pwp_top_DIR)/final.v --slice-chains $(SLICE_CHAINS) --slice-netlist $(SLICE_NETLIST),+define+SCAN_TOP)
+
+# Fault runs: each damages one input as its case says, runs the check on it, and passes only when the check fails
+# with the case's message
+CHECK_FAULTS := $(shell grep -v '^\#' $(CHECK_CASES) 2>/dev/null | cut -f1)
+CHECK_FAULTS_DIR ?= $(CHECKS_DIR)/faults
+fault_check = $(shell grep '^$(1)	' $(CHECK_CASES) | cut -f2)
+
+checks-faults: $(addprefix check-fault-,$(CHECK_FAULTS))
+
+check-fault-%: $(CHECKS_DIR)/cells/cells.f
+	@$(PYTHON) checks/faults.py prepare --cases $(CHECK_CASES) --case $* --out $(CHECK_FAULTS_DIR)/$* \
+	  --slice-def $(ROUTED_SLICE_DEF) --top-def $(ROUTED_TOP_DEF) --slice-spef $(SLICE_SPEF) \
+	  --slice-netlist $(SLICE_NETLIST) --slice-chains $(SLICE_CHAINS) --lef $(CHECK_LEFS)
+	$(call fault_run_$(call fault_check,$*),$(CHECK_FAULTS_DIR)/$*)
+	@$(PYTHON) checks/faults.py judge --out $(CHECK_FAULTS_DIR)/$* --status $$(cat $(CHECK_FAULTS_DIR)/$*/status) \
+	  --log $(CHECK_FAULTS_DIR)/$*/run.log $(CHECK_FAULTS_DIR)/$*/report.rpt
+
+# Each check on the damaged input in folder $(1); the exit status is kept for the judgement
+define fault_layout
+	@input=$$(cat $(1)/input.txt); \
+	case $$input in *top.def) level="--level top $$input flow/top/settings.tcl";; \
+	  *) level="--level slice $$input flow/slice/settings.tcl";; esac; \
+	$(CHECK_PYTHON) checks/$(2) $$level --lef $(CHECK_LEFS) --report $(1)/report.rpt > $(1)/run.log 2>&1; \
+	echo $$? > $(1)/status; grep -v "^\[INFO\|^\[WARNING" $(1)/run.log | grep -v "^    VIOLATION" | head -40
+endef
+
+fault_run_rules = $(call fault_layout,$(1),rules.py)
+fault_run_targets = $(call fault_layout,$(1),targets.py layout)
+
+define fault_run_flat
+	$(if $(filter 1,$(FLAT_ESTIMATE)),$(estimate_top_spef))
+	$(call flat_session,func,SS,$(SS_LIBS),$$(cat $(1)/input.txt),$(1)/func_SS)
+	@$(PYTHON) checks/targets.py timing --flat $(1) --session func_SS --report $(1)/report.rpt > $(1)/run.log 2>&1; \
+	echo $$? > $(1)/status; cat $(1)/run.log
+endef
+
+define fault_run_scan
+	@mkdir -p $(1)/run
+	@$(PYTHON) checks/scan_chains.py --level slice --chains $(SLICE_CHAINS) --netlist $(SLICE_NETLIST) --out $(1)/run
+	@cd $(1)/run && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -f $(abspath $(CHECKS_DIR)/cells/cells.f) $(abspath $(MACRO_MODEL)) \
+	  $$(cat ../input.txt) $(abspath tb/pwp_scan_tb.sv) +incdir+. --top pwp_scan_tb -nospecify --threads $(THREADS) \
+	  > ../run.log 2>&1; echo $$? > ../status; grep -h "^scan shift\|ERROR" ../run.log | grep -v "cycles, " | head -12
+endef
+
+define fault_run_xcheck
+	@mkdir -p $(1)/run
+	@rtl=$$(cat $(1)/input.txt); cd $(1)/run && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim $(abspath $(SEQ_MODEL) $(MACRO_MODEL)) \
+	  $$rtl/pwp_pkg.sv $$(ls $$rtl/*.sv | grep -v pwp_pkg.sv) $(abspath tb/pwp_xcheck_tb.sv) $(FOUR_STATE_OPTIONS) \
+	  > ../run.log 2>&1; echo $$? > ../status; grep -h "^xcheck" ../run.log | head -20
+endef
