@@ -8,6 +8,7 @@ include tools/flow.mk
 include tools/slice.mk
 include tools/top.mk
 include tools/check.mk
+include tools/checks.mk
 include model/model.mk
 
 .DEFAULT_GOAL := place

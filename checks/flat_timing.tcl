@@ -1,0 +1,98 @@
+# Flat timing across the hierarchy
+
+set started [clock seconds]
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out_dir $::env(FLAT_OUT)
+set slices $::env(FLAT_SLICES)
+file mkdir $out_dir
+puts "flat timing: mode $mode, corner $corner"
+
+# Stop on a missing input before reading any
+foreach name {FLAT_SLICE_NETLIST FLAT_TOP_NETLIST FLAT_SDC FLAT_TOP_SPEF FLAT_SLICE_SPEF} {
+    if {![file isfile $::env($name)]} {
+        error "flat timing: no file $::env($name)"
+    }
+}
+
+# Read the corner's libraries and both levels' netlists, and link the top from Liberty alone
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design pwp_top
+puts "flat timing: linked pwp_top with [llength $slices] slices, [llength [get_cells -hierarchical *]] cells"
+
+# Read the mode's constraints with the clock tree built, so that port budgets count from the registers' arrival
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# Derate the register files further, because their library is typical only
+set register_files [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64" *]
+set_timing_derate -early 0.90 -cell_delay $register_files
+set_timing_derate -late 1.10 -cell_delay $register_files
+puts "flat timing: [llength $register_files] register files derated by 10%"
+
+# Read the parasitics of the top, then of each slice under its instance
+read_spef $::env(FLAT_TOP_SPEF)
+foreach slice $slices {
+    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+    puts "flat timing: parasitics of $slice read"
+}
+
+# Count the drivers that the parasitics leave out, and list them
+report_parasitic_annotation -report_unannotated > $out_dir/unannotated.rpt
+with_output_to_variable annotation {report_parasitic_annotation}
+puts "flat timing: annotation: [join [lmap line [split [string trim $annotation] \n] {string trim $line}] { }]"
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "flat timing: no count of unannotated drivers"
+}
+
+# Report the worst paths, then slack and totals
+set report $out_dir/paths.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 >> $report
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+puts [format "flat timing: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
+    $setup_wns $setup_tns $hold_wns $hold_tns]
+
+# Record the clock arrival at every rising-edge register clock pin of the core clock and the clocks made from it,
+# midway between early and late; register files are listed apart
+set arrivals [open $out_dir/clock_arrivals.txt w]
+set registers 0
+set rise [lindex [[get_clocks clk] waveform] 0]
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    set macro [expr {[get_property $cell ref_name] in $::env(FLAT_MACROS)}]
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        error "flat timing: no rising clock arrival at [get_full_name $pin]"
+    }
+    puts $arrivals [format "%s %s %.3f" [expr {$macro ? "macro" : $clock}] [get_full_name $pin] \
+        [expr {($early + $late) / 2 - $rise}]]
+    incr registers [expr {!$macro}]
+    if {$registers % 10000 == 0} {
+        puts "flat timing: $registers register clock arrivals"
+    }
+}
+close $arrivals
+puts "flat timing: $registers register clock arrivals written"
+
+# Write the figures for the targets check
+set summary [open $out_dir/summary.txt w]
+puts $summary "mode $mode"
+puts $summary "corner $corner"
+puts $summary "top_spef $::env(FLAT_TOP_SPEF)"
+puts $summary [format "setup_wns %.3f" $setup_wns]
+puts $summary [format "setup_tns %.3f" $setup_tns]
+puts $summary [format "hold_wns %.3f" $hold_wns]
+puts $summary [format "hold_tns %.3f" $hold_tns]
+puts $summary "registers $registers"
+puts $summary "unannotated $unannotated"
+close $summary
+puts "flat timing: done in [expr {[clock seconds] - $started}] s"

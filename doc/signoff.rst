@@ -1,0 +1,275 @@
+=============================
+Riohacha-PWP sign-off checks
+=============================
+
+Riohacha-PWP is signed off as two levels. The slice ``pwp_slice`` is hardened once and placed eight times, and the
+top ``pwp_top`` holds the eight copies as hard blocks beside its own logic. The sign-off command checks each level
+alone, with the slice seen from the top through its Liberty view, and it neither traces scan chains nor knows the
+yield team's rules. The project's own checks described here cover that remainder. You run them after both levels
+are routed, and the design is signed off only when the command passes at both levels and every one of these checks
+passes too.
+
+
+Project checks
+==============
+
+Each check reads the routed databases, the final netlists and the parasitics as they stand in ``build/pwp_slice``
+and ``build/pwp_top``. It never rebuilds them, and it fails when an input is missing, a tool stops or a line of its
+input cannot be parsed. Every check prints its progress and writes a report under ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Check
+     - Command
+     - What it holds
+   * - Manufacturability rules
+     - ``make check-rules``
+     - The three rules of the yield team on the routed DEF of both levels, with zero violations of each rule at
+       each level. The rules are listed below.
+   * - Targets
+     - ``make check-targets``
+     - Slice utilization after routing, the channels between slices and the SLVT share of each level.
+   * - Flat timing
+     - ``make check-flat-timing``
+     - Setup at SS and hold at FF in the functional and the shift mode across the whole hierarchy, and the skew of
+       the core clock over the registers of all levels.
+   * - Four-state simulation
+     - ``make check-four-state``
+     - No control output of ``pwp_top`` is unknown once the resets have acted, starting from an unknown state.
+   * - Scan shift
+     - ``make check-scan-shift``
+     - Every scan chain of both final netlists shifts a pattern from ``scan_in`` to ``scan_out`` without a wrong
+       bit, and has the length that the chain file states.
+
+``make checks`` runs all five in turn. ``make check-four-state-netlist`` runs the four-state testbench on the
+synthesized netlists of both levels as well.
+
+
+Manufacturability rules
+-----------------------
+
+The rules are checked on ``final.def`` of each level, read with the kit's LEFs and the slice's abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Rule
+     - How it is checked
+   * - Padding
+     - A flop (``DFF*`` or ``SDF*``) or a cell with five or more signal pins has no other cell closer than one site
+       (0.054 um) to its left or right edge in the same row. Fill and decap cells are not counted, because they take
+       the free sites after routing and have no signal pins. Tap cells and every logic, buffer and clock cell count.
+   * - Clock layers
+     - The clock tree is traced from the ``clk`` port through buffers, inverters and clock gates. A net that drives
+       a register, clock gate, macro or port pin is at the leaf level, and every other net of the tree is above it.
+       Those nets must run on M4 and M5 in the slice and on M6 and M7 at the top. A wire on another layer is a pin
+       stub, and allowed, when it lies within 1.0 um of a pin of its own net. The report gives the wire length of
+       the nets above the leaf level on every layer, and the part of it that is stubs.
+   * - Reserved tracks
+     - Every fourth M6 and M7 track in the layer's own direction, counted from the first track of the DEF's
+       ``TRACKS`` grid, is reserved over the whole outline. No wire or via shape of any net, supply nets included,
+       may overlap a reserved track, taken as the layer's minimum width about the track. At the slice the grid must
+       match ``top_track_offset`` and ``top_track_pitch`` of its settings, so that the reserved tracks line up with
+       the top's.
+
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Target
+     - Limit
+     - How it is measured
+   * - Slice utilization, routed
+     - at most 53%
+     - The area of all standard cells, taps, buffers and the six register files of ``final.def`` over the core,
+       the bounding box of the rows. Fill and decap cells are not counted.
+   * - Channels between slices
+     - at most 12 um
+     - The gap between neighbouring slices along each arm of the top's ``final.def``.
+   * - SLVT share
+     - at most 35%
+     - SLVT cells among the cells with signal pins of each level's ``final.def``, the top's own cells for the top.
+   * - Core-domain skew
+     - at most 100 ps
+     - The spread of the core clock's arrival, midway between early and late, over every register clocked by
+       ``clk`` in the slices and the top, from the flat timing sessions of the functional mode at SS and at FF.
+       The register files are listed apart and not counted.
+
+
+Flat timing
+-----------
+
+Flat timing reads ``final.v`` of the top and of the slice, links ``pwp_top`` with all eight slices from Liberty,
+and reads the top's SPEF and the slice's SPEF once for each instance ``u_slice0`` to ``u_slice7``. It runs one
+session for each mode and corner: ``func`` and ``shift`` with the top's constraints of that mode, each at SS for
+setup and at FF for hold. The register files get a further 10% derate, because their library is typical only, so
+figures that rest on them are estimates. Each session writes its worst paths, the drivers without parasitics, the
+clock arrival at every register and a summary to ``build/checks/flat/MODE_CORNER``.
+
+While the routed top has no SPEF, you can time it from an earlier stage with
+``make check-flat-timing FLAT_TOP_STAGE=global_route``, or from the routed database with ``FLAT_ESTIMATE=1``. The
+top's parasitics are then estimated from the global routes of that database, and the report names the file, so
+such figures are estimates too.
+
+
+Four-state simulation
+---------------------
+
+The testbench ``tb/pwp_xcheck_tb.sv`` runs the RTL of ``pwp_top`` from an unknown state, with no register set.
+Both resets are asserted at time zero and released after their minimum lengths, ``rst_axil_n`` after 8 cycles of
+``clk_axil_out`` and ``rst_n`` after 128 cycles of ``clk``. Data inputs stay unknown while their valid is low. After
+the resets the testbench sends eight pairs of quads and one register write and read.
+
+From the fourth cycle of each clock after the resets assert, which covers the synchronizer and the output register,
+it checks in every cycle that none of these outputs is unknown or floating: ``rast_ready``, ``tbuf_req_valid``,
+``lane_valid``, ``lane_quad_valid``, ``lane_last``, ``clk_axil_out`` (while ``clk`` is high), ``axil_awready``,
+``axil_wready``, ``axil_bvalid``, ``axil_bresp``, ``axil_arready``, ``axil_rvalid`` and ``axil_rresp``. The
+summary names each output that was unknown and the cycles in which it was.
+
+On the synthesized netlists the same testbench cannot get past the resets. The divider's toggle register has no
+reset, and the gates that clear it at the start of a joint reset pass an unknown value on in four states where the
+RTL's ``if`` settles it, so ``clk_axil_out`` stays unknown, and the testbench stops when it has no known rising
+edge 64 cycles into the reset. In hardware the
+register starts at 0 or 1 and either divides correctly, so the RTL run is the check, and the netlist run serves only
+to look into a failure.
+
+
+Scan shift
+----------
+
+The testbench ``tb/pwp_scan_tb.sv`` runs each level's final netlist with the kit's cell models, clock gates
+included, with ``scan_en`` high and ``scan_mode`` (slice) or ``test_mode`` (top) high. The chain lengths come from
+``scan_chains.txt`` of each level, which ``checks/scan_chains.py`` first holds against the netlist. Every scan flop
+of the netlist must be listed exactly once, and each chain must run in the netlist as listed, from its ``scan_in``
+port through each flop's ``QN`` to the next flop's ``SI`` and on to its ``scan_out`` port, through buffers and
+pairs of inverters only. At the top a slice's chain must run from its port to the slice's pin and back. The testbench shifts a random pattern into every chain for twice the
+longest chain plus four cycles and compares every bit that leaves ``scan_out`` with the bit that entered one chain
+length earlier. Each stage's inverted output drives the next scan input, so a chain of odd length inverts the
+pattern. One cycle before the first pattern bit arrives, the output must still show the unknown start state, which
+confirms that the chain is no shorter than stated.
+
+
+Fault runs
+==========
+
+Each check is seen to fail on a damaged input. ``make checks-faults`` runs every case of
+``tests/cases/check_faults.tsv``, and ``make check-fault-NAME`` runs one. A case damages a copy of one input under
+``build/checks/faults/NAME``, runs its check on the copy and passes only when the check fails with the message that
+the case names. Run the cases one at a time, without ``-j``, because the timing and simulation cases each take all
+threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Case
+     - Damage
+     - Reported as
+   * - ``padding_neighbour``
+     - An inverter moved against the east edge of a slice flop
+     - a padding violation that names both cells
+   * - ``clock_trunk_on_m3``
+     - The M5 wires of the slice's first clock net moved to M3
+     - a clock wire on M3 away from its pins
+   * - ``reserved_track_slice``
+     - An M6 wire added to the slice's clock net on a reserved track
+     - a wire on a reserved M6 track
+   * - ``reserved_via_slice``
+     - An M5 to M6 via added to the slice's clock net on a reserved M6 track
+     - a via on a reserved M6 track
+   * - ``reserved_track_top``
+     - An M7 wire added to the top's clock net on a reserved track
+     - a wire on a reserved M7 track
+   * - ``rules_without_layout``
+     - The slice's DEF missing
+     - the inputs cannot be read
+   * - ``utilization_grown``
+     - Every ``INVx1`` and ``BUFx2`` of the slice swapped for ``BUFx24``
+     - slice utilization over 53%
+   * - ``slvt_everywhere``
+     - Every LVT and RVT cell of the slice swapped for its SLVT version
+     - SLVT share over 35%
+   * - ``channel_widened``
+     - ``u_slice5`` moved 5.4 um north
+     - a channel of 14.04 um
+   * - ``slice_clock_late``
+     - The slice's clock input wire given 20 kohm in its SPEF
+     - core skew over 100 ps, latest in a slice
+   * - ``scan_input_tied``
+     - The scan input of the middle flop of slice chain 2 tied low
+     - wrong bits on chain 2
+   * - ``reset_never_asserted``
+     - The reset synchronizers' output held high, so that no register is reset
+     - ``rast_ready`` unknown once the reset should have acted
+
+
+Results
+=======
+
+The table gives the last run of the checks, on the routed slice and on the first routed top. That top still had
+54,243 router violations and no extracted SPEF, so its flat timing rests on parasitics estimated from its global
+routes, and its figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Check
+     - Slice
+     - Top
+     - Notes
+   * - Padding violations
+     - 187
+     - 3
+     - In the slice 123 against hold buffers and 38 against repair buffers added after placement
+   * - Clock-layer violations
+     - 4
+     - 2
+     - M2 and M3 wires of nets above the leaf level, 8.5 um the longest
+   * - Reserved-track violations
+     - 0
+     - 0
+     - The slice has no M6 or M7 shape, the top 346,530
+   * - Utilization, routed
+     - 50.9%
+     -
+     - Limit 53%
+   * - Widest channel
+     -
+     - 8.64 um
+     - Limit 12 um
+   * - SLVT share
+     - 3.5%
+     - 9.7%
+     - Limit 35%
+   * - Flat setup, SS (WNS)
+     - \-
+     - \-
+     - ``func`` -91.2 ps, TNS -1554 ps, slice ``pack_rsp_data`` to the lane queue; ``shift`` +7479.7 ps
+   * - Flat hold, FF (WNS)
+     - \-
+     - \-
+     - ``func`` +11.8 ps; ``shift`` -37.5 ps, TNS -112 ps, from ``rst_n`` and ``rst_axil_n`` into the first
+       synchronizer stage
+   * - Core-domain skew
+     - \-
+     - \-
+     - 41.0 ps at SS and 36.1 ps at FF over 47,081 registers, limit 100 ps
+   * - Four-state simulation
+     - \-
+     - fail
+     - ``lane_quad_valid[1]`` and ``lane_last`` unknown in the first checked cycle, four cycles after the resets
+       assert, because the lane head's payload has no reset
+   * - Scan shift
+     - pass
+     - pass
+     - 4 chains of 1318 and 1319 flops in the slice, 36 chains of 1234 to 1319 flops at the top
+
+Every case of the fault runs was caught with its message.
