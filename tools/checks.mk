@@ -36,9 +36,9 @@ FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_
 FOUR_STATE_RTL = rtl/pwp_pkg.sv $(filter-out rtl/pwp_pkg.sv,$(wildcard rtl/*.sv))
 FOUR_STATE_OPTIONS = --top pwp_xcheck_tb -nospecify --threads $(THREADS)
 
-.PHONY: checks checks-faults check-rules check-targets check-flat-timing check-four-state check-four-state-netlist \
+.PHONY: checks checks-faults check-narrow-sustained check-rules check-targets check-flat-timing check-four-state check-four-state-netlist \
   check-scan-shift check-cell-models
-checks: check-rules check-targets check-flat-timing check-four-state check-scan-shift
+checks: check-rules check-targets check-flat-timing check-four-state check-scan-shift check-narrow-sustained
 
 # Manufacturability rules on both routed levels
 check-rules:
@@ -172,3 +172,15 @@ define fault_run_xcheck
 	  $$rtl/pwp_pkg.sv $$(ls $$rtl/*.sv | grep -v pwp_pkg.sv) $(abspath tb/pwp_xcheck_tb.sv) $(FOUR_STATE_OPTIONS) \
 	  > ../run.log 2>&1; echo $$? > ../status; grep -h "^xcheck" ../run.log | head -20
 endef
+
+# Sustained narrow primitive with completions returning, held to two quads per cycle
+NARROW_BENCH = tb/fakeregfile_64x64.sv tb/pwp_tb_pkg.sv tb/pwp_tb_raster.sv tb/pwp_tb_bank.sv tb/pwp_tb_shader.sv \
+  tb/pwp_tb_axil.sv tb/pwp_tb_check.sv tb/pwp_tb.sv
+
+.PHONY: check-narrow-sustained
+check-narrow-sustained:
+	@mkdir -p $(CHECKS_DIR)/narrow
+	@echo "narrow: sustained rate of a two-pixel-wide primitive with completions returning"
+	@cd $(CHECKS_DIR)/narrow && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim $(abspath $(SEQ_MODEL) $(FOUR_STATE_RTL) $(NARROW_BENCH)) \
+	  --top pwp_tb --threads $(THREADS) +test=narrow +sustained_goal +period_ns=1.176 > sim.log 2>&1; status=$$?; \
+	  grep -h "^narrow\|ERROR\|BENCH" sim.log; grep -q "^BENCH PASS" sim.log && [ $$status -eq 0 ]
