@@ -40,8 +40,8 @@
       "rtl/pwp_top_status.sv",
       "rtl/pwp_top_axil.sv",
       "rtl/pwp_top.sv",
-      "tb/pwp_tb_pkg.sv",
       "tb/fakeregfile_64x64.sv",
+      "tb/pwp_tb_pkg.sv",
       "tb/pwp_tb_raster.sv",
       "tb/pwp_tb_bank.sv",
       "tb/pwp_tb_shader.sv",
@@ -64,7 +64,7 @@
       "+test=axi",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_joint",
+      "+test=reset_joint +seed=3",
       "+test=count_error"
     ],
     "timescale": "1ns/1ps"

@@ -47,8 +47,8 @@
   "bench": {
     "top": "pwp_tb",
     "files": [
-      "tb/pwp_tb_pkg.sv",
       "tb/fakeregfile_64x64.sv",
+      "tb/pwp_tb_pkg.sv",
       "tb/pwp_tb_raster.sv",
       "tb/pwp_tb_bank.sv",
       "tb/pwp_tb_shader.sv",
@@ -70,7 +70,7 @@
       "+test=axi",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_joint",
+      "+test=reset_joint +seed=3",
       "+test=count_error"
     ],
     "timescale": "1ns/1ps"

@@ -1,0 +1,1359 @@
+// Packer top-level testbench
+
+`timescale 1ns/1ps
+
+module pwp_tb;
+
+  import pwp_tb_pkg::*;
+
+  // Clock and reset
+  real period_ns;
+  logic clk;
+  logic rst_n;
+  logic rst_axil_n;
+  logic test_mode;
+  logic scan_en;
+  logic [35:0] scan_in;
+  wire [35:0] scan_out;
+
+  // Rasterizer
+  wire [1:0] rast_valid;
+  wire [31:0] rast_quad0;
+  wire [31:0] rast_quad1;
+  wire rast_eob;
+  wire rast_ready;
+
+  // Tile buffer
+  wire [7:0] tbuf_req_valid;
+  wire [71:0] tbuf_req_quad;
+  wire [47:0] tbuf_req_tag;
+  wire [7:0] tbuf_req_parity;
+  wire [7:0] tbuf_req_credit;
+  wire [7:0] tbuf_rsp_valid;
+  wire [47:0] tbuf_rsp_tag;
+  wire [2047:0] tbuf_rsp_data;
+  wire [7:0] tbuf_cpl_valid;
+  wire [71:0] tbuf_cpl_quad;
+  wire [31:0] tbuf_cpl_mask;
+  wire [7:0] tbuf_cpl_parity;
+
+  // Lane port
+  wire lane_valid;
+  wire lane_ready;
+  wire [511:0] lane_data;
+  wire [32:0] lane_quad0;
+  wire [32:0] lane_quad1;
+  wire [1:0] lane_quad_valid;
+  wire lane_last;
+
+  // Configuration port
+  wire clk_axil_out;
+  wire axil_awvalid;
+  wire axil_awready;
+  wire [7:0] axil_awaddr;
+  wire axil_wvalid;
+  wire axil_wready;
+  wire [31:0] axil_wdata;
+  wire [3:0] axil_wstrb;
+  wire axil_bvalid;
+  wire axil_bready;
+  wire [1:0] axil_bresp;
+  wire axil_arvalid;
+  wire axil_arready;
+  wire [7:0] axil_araddr;
+  wire axil_rvalid;
+  wire axil_rready;
+  wire [31:0] axil_rdata;
+  wire [1:0] axil_rresp;
+
+  // Model side of every bench-driven input, seen by the design a little after the edge
+  wire [1:0] rast_valid_model;
+  wire [31:0] rast_quad0_model;
+  wire [31:0] rast_quad1_model;
+  wire rast_eob_model;
+  wire [7:0] tbuf_req_credit_model;
+  wire [7:0] tbuf_rsp_valid_model;
+  wire [47:0] tbuf_rsp_tag_model;
+  wire [2047:0] tbuf_rsp_data_model;
+  wire [7:0] tbuf_cpl_valid_model;
+  wire [71:0] tbuf_cpl_quad_model;
+  wire [31:0] tbuf_cpl_mask_model;
+  wire [7:0] tbuf_cpl_parity_model;
+  wire lane_ready_model;
+  wire axil_awvalid_model;
+  wire [7:0] axil_awaddr_model;
+  wire axil_wvalid_model;
+  wire [31:0] axil_wdata_model;
+  wire [3:0] axil_wstrb_model;
+  wire axil_bready_model;
+  wire axil_arvalid_model;
+  wire [7:0] axil_araddr_model;
+  wire axil_rready_model;
+
+  // AXI slave outputs as the master samples them
+  wire axil_awready_seen;
+  wire axil_wready_seen;
+  wire axil_bvalid_seen;
+  wire [1:0] axil_bresp_seen;
+  wire axil_arready_seen;
+  wire axil_rvalid_seen;
+  wire [31:0] axil_rdata_seen;
+  wire [1:0] axil_rresp_seen;
+
+  // Shader writes into the banks
+  wire [7:0] write_valid;
+  wire [71:0] write_quad;
+  wire [31:0] write_mask;
+  wire [31:0] write_enable;
+  wire [7:0] write_parity;
+  wire [2047:0] write_data;
+
+  // Bench settings
+  int bank_capacity;
+  int bank_dequeue_percent;
+  int bank_latency_min;
+  int bank_latency_max;
+  int shader_ready_percent;
+  int shader_latency_min;
+  int shader_latency_max;
+  int discard_pixel_percent;
+  int discard_quad_percent;
+  logic shader_hold;
+  int axil_ready_percent;
+  logic bogus_allowed;
+  logic [63:0] seed;
+  logic [63:0] random_state;
+
+  // Results of the models
+  int bank_errors [8];
+  int bank_peak [8];
+  int axil_errors;
+  int check_errors;
+  longint cycle;
+  longint accepted;
+  longint delivered;
+  longint completed;
+  longint warps;
+  longint outstanding;
+  int latency_measured;
+  int latency_worst;
+  int bogus_seen;
+  int open_bins_seen;
+  int bin_now;
+  int bin_now_quads;
+
+  int errors;
+  string test;
+  longint accepted_base;
+  longint warps_base;
+  logic [31:0] error_expected;
+  int primitive_tag;
+
+  pwp_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .rst_axil_n      (rst_axil_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .rast_valid      (rast_valid),
+    .rast_quad0      (rast_quad0),
+    .rast_quad1      (rast_quad1),
+    .rast_eob        (rast_eob),
+    .rast_ready      (rast_ready),
+    .tbuf_req_valid  (tbuf_req_valid),
+    .tbuf_req_quad   (tbuf_req_quad),
+    .tbuf_req_tag    (tbuf_req_tag),
+    .tbuf_req_parity (tbuf_req_parity),
+    .tbuf_req_credit (tbuf_req_credit),
+    .tbuf_rsp_valid  (tbuf_rsp_valid),
+    .tbuf_rsp_tag    (tbuf_rsp_tag),
+    .tbuf_rsp_data   (tbuf_rsp_data),
+    .tbuf_cpl_valid  (tbuf_cpl_valid),
+    .tbuf_cpl_quad   (tbuf_cpl_quad),
+    .tbuf_cpl_mask   (tbuf_cpl_mask),
+    .tbuf_cpl_parity (tbuf_cpl_parity),
+    .lane_valid      (lane_valid),
+    .lane_ready      (lane_ready),
+    .lane_data       (lane_data),
+    .lane_quad0      (lane_quad0),
+    .lane_quad1      (lane_quad1),
+    .lane_quad_valid (lane_quad_valid),
+    .lane_last       (lane_last),
+    .clk_axil_out    (clk_axil_out),
+    .axil_awvalid    (axil_awvalid),
+    .axil_awready    (axil_awready),
+    .axil_awaddr     (axil_awaddr),
+    .axil_wvalid     (axil_wvalid),
+    .axil_wready     (axil_wready),
+    .axil_wdata      (axil_wdata),
+    .axil_wstrb      (axil_wstrb),
+    .axil_bvalid     (axil_bvalid),
+    .axil_bready     (axil_bready),
+    .axil_bresp      (axil_bresp),
+    .axil_arvalid    (axil_arvalid),
+    .axil_arready    (axil_arready),
+    .axil_araddr     (axil_araddr),
+    .axil_rvalid     (axil_rvalid),
+    .axil_rready     (axil_rready),
+    .axil_rdata      (axil_rdata),
+    .axil_rresp      (axil_rresp)
+  );
+
+  // Change inputs after the edge and sample the forwarded-clock outputs before it, so that no
+  // delta-cycle order between the bench and the design's gated clocks decides a handshake
+  localparam realtime DRIVE_DELAY = 0.1;
+  assign #(DRIVE_DELAY) rast_valid = rast_valid_model;
+  assign #(DRIVE_DELAY) rast_quad0 = rast_quad0_model;
+  assign #(DRIVE_DELAY) rast_quad1 = rast_quad1_model;
+  assign #(DRIVE_DELAY) rast_eob = rast_eob_model;
+  assign #(DRIVE_DELAY) tbuf_req_credit = tbuf_req_credit_model;
+  assign #(DRIVE_DELAY) tbuf_rsp_valid = tbuf_rsp_valid_model;
+  assign #(DRIVE_DELAY) tbuf_rsp_tag = tbuf_rsp_tag_model;
+  assign #(DRIVE_DELAY) tbuf_rsp_data = tbuf_rsp_data_model;
+  assign #(DRIVE_DELAY) tbuf_cpl_valid = tbuf_cpl_valid_model;
+  assign #(DRIVE_DELAY) tbuf_cpl_quad = tbuf_cpl_quad_model;
+  assign #(DRIVE_DELAY) tbuf_cpl_mask = tbuf_cpl_mask_model;
+  assign #(DRIVE_DELAY) tbuf_cpl_parity = tbuf_cpl_parity_model;
+  assign #(DRIVE_DELAY) lane_ready = lane_ready_model;
+  assign #(DRIVE_DELAY) axil_awvalid = axil_awvalid_model;
+  assign #(DRIVE_DELAY) axil_awaddr = axil_awaddr_model;
+  assign #(DRIVE_DELAY) axil_wvalid = axil_wvalid_model;
+  assign #(DRIVE_DELAY) axil_wdata = axil_wdata_model;
+  assign #(DRIVE_DELAY) axil_wstrb = axil_wstrb_model;
+  assign #(DRIVE_DELAY) axil_bready = axil_bready_model;
+  assign #(DRIVE_DELAY) axil_arvalid = axil_arvalid_model;
+  assign #(DRIVE_DELAY) axil_araddr = axil_araddr_model;
+  assign #(DRIVE_DELAY) axil_rready = axil_rready_model;
+  assign #(DRIVE_DELAY) axil_awready_seen = axil_awready;
+  assign #(DRIVE_DELAY) axil_wready_seen = axil_wready;
+  assign #(DRIVE_DELAY) axil_bvalid_seen = axil_bvalid;
+  assign #(DRIVE_DELAY) axil_bresp_seen = axil_bresp;
+  assign #(DRIVE_DELAY) axil_arready_seen = axil_arready;
+  assign #(DRIVE_DELAY) axil_rvalid_seen = axil_rvalid;
+  assign #(DRIVE_DELAY) axil_rdata_seen = axil_rdata;
+  assign #(DRIVE_DELAY) axil_rresp_seen = axil_rresp;
+
+  pwp_tb_raster raster (
+    .clk        (clk),
+    .rast_ready (rast_ready),
+    .rast_valid (rast_valid_model),
+    .rast_quad0 (rast_quad0_model),
+    .rast_quad1 (rast_quad1_model),
+    .rast_eob   (rast_eob_model)
+  );
+
+  // Bank outputs, one variable per bank, packed into the port buses in one block
+  logic bank_credit [8];
+  logic bank_rsp_valid [8];
+  logic [5:0] bank_rsp_tag [8];
+  logic [255:0] bank_rsp_data [8];
+  logic bank_cpl_valid [8];
+  logic [8:0] bank_cpl_quad [8];
+  logic [3:0] bank_cpl_mask [8];
+  logic bank_cpl_parity [8];
+  logic [7:0] credit_bus;
+  logic [7:0] rsp_valid_bus;
+  logic [47:0] rsp_tag_bus;
+  logic [2047:0] rsp_data_bus;
+  logic [7:0] cpl_valid_bus;
+  logic [71:0] cpl_quad_bus;
+  logic [31:0] cpl_mask_bus;
+  logic [7:0] cpl_parity_bus;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      credit_bus[s] = bank_credit[s];
+      rsp_valid_bus[s] = bank_rsp_valid[s];
+      rsp_tag_bus[6*s +: 6] = bank_rsp_tag[s];
+      rsp_data_bus[256*s +: 256] = bank_rsp_data[s];
+      cpl_valid_bus[s] = bank_cpl_valid[s];
+      cpl_quad_bus[9*s +: 9] = bank_cpl_quad[s];
+      cpl_mask_bus[4*s +: 4] = bank_cpl_mask[s];
+      cpl_parity_bus[s] = bank_cpl_parity[s];
+    end
+  end
+
+  assign tbuf_req_credit_model = credit_bus;
+  assign tbuf_rsp_valid_model = rsp_valid_bus;
+  assign tbuf_rsp_tag_model = rsp_tag_bus;
+  assign tbuf_rsp_data_model = rsp_data_bus;
+  assign tbuf_cpl_valid_model = cpl_valid_bus;
+  assign tbuf_cpl_quad_model = cpl_quad_bus;
+  assign tbuf_cpl_mask_model = cpl_mask_bus;
+  assign tbuf_cpl_parity_model = cpl_parity_bus;
+
+  for (genvar s = 0; s < 8; s++) begin : g_bank
+    pwp_tb_bank #(.SLICE(s)) bank (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .capacity        (bank_capacity),
+      .dequeue_percent (bank_dequeue_percent),
+      .latency_min     (bank_latency_min),
+      .latency_max     (bank_latency_max),
+      .seed            (seed),
+      .req_valid       (tbuf_req_valid[s]),
+      .req_quad        (tbuf_req_quad[9*s +: 9]),
+      .req_tag         (tbuf_req_tag[6*s +: 6]),
+      .req_parity      (tbuf_req_parity[s]),
+      .req_credit      (bank_credit[s]),
+      .rsp_valid       (bank_rsp_valid[s]),
+      .rsp_tag         (bank_rsp_tag[s]),
+      .rsp_data        (bank_rsp_data[s]),
+      .write_valid     (write_valid[s]),
+      .write_quad      (write_quad[9*s +: 9]),
+      .write_mask      (write_mask[4*s +: 4]),
+      .write_enable    (write_enable[4*s +: 4]),
+      .write_parity    (write_parity[s]),
+      .write_data      (write_data[256*s +: 256]),
+      .cpl_valid       (bank_cpl_valid[s]),
+      .cpl_quad        (bank_cpl_quad[s]),
+      .cpl_mask        (bank_cpl_mask[s]),
+      .cpl_parity      (bank_cpl_parity[s]),
+      .errors          (bank_errors[s]),
+      .occupancy_peak  (bank_peak[s])
+    );
+  end
+
+  pwp_tb_shader shader (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .ready_percent         (shader_ready_percent),
+    .latency_min           (shader_latency_min),
+    .latency_max           (shader_latency_max),
+    .discard_pixel_percent (discard_pixel_percent),
+    .discard_quad_percent  (discard_quad_percent),
+    .hold                  (shader_hold),
+    .seed                  (seed),
+    .lane_valid            (lane_valid),
+    .lane_ready            (lane_ready_model),
+    .lane_data             (lane_data),
+    .lane_quad0            (lane_quad0),
+    .lane_quad1            (lane_quad1),
+    .lane_quad_valid       (lane_quad_valid),
+    .lane_last             (lane_last),
+    .write_valid           (write_valid),
+    .write_quad            (write_quad),
+    .write_mask            (write_mask),
+    .write_enable          (write_enable),
+    .write_parity          (write_parity),
+    .write_data            (write_data)
+  );
+
+  pwp_tb_axil axil (
+    .aclk          (clk_axil_out),
+    .rst_n         (rst_axil_n),
+    .ready_percent (axil_ready_percent),
+    .seed          (seed),
+    .awvalid       (axil_awvalid_model),
+    .awready       (axil_awready_seen),
+    .awaddr        (axil_awaddr_model),
+    .wvalid        (axil_wvalid_model),
+    .wready        (axil_wready_seen),
+    .wdata         (axil_wdata_model),
+    .wstrb         (axil_wstrb_model),
+    .bvalid        (axil_bvalid_seen),
+    .bready        (axil_bready_model),
+    .bresp         (axil_bresp_seen),
+    .arvalid       (axil_arvalid_model),
+    .arready       (axil_arready_seen),
+    .araddr        (axil_araddr_model),
+    .rvalid        (axil_rvalid_seen),
+    .rready        (axil_rready_model),
+    .rdata         (axil_rdata_seen),
+    .rresp         (axil_rresp_seen),
+    .errors        (axil_errors)
+  );
+
+  pwp_tb_check check (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .test_mode             (test_mode),
+    .period_ns             (period_ns),
+    .discard_pixel_percent (discard_pixel_percent),
+    .discard_quad_percent  (discard_quad_percent),
+    .bank_capacity         (bank_capacity),
+    .bogus_allowed         (bogus_allowed),
+    .rast_valid            (rast_valid),
+    .rast_quad0            (rast_quad0),
+    .rast_quad1            (rast_quad1),
+    .rast_eob              (rast_eob),
+    .rast_ready            (rast_ready),
+    .tbuf_req_valid        (tbuf_req_valid),
+    .tbuf_req_quad         (tbuf_req_quad),
+    .tbuf_req_tag          (tbuf_req_tag),
+    .tbuf_req_parity       (tbuf_req_parity),
+    .tbuf_req_credit       (tbuf_req_credit),
+    .tbuf_rsp_valid        (tbuf_rsp_valid),
+    .tbuf_rsp_tag          (tbuf_rsp_tag),
+    .tbuf_rsp_data         (tbuf_rsp_data),
+    .tbuf_cpl_valid        (tbuf_cpl_valid),
+    .tbuf_cpl_quad         (tbuf_cpl_quad),
+    .tbuf_cpl_mask         (tbuf_cpl_mask),
+    .tbuf_cpl_parity       (tbuf_cpl_parity),
+    .lane_valid            (lane_valid),
+    .lane_ready            (lane_ready),
+    .lane_data             (lane_data),
+    .lane_quad0            (lane_quad0),
+    .lane_quad1            (lane_quad1),
+    .lane_quad_valid       (lane_quad_valid),
+    .lane_last             (lane_last),
+    .clk_axil_out          (clk_axil_out),
+    .errors                (check_errors),
+    .cycle                 (cycle),
+    .accepted              (accepted),
+    .delivered             (delivered),
+    .completed             (completed),
+    .warps                 (warps),
+    .outstanding           (outstanding),
+    .latency_measured      (latency_measured),
+    .latency_worst         (latency_worst),
+    .bogus_seen            (bogus_seen),
+    .open_bins_seen        (open_bins_seen),
+    .bin_now               (bin_now),
+    .bin_now_quads         (bin_now_quads)
+  );
+
+  // Core clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    clk = 0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Count cycles in which the rasterizer port is ready
+  int ready_cycles;
+  always @(posedge clk) begin
+    ready_cycles += rast_ready === 1'b1;
+  end
+
+  // Count forwarded AXI clock edges
+  int axil_rises;
+  initial axil_rises = 0;
+  always @(posedge clk_axil_out) begin
+    axil_rises++;
+  end
+
+  //--------------------------------------------------------------------------
+  // Helpers
+
+  task automatic fail(string text);
+    $display("ERROR cycle %0d: %s", cycle, text);
+    errors++;
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic int random_range(int low, int high);
+    logic [31:0] value;
+    random_state = mix64(random_state);
+    value = random_state[63:32];
+    return low + int'(value % (high - low + 1));
+  endfunction
+
+  function automatic bit random_chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  // Set the bench back to clean, fast traffic
+  task automatic default_settings();
+    bank_capacity = 8;
+    bank_dequeue_percent = 100;
+    bank_latency_min = 2;
+    bank_latency_max = 8;
+    shader_ready_percent = 100;
+    shader_latency_min = 8;
+    shader_latency_max = 40;
+    discard_pixel_percent = 0;
+    discard_quad_percent = 0;
+    shader_hold = 0;
+    axil_ready_percent = 100;
+    bogus_allowed = 0;
+  endtask
+
+  // Assert a reset at a point inside the clock period
+  task automatic assert_at_offset(ref logic reset_line, input real fraction);
+    @(posedge clk);
+    #(period_ns * fraction);
+    reset_line = 0;
+  endtask
+
+  // Take the core through a reset of the given length
+  task automatic core_reset(int length, real fraction);
+    int rises;
+    assert_at_offset(rst_n, fraction);
+    rises = axil_rises;
+    cycles(length);
+    #(period_ns * 0.37);
+
+    // The AXI clock runs on through a core reset alone
+    if (rst_axil_n && (axil_rises - rises < length / 2 - 1 || axil_rises - rises > length / 2 + 1)) begin
+      fail($sformatf("clk_axil_out rose %0d times in %0d core cycles of core reset", axil_rises - rises, length));
+    end
+    rst_n = 1;
+    accepted_base = accepted;
+    warps_base = warps;
+  endtask
+
+  task automatic axil_reset(int length_axil, real fraction);
+    assert_at_offset(rst_axil_n, fraction);
+    repeat (length_axil) @(posedge clk_axil_out);
+    #(period_ns * 0.21);
+    rst_axil_n = 1;
+  endtask
+
+  // Power-up: both resets from time zero
+  task automatic power_up();
+    rst_n = 0;
+    rst_axil_n = 0;
+    cycles(CORE_RESET_CYCLES + 4);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    rst_axil_n = 1;
+    accepted_base = accepted;
+    warps_base = warps;
+    cycles(CLEAR_CYCLES + 16);
+    $display("cycle %0d: out of reset", cycle);
+  endtask
+
+  // Register access with checks
+  task automatic reg_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                           logic [1:0] expected = RESP_OKAY, int order = 0);
+    logic [1:0] response;
+    bit done;
+    axil.write(address, data, strobe, order, response, done);
+    if (!done) begin
+      fail($sformatf("write to 0x%02h did not finish", address));
+    end else if (response !== expected) begin
+      fail($sformatf("write to 0x%02h: response %b, expected %b", address, response, expected));
+    end
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data, input logic [1:0] expected = RESP_OKAY);
+    logic [1:0] response;
+    bit done;
+    axil.read(address, data, response, done);
+    if (!done) begin
+      fail($sformatf("read of 0x%02h did not finish", address));
+    end else if (response !== expected) begin
+      fail($sformatf("read of 0x%02h: response %b, expected %b", address, response, expected));
+    end
+  endtask
+
+  task automatic reg_expect(logic [7:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register 0x%02h reads %h, expected %h under mask %h", address, data, expected, mask));
+    end
+  endtask
+
+  // End the run on a hang, with the state of the scoreboard
+  task automatic hang(string text);
+    logic [31:0] status;
+    fail(text);
+    reg_read(REG_STATUS, status);
+    $display("STATUS %h, rast_ready %b, lane_valid %b, %0d transfers waiting, %0d quads outstanding", status, rast_ready,
+             lane_valid, raster.waiting(), outstanding);
+    check.report_waiting();
+    $display("bank queues: %0d %0d %0d %0d %0d %0d %0d %0d, reads in the arrays: %0d %0d %0d %0d %0d %0d %0d %0d",
+             g_bank[0].bank.requests.size(), g_bank[1].bank.requests.size(), g_bank[2].bank.requests.size(),
+             g_bank[3].bank.requests.size(), g_bank[4].bank.requests.size(), g_bank[5].bank.requests.size(),
+             g_bank[6].bank.requests.size(), g_bank[7].bank.requests.size(), g_bank[0].bank.responses.size(),
+             g_bank[1].bank.responses.size(), g_bank[2].bank.responses.size(), g_bank[3].bank.responses.size(),
+             g_bank[4].bank.responses.size(), g_bank[5].bank.responses.size(), g_bank[6].bank.responses.size(),
+             g_bank[7].bank.responses.size());
+    finish_run();
+  endtask
+
+  // Wait until the driver has room, or fail when nothing is accepted
+  task automatic wait_for_room(int room);
+    longint last_accept;
+    longint last_count;
+    last_accept = cycle;
+    last_count = accepted;
+    while (raster.waiting() > room) begin
+      @(posedge clk);
+      if (accepted != last_count) begin
+        last_count = accepted;
+        last_accept = cycle;
+      end
+      if (cycle - last_accept > 6000) begin
+        hang("rasterizer transfers not taken for 6000 cycles");
+      end
+    end
+  endtask
+
+  // Wait until every quad is delivered and completed
+  task automatic drain(int limit = 6000);
+    longint last_progress;
+    longint last_count;
+    int waited;
+    waited = 0;
+    last_count = -1;
+    last_progress = cycle;
+    while (raster.waiting() != 0 || outstanding != 0 || shader.pending_writes() != 0) begin
+      @(posedge clk);
+      if (accepted + delivered + completed != last_count) begin
+        last_count = accepted + delivered + completed;
+        last_progress = cycle;
+      end
+      if (cycle - last_progress > limit) begin
+        hang($sformatf("no progress for %0d cycles: %0d quads delivered, %0d completed", limit, delivered, completed));
+      end
+    end
+    cycles(4);
+  endtask
+
+  // Counters, status and errors after clean traffic
+  task automatic final_registers();
+    logic [31:0] data;
+    drain();
+    reg_expect(REG_ERROR, error_expected);
+    reg_expect(REG_QUAD_COUNT, 32'(accepted - accepted_base));
+    reg_expect(REG_WARP_COUNT, 32'(warps - warps_base));
+    reg_read(REG_STATUS, data);
+    if (data !== {20'h0, 2'(bin_now_quads > 0 ? 1 : 0), 1'(bin_now & 1), 9'h000}) begin
+      fail($sformatf("STATUS reads %h after drain, expected no blocked head, no clear, oldest parity %0d, %0d open bins",
+                     data, bin_now & 1, bin_now_quads > 0 ? 1 : 0));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Traffic
+
+  // Send one quad pair
+  task automatic send(int gap, logic [1:0] valid, logic [31:0] quad0, logic [31:0] quad1, logic eob = 0);
+    raster.push(gap, valid, quad0, quad1, eob);
+  endtask
+
+  task automatic send_eob(int gap = 0);
+    raster.push(gap, 2'b00, 32'h0, 32'h0, 1'b1);
+  endtask
+
+  // Wait for the driver to empty
+  task automatic flush_driver();
+    wait_for_room(0);
+  endtask
+
+  // Random quad in a small region, so quads meet on pixels
+  function automatic logic [31:0] random_quad(int width, int height);
+    primitive_tag++;
+    return make_quad(random_range(0, width - 1), random_range(0, height - 1), 4'(random_range(0, 15)), primitive_tag);
+  endfunction
+
+  task automatic random_traffic(int count, int width, int height, int eob_percent, int gap_percent);
+    int sent;
+    int gap;
+    bit eob;
+    logic [1:0] valid;
+    logic [31:0] first;
+    logic [31:0] second;
+    sent = 0;
+    while (sent < count) begin
+      case (random_range(0, 3))
+        0: valid = 2'b01;
+        1: valid = 2'b10;
+        default: valid = 2'b11;
+      endcase
+      gap = random_chance(gap_percent) ? random_range(1, 6) : 0;
+      eob = random_chance(eob_percent);
+      first = random_quad(width, height);
+      second = random_quad(width, height);
+      send(gap, valid, first, second, eob);
+      sent += valid[0] + valid[1];
+      wait_for_room(16);
+    end
+  endtask
+
+  // One bin of screen traffic: 8x8-quad blocks split into two triangles along the diagonal
+  task automatic screen_bin(bit eob);
+    logic [31:0] pending [$];
+    logic [31:0] first;
+    logic [31:0] second;
+    for (int block_y = 0; block_y < 64; block_y += 8) begin
+      for (int block_x = 0; block_x < 64; block_x += 8) begin
+        for (int triangle = 0; triangle < 2; triangle++) begin
+          primitive_tag++;
+          for (int y = block_y; y < block_y + 8; y += 2) begin
+            for (int x = block_x; x < block_x + 8; x++) begin
+              for (int row = 0; row < 2; row++) begin
+                int dx;
+                int dy;
+                dx = x - block_x;
+                dy = y + row - block_y;
+                if (dy > dx && triangle == 0 || dy < dx && triangle == 1) begin
+                  pending.push_back(make_quad(x, y + row, 4'b1111, primitive_tag));
+                end else if (dy == dx) begin
+                  pending.push_back(make_quad(x, y + row, triangle == 0 ? 4'b1101 : 4'b0010, primitive_tag));
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+    while (pending.size() > 0) begin
+      first = pending.pop_front();
+      if (pending.size() > 0) begin
+        second = pending.pop_front();
+        send(0, 2'b11, first, second, eob && pending.size() == 0);
+      end else begin
+        send(0, 2'b01, first, 32'h0, eob);
+      end
+      wait_for_room(64);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Generated cases
+
+  logic [319:0] records [0:8191];
+
+  task automatic run_case(string name);
+    string path;
+    int count;
+    int expected_quads;
+    path = {"tests/cases/", name, ".hex"};
+    for (int i = 0; i < 8192; i++) begin
+      records[i] = {REC_END, 312'h0};
+    end
+    $readmemh(path, records);
+    if (records[0][319:312] == REC_END) begin
+      fail($sformatf("case file %s is missing or empty", path));
+      return;
+    end
+
+    // Hand the expected quads to the checker in acceptance order
+    expected_quads = 0;
+    for (int i = 0; i < 8192 && records[i][319:312] != REC_END; i++) begin
+      if (records[i][319:312] == REC_EXPECT_QUAD) begin
+        check.expect_quad(records[i][32:0], records[i][289:34]);
+        expected_quads++;
+      end
+    end
+    $display("cycle %0d: case %s, %0d expected quads", cycle, name, expected_quads);
+
+    count = 0;
+    for (int i = 0; i < 8192 && records[i][319:312] != REC_END; i++) begin
+      logic [319:0] record;
+      record = records[i];
+      // Let waits and holds overlap the transfers before them, so that a hold can outlast a stalled transfer
+      if (!(record[319:312] inside {REC_TRANSFER, REC_EXPECT_QUAD, REC_HOLD, REC_WAIT})) begin
+        flush_driver();
+      end
+      case (record[319:312])
+        REC_CONFIG: begin
+          discard_pixel_percent = int'(record[27:20]);
+          discard_quad_percent = int'(record[35:28]);
+          shader_latency_min = int'(record[43:36]);
+          shader_latency_max = int'(record[51:44]);
+          reg_write(REG_IDLE_TIMEOUT, {16'h0, record[15:0]});
+        end
+        REC_TRANSFER: begin
+          send(int'(record[7:0]), record[9:8], record[63:32], record[95:64], record[10]);
+          count++;
+        end
+        REC_HOLD: begin
+          shader_hold = record[0];
+        end
+        REC_WAIT: begin
+          cycles(int'(record[15:0]));
+        end
+        REC_DRAIN: begin
+          drain();
+        end
+        REC_BOGUS: begin
+          int seen;
+          seen = bogus_seen;
+          bogus_allowed = 1;
+          shader.inject_bogus(int'(record[18:16]), record[8:0], record[12:9], record[13]);
+          while (bogus_seen == seen) begin
+            @(posedge clk);
+          end
+          bogus_allowed = 0;
+        end
+        REC_EXPECT_ERROR: begin
+          cycles(8);
+          reg_expect(REG_ERROR, record[31:0]);
+        end
+        REC_EXPECT_COUNT: begin
+          reg_expect(REG_QUAD_COUNT, record[31:0]);
+        end
+        REC_AXI_WRITE: begin
+          reg_write(record[7:0], record[39:8], record[43:40], record[45:44]);
+        end
+        REC_AXI_READ: begin
+          logic [31:0] data;
+          reg_read(record[7:0], data, record[73:72]);
+          if ((data & record[71:40]) !== (record[39:8] & record[71:40])) begin
+            fail($sformatf("case %s: register 0x%02h reads %h, expected %h under mask %h", name, record[7:0], data,
+                           record[39:8], record[71:40]));
+          end
+        end
+        REC_AXI_SAME: begin
+          logic [31:0] data;
+          logic [1:0] read_response;
+          logic [1:0] write_response;
+          bit done;
+          axil.write_and_read(record[7:0], record[39:8], record[43:40], data, read_response, write_response, done);
+          if (!done || read_response !== RESP_OKAY || write_response !== RESP_OKAY) begin
+            fail($sformatf("case %s: write and read of 0x%02h in one cycle did not finish with OKAY", name, record[7:0]));
+          end else if ((data & record[107:76]) !== (record[75:44] & record[107:76])) begin
+            fail($sformatf("case %s: read in the cycle of a write to 0x%02h returned %h, expected the old value %h",
+                           name, record[7:0], data, record[75:44]));
+          end
+        end
+        REC_EXPECT_QUAD: begin
+        end
+        REC_CORE_RESET: begin
+          core_reset(CORE_RESET_CYCLES, 0.5);
+          cycles(CLEAR_CYCLES + 8);
+        end
+        default: begin
+          fail($sformatf("case %s: unknown record type %h", name, record[319:312]));
+        end
+      endcase
+    end
+    flush_driver();
+    drain();
+    if (check.expected_left() != 0) begin
+      fail($sformatf("case %s: %0d expected quads never accepted", name, check.expected_left()));
+    end
+    $display("cycle %0d: case %s done, %0d transfers", cycle, name, count);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Runs
+
+  // Sustained screen traffic for throughput and power
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_accepted;
+    longint start_warps;
+    longint window;
+    longint quads_per_kcycle;
+    longint cycles_per_warp_x100;
+    shader_latency_min = 20;
+    shader_latency_max = 60;
+    discard_pixel_percent = 3;
+    discard_quad_percent = 1;
+    fork
+      begin
+        for (int bin = 0; bin < 4; bin++) begin
+          screen_bin(1);
+        end
+      end
+      begin
+        wait (accepted - accepted_base >= 512);
+        start_cycle = cycle;
+        start_accepted = accepted;
+        start_warps = warps;
+      end
+    join
+    flush_driver();
+    window = cycle - start_cycle;
+    quads_per_kcycle = (accepted - start_accepted) * 1000 / window;
+    cycles_per_warp_x100 = window * 100 / (warps - start_warps);
+    $display("steady window: %0d cycles, %0d quads, %0d warps", window, accepted - start_accepted, warps - start_warps);
+    $display("FIGURE quads_per_kcycle %0d", quads_per_kcycle);
+    $display("FIGURE cycles_per_warp_x100 %0d", cycles_per_warp_x100);
+    if (quads_per_kcycle < 1980) begin
+      fail($sformatf("throughput %0d quads per 1000 cycles, below 1980", quads_per_kcycle));
+    end
+    if (cycles_per_warp_x100 > 404) begin
+      fail($sformatf("%0d.%02d cycles per warp, above 4.04", cycles_per_warp_x100 / 100, cycles_per_warp_x100 % 100));
+    end
+    final_registers();
+  endtask
+
+  // Same-pixel quads, chains, the merged-update sequence and discards
+  task automatic test_hazards();
+    run_case("hazards");
+    discard_pixel_percent = 25;
+    discard_quad_percent = 10;
+    shader_latency_min = 1;
+    shader_latency_max = 40;
+    $display("cycle %0d: random traffic on a small region", cycle);
+    random_traffic(3000, 8, 4, 1, 10);
+    random_traffic(1000, 2, 2, 0, 0);
+    final_registers();
+  endtask
+
+  // Two-pixel-wide vertical primitive: two slices, one quad per cycle each
+  task automatic narrow_columns(int bin_count, int columns);
+    for (int bin = 0; bin < bin_count; bin++) begin
+      for (int column = 0; column < columns; column++) begin
+        primitive_tag++;
+        for (int y = 0; y < 64; y += 2) begin
+          send(0, 2'b11, make_quad(4 * column + 1, y, 4'hF, primitive_tag),
+               make_quad(4 * column + 1, y + 1, 4'hF, primitive_tag), column == columns - 1 && y == 62);
+        end
+      end
+    end
+  endtask
+
+  function automatic longint rate(longint quads, longint span);
+    return quads * 1000 / span;
+  endfunction
+
+  task automatic test_narrow();
+    longint start_cycle;
+    longint start_accepted;
+    longint burst;
+    longint sustained;
+
+    // Burst before the first completion returns: request credits alone set the pace
+    shader_latency_min = 400;
+    shader_latency_max = 420;
+    fork
+      narrow_columns(1, 6);
+      begin
+        wait (accepted - accepted_base >= 32);
+        start_cycle = cycle;
+        start_accepted = accepted;
+      end
+    join
+    flush_driver();
+    burst = rate(accepted - start_accepted, cycle - start_cycle);
+    $display("narrow primitive, burst: %0d quads per 1000 cycles over %0d cycles", burst, cycle - start_cycle);
+    if (burst < 1980) begin
+      fail($sformatf("narrow primitive runs at %0d quads per 1000 cycles before any completion, below 1980", burst));
+    end
+    drain();
+
+    // Sustained, with completions returning to the same scoreboard banks
+    shader_latency_min = 8;
+    shader_latency_max = 24;
+    start_accepted = accepted;
+    start_cycle = cycle;
+    narrow_columns(2, 16);
+    flush_driver();
+    sustained = rate(accepted - start_accepted, cycle - start_cycle);
+    $display("narrow primitive, sustained with completions: %0d quads per 1000 cycles", sustained);
+    if ($test$plusargs("sustained_goal") && sustained < 1980) begin
+      fail($sformatf("narrow primitive sustains %0d quads per 1000 cycles with completions returning, below 1980", sustained));
+    end
+    final_registers();
+  endtask
+
+  // Lane back-pressure, slow banks, long and reordered responses, credit settings
+  task automatic test_backpressure();
+    int credits [3] = '{3, 0, 15};
+    for (int phase = 0; phase < 3; phase++) begin
+      int capacity;
+      capacity = credits[phase] == 0 ? 1 : credits[phase];
+      reg_write(REG_TBUF_CREDITS, 32'(credits[phase]));
+      reg_expect(REG_TBUF_CREDITS, 32'(credits[phase]), 32'h0000_000F);
+      bank_capacity = capacity;
+      core_reset(CORE_RESET_CYCLES, 0.25);
+      cycles(CLEAR_CYCLES + 8);
+      bank_dequeue_percent = phase == 2 ? 4 : 30;
+      bank_latency_min = 1;
+      bank_latency_max = RESPONSE_LATENCY_MAX;
+      shader_ready_percent = 50;
+      shader_latency_min = 1;
+      shader_latency_max = 80;
+      discard_pixel_percent = 10;
+      discard_quad_percent = 5;
+      $display("cycle %0d: phase %0d, %0d credits per bank", cycle, phase, credits[phase]);
+      random_traffic(phase == 2 ? 1200 : 600, phase == 2 ? 64 : 16, phase == 2 ? 32 : 8, 2, 5);
+      final_registers();
+      for (int s = 0; s < 8; s++) begin
+        if (bank_peak[s] != capacity) begin
+          fail($sformatf("slice %0d kept at most %0d requests in its bank, credits allow %0d", s, bank_peak[s], capacity));
+        end
+      end
+    end
+  endtask
+
+  // Bin changes with hazards on the tail and the hold of bin N+2
+  task automatic test_bins();
+    longint count_before;
+    int quads_before_hold;
+    run_case("bins");
+
+    // Hold bin N+2 while bin N still waits for completions
+    $display("cycle %0d: bin N+2 against a slow bin N", cycle);
+    shader_hold = 1;
+    for (int i = 0; i < 6; i++) begin
+      send(0, 2'b01, make_quad(5, 3, 4'b1111, 700 + i), 32'h0, i == 5);
+    end
+    send(0, 2'b11, make_quad(9, 9, 4'b0011, 710), make_quad(10, 9, 4'b1100, 711), 1);
+    count_before = accepted;
+    send(0, 2'b11, make_quad(5, 3, 4'b0001, 720), make_quad(20, 20, 4'b1111, 721));
+    cycles(400);
+    quads_before_hold = int'(accepted - count_before);
+    if (quads_before_hold != 8) begin
+      fail($sformatf("%0d quads accepted while bin N waited for completions, expected the 8 of bins N and N+1",
+                     quads_before_hold));
+    end
+    shader_hold = 0;
+    drain();
+
+    // Random short bins, empty bins and held completions
+    shader_latency_min = 1;
+    shader_latency_max = 30;
+    for (int round = 0; round < 6; round++) begin
+      random_traffic(300, 4, 4, 12, 5);
+      send_eob();
+      send_eob();
+      shader_hold = 1;
+      for (int i = 0; i < 20; i++) begin
+        send(0, 2'b11, random_quad(4, 4), random_quad(4, 4), random_range(0, 3) == 0);
+      end
+      cycles(150);
+      shader_hold = 0;
+    end
+    if (open_bins_seen < 3) begin
+      fail($sformatf("never saw a third bin waiting (at most %0d)", open_bins_seen));
+    end
+    final_registers();
+  endtask
+
+  // Every register, access rules and the effect of the configuration
+  task automatic test_axi();
+    logic [31:0] data;
+    longint start;
+    longint start_warps;
+    longint first_delivery;
+    run_case("axi");
+
+    // Address and data in either order
+    reg_write(REG_IDLE_TIMEOUT, 32'h0000_1234, 4'hF, RESP_OKAY, 1);
+    reg_expect(REG_IDLE_TIMEOUT, 32'h0000_1234, 32'h0000_FFFF);
+    reg_write(REG_IDLE_TIMEOUT, 32'h0000_0040, 4'hF, RESP_OKAY, 2);
+    reg_expect(REG_IDLE_TIMEOUT, 32'h0000_0040, 32'h0000_FFFF);
+    reg_write(8'h40, 32'h1, 4'hF, RESP_SLVERR, 1);
+    reg_write(8'hFC, 32'h1, 4'hF, RESP_SLVERR, 2);
+
+    // Slow response handshakes
+    axil_ready_percent = 30;
+    for (int i = 0; i < 6; i++) begin
+      reg_expect(REG_ID, ID_VALUE);
+      reg_write(REG_IDLE_TIMEOUT, 32'(100 + i));
+      reg_expect(REG_IDLE_TIMEOUT, 32'(100 + i), 32'h0000_FFFF);
+    end
+    axil_ready_percent = 100;
+
+    // Idle timeout of zero keeps a partial warp open until the end of the bin; a full beat may go ahead
+    reg_write(REG_IDLE_TIMEOUT, 32'h0);
+    start = delivered;
+    start_warps = warps;
+    send(0, 2'b11, make_quad(1, 1, 4'hF, 1), make_quad(2, 1, 4'hF, 1));
+    send(0, 2'b01, make_quad(3, 1, 4'hF, 1), 32'h0);
+    cycles(700);
+    if (warps != start_warps || delivered - start > 2) begin
+      fail($sformatf("warp ended with the idle timeout off (%0d warps, %0d quads)", warps - start_warps, delivered - start));
+    end
+    send_eob();
+    drain();
+    if (delivered - start != 3) begin
+      fail($sformatf("end of bin delivered %0d of 3 quads", delivered - start));
+    end
+
+    // Idle timeout of 40
+    reg_write(REG_IDLE_TIMEOUT, 32'd40);
+    start = delivered;
+    send(0, 2'b11, make_quad(1, 2, 4'hF, 2), make_quad(2, 2, 4'hF, 2));
+    flush_driver();
+    start = cycle;
+    first_delivery = 0;
+    while (cycle - start < 200 && first_delivery == 0) begin
+      @(posedge clk);
+      if (lane_valid && lane_ready && lane_last) begin
+        first_delivery = cycle - start;
+      end
+    end
+    $display("idle timeout 40: partial warp ended after %0d cycles", first_delivery);
+    if (first_delivery < 40 || first_delivery > 80) begin
+      fail($sformatf("idle timeout 40 issued the partial warp after %0d cycles", first_delivery));
+    end
+    drain();
+
+    // Blocked head and open bins in STATUS
+    reg_write(REG_IDLE_TIMEOUT, 32'd16);
+    shader_hold = 1;
+    send(0, 2'b11, make_quad(6, 7, 4'hF, 3), make_quad(6, 7, 4'h1, 4));
+    cycles(120);
+    reg_read(REG_STATUS, data);
+    if (data[7:0] !== 8'b0100_0000 || data[8] !== 1'b0) begin
+      fail($sformatf("STATUS reads %h with the head of slice 6 blocked", data));
+    end
+    shader_hold = 0;
+    drain();
+    reg_expect(REG_STATUS, 32'h0, 32'h0000_01FF);
+    reg_expect(REG_QUAD_COUNT, 32'(accepted - accepted_base));
+    final_registers();
+  endtask
+
+  // Core reset alone, in traffic and across a register read
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [31:0] count_before;
+    logic [1:0] response;
+    bit done;
+    reg_write(REG_IDLE_TIMEOUT, 32'd24);
+    discard_pixel_percent = 10;
+    shader_latency_min = 1;
+    shader_latency_max = 60;
+    bank_latency_max = RESPONSE_LATENCY_MAX;
+
+    // Reset in the middle of traffic at random offsets in the period
+    for (int round = 0; round < 3; round++) begin
+      fork
+        random_traffic(400, 8, 8, 3, 5);
+        begin
+          cycles(random_range(60, 200));
+          $display("cycle %0d: core reset in traffic", cycle);
+          core_reset(CORE_RESET_CYCLES, real'(random_range(1, 99)) / 100.0);
+        end
+      join
+      drain();
+      reg_expect(REG_QUAD_COUNT, 32'(accepted - accepted_base));
+    end
+
+    // Read a core register while the reset lands in each cycle of the transfer
+    for (int offset = 0; offset < 14; offset++) begin
+      send(0, 2'b11, random_quad(8, 8), random_quad(8, 8));
+      drain();
+      count_before = 32'(accepted - accepted_base);
+      fork
+        axil.read(REG_QUAD_COUNT, data, response, done);
+        begin
+          @(posedge clk_axil_out);
+          cycles(offset);
+          core_reset(CORE_RESET_CYCLES, 0.5);
+        end
+      join
+      if (!done || response !== RESP_OKAY || (data !== count_before && data !== 32'h0)) begin
+        fail($sformatf("read of QUAD_COUNT with core reset %0d cycles in: done %b response %b data %h, expected %h or 0",
+                       offset, done, response, data, count_before));
+      end
+      // Read in the first cycle after the reset ends, still inside the clear
+      reg_read(REG_STATUS, data);
+      if (data[8] !== 1'b1) begin
+        fail($sformatf("STATUS %h right after core reset does not show the clear", data));
+      end
+      cycles(CLEAR_CYCLES);
+    end
+
+    // Core-domain registers read as reset while the core is in reset
+    fork
+      core_reset(CORE_RESET_CYCLES, 0.8);
+      begin
+        cycles(40);
+        reg_expect(REG_QUAD_COUNT, 32'h0);
+        reg_expect(REG_STATUS, 32'h0000_0100, 32'h0000_01FF);
+      end
+    join
+    cycles(CLEAR_CYCLES + 8);
+    random_traffic(300, 8, 8, 3, 5);
+    final_registers();
+  endtask
+
+  // AXI reset alone in traffic
+  task automatic test_reset_axi();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    longint count_before;
+    longint window_start;
+    reg_write(REG_IDLE_TIMEOUT, 32'd20);
+    for (int round = 0; round < 4; round++) begin
+      reg_write(REG_TBUF_CREDITS, 32'd5);
+      fork
+        random_traffic(300, 64, 64, 1, 5);
+        begin
+          cycles(random_range(20, 80));
+          count_before = accepted;
+          window_start = cycle;
+          ready_cycles = 0;
+          fork
+            if (round[0]) begin
+              axil.write(REG_IDLE_TIMEOUT, 32'd77, 4'hF, 0, response, done);
+            end else begin
+              axil.read(REG_ID, data, response, done);
+            end
+            begin
+              cycles(random_range(0, 6));
+              $display("cycle %0d: AXI reset in traffic", cycle);
+              axil_reset(AXIL_RESET_CYCLES, real'(random_range(1, 99)) / 100.0);
+            end
+          join
+          if (accepted == count_before) begin
+            fail($sformatf("no quad accepted while the AXI domain alone was in reset (rast_ready high in %0d of %0d cycles, %0d transfers waiting)",
+                           ready_cycles, cycle - window_start, raster.waiting()));
+          end
+
+          // Access in the first cycle after the reset ends
+          reg_expect(REG_ID, ID_VALUE);
+          reg_expect(REG_IDLE_TIMEOUT, 32'd256);
+          reg_expect(REG_TBUF_CREDITS, 32'd8, 32'h0000_000F);
+        end
+      join
+      drain();
+    end
+
+    // The default timeout is back in force
+    begin
+      longint start;
+      longint waited;
+      send(0, 2'b01, make_quad(3, 3, 4'hF, 9), 32'h0);
+      flush_driver();
+      start = cycle;
+      waited = 0;
+      while (cycle - start < 400 && waited == 0) begin
+        @(posedge clk);
+        if (lane_valid && lane_ready && lane_last) begin
+          waited = cycle - start;
+        end
+      end
+      if (waited < 256 || waited > 300) begin
+        fail($sformatf("partial warp after %0d cycles with the reset idle timeout of 256", waited));
+      end
+    end
+    final_registers();
+  endtask
+
+  // Both resets together, at the minimum length and overlapping
+  task automatic test_reset_joint();
+    int rises;
+    for (int round = 0; round < 3; round++) begin
+      reg_write(REG_IDLE_TIMEOUT, 32'd30);
+      reg_write(REG_TBUF_CREDITS, 32'd4);
+      fork
+        random_traffic(300, 8, 8, 3, 5);
+        begin
+          cycles(random_range(50, 150));
+          $display("cycle %0d: joint reset, round %0d", cycle, round);
+          @(posedge clk);
+          #(period_ns * real'(random_range(1, 99)) / 100.0);
+          rises = axil_rises;
+          rst_n = 0;
+          if (round != 1) begin
+            rst_axil_n = 0;
+          end
+          cycles(round == 1 ? 20 : 0);
+          rst_axil_n = 0;
+          cycles(CORE_RESET_CYCLES);
+          if (axil_rises - rises < CORE_RESET_CYCLES / 2 - 3) begin
+            fail($sformatf("clk_axil_out rose only %0d times in a joint reset of %0d cycles", axil_rises - rises,
+                           CORE_RESET_CYCLES));
+          end
+          #(period_ns * 0.4);
+          if (round == 2) begin
+            rst_axil_n = 1;
+            cycles(5);
+          end
+          rst_n = 1;
+          rst_axil_n = 1;
+          accepted_base = accepted;
+          warps_base = warps;
+          bank_capacity = 4;
+        end
+      join
+
+      // Registers are back at their reset values
+      reg_expect(REG_ID, ID_VALUE);
+      reg_expect(REG_IDLE_TIMEOUT, 32'd256, 32'h0000_FFFF);
+      reg_expect(REG_TBUF_CREDITS, 32'd8, 32'h0000_000F);
+      bank_capacity = 8;
+      drain();
+      reg_expect(REG_QUAD_COUNT, 32'(accepted - accepted_base));
+    end
+    random_traffic(200, 8, 8, 3, 5);
+    final_registers();
+  endtask
+
+  // Bogus completions set the sticky error bits
+  task automatic test_count_error();
+    run_case("count_error");
+    error_expected = 0;
+    final_registers();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Sequencer
+
+  initial begin
+    longint seed_value;
+    errors = 0;
+    primitive_tag = 0;
+    error_expected = 0;
+    rst_n = 0;
+    rst_axil_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    default_settings();
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed_value)) begin
+      seed_value = 1;
+    end
+    seed = 64'(seed_value);
+    random_state = mix64(seed ^ 64'h7465_7374);
+    $display("test %s, seed %0d, period %.3f ns", test, seed_value, period_ns);
+
+    power_up();
+    case (test)
+      "workload": test_workload();
+      "hazards": test_hazards();
+      "narrow": test_narrow();
+      "backpressure": test_backpressure();
+      "bins": test_bins();
+      "axi": test_axi();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "reset_joint": test_reset_joint();
+      "count_error": test_count_error();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+  // Report and end the run
+  task automatic finish_run();
+    int total;
+    total = errors + check_errors + axil_errors;
+    for (int s = 0; s < 8; s++) begin
+      total += bank_errors[s];
+    end
+    $display("quads accepted %0d, delivered %0d, completed %0d, warps %0d", accepted, delivered, completed, warps);
+    $display("latency checked on %0d quads, worst %0d cycles (limit %0d)", latency_measured, latency_worst, LATENCY_LIMIT);
+    if (latency_measured == 0 && test != "workload" && test != "narrow") begin
+      $display("ERROR cycle %0d: the latency assertion never found a quad to measure", cycle);
+      total++;
+    end
+    $display("cycles %0d, errors %0d", cycle, total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    longint limit;
+    if (!$value$plusargs("max_cycles=%d", limit)) begin
+      limit = 200000;
+    end
+    wait (cycle >= limit);
+    $display("ERROR cycle %0d: watchdog, the run did not finish", cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
