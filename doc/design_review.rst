@@ -179,3 +179,49 @@ they leave out is stated in the specification.
      - high
      - Every masked field of the last write is bypassed, as in R2.
      - variant ``pwp_pipeline_weak``, ``test=hazards`` with the completion swept around the merge
+
+
+Implementation
+==============
+
+These cases came from runs of the design, not from reading the plan. Each row names the run that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 33 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - A two-pixel-wide vertical primitive keeps its column in one scoreboard bank of each slice, since the bank is
+       word address bit 0, which is x[4]. Once completions return, every quad needs an increment and a decrement
+       on that bank, and one read port serves one of them a cycle. The block sustains 1136 quads per 1000 cycles,
+       not 2000.
+     - medium
+     - None within the plan. Two one-read banks give a slice two reads a cycle, exactly what one quad a cycle needs,
+       so no bank mapping reaches 99% without a third read port or decrements that skip the read, which would lose
+       the underflow check. The specification claims two quads per cycle until completions return, and the
+       sustained figure is listed as a miss.
+     - ``test=narrow`` (burst), ``make check-narrow-sustained`` (fails)
+   * - I2
+     - The routed top missed setup by 60 ps from a slice's color output over the arm through the 8-to-2 select into
+       the lane queue, in one cycle.
+     - high
+     - The select feeds a register of its own, as the plan's long-wire budget intends, and the lane queue holds
+       seven beats for the added cycle.
+     - run top-02, ``test=workload`` and ``test=backpressure`` figures unchanged
+   * - I3
+     - Gate-level runs from random register values fired an internal assertion in the first cycle, before the
+       reset synchronizer had sampled the reset port.
+     - low
+     - Internal checks wait for the raw reset port and its synchronized copy.
+     - run signoff-slice-01, gate-level runs of sign-off
+   * - I4
+     - ``lane_quad_valid[1]`` and ``lane_last`` were unknown after reset, because the lane head's payload has no
+       reset.
+     - medium
+     - Both are gated by ``lane_valid``.
+     - four-state check (``make check-four-state``)
