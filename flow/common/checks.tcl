@@ -42,23 +42,105 @@ proc check_macros {orientations} {
   puts "macro check: [expr {[llength $boxes] / 2}] macros legal"
 }
 
-# Masters that get placement padding: flops, and cells with at least so many signal pins
+# Whether a master gets placement padding: a flop, or a cell with at least so many signal pins
+proc is_padded_master {master least_signal_pins} {
+  if {![$master isCore] || [$master getType] eq "CORE_WELLTAP"} {
+    return 0
+  }
+  set signal_pins 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  return [expr {[regexp {^(DFF|SDF)} [$master getName]] || $signal_pins >= $least_signal_pins}]
+}
+
+# Masters in use that get placement padding, with their cell counts
 proc padded_masters {least_signal_pins} {
   set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isCore] || [$master getType] eq "CORE_WELLTAP"} continue
-    set signal_pins 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signal_pins
-      }
-    }
-    if {[regexp {^(DFF|SDF)} [$master getName]] || $signal_pins >= $least_signal_pins} {
+    if {[is_padded_master $master $least_signal_pins]} {
       dict incr masters [$master getName]
     }
   }
   return $masters
+}
+
+# Pad every library master that the rule names, used or not, and return their names. Call it in each stage before
+# its first legalization, because repair and the tree builder size cells, swap their threshold and add new ones
+proc pad_masters {least_signal_pins sites} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[is_padded_master $master $least_signal_pins]} {
+        lappend masters [$master getName]
+      }
+    }
+  }
+  set_placement_padding -masters $masters -left $sites -right $sites
+  return $masters
+}
+
+# Clock nets above the leaf level: nets from the clock ports through buffers and clock gates that drive buffers
+# alone, no register, clock gate, macro or port
+proc clock_trunk_nets {ports} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "clock layers: no clock port $port with a net"
+    }
+    lappend pending [$bterm getNet]
+  }
+  set seen {}
+  set trunks {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      set gate [expr {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+      set buffer [expr {[regexp {^(BUF|INV|HB[0-9])} [$master getName]] && ![$master isBlock]}]
+      if {!$buffer} {
+        incr sinks
+      }
+      if {$buffer || $gate} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr sinks
+      }
+    }
+    if {!$sinks} {
+      lappend trunks [$net getName]
+    }
+  }
+  return $trunks
+}
+
+# Hold the clock nets above the leaf level to a layer range (M4-M5) in the router's global and detailed steps and
+# in repair, where the tool settings give a command for it; set_routing_layers -clock binds the global router alone,
+# and the detailed router may otherwise leave the guides for lower layers
+proc hold_clock_trunks {ports layers} {
+  set nets [clock_trunk_nets $ports]
+  if {[info procs tool_route_layers] ne ""} {
+    tool_route_layers $nets $layers
+    puts "clock layers: [llength $nets] nets above the leaf level held to $layers"
+  } else {
+    puts "clock layers: [llength $nets] nets above the leaf level, held to $layers by the global router alone"
+  }
 }
 
 # Stop on a supply net with an open shape or an unconnected cell

@@ -13,8 +13,8 @@ set_routing_layers -signal $signal_layers -clock [join $cts_layers -]
 set_dont_use $dont_use_cells
 apply_tool_settings
 
-set padded [padded_masters $padding_least_signal_pins]
-set_placement_padding -masters [dict keys $padded] -left $padding_sites -right $padding_sites
+# Pad flops and cells with many signal pins, also those that the tree builder and repair size or add
+pad_masters $padding_least_signal_pins $padding_sites
 estimate_parasitics -placement
 
 # Take the register files' clock pins off the clock, so that the tree builder gives them no macro tree of their own

@@ -20,8 +20,8 @@ check_constraints
 
 # Pad flops and cells with many signal pins by one site on each side
 set padded [padded_masters $padding_least_signal_pins]
-set_placement_padding -masters [dict keys $padded] -left $padding_sites -right $padding_sites
-puts "place: padding on [dict size $padded] masters, [tcl::mathop::+ {*}[dict values $padded]] cells"
+set padded_library [pad_masters $padding_least_signal_pins $padding_sites]
+puts "place: padding on [llength $padded_library] masters, [dict size $padded] of them in use by [tcl::mathop::+ {*}[dict values $padded]] cells"
 
 # Split the tie cells' fanout, so that each tied pin gets a tie cell nearby
 foreach tie {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {

@@ -14,8 +14,12 @@ set_wire_rc -clock -layer $clock_layer
 set_dont_use $dont_use_cells
 apply_tool_settings
 
+# Pad flops and cells with many signal pins, also those that repair sizes or adds
+pad_masters $padding_least_signal_pins $padding_sites
+
 # Route on M2 to M5, the clock tree above its leaves on M4 and M5; the slice leaves M6 and up to the top
 set_routing_layers -signal $signal_layers -clock [join $cts_layers -]
+hold_clock_trunks clk [join $cts_layers -]
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 global_route -congestion_report_file $reports/congestion.rpt -verbose

@@ -13,8 +13,8 @@ set_routing_layers -signal $signal_layers -clock [join $cts_layers -]
 set_dont_use $dont_use_cells
 apply_tool_settings
 
-set padded [padded_masters $padding_least_signal_pins]
-set_placement_padding -masters [dict keys $padded] -left $padding_sites -right $padding_sites
+# Pad flops and cells with many signal pins, also those that repair sizes or adds
+pad_masters $padding_least_signal_pins $padding_sites
 
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement

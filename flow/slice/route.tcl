@@ -13,7 +13,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 apply_tool_settings
 
-# Route in detail on the global routes' layers
+# Route in detail on the global routes' layers, the clock tree above its leaves on M4 and M5
+hold_clock_trunks clk [join $cts_layers -]
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 lassign [split $signal_layers -] bottom_layer top_layer
