@@ -191,7 +191,9 @@ module pwp_top
     .in_quad0   (in_quad0),
     .in_quad1   (in_quad1),
     .in_eob     (in_eob),
-    .in_parity  (in_parity)
+    .in_parity  (in_parity),
+    .lane0_hit  (lane0_hit),
+    .lane1_hit  (lane1_hit)
   );
 
   // Route quads and tokens to the slices
@@ -275,6 +277,8 @@ module pwp_top
     .eob_reg           (eob_reg),
     .eob_parity_reg    (eob_parity_reg),
     .blocked_reg       (blocked_reg),
+    .ready_pin         (pack_ready),
+    .ready_parity_pin  (pack_ready_parity),
     .quad_arrived      (|in_valid),
     .idle_timeout      (idle_timeout),
     .pack_req          (pack_req),

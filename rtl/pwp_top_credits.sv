@@ -23,9 +23,12 @@ module pwp_top_credits
 
   logic [CREDIT_BITS-1:0] credit      [NUM_SLICES];
   logic [CREDIT_BITS-1:0] credit_next [NUM_SLICES];
+  logic [3:0]             need        [NUM_SLICES];
   logic [NUM_SLICES-1:0]  room;
 
   // Charge quads and the token when the transfer enters the input register
+  // Compare the credits held with the reserve plus this cycle's charge, which is shorter than
+  // comparing the new count.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       credit_next[s] = credit[s]
@@ -33,7 +36,8 @@ module pwp_top_credits
                        - CREDIT_BITS'(lane1_hit[s])
                        - CREDIT_BITS'(in_eob)
                        + CREDIT_BITS'(quad_credit[s]);
-      room[s] = credit_next[s] >= CREDIT_BITS'(CREDIT_RESERVE);
+      need[s] = 4'(CREDIT_RESERVE) + 4'(lane0_hit[s]) + 4'(lane1_hit[s]) + 4'(in_eob) - 4'(quad_credit[s]);
+      room[s] = credit[s] >= CREDIT_BITS'(need[s]);
     end
   end
 

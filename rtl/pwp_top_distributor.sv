@@ -27,9 +27,11 @@ module pwp_top_distributor
   output logic [NUM_SLICES-1:0]         quad_eob,
   output logic [NUM_SLICES-1:0]         quad_eob_parity,
 
-  // Credit demand and state
-  output logic [NUM_SLICES-1:0]         lane0_hit,
-  output logic [NUM_SLICES-1:0]         lane1_hit,
+  // Slices hit by each lane of the registered transfer
+  input  logic [NUM_SLICES-1:0]         lane0_hit,
+  input  logic [NUM_SLICES-1:0]         lane1_hit,
+
+  // Credits and state
   input  logic                          credit_ok,
   input  logic                          clearing,
 
@@ -50,26 +52,17 @@ module pwp_top_distributor
 
   logic                        token_pending;
   logic                        token_now;
-  logic [2:0]                  slice0;
-  logic [2:0]                  slice1;
   logic [1:0]                  ended_bins;
   logic [1:0]                  ended_bins_next;
   logic                        bin_started;
   logic [1:0]                  closed;
   logic                        retire;
   logic [OUTSTANDING_BITS-1:0] outstanding [2];
+  logic [2:0]                  slice0;
+  logic [NUM_SLICES-1:0]       word0_lane0;
   logic [3:0]                  returned [2];
-
-  // Decode the slice of each lane
-  assign slice0 = {in_quad0[QUAD_Y_LSB], in_quad0[QUAD_X_LSB+1:QUAD_X_LSB]};
-  assign slice1 = {in_quad1[QUAD_Y_LSB], in_quad1[QUAD_X_LSB+1:QUAD_X_LSB]};
-
-  always_comb begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      lane0_hit[s] = in_valid[0] && (slice0 == 3'(s));
-      lane1_hit[s] = in_valid[1] && (slice1 == 3'(s));
-    end
-  end
+  logic [3:0]                  returned_reg [2];
+  logic [9:0]                  low_sum [2];
 
   // Send the token after the quads of the same transfer
   assign token_now = (in_eob && !(|in_valid)) || token_pending;
@@ -79,6 +72,15 @@ module pwp_top_distributor
       token_pending <= 1'b0;
     end else begin
       token_pending <= in_eob && (|in_valid);
+    end
+  end
+
+  // Decode lane 0's slice again for the word select, which keeps the registered hits off its fanout
+  assign slice0 = {in_quad0[QUAD_Y_LSB], in_quad0[QUAD_X_LSB+1:QUAD_X_LSB]};
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      word0_lane0[s] = in_valid[0] && (slice0 == 3'(s));
     end
   end
 
@@ -97,7 +99,7 @@ module pwp_top_distributor
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      quad_word0[33*s +: 33] <= lane0_hit[s] ? in_quad0 : in_quad1;
+      quad_word0[33*s +: 33] <= word0_lane0[s] ? in_quad0 : in_quad1;
       quad_word1[33*s +: 33] <= in_quad1;
       quad_eob_parity[s] <= in_parity;
     end
@@ -114,19 +116,35 @@ module pwp_top_distributor
   end
 
   // Track quads taken by the packer and not yet completed
+  // The completions of the last cycle wait in a register and come off the count one cycle late,
+  // so the count of a cycle is the register minus them, and the retire check compares the two.
+  // The low byte is added first, and its carry or borrow chooses the upper byte.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      low_sum[p] = 10'(outstanding[p][7:0]) + 10'((taken_parity == 1'(p)) ? taken_count : 2'd0) - 10'(returned_reg[p]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (!reset_n) begin
         outstanding[p] <= '0;
+        returned_reg[p] <= '0;
       end else begin
-        outstanding[p] <= outstanding[p] + OUTSTANDING_BITS'((taken_parity == 1'(p)) ? taken_count : 2'd0)
-                          - OUTSTANDING_BITS'(returned[p]);
+        if (low_sum[p][9]) begin
+          outstanding[p] <= {outstanding[p][OUTSTANDING_BITS-1:8] - 8'd1, low_sum[p][7:0]};
+        end else if (low_sum[p][8]) begin
+          outstanding[p] <= {outstanding[p][OUTSTANDING_BITS-1:8] + 8'd1, low_sum[p][7:0]};
+        end else begin
+          outstanding[p] <= {outstanding[p][OUTSTANDING_BITS-1:8], low_sum[p][7:0]};
+        end
+        returned_reg[p] <= returned[p];
       end
     end
   end
 
   // Retire the oldest bin once closed and fully completed
-  assign retire = closed[oldest_parity] && (outstanding[oldest_parity] == '0);
+  assign retire = closed[oldest_parity] && (outstanding[oldest_parity] == OUTSTANDING_BITS'(returned_reg[oldest_parity]));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

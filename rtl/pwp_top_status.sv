@@ -29,6 +29,12 @@ module pwp_top_status
   logic clear_toggle_seen;
   logic clear;
   logic warp_issued_reg;
+  logic [15:0] quad_low;
+  logic [15:0] quad_high;
+  logic [15:0] warp_low;
+  logic [15:0] warp_high;
+  logic quad_carry;
+  logic warp_carry;
 
   // Turn each clear write into a single core-cycle pulse
   // The copy follows the toggle in reset too, so neither reset alone makes a clear.
@@ -47,19 +53,32 @@ module pwp_top_status
     end
   end
 
-  // Count accepted quads and issued warps
-  // Register the warp strobe first to keep the late lane_ready off the counter's carry chain.
+  // Count accepted quads and issued warps in two 16-bit halves
+  // Register the warp strobe first to keep the late lane_ready off the counter's carry chain. The
+  // carry into each upper half is decoded from the lower half's register, so the halves step in
+  // the same cycle and the 32-bit value is exact in every cycle.
+  assign quad_carry = (in_valid[0] && in_valid[1]) ? (quad_low >= 16'hfffe)
+                                                   : ((in_valid[0] || in_valid[1]) && (quad_low == 16'hffff));
+  assign warp_carry = warp_issued_reg && (warp_low == 16'hffff);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      quad_count <= '0;
-      warp_count <= '0;
+      quad_low <= '0;
+      quad_high <= '0;
+      warp_low <= '0;
+      warp_high <= '0;
       warp_issued_reg <= 1'b0;
     end else begin
-      quad_count <= quad_count + 32'(in_valid[0]) + 32'(in_valid[1]);
-      warp_count <= warp_count + 32'(warp_issued_reg);
+      quad_low <= quad_low + 16'(in_valid[0]) + 16'(in_valid[1]);
+      quad_high <= quad_high + 16'(quad_carry);
+      warp_low <= warp_low + 16'(warp_issued_reg);
+      warp_high <= warp_high + 16'(warp_carry);
       warp_issued_reg <= warp_issued;
     end
   end
+
+  assign quad_count = {quad_high, quad_low};
+  assign warp_count = {warp_high, warp_low};
 
   assign status = {open_bins, oldest_parity, !reset_n || clearing, blocked};
 
