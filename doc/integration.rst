@@ -32,6 +32,9 @@ let its read pass a pending write, and the block cannot detect that.
 Without the bank reset an old request could also return its credit after the scoreboard clear, on top of the credits
 that the slice has just loaded, and the slice would send more requests than the bank can hold.
 
+Give software a way to assert ``rst_n`` for the block. The interface specification requires a core reset after ERROR
+reports a count underflow, because the block's bin accounting is undefined from then on.
+
 A reset of the AXI domain alone abandons a transfer in flight. Reset the AXI4-Lite master with ``rst_axil_n``, or
 reset the AXI domain only while no transfer is outstanding.
 
@@ -73,9 +76,10 @@ own orientation, or the floorplan must change.
 Reserved tracks
 ---------------
 
-Every fourth M6 and M7 track over the whole outline is left free for chip routing that crosses the GPU. Counting the
-tracks of each layer from the outline's origin, with the first track numbered 0, the reserved tracks are those whose
-number is a multiple of 4. The block places no wire and no via on them, and its LEF view leaves them open. Route over
+Every fourth M6 and M7 track over the whole outline is left free for chip routing that crosses the GPU. Both layers
+have a pitch of 0.064 um, with the first track 0.016 um from the outline's origin. Counting the tracks of each layer
+from there, with the first track numbered 0, the reserved tracks are those whose number is a multiple of 4. The
+block places no wire and no via on them, and its LEF view leaves them open. Route over
 the block on those tracks only, and on M8 and M9 nowhere, because M8 and M9 carry the block's power mesh.
 
 Pins
@@ -96,14 +100,18 @@ Pins
    * - Notch south edge
      - ``tbuf_`` of slices 0 to 3, slice 0 at the west, on M5
 
+Each notch pin is 0.024 um wide and 0.3 um deep, and stands 0.072 um back from the notch edge, the wide-metal spacing
+of M4 and M5. The router treats the notch as an obstruction and marks every pin nearer to it. Run the tile buffer's
+wires 0.072 um into the block's outline to reach the pins, on the pin's layer and track.
+
 
 Power
 =====
 
-The block has one supply, VDD, and its ground, VSS. Its mesh on M8 and M9 covers the whole outline at a pitch of
-8.88 um, and the supply pins are the M9 straps. Connect the chip's grid to every M9 strap. The block's static IR-drop
-limit of 3% per rail is counted from those straps, so the drop in the chip's grid up to them belongs to the chip's
-budget. Each of the 48 macros is taken at 1.5 mW.
+The block has one supply, VDD, and its ground, VSS. Its mesh on M8 and M9 covers the whole outline with pairs of
+lines 1.6 um wide and 1.0 um apart, mostly at a pitch of 12.96 um, and the supply pins are the M9 lines. Connect the
+chip's grid to every M9 line. The block's static IR-drop limit of 3% per rail is counted from those lines, so the
+drop in the chip's grid up to them belongs to the chip's budget. Each of the 48 macros is taken at 1.5 mW.
 
 
 Hand-off views

@@ -110,7 +110,8 @@ top sees any of these, and only then:
 * an accepted transfer that carries a lane and ``rast_eob``, because the tokens follow the lanes one cycle later.
 
 While no hazard and no lane-port back-pressure occurs, ``rast_ready`` stays high but for the last case, and the block
-accepts two quads per cycle.
+accepts two quads per cycle. A narrow vertical primitive keeps that rate only until its completions return, which is
+a known limit of the two-bank scoreboard. The specification gives its sustained rate under Throughput.
 
 Tile-buffer port
 ----------------
@@ -218,11 +219,11 @@ Lane port
    * - ``lane_quad_valid``
      - out
      - 2
-     - Quads valid in the beat, 01 or 11. Never 00 or 10 on a valid beat.
+     - Quads valid in the beat, 01 or 11. Never 00 or 10 on a valid beat. 00 whenever ``lane_valid`` is low.
    * - ``lane_last``
      - out
      - 1
-     - Last beat of a warp. A warp has one to four beats and never mixes bins.
+     - Last beat of a warp. A warp has one to four beats and never mixes bins. Low whenever ``lane_valid`` is low.
 
 Every quad accepted from the rasterizer is delivered on the lane port exactly once, with its word unchanged but for
 the parity, and with the colors that the bank returned for its request. Quads of one bin are delivered before any quad
@@ -368,14 +369,16 @@ a read-only bit, is ignored and returns OKAY. Unused bits read 0.
    * - IDLE_TIMEOUT
      - 15:0
      - Number of consecutive cycles in which no quad is accepted from the rasterizer and no slot becomes ready,
-       after which the packer may end a warp with the quads it has. 0 disables the timeout.
+       after which the packer may end a warp with the quads it has. 0 disables the timeout. A new value acts one
+       ``clk`` cycle after it is written.
    * - TBUF_CREDITS
      - 3:0
      - Request credits per bank, 1 to 15. 0 reads back as 0 and acts as 1. Each slice samples the value when its
        scoreboard clear ends, so a write takes effect at the next core reset.
    * - ERROR
      - 7:0
-     - Count underflow in slice s (bit s), a decrement of a zero count. Sticky.
+     - Count underflow in slice s (bit s), a decrement of a zero count. Sticky. The bin accounting is undefined
+       after an underflow, so software must reset the core through ``rst_n`` when a bit is set.
    * - STATUS
      - 7:0
      - Head of slice s blocked by a hazard (bit s).
@@ -547,11 +550,16 @@ which the second is, with no contention.
      - 2
    * - ``tbuf_cpl_valid``, ``pack_err_underflow`` at the slice pin
      - 3
+   * - ``pack_req`` at the slice pin, ``lane_valid`` of the beat that carries the quad
+     - 5
+   * - ``pack_rsp_valid`` at the slice pin, ``lane_valid`` of the beat that carries the quad
+     - 2
    * - ``tbuf_rsp_valid``, ``lane_valid`` of the beat that carries the quad, earliest
-     - 9
+     - 10
 
-The last figure holds when the beat can be planned at once, either because other ready quads complete it or
-because its warp may end early.
+The figures to ``lane_valid`` hold for a beat whose quads are requested in one cycle, while the lane-port stage holds
+no other beat. The last figure also needs the beat to be planned at once, either because other ready quads complete
+it or because its warp may end early.
 
 
 Reset at the ports
@@ -613,7 +621,8 @@ that the order is free, the testbench must accept either order.
        so no update is lost and no stale count is seen.
    * - Decrement of a zero count
      - The count stays 0, ``pack_err_underflow`` and the ERROR bit follow, and the other pixels of the update
-       proceed. A merged increment of that pixel writes 1.
+       proceed. A merged increment of that pixel writes 1. The completion still comes off the owed-completion
+       count of its parity, so which bins retire when is undefined until the next core reset.
    * - Two lanes of one transfer into one slice
      - Both are enqueued in the same cycle, lane 0 ahead of lane 1, at two queue credits.
    * - End-of-bin marker with lanes in one transfer
@@ -692,9 +701,27 @@ delay. The AXI4-Lite ports are timed against ``clk_axil_out`` at its port, the c
      - 441
      - BUFx2_ASAP7_75t_R
      - 4 fF on every output
+   * - ``scan_in``, ``scan_out``, functional mode
+     - ``clk``
+     - 0
+     - 1141
+     - BUFx2_ASAP7_75t_R
+     - 4 fF on every output
+   * - ``scan_in``, ``scan_out``, ``rst_n``, ``rst_axil_n``, shift mode
+     - shift ``clk``
+     - 700
+     - 9265
+     - BUFx2_ASAP7_75t_R
+     - 4 fF on every output
 
 The inside budget is the period less the delay and the 35 ps setup uncertainty. The tile-buffer budget covers the
 slice's own path and the strip's buffers together. The slice's ports toward the top leave 700 ps outside the slice
 for the wire along the arm and the top's logic before its flop, the 8-to-2 color select among it, so every slice
-path to or from those ports must fit in 441 ps. ``lane_ready`` selects the shift of the whole six-beat lane-port
-queue, about 3 480 flops, so its buffer tree must fit in its 551 ps.
+path to or from those ports must fit in 441 ps. ``lane_ready`` enables only the head register of the lane-port
+stage, 580 flops, and steps its read pointer. The stored entries never shift, so its buffer tree stays small within
+its 551 ps.
+
+Nothing samples the chain ends while ``scan_en`` is low, so in functional mode they get the whole period and no
+delay. In shift mode they and the raw reset inputs have the tester's 700 ps. In functional mode the path from each
+reset port to its synchronizer is bounded to one ``clk`` period and has no hold check, because the reset is
+asynchronous.

@@ -12,6 +12,7 @@ The ports and registers, with every case in which two requests meet on one resou
 specification, and the rules for the chip around the block are in the integration notes.
 
 Without hazards and without back-pressure the block accepts two quads per cycle and issues one warp every four cycles.
+A narrow primitive falls short of that rate once its completions return, as described under Throughput.
 
 
 Units
@@ -41,10 +42,10 @@ Units
    * - Packer
      - top
      - Chooses up to two slices with ready quads of the oldest open bin per cycle, reads one quad from each through
-       the 8-to-2 color select, and forms warps.
+       the 8-to-2 color select into a register of its own, and forms warps.
    * - Lane-port stage
      - top
-     - A queue of six 512-bit beats with their quad words, whose head drives the lane port from flops.
+     - A queue of seven 512-bit beats with their quad words, whose head register drives the lane port.
    * - Configuration
      - top
      - AXI4-Lite slave with the configuration, status and counter registers, on ``clk_axil``.
@@ -154,10 +155,10 @@ no full queue and no missing credit.
      - Work in the cycle, registered at its end
    * - 0
      - top, west edge
-     - Handshake. The input stage captures both lanes and the end-of-bin marker.
+     - Handshake. The input stage captures both lanes, the end-of-bin marker and the slice that each lane targets.
    * - 1
      - top, distributor
-     - Slice decode of each lane, parity appended, quad registered toward its slice.
+     - Queue credits charged, parity appended, quad registered toward its slice.
    * - 2
      - arm wire
      - The quad crosses up to 330 um of M7 or M6 and is captured by the slice's port register.
@@ -228,6 +229,11 @@ A decrement of a zero count is an error. The slice leaves the count at zero, pul
 top sets the slice's sticky bit in the ERROR register. An increment commits only on counts of zero, so every count is
 0 or 1 in operation and no count can overflow.
 
+Only a completion for a quad that was never delivered can cause an underflow. The slice still reports that completion
+with ``pack_cpl``, so the top also takes it off the owed-completion count of its parity. That count is then one short,
+a bin can retire while a write of it is still pending, and the bin accounting stays undefined until the next core
+reset. The ERROR register in the interface specification gives the rule that software follows.
+
 After a core reset the slice writes zero to all 64 words of both banks, which takes 64 cycles, before it takes a quad.
 During the clear ``pack_clearing`` is high, and responses and completions are dropped.
 
@@ -261,10 +267,22 @@ Packer
 
 The packer serves only the oldest bin that it has not yet closed. It counts the ready quads that each slice has
 reported for each parity, chooses up to two slices with ready quads of that bin in each cycle in round-robin order,
-and requests one quad from each. Three cycles later the two quads come back through the 8-to-2 color select and form
-one 512-bit beat, and four beats form one 32-lane warp. When only one slice has ready quads, the packer takes one quad
-per cycle from it and completes the beat in the next cycle. Beats wait in a six-entry lane-port stage, and the packer
-plans a beat only when an entry is reserved for it. A warp never mixes bins.
+and requests one quad from each. Three cycles later the two quads reach the 8-to-2 color select, which writes them
+into a register of its own as one 512-bit beat. Four beats form one 32-lane warp. When only one slice has ready
+quads, the packer takes one quad per cycle from it and completes the beat in the next cycle. A warp never mixes bins.
+
+The planning cycle starts from registers only. The packer keeps a ready flag for each slice and three flags that tell
+whether the serving bin has one, two or more ready quads left, and it updates them from the counts of the previous
+cycle. Its two picks come from a masked round robin, in which the slices above the last one served come first. The
+ready totals and the owed-completion counts take off the quads of a cycle in the next one, and add their low part
+first so that its carry selects the high part. No wide adder lies on the planning path.
+
+The color-select register gives the wire from a slice's output flop over the arm a cycle of its own, and the beat
+passes to the lane-port stage in the next cycle. The interface specification gives the resulting latencies. The stage
+holds seven beats. Its stored entries are written at a write pointer and read at a read pointer, and only the head
+register that drives the port waits on ``lane_ready``, so the stored entries never shift. The packer plans a beat
+only when an entry is reserved for it. Seven entries cover the six cycles from the reservation to the first cycle in
+which the beat can leave, plus one.
 
 A beat that would take the last ready quads of the bin is planned only as the last beat of its warp, and only when one
 of these conditions holds:
@@ -274,7 +292,8 @@ of these conditions holds:
 #. A slice reports a head blocked by a hazard. The head may be waiting for the completion of a quad that the packer
    holds, so the packer issues the warp with the quads it has.
 #. IDLE_TIMEOUT cycles have passed in which no quad was accepted from the rasterizer and no slot became ready. A
-   value of 0 disables the timeout.
+   value of 0 disables the timeout. The packer compares the count one cycle ahead, so a new value acts one core
+   cycle after it is written.
 
 Otherwise the packer waits for more quads. A warp therefore has fewer than four beats, or its last beat one quad,
 only under one of these conditions. Without the first two a warp could wait for a quad that can only issue once
@@ -304,6 +323,24 @@ transfer, a lone end-of-bin marker included, because a token of bin N+2 would be
 therefore sends no read request of bin N+2 to any bank before every completion of bin N has come back, which lets the
 tile buffer reuse the half of that parity. A bin with no quads closes when all eight tokens have been reported, and
 issues no warp.
+
+Throughput
+----------
+
+Without hazards and without back-pressure the block accepts two quads per cycle and issues one warp every four
+cycles. A two-pixel-wide primitive reaches that rate as well, until completions return to its scoreboard bank.
+
+The rate then drops for a narrow vertical primitive, which is a known limit of the two-bank scoreboard. Its column of
+quads has one x, so it reaches two slices, and in each of them one bank, because the bank is word address bit 0,
+which is x[4]. Once its completions return, every quad needs an increment and a decrement on that bank, whose one
+read port serves one of them per cycle. Such a primitive sustains about 1136 quads per 1000 cycles. Two one-read
+banks give a slice exactly the two reads per cycle that one quad per cycle needs, so no bank mapping lifts the limit
+without a third read port, or without decrements that skip the read and lose the underflow check.
+
+``make check-narrow-sustained`` holds this case to 1980 quads per 1000 cycles and fails today. The design review
+lists it as finding I1, and the project's own checks are described in `Riohacha-PWP sign-off checks`_.
+
+.. _Riohacha-PWP sign-off checks: signoff.html
 
 
 Clocks
@@ -383,8 +420,9 @@ which the synchronized reset that governs them asserts. During a core reset and 
    * - ``rst_axil_n``
      - The slave and both configuration registers return to reset. ``axil_awready``, ``axil_wready``,
        ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` drop, and a transfer in flight is abandoned.
-     - The core keeps running. The packer uses the idle timeout of 256 at once. The credit value of 8 takes effect
-       at the next scoreboard clear. ERROR is a core-domain register, so errors reported during the reset are kept.
+     - The core keeps running. The packer uses the idle timeout of 256 from the next core cycle. The credit value
+       of 8 takes effect at the next scoreboard clear. ERROR is a core-domain register, so errors reported during
+       the reset are kept.
    * - both
      - Both of the above. The divider restarts with a known phase as described under Clocks.
      - Not applicable.
@@ -425,7 +463,7 @@ Each slice has four chains and the top has four, so the top has 36 chain inputs 
 ``scan_in[4s + c]`` and ``scan_out[4s + c]``, and the top's chains are bits 35 to 32. The RTL ties the scan outputs
 to 0, and the flow inserts and stitches the chains after a first placement.
 
-.. list-table:: Chain lengths, estimated at a queue depth of 48
+.. list-table:: Chain lengths, estimated from synthesis at a queue depth of 48
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -434,16 +472,20 @@ to 0, and the flow inserts and stitches the chains after a first placement.
      - Chains
      - Flops per chain
    * - Slice
-     - about 4 800
+     - about 5 270
      - 4
-     - about 1 200
+     - about 1 320
    * - Top
-     - about 5 000
+     - about 5 890
      - 4
-     - about 1 250
+     - about 1 470
 
-The top's figure is dominated by the lane-port stage (six beats of 580 bits). A full load at 100 MHz takes about
-12.5 us.
+The top's figure is dominated by the lane-port stage and the color-select register, eight beats of 580 bits or about
+4 640 flops. A full load at 100 MHz takes about 1 470 x 10 ns = 14.7 us.
+
+The chain ends need no functional timing. Nothing samples ``scan_in`` or ``scan_out`` while ``scan_en`` is low, so
+in functional mode they get the whole period. In shift mode the tester's budget of 700 ps applies to the chain ends
+and to the raw reset inputs, as the interface specification gives under Port timing.
 
 
 Memories
@@ -467,45 +509,94 @@ Slice size
 ----------
 
 The slice is wide and short. Its width sets the number of M6 and M7 tracks available to the buses that cross it, and
-its height sets the length of the arms and therefore of the longest wire. The outline was sized for a queue depth of
-48, with taps, padding and hold buffers counted, and is fixed at RTL freeze.
+its height sets the length of the arms and therefore of the longest wire. The first cut of 2840 sites by 252 rows
+(153.36 x 68.04 um) was sized for a queue depth of 48 from estimates. The placed slice filled 43.3% of it, so the
+outline was derived again from the first synthesis of the full RTL, for 53% of the routed slice.
 
-.. list-table:: Slice area at a queue depth of 48 (estimates)
+.. list-table:: Slice area from synthesis at a queue depth of 48
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 60 20
 
    * - Item
-     - Count
      - um\ :sup:`2`
-   * - Scan flops (queue 1 632, slot words 2 112, port registers 670, scoreboard and control about 400), each
-       1.35 um wide plus one 0.054 um padding site on each side
-     - 4 800
-     - 1 890
-   * - Other cells, the rest of the planned budget of 22 000 cells at about 0.09 um\ :sup:`2` each
-     - 17 500
-     - 1 580
-   * - Padding of cells with five or more signal pins
-     - 1 700
-     - 50
-   * - Taps, clock buffers, hold buffers at macro pins and ports
-     -
-     - 430
-   * - Standard cells in all
-     -
-     - 3 950
+   * - Standard cells after the scan swap, about 13 100 cells
+     - 2 897
+   * - The same, grown by 15% from placement to routing
+     - 3 332
+   * - Taps
+     - 51
    * - Macros, 6 x 8.36 x 28.00
-     - 6
      - 1 405
+   * - Routed area in all
+     - 4 788
 
-The first cut of the outline is 2840 sites by 252 rows, 153.36 x 68.04 um or 10 435 um\ :sup:`2`. The budget above
-fills (3 950 + 1 405) / 10 435 = 51% of it. The outline is re-derived from the first synthesis of the full RTL at 53%
-of the routed slice before it is frozen, keeping the height so that the arms do not change, or shrinking both sides
-where the clock pin and the staging corner allow. The slice's tile-buffer pins are on its east edge and its
-pins to the top on its south edge, and the clock pin is in the middle of the south edge. Each macro has its pins on one
-long edge, so the macros stand in facing pairs with a channel between their pin edges for the wiring and the hold
-buffers. The four staging files form two pairs in the southeast corner, between the tile-buffer pins on the east edge
-and the packer pins on the south edge, and the ``pack_rsp_data`` pins sit at the ends of their channels. The two
-scoreboard banks form one pair centred on the north edge, next to the queue and the check logic.
+The width stays at 153.36 um, because it sets the tracks for the color buses. At 53% the routed area needs
+4 788 / 0.53 = 9 034 um\ :sup:`2`, which is 58.9 um of height at that width. The outline rounds this up to the next
+multiple of 2.16 um, 60.48 um or 224 rows, and 153.36 x 60.48 = 9 275 um\ :sup:`2` holds the routed area at 51.6%.
+The routed slice reached 51.2%. The outline is fixed at RTL freeze.
+
+The synthesized slice has about 13 100 cells and the top's own logic about 22 900, against 22 000 and 15 000 in the
+plan. The top holds more, mostly in its lane-port stage and its color-select register. With
+eight slices the block has about 128 000 cells at synthesis, before buffers. The design is not padded to the plan's
+figure.
+
+Macros
+------
+
+Each macro has its pins on one long edge, so the macros stand in facing pairs with a channel of 14.04 um between
+their pin edges for the wiring and the hold buffers. A pair is therefore 8.37 + 14.04 + 8.37 = 30.78 um wide, each
+macro taking 155 sites.
+
+.. list-table:: Macro placement in the slice frame
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Macros
+     - Lower left (um)
+     - Rule
+   * - Staging, pixels 0 and 1
+     - 90.72, 0
+     - Flush with the south edge. 153.36 - 2 x 30.78 - 1.08 = 90.72.
+   * - Staging, pixels 2 and 3
+     - 122.58, 0
+     - Flush with the south and east edges. The two pairs stand 1.08 um apart, because the site grid would
+       leave their obstructions 10 nm apart.
+   * - Scoreboard banks 0 and 1
+     - 53.46, 32.40
+     - Flush with the north edge, between the queue in the west and the completion and request pins in the east.
+       A corridor of 6.48 um west of the staging block lets rows join the rails of the eastern part to the rest
+       of the grid, so the pair starts at 90.72 - 6.48 - 30.78 = 53.46 rather than centred.
+
+The staging pairs sit in the southeast corner, between the tile-buffer pins on the east edge and the packer pins on
+the south edge.
+
+Slice pins
+----------
+
+The slice's tile-buffer pins are on its east edge on M4, and its pins to the top are on its south edge on M5. The
+pins are spread along the edges from the data flow by the rules below, so that the top can reach every pin with a
+via at its edge in either arm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Pins
+     - Rule
+   * - East edge, 296 pins
+     - At least two M4 tracks apart, above the staging macro's M4 obstruction with 0.3 um of clearance. From the
+       south the order is response, completion and request, so each group is nearest the logic that it feeds.
+   * - South edge, 388 pins
+     - At least three M5 tracks apart, off the power straps and their neighbouring tracks.
+   * - ``clk``
+     - The free M5 track nearest the middle of the south edge, with four free tracks on each side.
+   * - ``pack_rsp_data``
+     - Each pixel's 64 bits fill its half of its staging pair's channel at three tracks, from its macro's side.
+       The bits that the channel cannot hold stand over the pixel's own macro, whose obstruction ends below M5.
+   * - Quad inputs, test and configuration
+     - West of the clock, with both lanes of one bit side by side.
+   * - Packer handshakes and ``pack_rsp_quad``
+     - East of the clock, up to the staging block.
 
 Outline
 -------
@@ -533,10 +624,12 @@ eastern arm running east.
 
 A production FinFET process forbids rotated gates, while the ASAP7 rules do not. The eastern slices depend on that.
 
-Slice origins along an arm lie on a 2.16 um grid. That is the least common multiple of the site width (0.054 um),
-the row height (0.27 um) and the M4 and M5 pitch (0.048 um), so every slice's rows and pins meet the top's rows and
-tracks. Across an arm the origin only has to meet the M4 or M5 track of the slice's south-edge pins. The slice pitch
-is the largest multiple of 2.16 um that leaves a channel of at most 12 um, 37 x 2.16 = 79.92 um.
+Slice origins along an arm keep the slice's rows and pins on the top's rows and tracks, and keep the reserved M6 and
+M7 tracks at the same place in every slice's frame. They lie on the least common multiple of the site width
+(0.054 um), the row height (0.27 um), the M4 and M5 pitch (0.048 um) and the period of the reserved tracks
+(4 x 0.064 = 0.256 um), which is 34.56 um. The slice pitch is the largest multiple of it that leaves a channel of at
+most 12 um. Since 60.48 + 12 = 72.48 um, that is 2 x 34.56 = 69.12 um. Across an arm the origin keeps the M5 or M4
+track of the slice's south-edge pins and the 0.256 um period.
 
 .. list-table:: Outline dimensions
    :header-rows: 1
@@ -547,35 +640,38 @@ is the largest multiple of 2.16 um that leaves a channel of at most 12 um, 37 x 
      - Derivation
    * - Arm width, corner width and height
      - 158.76
-     - Outer margin, slice and strip.
-   * - Outer margin
-     - 1.056
-     - 158.76 - 4.32 - 153.36 = 1.08, rounded down to the M5 and M4 track, 22 x 0.048.
+     - Slice and strip.
+   * - Slice position across the arm
+     - 0
+     - The slices take the arm's outer edge.
    * - Strip between slices and notch
-     - 4.344
-     - At least 4.32 (16 rows) for about 300 port buffers per slice and their hold buffers.
+     - 5.40
+     - 158.76 - 153.36. It needs at least 5.0 for about 300 port buffers per slice and their wires, and routes
+       more densely than the channels.
    * - Gap between corner and slice 4 or slice 0
-     - 1.08
-     - Slice 4 starts at 159.84, which is 74 x 2.16.
+     - 14.04
+     - The first origin at least 158.76 + 1.08 on the 34.56 grid is 5 x 34.56 = 172.80.
    * - Channel between slices
-     - 11.88
-     - Slice pitch 79.92 less 68.04, within the 12 um limit.
+     - 8.64
+     - Slice pitch 69.12 less 60.48, within the 12 um limit.
    * - Slice origins along each arm
-     - 159.84, 239.76, 319.68, 399.60
-     - 159.84 + 79.92 k for slices 4 + k and k.
+     - 172.80, 241.92, 311.04, 380.16
+     - 172.80 + 69.12 k for slices 4 + k and k.
    * - Far-end margin
-     - 1.44
-     - Slice 7 ends at 467.64.
+     - 28.44
+     - Slice 7 ends at 440.64.
    * - Arm length
      - 310.32
      - 469.08 - 158.76.
 
-The corner is far larger than the top's own cells need, about 2 900 um\ :sup:`2` in 25 200 um\ :sup:`2`. Its size
-is set by the two arm widths, and the spare area serves the turn of the long buses and the lane-port pins.
+The corner is far larger than the top's own cells need, about 3 300 um\ :sup:`2` at synthesis in 25 200 um\ :sup:`2`.
+Its size is set by the two arm widths, and the spare area serves the turn of the long buses and the lane-port pins.
 
 The rasterizer, AXI4-Lite, clock, reset and test ports enter on the corner's west edge on M4, 244 pins in 158.76 um.
 The lane port leaves on the corner's south edge on M5, 583 pins. Each slice's tile-buffer ports reach the notch edge
-through the strip, 296 pins in 68.04 um, on M4 in the northern arm and on M5 in the eastern arm.
+through the strip, 296 pins in 60.48 um, on M4 in the northern arm and on M5 in the eastern arm. Each notch pin is
+0.024 um wide and stands 0.072 um back from the notch edge, the wide-metal spacing of M4 and M5, because the router
+treats the notch as an obstruction and marks every pin nearer to it.
 
 Routing layers and tracks
 -------------------------
@@ -596,7 +692,7 @@ The signals of slices 5 to 7 run south on M7 over slice 4, and those of slices 1
    * - Item
      - Tracks
    * - Tracks across the 153.36 um slice, at 0.064 um
-     - 2 396
+     - 2 397
    * - After reserving every fourth track
      - 1 797
    * - Lost to power via stacks, one track at each of the 80 strap columns
@@ -612,26 +708,29 @@ The signals of slices 5 to 7 run south on M7 over slice 4, and those of slices 1
 
 The longest of these wires runs from slice 7's south edge to the packer, about 330 um. On M7 (12.5 ohm and
 0.147 fF per um) that is about 4.1 kohm and 49 fF, roughly 80 ps of wire delay, so it fits one cycle from a slice
-flop to a top flop. The packer's 8-to-2 color select sits between those wires and the lane-port stage in that same
-cycle. Repeaters, where slew needs them, stand in the channels and the corner.
+flop to a top flop. The packer's 8-to-2 color select follows those wires in the same cycle and ends in a register of
+its own, and the lane-port stage takes the beat in the next cycle. Repeaters, where slew needs them, stand in the
+channels and the corner.
 
 
 Power grid and IR drop
 ======================
 
-Each slice has M1 and M2 rails and M5 straps every 1.92 um, alternately VDD and VSS, with its supply pins on M5, so at
-least two straps of each supply cross every macro. M4 carries no straps, because straps parallel to the M2 rails would
-leave no channel for the rail vias. The top has an M8 and M9 mesh with via stacks down to the slices' M5 straps and to
-its own M1 to M5 grid in the corner, the channels and the strips. Over the northern arm the stacks hang from M8 lines,
-and over the eastern arm from M9 lines.
+Each slice has M1 and M2 rails and M5 straps 0.408 um wide, alternately VDD and VSS every 1.92 um, with its supply
+pins on M5. A macro is 8.37 um wide and each supply repeats every 3.84 um, so at least two straps of each supply
+cross every macro. The plan's M4 straps are not built, which is a deviation from the plan, because the grid generator
+leaves the rails under and beside an M4 strap without their vias to M5. The top has an M8 and M9 mesh with via
+stacks down to the slices' M5 straps and to its own M1 to M5 grid in the corner, the channels and the strips. Over
+the northern arm the stacks hang from M8 lines, and over the eastern arm from M9 lines.
 
-The slice fixes its stack positions in its own frame, one stack on every M5 strap in five rows at y = 6.48 + 12.96 k
-um (k = 0 to 4). Over each slice the top runs one M8 line (northern arm) or M9 line (eastern arm) on each of those
-rows. Slice origins and the slice pitch of 79.92 um (999 tracks of 0.08 um) are on the M8 and M9 grid, so the rows
-land on tracks in every slice. Over the corner, the channels and the strips the mesh pitch is free. The 2.16 um grid
-is not a multiple of the M6 and M7 pitch, so the reserved tracks fall at a different phase in each slice. Each stack
-therefore lands on the nearest unreserved M6 and M7 track, within 0.13 um of its position in the slice frame, which
-changes no IR figure.
+The slice fixes its stack positions in its own frame, in five rows at y = 6.48 + 12.96 k um (k = 0 to 4). On each row
+the top runs a pair of lines 1.6 um wide and 1.0 um apart, VDD below the row and VSS above it, and every M5 strap gets
+one stack at the centre of its own supply's line, 1.3 um from the row. That makes 80 stacks a row and 400 a slice. The
+slice records each point on a free M6 and M7 track of its own frame, counted from the same track origin as the top's
+(0.016 um, pitch 0.064 um). Slice origins are multiples of the 0.256 um period of the reserved tracks, so every stack
+lands exactly on the slice's recorded point, and that point is a free track in every slice of both arms. The mesh
+continues through the corner at the 12.96 um pitch, with one more pair in each channel and one pair along the
+eastern strip that joins the two arms' meshes.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. The slice gets 1.0%
 (6.3 mV at 0.63 V) and the top 2.0% (12.6 mV), at the SS corner, taking 1.5 mW for each macro, which is 2.4 mA. The
@@ -722,7 +821,8 @@ Every target holds at the SS corner (0.63 V, 100 C) with OCV. Hold also closes a
    * - Modes
      - functional and scan shift, full scan, clock gating
    * - Throughput, hazard-free workload
-     - two quads accepted per cycle, one warp every four cycles
+     - two quads accepted per cycle, one warp every four cycles, with the known limit for a narrow primitive
+       given under Throughput
    * - Latency, hazard-free quad without contention
      - at most 10 cycles from the rasterizer handshake to the tile-buffer request
    * - Manufacturability rules

@@ -42,8 +42,12 @@ input cannot be parsed. Every check prints its progress and writes a report unde
      - ``make check-scan-shift``
      - Every scan chain of both final netlists shifts a pattern from ``scan_in`` to ``scan_out`` without a wrong
        bit, and has the length that the chain file states.
+   * - Sustained narrow primitive
+     - ``make check-narrow-sustained``
+     - A two-pixel-wide vertical primitive with completions returning is accepted at 1980 quads per 1000 cycles or
+       more. This check fails today (review finding I1).
 
-``make checks`` runs all five in turn. ``make check-four-state-netlist`` runs the four-state testbench on the
+``make checks`` runs all six in turn. ``make check-four-state-netlist`` runs the four-state testbench on the
 synthesized netlists of both levels as well.
 
 

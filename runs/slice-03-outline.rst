@@ -13,5 +13,5 @@ The first run at 224 rows stopped in the power grid stage::
 
 The scoreboard register files then overlapped the staging block's x range, and their 2 um halos left no row between
 the two groups, so the eastern part of the rails lost its connection to the straps. The scoreboard pair moved 6.48 um
-west, to x = 54.54 um, and the grid passed. slice-04 routed the slice at 50.9% utilization (cells, taps, buffers and
+west, to x = 54.54 um, and the grid passed. It moved again, to 53.46 um, when the routed run spaced the staging pairs 1.08 um apart. slice-04 routed the slice at 50.9% utilization (cells, taps, buffers and
 macros over the core), under the 53% target.
