@@ -33,6 +33,7 @@ $(eval $(call layout_gds,pwp_slice))
 $(eval $(call layout_views,pwp_slice))
 slice-cts: $(pwp_slice_DIR)/cts.odb
 slice-route: $(pwp_slice_DIR)/route.odb
+$(pwp_slice_DIR)/final.def: $(pwp_slice_DIR)/final.odb ;
 slice-final: $(pwp_slice_DIR)/final.odb $(pwp_slice_DIR)/final.png
 $(pwp_slice_DIR)/final.png: export IMAGE_WIRES := 1
 slice-gds: $(pwp_slice_DIR)/final.gds

@@ -14,6 +14,14 @@ SLICE_LEF ?= $(SLICE_VIEWS)/pwp_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/pwp_slice_SS.lib
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/pwp_slice_FF.lib
 SLICE_GDS ?= $(pwp_slice_DIR)/final.gds
+SLICE_DEF ?= $(pwp_slice_DIR)/final.def
+
+# The slice's abstract as the top reads it: its obstruction opened around each pin on the pin's layer, where the
+# slice's routed DEF shows no wire of another net
+TOP_SLICE_LEF := $(pwp_top_DIR)/slice_abstract/pwp_slice.lef
+$(TOP_SLICE_LEF): $(SLICE_LEF) $(SLICE_DEF) $(pwp_top_FLOW)/slice_abstract.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(pwp_top_FLOW)/slice_abstract.py $(SLICE_LEF) $(SLICE_DEF) $@
 
 # Synthesis with the slices as black boxes timed by their view
 $(pwp_top_DIR)/synth/pwp_top.v: $(pwp_top_RTL) $(pwp_top_SDC) $(SLICE_LIB_SLOW) tools/synth_top.tcl tools/top.mk
@@ -31,7 +39,7 @@ $(pwp_top_DIR)/synth/pwp_top.v: $(pwp_top_RTL) $(pwp_top_SDC) $(SLICE_LIB_SLOW) 
 cell_macro_lefs := $(MACRO_LEFS)
 cell_ss_libs := $(SS_LIBS)
 cell_ff_libs := $(FF_LIBS)
-MACRO_LEFS := $(cell_macro_lefs) $(SLICE_LEF)
+MACRO_LEFS := $(cell_macro_lefs) $(TOP_SLICE_LEF)
 SS_LIBS := $(cell_ss_libs) $(SLICE_LIB_SLOW)
 FF_LIBS := $(cell_ff_libs) $(SLICE_LIB_FAST)
 $(eval $(call layout_stage,pwp_top,floorplan,$(pwp_top_DIR)/synth/pwp_top.v))
@@ -47,16 +55,16 @@ FF_LIBS := $(cell_ff_libs)
 $(pwp_top_DIR)/floorplan.odb: $(pwp_top_FLOW)/floorplan.py
 $(pwp_top_DIR)/pdn.odb: $(pwp_top_FLOW)/pdn.py $(SLICE_STACKS)
 $(pwp_top_DIR)/pdn.odb: export SLICE_STACKS := $(SLICE_STACKS)
-$(pwp_top_DIR)/floorplan.odb $(pwp_top_DIR)/pdn.odb $(pwp_top_DIR)/place.odb: $(SLICE_LEF) $(SLICE_LIB_SLOW)
+$(pwp_top_DIR)/floorplan.odb $(pwp_top_DIR)/pdn.odb $(pwp_top_DIR)/place.odb: $(TOP_SLICE_LEF) $(SLICE_LIB_SLOW)
 $(pwp_top_DIR)/place.odb: $(pwp_top_FLOW)/scan.tcl
 $(pwp_top_DIR)/cts.odb $(pwp_top_DIR)/global_route.odb $(pwp_top_DIR)/route.odb $(pwp_top_DIR)/final.odb: \
-  $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+  $(TOP_SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 $(pwp_top_DIR)/cts.odb: export SLICE_LIB_SLOW := $(SLICE_LIB_SLOW)
 $(pwp_top_DIR)/cts.odb: export SLICE_LIB_FAST := $(SLICE_LIB_FAST)
 
 # Pictures of each stage's DEF, whole and at the notch corner
 $(pwp_top_DIR)/%.png: $(pwp_top_DIR)/%.odb $(pwp_top_FLOW)/image.tcl
-	DEF_FILE=$(pwp_top_DIR)/$*.def IMAGE=$@ TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF)" \
+	DEF_FILE=$(pwp_top_DIR)/$*.def IMAGE=$@ TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLICE_LEF)" \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit $(pwp_top_FLOW)/image.tcl \
 	> $(pwp_top_DIR)/$*.image.log 2>&1 || (tail -20 $(pwp_top_DIR)/$*.image.log; exit 1)
 
@@ -81,12 +89,22 @@ $(pwp_top_DIR)/final.spef: $(pwp_top_DIR)/final.odb $(pwp_top_FLOW)/parasitics.t
 	$(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(pwp_top_DIR)/parasitics.log $(pwp_top_FLOW)/parasitics.tcl \
 	> /dev/null 2>&1 || (grep -h "ERROR\|Error" $(pwp_top_DIR)/parasitics.log | tail -20; rm -f $@; exit 1)
 
+# Routed timing from the extracted parasitics, one corner a session
+$(pwp_top_DIR)/reports/final_slow_summary.rpt $(pwp_top_DIR)/reports/final_fast_summary.rpt: \
+  $(pwp_top_DIR)/reports/final_%_summary.rpt: $(pwp_top_DIR)/final.spef $(pwp_top_FLOW)/timing.tcl
+	@echo "timing: pwp_top $*"
+	@LEVEL=pwp_top STAGE=timing CORNER=$* RESULTS=$(pwp_top_DIR) INPUT=$(pwp_top_DIR)/final.odb SDC_FILE=$(pwp_top_SDC) \
+	FLOW_DIR=$(pwp_top_FLOW) LIB_FILES="$(if $(filter slow,$*),$(SS_LIBS) $(SLICE_LIB_SLOW),$(FF_LIBS) $(SLICE_LIB_FAST))" \
+	TECH_LEF=$(TECH_LEF) PYTHON=$(PYTHON) \
+	$(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(pwp_top_DIR)/timing_$*.log $(pwp_top_FLOW)/timing.tcl \
+	> /dev/null 2>&1 || (grep -h "ERROR\|Error" $(pwp_top_DIR)/timing_$*.log | tail -20; exit 1)
+
 # GDS: the final DEF streamed by KLayout with the cells' layouts and the slice's GDS merged in; the slice's register
 # files have no layout and stay empty cells
 $(pwp_top_DIR)/final.gds: $(pwp_top_DIR)/final.odb $(SLICE_GDS)
 	@echo "gds: pwp_top"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
-	--output $(pwp_top_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF) \
+	--output $(pwp_top_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLICE_LEF) \
 	--reference-dir $(abspath $(pwp_top_DIR)) > $(pwp_top_DIR)/gds.log 2>&1
 	@GDS_ALLOW_EMPTY="$(GDS_EMPTY_CELLS)" $(KLAYOUT) -zz -rd design_name=pwp_top -rd in_def=$(pwp_top_DIR)/final.def \
 	-rd in_files="$(CELL_GDS) $(SLICE_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(pwp_top_DIR)/klayout.lyt \
@@ -96,10 +114,17 @@ $(pwp_top_DIR)/final.gds: $(pwp_top_DIR)/final.odb $(SLICE_GDS)
 # Routed picture with the signal and clock wires and without the supply mesh, so that slices and channels show
 $(pwp_top_DIR)/final.png: export IMAGE_WIRES := 1
 
-.PHONY: top-cts top-global-route top-route top-final top-gds top-spef
+# Routed picture from the merged GDS, with the bus layers in full and the supply mesh dimmed
+$(pwp_top_DIR)/final_routed.png: $(pwp_top_DIR)/final.gds $(pwp_top_FLOW)/picture.py
+	@$(KLAYOUT) -zz -rd gds=$(pwp_top_DIR)/final.gds -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ -rd width=2400 \
+	-r $(pwp_top_FLOW)/picture.py > $(pwp_top_DIR)/final_routed.log 2>&1 && test -s $@ || (tail -20 $(pwp_top_DIR)/final_routed.log; exit 1)
+
+.PHONY: top-cts top-global-route top-route top-final top-gds top-spef top-picture
 top-cts: $(pwp_top_DIR)/cts.odb
 top-global-route: $(pwp_top_DIR)/global_route.odb
 top-route: $(pwp_top_DIR)/route.odb
-top-final: $(pwp_top_DIR)/final.gds $(pwp_top_DIR)/final.png $(pwp_top_DIR)/final.spef
+top-final: $(pwp_top_DIR)/final.gds $(pwp_top_DIR)/final.png $(pwp_top_DIR)/final_routed.png $(pwp_top_DIR)/final.spef \
+  $(pwp_top_DIR)/reports/final_slow_summary.rpt $(pwp_top_DIR)/reports/final_fast_summary.rpt
 top-gds: $(pwp_top_DIR)/final.gds
 top-spef: $(pwp_top_DIR)/final.spef
+top-picture: $(pwp_top_DIR)/final_routed.png
