@@ -5,6 +5,18 @@ import json
 import re
 import sys
 
+# Least distance between neighbouring pins, in tracks. At the top every south pin needs a via at its edge in one arm
+# or the other, and three tracks leave room for it. The east edge keeps two, because the staging macro's M4
+# obstruction leaves only its upper half to the tile-buffer pins.
+SOUTH_GAP = 3
+EAST_GAP = 2
+
+# Free tracks kept on each side of the clock pin
+CLOCK_GAP = 4
+
+# Clearance of the east pins from the macro obstruction below them (um)
+MACRO_CLEARANCE = 0.3
+
 
 def bit_key(name):
     match = re.fullmatch(r"(.*)\[(\d+)\]", name)
@@ -22,12 +34,13 @@ def free_tracks(low, high, offset, pitch, blocked):
     return tracks
 
 
-def spread(names, tracks, what):
+def spread(names, tracks, what, least_gap):
+    """Even spread of names over tracks, in order, at least least_gap track positions apart."""
     if len(names) == 0:
         return {}
-    if len(names) > len(tracks):
-        sys.exit(f"pins: {len(names)} pins of {what} need as many tracks, {len(tracks)} are free")
     step = len(tracks) / len(names)
+    if step < least_gap:
+        sys.exit(f"pins: {len(names)} pins of {what} need {least_gap} tracks each, {len(tracks)} are free")
     return {name: tracks[int(step * i + step / 2)] for i, name in enumerate(names)}
 
 
@@ -56,21 +69,18 @@ def main(plan_file, out_file):
     # Keep clear of the power straps on M5 and of their neighbouring tracks
     grid = plan["grid"]
     keep_out = grid["keep_out"]
-    m5_bands = strap_bands(grid["m5_offset"], grid["m5_pitch"], grid["m5_width"], grid["m5_pitch"] / 2,
-                           x0, x1, keep_out)
+    margin = grid["edge_margin"]
+    south_blocked = strap_bands(grid["m5_offset"], grid["m5_pitch"], grid["m5_width"], grid["m5_pitch"] / 2,
+                                x0, x1, keep_out)
 
-    # Keep clear of macros that touch an edge
+    # Keep the east pins above the macros that touch the east edge, whose obstruction covers M4
     east_blocked = []
-    south_blocked = list(m5_bands)
     for macro in plan["macros"]:
         mx0, my0, mx1, my1 = macro["box"]
         if mx1 >= x1 - 0.1:
-            east_blocked.append((my0 - grid["halo"], my1 + grid["halo"]))
-        if my0 <= y0 + 0.1:
-            south_blocked.append((mx0 - grid["halo"], mx1 + grid["halo"]))
+            east_blocked.append((my0 - MACRO_CLEARANCE, my1 + MACRO_CLEARANCE))
 
     placed = {}
-    margin = grid["edge_margin"]
 
     # East edge, from the south: response next to the staging macros, then completion and request toward the scoreboard
     east_order = group("tbuf_rsp_valid", "tbuf_rsp_tag") + group("tbuf_rsp_data") + \
@@ -78,7 +88,7 @@ def main(plan_file, out_file):
         group("tbuf_req_credit", "tbuf_req_valid", "tbuf_req_parity", "tbuf_req_tag", "tbuf_req_quad")
     east_tracks = free_tracks(y0 + margin, y1 - margin, plan["tracks"]["M4"][0], plan["tracks"]["M4"][1],
                               east_blocked)
-    for name, y in spread(east_order, east_tracks, "the east edge").items():
+    for name, y in spread(east_order, east_tracks, "the east edge", EAST_GAP).items():
         placed[name] = ("east", x1, y)
 
     # Clock in the middle of the south edge
@@ -88,39 +98,62 @@ def main(plan_file, out_file):
                       key=lambda x: abs(x - middle))
     placed["clk"] = ("south", clock_track, y0)
 
-    # South edge west of the clock: test ports, then the quad inputs with both lanes of one bit side by side
+    # West of the clock: test ports, then the quad inputs with both lanes of one bit side by side
     lanes = list(zip(group("quad_word0"), group("quad_word1")))
-    west_order = group("scan_in", "scan_out", "scan_en", "scan_mode", "rst_n", "cfg_tbuf_credits") + \
+    quad_order = group("scan_in", "scan_out", "scan_en", "scan_mode", "rst_n", "cfg_tbuf_credits") + \
         group("quad_valid", "quad_eob", "quad_eob_parity", "quad_credit") + [name for pair in lanes for name in pair]
-    west_tracks = free_tracks(x0 + margin, clock_track - 2 * m5_pitch, m5_offset, m5_pitch, south_blocked)
-    for name, x in spread(west_order, west_tracks, "the south edge west of the clock").items():
+    west_tracks = free_tracks(x0 + margin, clock_track - CLOCK_GAP * m5_pitch, m5_offset, m5_pitch, south_blocked)
+    for name, x in spread(quad_order, west_tracks, "the south edge west of the clock", SOUTH_GAP).items():
         placed[name] = ("south", x, y0)
 
-    # South edge east of the clock: packer handshakes and the response quad word, up to the staging macros
+    # East of the clock: packer handshakes and the response quad word, up to the staging macros
     staging = sorted((m for m in plan["macros"] if m["role"] == "staging"), key=lambda m: m["index"])
-    staging_west = min(m["box"][0] for m in staging) - grid["halo"]
+    staging_west = min(m["box"][0] for m in staging) - keep_out
     pack_order = group("pack_req", "pack_req_parity", "pack_ready", "pack_ready_parity", "pack_eob",
                        "pack_eob_parity", "pack_blocked", "pack_clearing", "pack_cpl", "pack_cpl_parity",
-                       "pack_err_underflow", "pack_err_overflow", "pack_rsp_valid", "pack_rsp_quad")
-    pack_tracks = free_tracks(clock_track + 2 * m5_pitch, staging_west, m5_offset, m5_pitch, south_blocked)
-    for name, x in spread(pack_order, pack_tracks, "the south edge east of the clock").items():
+                       "pack_err_underflow", "pack_rsp_valid", "pack_rsp_quad")
+    pack_tracks = free_tracks(clock_track + CLOCK_GAP * m5_pitch, staging_west, m5_offset, m5_pitch, south_blocked)
+    for name, x in spread(pack_order, pack_tracks, "the south edge east of the clock", SOUTH_GAP).items():
         placed[name] = ("south", x, y0)
 
-    # Response colours leave in the channel of their staging pair, each pixel on its own macro's side
+    # Response colours: each pixel fills its half of its staging pair's channel at the least gap, from its macro's
+    # side, and the rest stands over its own macro, whose obstruction ends below M5. Pins further west are not
+    # reached: the staging and scoreboard macros leave the colours one corridor westward, which the global route
+    # overflowed (140 edges).
     data = group("pack_rsp_data")
     for pixel in range(0, 4, 2):
         left, right = staging[pixel], staging[pixel + 1]
         channel = (left["box"][2] + keep_out, right["box"][0] - keep_out)
         middle = (channel[0] + channel[1]) / 2
-        for p, span in ((pixel, (channel[0], middle)), (pixel + 1, (middle, channel[1]))):
+        parting = SOUTH_GAP * m5_pitch / 2
+        for p, span, macro in ((pixel, (channel[0], middle - parting), left),
+                               (pixel + 1, (middle + parting, channel[1]), right)):
             bits = data[64 * p:64 * (p + 1)]
-            tracks = free_tracks(span[0], span[1], m5_offset, m5_pitch, south_blocked)
-            for name, x in spread(bits, tracks, f"pixel {p} in its channel").items():
+            inside = free_tracks(span[0], span[1], m5_offset, m5_pitch, south_blocked)
+            over = free_tracks(macro["box"][0] + keep_out, macro["box"][2] - keep_out, m5_offset, m5_pitch,
+                               south_blocked)
+
+            # Fill the channel from the macro's side, then the macro from the channel's side
+            toward_channel = macro is left
+            inside = inside if toward_channel else inside[::-1]
+            over = over[::-1] if toward_channel else over
+            slots = inside[::SOUTH_GAP][:len(bits)]
+            slots += over[::SOUTH_GAP][:len(bits) - len(slots)]
+            if len(slots) < len(bits):
+                sys.exit(f"pins: pixel {p} has {len(slots)} places for {len(bits)} pins")
+            for name, x in zip(bits, sorted(slots)):
                 placed[name] = ("south", x, y0)
 
     missing = [port["name"] for port in ports if port["name"] not in placed]
     if missing:
         sys.exit(f"pins: no place for {len(missing)} ports, first {missing[:5]}")
+
+    # Report the closest pins on each edge
+    for edge, pitch in (("east", plan["tracks"]["M4"][1]), ("south", m5_pitch)):
+        positions = sorted(x if edge == "south" else y for side, x, y in placed.values() if side == edge)
+        closest = min(b - a for a, b in zip(positions, positions[1:]))
+        print(f"pins: {len(positions)} on the {edge} edge from {positions[0]:.3f} to {positions[-1]:.3f} um, "
+              f"closest {closest / pitch:.0f} tracks apart")
 
     # Write the placement
     layers = {"east": plan["layers"]["vertical_edge"], "south": plan["layers"]["horizontal_edge"]}

@@ -8,14 +8,17 @@ from pathlib import Path
 
 # Limits and margins in microns
 CHANNEL_LIMIT = 12.0
-STRIP_LEAST = 4.32
+
+# The strip holds a buffer for each tile-buffer port and their wires to the slice pins, and routes far more densely than
+# the channels, so the slices take the arm's outer edge and leave the strip all the width that is left
+STRIP_LEAST = 5.0
 ARM_START_MARGIN = 1.08
 EDGE_PIN_MARGIN = 2.0
 PIN_DEPTH = 0.3
 
-# Width of the pins on the notch edges, just over the end-of-line width of M4 and M5: the router takes the notch for
-# an obstruction, and a narrower pin's end against it breaks the end-of-line rules, which no wire mends
-NOTCH_PIN_WIDTH = 0.036
+# Set the pins on the notch edges back from it by the wide-metal spacing of M4 and M5. The router takes the notch for
+# a wide obstruction and marks every pin nearer to it, whatever its width, which no wire mends.
+NOTCH_PIN_SETBACK = 0.072
 ROW_HALO = (0.432, 0.27)
 
 # Port groups on the outer edges, in order along each edge
@@ -176,10 +179,11 @@ def main():
         place = places[slice_index(inst)]
         layer, x0, y0, x1, y1 = signal_pins[pin]["shapes"][0]
         center = transform(place["orientation"], place["origin"], (x0 + x1) // 2, (y0 + y1) // 2)
+        inset = um(NOTCH_PIN_SETBACK) + um(PIN_DEPTH) // 2
         if place["tbuf_side"] == "east":
-            pin_places.append((port, "M4", corner_x - um(PIN_DEPTH) // 2, center[1], um(PIN_DEPTH), um(NOTCH_PIN_WIDTH)))
+            pin_places.append((port, "M4", corner_x - inset, center[1], um(PIN_DEPTH), m4_step // 2))
         else:
-            pin_places.append((port, "M5", center[0], corner_y - um(PIN_DEPTH) // 2, um(NOTCH_PIN_WIDTH), um(PIN_DEPTH)))
+            pin_places.append((port, "M5", center[0], corner_y - inset, m5_step // 2, um(PIN_DEPTH)))
         placed.add(port)
 
     # Spread the other ports along the corner's west and south edges, grouped by interface

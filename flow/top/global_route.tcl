@@ -19,21 +19,34 @@ set_dont_use $dont_use_cells
 set padded [padded_masters $padding_least_signal_pins]
 set_placement_padding -masters [dict keys $padded] -left $padding_sites -right $padding_sites
 
+# Keep the strips for the cells placed there so far, port buffers and the buses' repeaters: the repairs below put
+# their buffers in the rows nearest each net, which for the buses are the strips, and these then overflow
+if {$strip_fence_stage eq "global_route"} {
+    source $::env(FLOW_DIR)/strips.tcl
+    set block [ord::get_db_block]
+    puts "global route: [fence_strips $block $slice_master [strip_cells $block $slice_master]] cells alone in the strips"
+}
+
 # Route on M2 to M7, the clock tree above its leaves on M6 and M7; the reserved tracks stay obstructions
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 tee -variable route_log [list global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -keep_to_tracks -verbose]
 
-# Stop on overflow, read from the total line of the router's final congestion table
-if {![regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> horizontal vertical overflow]} {
-    error "global route: no final congestion table"
+# Read the overflow from the total line of the router's final congestion table; stop on it where asked
+proc check_overflow {route_log {stop 1}} {
+    if {![regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> horizontal vertical overflow]} {
+        error "global route: no final congestion table"
+    }
+    regexp {Tightest area[^\n]*} $route_log tightest
+    puts "global route: overflow $overflow ($horizontal horizontal, $vertical vertical); $tightest"
+    if {$overflow > 0 && $stop} {
+        error "global route: $overflow gcell edges overflow"
+    }
 }
-regexp {Tightest area[^\n]*} $route_log tightest
-puts "global route: overflow $overflow ($horizontal horizontal, $vertical vertical); $tightest"
-if {$overflow > 0} {
-    error "global route: $overflow gcell edges overflow"
-}
+
+# The first route only times the design for the repairs below; the route after them is the one that must be clean
+check_overflow $route_log 0
 
 # Time both corners on the global routes, then repair what the routes moved, setup at the slow corner and hold at both
 estimate_parasitics -global_routing
@@ -41,24 +54,15 @@ report_stage_timing global_route_built $timing_corners clk
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_connect
-tee -variable repair_log {global_route -end_incremental}
+global_route -end_incremental
 
-# Repair slew and load once more on the new routes, which detour some long nets round the crowded places
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-detailed_placement
-global_connect
-tee -variable slew_log {global_route -end_incremental}
-
-# Report the gcell edges that the incremental routes leave over their tracks; detailed routing has to find room there
-foreach {step text} [list "timing repair" $repair_log "slew repair" $slew_log] {
-    set over [expr {[regexp {(\d+) gcell edges have more wires than free tracks} $text -> edges] ? $edges : 0}]
-    puts "global route: $over gcell edges over their tracks after the $step"
-}
+# Route every net again from the start and stop on overflow as after the first route: the incremental routes of the
+# repairs report no congestion table, and left edges over their tracks that detailed routing then had to find room for
+tee -variable route_log [list global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -keep_to_tracks -verbose]
+check_overflow $route_log
 check_placement -verbose
 check_supplies
 

@@ -45,6 +45,19 @@ puts "place: padding [dict size $padded] masters by $padding_sites site"
 # Buffer the ports, so that each port sees one cell beside its pin
 buffer_ports
 
+# Keep the strips for the tile-buffer ports' buffers where asked
+if {$strip_fence_stage eq "place"} {
+    source $::env(FLOW_DIR)/strips.tcl
+    set port_buffers {}
+    foreach bterm [$block getBTerms] {
+        if {![string match tbuf_* [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock]} { lappend port_buffers [$iterm getInst] }
+        }
+    }
+    puts "place: [fence_strips $block $slice_master $port_buffers] tile-buffer port buffers alone in the strips"
+}
+
 # Place
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -34,6 +34,9 @@ set scan_port_enable scan_en
 set scan_band_height 4.32
 
 # Placement
+# Stage from which the strips between the slices and the notch are fenced for the cells placed there: "place" keeps
+# them for the tile-buffer ports' buffers alone, "global_route" also for the buses' repeaters that placement put there
+set strip_fence_stage global_route
 set padding_sites 1
 set padding_least_signal_pins 5
 set place_density 0.55
@@ -55,6 +58,10 @@ set slice_clock_delay_least 15
 # Timing repair
 set setup_margin 0
 set hold_margin 10
+
+# Hold margin on the global routes, below the tree's: the tree's repair leaves hundreds of ends at its margin, and the
+# same margin again buffers each one that the routes move by a picosecond, into the crowded strips
+set routed_hold_margin 5
 
 # Routing and fill
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_*

@@ -1,0 +1,24 @@
+# Top routed timing, one corner a session
+
+source $::env(FLOW_DIR)/settings.tcl
+source flow/common/load.tcl
+source flow/common/checks.tcl
+source $::env(FLOW_DIR)/constraints.tcl
+set started [clock seconds]
+
+# Read one corner's views, the final database and its parasitics; a generated clock's latency mixes corners when
+# several are loaded, as the sign-off's timing does not
+set corner $::env(CORNER)
+define_corners $corner
+foreach lib $::env(LIB_FILES) {
+    read_liberty -corner $corner $lib
+}
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_top_constraints
+set_thread_count $::env(THREADS)
+set_propagated_clock [all_clocks]
+read_spef -corner $corner $::env(RESULTS)/final.spef
+
+report_stage_timing final_$corner [list $corner] clk
+puts "timing: $corner done in [expr {[clock seconds] - $started}] s"
