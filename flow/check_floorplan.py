@@ -422,7 +422,7 @@ class Checker:
             return re.match(self.args.scan_flop, components[instance]["master"]) is not None
 
         def is_buffer(instance):
-            return re.match(self.args.buffer, components[instance]["master"]) is not None
+            return re.search(self.args.buffer, components[instance]["master"]) is not None
 
         # Map each instance output and port to its net
         pin_net = {}
@@ -601,9 +601,9 @@ class Checker:
                 edge = "west"
             elif abs(py0 - y0) < 1e-3:
                 edge = "south"
-            elif abs(px1 - notch_x) < 1e-3 and py0 >= notch_y - 1e-3:
+            elif -1e-3 < notch_x - px1 < self.args.notch_setback and py0 >= notch_y - 1e-3:
                 edge = "notch west"
-            elif abs(py1 - notch_y) < 1e-3 and px0 >= notch_x - 1e-3:
+            elif -1e-3 < notch_y - py1 < self.args.notch_setback and px0 >= notch_x - 1e-3:
                 edge = "notch south"
             else:
                 edge = "other"
@@ -696,6 +696,8 @@ def main():
     parser.add_argument("--plain-flop", default=r"(DFF|DHL|DLL)")
     parser.add_argument("--scan-input", default="SI")
     parser.add_argument("--buffer", default=r"(BUF|HB\d|INV)")
+    # The router keeps metal 72 nm off the notch, so the tile-buffer ports stand that far inside it
+    parser.add_argument("--notch-setback", type=float, default=0.1)
     parser.add_argument("--synchronizers", default="*reset_sync*")
     parser.add_argument("--level", choices=["slice", "top"], default="slice")
     parser.add_argument("--slices", type=int, default=8)
