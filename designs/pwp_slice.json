@@ -65,7 +65,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_joint +seed=3",
-      "+test=count_error"
+      "+test=count_error",
+      "+test=fill"
     ],
     "timescale": "1ns/1ps"
   },

@@ -369,6 +369,7 @@ module pwp_tb;
   pwp_tb_check check (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .rst_axil_n            (rst_axil_n),
     .test_mode             (test_mode),
     .period_ns             (period_ns),
     .discard_pixel_percent (discard_pixel_percent),
@@ -648,6 +649,12 @@ module pwp_tb;
   function automatic logic [31:0] random_quad(int width, int height);
     primitive_tag++;
     return make_quad(random_range(0, width - 1), random_range(0, height - 1), 4'(random_range(0, 15)), primitive_tag);
+  endfunction
+
+  // Quad of a given slice and slice index
+  function automatic logic [31:0] slice_quad(int slice, int index, logic [3:0] mask = 4'hF);
+    primitive_tag++;
+    return make_quad(4 * (index % 16) + slice % 4, 2 * (index / 16) + slice / 4, mask, primitive_tag);
   endfunction
 
   task automatic random_traffic(int count, int width, int height, int eob_percent, int gap_percent);
@@ -1060,6 +1067,21 @@ module pwp_tb;
       fail($sformatf("end of bin delivered %0d of 3 quads", delivered - start));
     end
 
+    // Two quads of one slice and no reason to end a warp: the beat is not planned
+    start = delivered;
+    start_warps = warps;
+    send(0, 2'b11, make_quad(1, 3, 4'hF, 5), make_quad(5, 3, 4'hF, 5));
+    cycles(400);
+    if (warps != start_warps || delivered != start) begin
+      fail($sformatf("two ready quads of one slice left in %0d warps (%0d quads) with no end condition",
+                     warps - start_warps, delivered - start));
+    end
+    send_eob();
+    drain();
+    if (delivered - start != 2 || warps - start_warps != 1) begin
+      fail($sformatf("end of bin delivered %0d of 2 quads in %0d warps", delivered - start, warps - start_warps));
+    end
+
     // Idle timeout of 40
     reg_write(REG_IDLE_TIMEOUT, 32'd40);
     start = delivered;
@@ -1234,6 +1256,10 @@ module pwp_tb;
         random_traffic(300, 8, 8, 3, 5);
         begin
           cycles(random_range(50, 150));
+
+          // Start the reset in either phase of clk_axil_out, so that its phase after the reset is checked
+          @(posedge clk_axil_out);
+          cycles(round == 2 ? 1 : 0);
           $display("cycle %0d: joint reset, round %0d", cycle, round);
           @(posedge clk);
           #(period_ns * real'(random_range(1, 99)) / 100.0);
@@ -1242,7 +1268,10 @@ module pwp_tb;
           if (round != 1) begin
             rst_axil_n = 0;
           end
-          cycles(round == 1 ? 20 : 0);
+          if (round == 1) begin
+            cycles(20);
+            #(period_ns * 0.5);
+          end
           rst_axil_n = 0;
           cycles(CORE_RESET_CYCLES);
           if (axil_rises - rises < CORE_RESET_CYCLES / 2 - 3) begin
@@ -1253,6 +1282,7 @@ module pwp_tb;
           if (round == 2) begin
             rst_axil_n = 1;
             cycles(5);
+            #(period_ns * 0.4);
           end
           rst_n = 1;
           rst_axil_n = 1;
@@ -1271,6 +1301,77 @@ module pwp_tb;
       reg_expect(REG_QUAD_COUNT, 32'(accepted - accepted_base));
     end
     random_traffic(200, 8, 8, 3, 5);
+    final_registers();
+  endtask
+
+  // Queue filled to its limit behind a blocked head, and every staging slot in use
+  task automatic test_fill();
+    longint start;
+    longint count_before;
+    int filled;
+    reg_write(REG_IDLE_TIMEOUT, 32'd16);
+
+    // Move the queue pointers of slice 6 on by 32 entries
+    $display("cycle %0d: 32 quads through slice 6", cycle);
+    for (int i = 0; i < 32; i++) begin
+      send(0, 2'b01, slice_quad(6, 100 + i), 32'h0);
+    end
+    drain();
+
+    // Hold the completion of one quad and block the next one on the same pixels at the head
+    shader_hold = 1;
+    start = delivered;
+    send(0, 2'b01, slice_quad(6, 200), 32'h0);
+    flush_driver();
+    count_before = cycle;
+    while (delivered == start && cycle - count_before < 400) begin
+      @(posedge clk);
+    end
+    if (delivered == start) begin
+      fail("quad of slice 6 not delivered while its completion is held");
+    end
+    send(0, 2'b01, slice_quad(6, 200), 32'h0);
+    flush_driver();
+    cycles(40);
+
+    // Fill the queue behind the blocked head: one quad, then pairs
+    count_before = accepted;
+    send(0, 2'b01, slice_quad(6, 300), 32'h0);
+    for (int i = 0; i < 30; i++) begin
+      send(0, 2'b11, slice_quad(6, 301 + 2 * i), slice_quad(6, 302 + 2 * i));
+    end
+    cycles(200);
+    filled = int'(accepted - count_before);
+    $display("cycle %0d: queue of slice 6 took %0d quads behind its blocked head", cycle, filled);
+    if (filled < 47) begin
+      fail($sformatf("queue of slice 6 took only %0d quads behind its blocked head, credits allow 47", filled));
+    end
+    shader_hold = 0;
+    drain();
+
+    // Occupy every staging slot of every slice while the lane port is stalled
+    $display("cycle %0d: all staging slots in use", cycle);
+    shader_ready_percent = 0;
+    for (int i = 0; i < 90; i++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        send(0, 2'b11, slice_quad(2 * pair, i), slice_quad(2 * pair + 1, i));
+      end
+    end
+    flush_driver();
+    cycles(300);
+    for (int s = 0; s < 8; s++) begin
+      if (check.waiting_requests(s) == 0) begin
+        fail($sformatf("slice %0d requested every quad while the lane port stalled, staging never filled", s));
+      end
+    end
+
+    // Reuse the slots over three more bins, both parities
+    shader_ready_percent = 100;
+    send_eob();
+    for (int bin = 0; bin < 3; bin++) begin
+      random_traffic(300, 64, 64, 0, 0);
+      send_eob();
+    end
     final_registers();
   endtask
 
@@ -1317,6 +1418,7 @@ module pwp_tb;
       "reset_axi": test_reset_axi();
       "reset_joint": test_reset_joint();
       "count_error": test_count_error();
+      "fill": test_fill();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

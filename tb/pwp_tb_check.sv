@@ -7,6 +7,7 @@ module pwp_tb_check
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_axil_n,
   input  logic          test_mode,
   input  real           period_ns,
 
@@ -89,6 +90,7 @@ module pwp_tb_check
   bit tag_busy [8][64];
   logic [9:0] tag_quad [8][64];
   int outstanding_requests [8];
+  int staged [8];
   int pixel_busy [8][512][4];
   longint pixel_last_completion [8][512][4];
 
@@ -169,6 +171,7 @@ module pwp_tb_check
     for (int s = 0; s < 8; s++) begin
       waiting_request[s].delete();
       outstanding_requests[s] = 0;
+      staged[s] = 0;
       candidate[s] = -1;
       slice_last_completion[s] = -1000;
       token_waiting[s] = 0;
@@ -208,6 +211,11 @@ module pwp_tb_check
 
   function automatic int expected_left();
     return expect_word.size();
+  endfunction
+
+  // Quads of a slice accepted and not yet requested
+  function automatic int waiting_requests(int s);
+    return waiting_request[s].size();
   endfunction
 
   function automatic int count_of(ref int table_in [int], input int key);
@@ -297,7 +305,8 @@ module pwp_tb_check
     // reads allocated before it, so a slice counts as busy until its reads are back after a token
     if (!same_slice_ahead && waiting_request[s].size() == 0 && candidate[s] < 0 && quiet
         && !token_waiting[s] && cycle - token_left[s] > 4 && cycle - slice_last_completion[s] > 4
-        && cycle - last_eob_cycle > 16 && outstanding_requests[s] <= bank_capacity - 2 && quad[15:12] != 0) begin
+        && cycle - last_eob_cycle > 16 && outstanding_requests[s] <= bank_capacity - 2 && staged[s] < 64
+        && quad[15:12] != 0) begin
       candidate[s] = next_seq;
     end
 
@@ -332,6 +341,7 @@ module pwp_tb_check
     s = slice_of(word);
     index = int'(index_of(word));
     parity = int'(word[32]);
+    staged[s]--;
 
     // Serve the oldest open bin only
     while (oldest_bin < quads[seq].bin && bin_closed.exists(oldest_bin)
@@ -507,6 +517,7 @@ module pwp_tb_check
           logic [32:0] word;
           tag = int'(tbuf_req_tag[6*s +: 6]);
           outstanding_requests[s]++;
+          staged[s]++;
           if (waiting_request[s].size() == 0) begin
             fail($sformatf("slice %0d request for quad %0d with no quad waiting", s, tbuf_req_quad[9*s +: 9]));
           end else begin
@@ -666,6 +677,65 @@ module pwp_tb_check
       end
       last_fall = now;
       fall_known = 1;
+    end
+  end
+
+  // Check the phase of the forwarded AXI clock against the joint resets
+  // The divider sees each reset through two flops on clk, so a reset input first sampled low at edge k
+  // counts in cycle k+1. The enable cleared in the first cycle J of a joint reset reaches the gate one
+  // cycle later, so the gate is closed in cycle J+2 and open in J+3, J+5 and on. Outside that cycle the
+  // gate alternates, whatever either reset does alone.
+  logic core_sampled;
+  logic axil_sampled;
+  bit joint_last;
+  longint phase_edge;
+  longint joint_start;
+  bit phase_known;
+  bit gate_expected;
+  initial begin
+    core_sampled = 1;
+    axil_sampled = 1;
+    joint_last = 0;
+    phase_edge = 0;
+    joint_start = -100;
+    phase_known = 0;
+    gate_expected = 0;
+  end
+
+  always @(posedge clk) begin
+    bit joint;
+    logic gate_seen;
+    longint edge_now;
+    phase_edge++;
+    edge_now = phase_edge;
+    joint = core_sampled === 1'b0 && axil_sampled === 1'b0;
+    core_sampled = rst_n;
+    axil_sampled = rst_axil_n;
+    if (joint && !joint_last) begin
+      joint_start = edge_now;
+    end
+    joint_last = joint;
+
+    // Look at the gate in the high phase of clk
+    #(period_ns * 0.25);
+    gate_seen = clk_axil_out;
+    if (test_mode !== 1'b0 || $isunknown(gate_seen) || edge_now < 8) begin
+      phase_known = 0;
+    end else if (!phase_known) begin
+      gate_expected = gate_seen;
+      phase_known = 1;
+    end else begin
+      gate_expected = edge_now == joint_start + 2 ? 1'b0 : !gate_expected;
+      if (gate_seen !== gate_expected) begin
+        if (edge_now - joint_start < 40) begin
+          fail($sformatf("clk_axil_out %s in cycle J+%0d of a joint reset, expected %s (closed in J+2, open in J+3)",
+                         gate_seen ? "high" : "low", edge_now - joint_start, gate_expected ? "high" : "low"));
+        end else begin
+          fail($sformatf("clk_axil_out %s where the divide-by-two phase expects it %s", gate_seen ? "high" : "low",
+                         gate_expected ? "high" : "low"));
+        end
+        gate_expected = gate_seen;
+      end
     end
   end
 
