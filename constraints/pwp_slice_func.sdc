@@ -37,10 +37,10 @@ set_output_delay {*}$outside -min 0 $tbuf_outputs
 set_input_delay {*}$outside -max 700 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
 
-# Scan chain ends, which nothing samples while scan_en is low, so they get the whole period
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+# Scan chain ends, which nothing samples while scan_en is low, so they get nearly the whole period
+set_input_delay {*}$outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # On-chip variation

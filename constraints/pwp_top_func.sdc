@@ -57,10 +57,10 @@ set_input_delay {*}$axil -min 0 $axil_inputs
 set_output_delay {*}$axil -max 1180 $axil_outputs
 set_output_delay {*}$axil -min 0 $axil_outputs
 
-# Scan chain ends, which nothing samples while scan_en is low, so they get the whole period
-set_input_delay {*}$core -max 0 [get_ports {scan_in[*]}]
+# Scan chain ends, which nothing samples while scan_en is low, so they get nearly the whole period
+set_input_delay {*}$core -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets into their synchronizers

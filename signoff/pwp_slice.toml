@@ -63,8 +63,8 @@ output_ns = [0.0, 0.7]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # Drivers and loads of every port
 [[timing.port]]

@@ -35,6 +35,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
 
+# Register bits that no register holds
+[[allow]]
+what = "unread_input"
+names = [
+  "axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wstrb[2]", "axil_wstrb[3]",
+  "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]",
+  "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]",
+  "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"
+]
+reason = "registers are 32-bit words at word-aligned addresses, so the two low address bits are ignored, and no register holds a bit above 15, so the upper data bytes and their strobes are not stored"
+
 # Reset synchronizers, functional mode
 [[crossing]]
 scheme = "synchroniser"
@@ -85,8 +96,8 @@ output_ns = [0.0, 0.7]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "rst_*"
