@@ -58,3 +58,8 @@ signoff: handoff
 	$(SIGNOFF) run signoff/pwp_top.toml -D build=$(BUILD) -j $(THREADS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# The README's picture, drawn from the routed top with its power mesh dimmed
+.PHONY: picture
+picture: $(pwp_top_DIR)/final_routed.png
+	convert $< -resize 640x640 -colors 64 doc/layout.png

@@ -99,6 +99,66 @@ follows for each run that decided something.
      - 0
      - 54,243
      - 36,330 own cells, 4,549 um2
+   * - synth-top-02
+     - 23ac166
+     - top
+     - synthesis
+     - +14.7
+     - 0
+     - --
+     - --
+     - --
+     - 22,927 cells, slices as black boxes
+   * - function-top-01
+     - 23ac166
+     - top
+     - bench, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants 23 of 30, 18 of 20
+   * - function-top-02
+     - 23ac166
+     - top
+     - bench, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants 26 of 30, 20 of 20, bench of ddc62af
+   * - top-13
+     - c903903
+     - top
+     - detailed route, failed
+     - -108.8
+     - -768.8
+     - +3.7
+     - 0
+     - 17,348
+     - global-route timing
+   * - signoff-slice-02
+     - c903903
+     - slice
+     - full sign-off, FAIL
+     - +64.7
+     - 0
+     - +11.5
+     - --
+     - 0
+     - 51.2%, bench of ddc62af
+   * - signoff-top-01
+     - dc8a1f5
+     - top
+     - full sign-off, FAIL
+     - -96.2
+     - --
+     - -3.3
+     - --
+     - 677 shorts
+     - bench of ddc62af
 
 The records:
 
@@ -108,3 +168,7 @@ The records:
    slice-03-outline
    signoff-slice-01
    top-02-routing
+   top-13-rotation
+   function-top
+   signoff-slice-02
+   signoff-top-01

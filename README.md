@@ -13,7 +13,29 @@ listed in `signoff/pending` with its figure, and the table below gives each targ
 
 ## Targets and results
 
-TARGETS_TABLE
+Figures come from the runs named in the last column, listed in [runs/index.rst](runs/index.rst) with their
+commits. Register-file timing rests on a typical-only view with a 10% derate, so those paths are estimates.
+
+| Target | Specification | Slice | Top | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS | 850 MHz, slack at least 0 | +64.7 ps | -96.2 ps | signoff-slice-02, signoff-top-01 |
+| Hold at FF | slack at least 0 | +11.5 ps | -3.3 ps (func), -74.3 ps (shift, reset port) | signoff-slice-02, signoff-top-01 |
+| Scan shift, 100 MHz | slack at least 0 | +8.25 ns setup | met in setup | signoff-slice-02, signoff-top-01 |
+| Uncertainty and port budgets | 35/8 ps; 530, 410, 590, 1180 ps | in the constraints, checked | in the constraints, checked | signoff-slice-02, early-top-01 |
+| Core-domain skew through the hierarchy | at most 100 ps | 27.3 ps within the slice | 41.0 ps flat, estimate | signoff-slice-02, flat check on top-02 |
+| SLVT share | at most 35% | 2.2% | 2.5% | make check-targets on top-13 |
+| Slice utilization, routed | 53% | 51.2% | -- | signoff-slice-02 |
+| Channels between slices | at most 12 um | -- | 8.64 um | make check-targets on top-13 |
+| Static IR drop | 3% per rail, 1.0% slice and 2.0% top | 0.87% | not reached | signoff-slice-02 |
+| Manufacturability rules | zero violations | 0, 0, 0 | 37 padding, 31 clock layer, 0 reserved track | make check-rules on top-13 |
+| Router violations, DRC, LVS | none | 0, pass, pass | 17,348, --, 677 shorts | signoff-slice-02, top-13, signoff-top-01 |
+| Quads accepted, hazard-free workload | at least 1980 per 1000 cycles | -- | 1999 | signoff-top-01 bench |
+| Cycles per warp x100 | at most 404 | -- | 400 | signoff-top-01 bench |
+| Narrow primitive with completions returning | two quads per cycle | -- | 1136 per 1000 cycles | make check-narrow-sustained |
+| Quad latency to the tile-buffer request | at most 10 cycles | -- | 6 cycles | bench, all runs |
+| Coverage | 90% of lines and branches | 100% lines, 98.2% branches | pass | signoff-slice-02, function-top-01 |
+| Mutants caught | 26 of 30, 14 of 20 | 24 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff-slice-02, function-top-02 |
+| Cells at synthesis | plan 22,000 and 15,000 | 13,134 | 22,927 | signoff-slice-02, synth-top-02 |
 
 ## Using the repository
 
