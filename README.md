@@ -26,7 +26,7 @@ commits. Register-file timing rests on a typical-only view with a 10% derate, so
 | SLVT share | at most 35% | 2.2% | 2.5% | make check-targets on top-13 |
 | Slice utilization, routed | 53% | 51.2% | -- | signoff-slice-02 |
 | Channels between slices | at most 12 um | -- | 8.64 um | make check-targets on top-13 |
-| Static IR drop | 3% per rail, 1.0% slice and 2.0% top | 0.87% | not reached | signoff-slice-02 |
+| Static IR drop | 3% per rail, 1.0% slice and 2.0% top | 0.87% | 2.34% | signoff-slice-02, signoff-top-01 |
 | Manufacturability rules | zero violations | 0, 0, 0 | 37 padding, 31 clock layer, 0 reserved track | make check-rules on top-13 |
 | Router violations, DRC, LVS | none | 0, pass, pass | 17,348, --, 677 shorts | signoff-slice-02, top-13, signoff-top-01 |
 | Quads accepted, hazard-free workload | at least 1980 per 1000 cycles | -- | 1999 | signoff-top-01 bench |
@@ -36,6 +36,11 @@ commits. Register-file timing rests on a typical-only view with a 10% derate, so
 | Coverage | 90% of lines and branches | 100% lines, 98.2% branches | pass | signoff-slice-02, function-top-01 |
 | Mutants caught | 26 of 30, 14 of 20 | 24 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff-slice-02, function-top-02 |
 | Cells at synthesis | plan 22,000 and 15,000 | 13,134 | 22,927 | signoff-slice-02, synth-top-02 |
+
+The slice comes out at about 13,100 cells and the top's own logic at about 22,900, against the plan's 22,000 and
+15,000: the queue depth is at the end of its range (48), and the design was not padded. The whole block is about
+128,000 cells at synthesis, not 191,000. The RTL is not frozen yet, because the top's setup miss on the slices' ready
+pulses and its reset crossings still call for RTL changes, and the outline of the top stays open with its routing.
 
 ## Using the repository
 
