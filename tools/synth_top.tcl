@@ -32,6 +32,11 @@ set box_options [concat {*}[lmap block $::env(SYNTH_BLACKBOXES) { list -blackbox
 read_rtl -top $top -unit_per_file {*}$box_options {*}$::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Reset bypass cells as instantiated
+# Keep the select of each reset synchronizer a cell of its own, so that a raw reset reaches only that
+# cell and the first flop, and test_mode low blocks it there.
+set_dont_touch [get_cells {u_reset_sync_*.u_test_mode_inverter u_reset_sync_*.u_bypass_select}]
+
 # Build
 synthesize -stages $out/stages
 write_verilog $out/$top.v
