@@ -277,8 +277,6 @@ module pwp_top
     .eob_reg           (eob_reg),
     .eob_parity_reg    (eob_parity_reg),
     .blocked_reg       (blocked_reg),
-    .ready_pin         (pack_ready),
-    .ready_parity_pin  (pack_ready_parity),
     .quad_arrived      (|in_valid),
     .idle_timeout      (idle_timeout),
     .pack_req          (pack_req),

@@ -14,10 +14,6 @@ module pwp_top_packer
   input  logic [NUM_SLICES-1:0]      eob_parity_reg,
   input  logic [NUM_SLICES-1:0]      blocked_reg,
 
-  // Ready pulses at the slice pins, counted for the next cycle
-  input  logic [NUM_SLICES-1:0]      ready_pin,
-  input  logic [NUM_SLICES-1:0]      ready_parity_pin,
-
   // Idle timeout
   input  logic                       quad_arrived,
   input  logic [15:0]                idle_timeout,
@@ -76,6 +72,10 @@ module pwp_top_packer
   logic                    serve_many;
   logic [3:0]              arrived [2];
   logic [3:0]              arrived_next [2];
+  logic [NUM_SLICES-1:0]   ready_late;
+  logic [NUM_SLICES-1:0]   ready_parity_late;
+  logic [NUM_SLICES-1:0]   eob_late;
+  logic [NUM_SLICES-1:0]   eob_parity_late;
   logic [NUM_SLICES-1:0]   serve_seen;
   logic [NUM_SLICES-1:0]   other_seen;
   logic [NUM_SLICES-1:0]   serve_eob;
@@ -277,6 +277,25 @@ module pwp_top_packer
     end
   end
 
+  // Delay the ready and end-of-bin reports to match the arrival count
+  // The arrival count adds the captured ready pulses in the cycle after their capture, so the
+  // per-slice counts and the end-of-bin flags take the same delay. A bin then never closes before
+  // its last ready quad is counted, and no count holds a quad before the pool does.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ready_late <= '0;
+      eob_late <= '0;
+    end else begin
+      ready_late <= ready_reg;
+      eob_late <= eob_reg;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_parity_late <= ready_parity_reg;
+    eob_parity_late <= eob_parity_reg;
+  end
+
   // Count ready quads per slice and parity
   // A request comes off its count one cycle late, from the request register, so the count holds
   // the quads requested in the last cycle and the request never feeds its adder. The nonzero
@@ -286,7 +305,7 @@ module pwp_top_packer
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       for (int p = 0; p < 2; p++) begin
-        arrival[s][p] = ready_reg[s] && (ready_parity_reg[s] == 1'(p));
+        arrival[s][p] = ready_late[s] && (ready_parity_late[s] == 1'(p));
         left[s][p] = pack_req[s] && (pack_req_parity[s] == 1'(p));
         several[s][p] = ready_count[s][p] > (left[s][p] ? COUNT_BITS'(2) : COUNT_BITS'(1));
         some[s][p] = ready_count[s][p] > (left[s][p] ? COUNT_BITS'(1) : COUNT_BITS'(0));
@@ -342,12 +361,12 @@ module pwp_top_packer
     end
   end
 
-  // Count the ready pulses at the pins, in step with their registered copies
+  // Count the registered ready pulses, in step with their delayed copies
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       arrived_next[p] = '0;
       for (int s = 0; s < NUM_SLICES; s++) begin
-        arrived_next[p] = arrived_next[p] + 4'(ready_pin[s] && (ready_parity_pin[s] == 1'(p)));
+        arrived_next[p] = arrived_next[p] + 4'(ready_reg[s] && (ready_parity_reg[s] == 1'(p)));
       end
     end
   end
@@ -404,8 +423,8 @@ module pwp_top_packer
 
   // Collect end-of-bin reports, cleared when the bin closes
   // Keep them for the serving bin and the other one, so that the plan starts from a flop.
-  assign serve_eob = eob_reg & ~(eob_parity_reg ^ {NUM_SLICES{serve_parity}});
-  assign other_eob = eob_reg & (eob_parity_reg ^ {NUM_SLICES{serve_parity}});
+  assign serve_eob = eob_late & ~(eob_parity_late ^ {NUM_SLICES{serve_parity}});
+  assign other_eob = eob_late & (eob_parity_late ^ {NUM_SLICES{serve_parity}});
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -517,7 +536,7 @@ module pwp_top_packer
       assert (bin_done == &serve_seen);
       assert (idle_cycles_plus == idle_cycles + 16'd1);
       for (int p = 0; p < 2; p++) begin
-        assert (arrived[p] == 4'($countones(ready_reg & ~(ready_parity_reg ^ {NUM_SLICES{1'(p)}}))));
+        assert (arrived[p] == 4'($countones(ready_late & ~(ready_parity_late ^ {NUM_SLICES{1'(p)}}))));
       end
       for (int s = 0; s < NUM_SLICES; s++) begin
         assert (has_ready[s] == some[s][serve_parity]);
