@@ -6,7 +6,9 @@ CHECK_TIMEOUT ?= 1800
 CHECK_PYTHON ?= timeout $(CHECK_TIMEOUT) $(VIEWER) -python -exit -no_splash
 CHECK_CASES ?= tests/cases/check_faults.tsv
 CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
-SEQ_MODEL ?= $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# Kit cells that the RTL instantiates behind its wrappers: the clock gate, and the reset bypass's inverter and AO22
+SEQ_MODEL ?= $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+  $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 MACRO_MODEL ?= tb/fakeregfile_64x64.sv
 
 # The checks read the databases as they stand and fail on a missing one; build the levels first
