@@ -555,7 +555,7 @@ which the second is, with no contention.
    * - ``pack_rsp_valid`` at the slice pin, ``lane_valid`` of the beat that carries the quad
      - 2
    * - ``tbuf_rsp_valid``, ``lane_valid`` of the beat that carries the quad, earliest
-     - 10
+     - 11
 
 The figures to ``lane_valid`` hold for a beat whose quads are requested in one cycle, while the lane-port stage holds
 no other beat. The last figure also needs the beat to be planned at once, either because other ready quads complete
