@@ -159,6 +159,16 @@ follows for each run that decided something.
      - --
      - 677 shorts
      - bench of ddc62af
+   * - ci-01
+     - 444423c
+     - both
+     - CI, PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 41 min on a shared machine; mutants 26 of 30 and 20 of 20
 
 The records:
 
