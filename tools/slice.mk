@@ -1,7 +1,7 @@
 # Slice partition rules
 
 pwp_slice_DIR ?= $(BUILD)/pwp_slice
-pwp_slice_RTL ?= rtl/pwp_pkg.sv $(filter-out rtl/pwp_pkg.sv rtl/pwp_top%.sv,$(wildcard rtl/*.sv))
+pwp_slice_RTL ?= rtl/pwp_pkg.sv rtl/pwp_sram_64x64.sv $(wildcard rtl/pwp_slice*.sv)
 pwp_slice_SDC ?= constraints/pwp_slice_func.sdc
 pwp_slice_FLOW := flow/slice
 pwp_slice_FLOW_DEPS := $(pwp_slice_FLOW)/settings.tcl flow/common/load.tcl flow/common/checks.tcl flow/common/chains.tcl
