@@ -3,6 +3,7 @@
 pwp_top_DIR ?= $(BUILD)/pwp_top
 pwp_top_RTL ?= rtl/pwp_pkg.sv $(filter-out rtl/pwp_pkg.sv,$(wildcard rtl/*.sv))
 pwp_top_SDC ?= constraints/pwp_top_func.sdc
+pwp_top_SHIFT_SDC ?= constraints/pwp_top_shift.sdc
 pwp_top_FLOW := flow/top
 pwp_top_FLOW_DEPS := $(pwp_top_FLOW)/settings.tcl $(pwp_top_FLOW)/constraints.tcl $(wildcard flow/common/*.tcl)
 
@@ -61,6 +62,10 @@ $(pwp_top_DIR)/cts.odb $(pwp_top_DIR)/global_route.odb $(pwp_top_DIR)/route.odb 
   $(TOP_SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 $(pwp_top_DIR)/cts.odb: export SLICE_LIB_SLOW := $(SLICE_LIB_SLOW)
 $(pwp_top_DIR)/cts.odb: export SLICE_LIB_FAST := $(SLICE_LIB_FAST)
+
+# Hold repair times the shift mode beside the functional one
+$(pwp_top_DIR)/cts.odb $(pwp_top_DIR)/global_route.odb: $(pwp_top_SHIFT_SDC)
+$(pwp_top_DIR)/cts.odb $(pwp_top_DIR)/global_route.odb: export SHIFT_SDC_FILE := $(pwp_top_SHIFT_SDC)
 
 # Pictures of each stage's DEF, whole and at the notch corner
 $(pwp_top_DIR)/%.png: $(pwp_top_DIR)/%.odb $(pwp_top_FLOW)/image.tcl
