@@ -14,3 +14,31 @@ proc read_top_constraints {} {
         error "constraints: [llength $warnings] warnings in $::env(SDC_FILE)"
     }
 }
+
+# Time the shift mode beside the functional one at both corners, so that hold repair sees the raw resets into their
+# synchronizers and the chains; the functional mode stays the mode of commands
+proc add_shift_mode {} {
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    define_scene shift_slow -mode shift -liberty $::env(LIB_FILES)
+    define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
+# Add a hold margin at the slices' clock pins in both modes, over the SDC's hold uncertainty
+proc margin_slice_pins {margin} {
+    set channel [open $::env(SDC_FILE)]
+    set text [read $channel]
+    close $channel
+    if {![regexp {set_clock_uncertainty -hold ([0-9.]+)} $text -> uncertainty]} {
+        error "constraints: no hold uncertainty in $::env(SDC_FILE)"
+    }
+    foreach mode {func shift} {
+        set_mode $mode
+        set pins [get_pins -of_objects [get_cells -filter "ref_name == $::slice_master"] -filter "name == clk"]
+        set_clock_uncertainty -hold [expr {$uncertainty + $margin}] $pins
+    }
+    set_mode func
+    puts [format "constraints: hold uncertainty %.1f ps at %d slice clock pins" [expr {$uncertainty + $margin}] [llength $pins]]
+}

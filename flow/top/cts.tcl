@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/constraints.tcl
 set started [clock seconds]
 
 load_design_corners
+set_mode func
 read_constraints
 set_thread_count $::env(THREADS)
 apply_tool_settings
@@ -16,8 +17,7 @@ set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-set padded [padded_masters $padding_least_signal_pins]
-set_placement_padding -masters [dict keys $padded] -left $padding_sites -right $padding_sites
+pad_masters $padding_least_signal_pins $padding_sites
 estimate_parasitics -placement
 
 # Read the slice's insertion delay from its timing view: midway between its shortest and longest clock tree path, at
@@ -98,7 +98,13 @@ if {$offset > $slice_clock_delay_least} {
 }
 report_stage_timing cts_built $timing_corners clk
 
-# Repair setup at the slow corner and hold at both, with no crosstalk buffering
+# Time the shift mode too, and keep a margin at the slice pins
+add_shift_mode
+margin_slice_pins $slice_pin_hold_margin
+estimate_parasitics -placement
+puts [report_corner_slack {shift_slow shift_fast}]
+
+# Repair setup at the slow corner and hold at both, in both modes, with no crosstalk buffering
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -110,6 +116,7 @@ check_supplies
 estimate_parasitics -placement
 puts [report_tree_balance $insertion]
 report_stage_timing cts $timing_corners clk
+puts [report_corner_slack {shift_slow shift_fast}]
 puts "cts: done in [expr {[clock seconds] - $started}] s"
 
 save_stage

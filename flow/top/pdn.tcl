@@ -39,6 +39,63 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 pdngen
 
+# Join each rail that a strap stops short of, under the ports along the die's edges, to the next rail of its net
+# that the strap reaches: an M3 jumper as wide as the strap's M3 pad, with the stack's V2 via on the rail
+set reach [expr {round($edge_jumper_reach * $dbu)}]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set rails {}
+    set straps {}
+    set pads {}
+    set vias {}
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                set via [$wire getBlockVia]
+                if {$via ne "NULL" && [string match VIA23* [$via getName]]} {
+                    dict set vias "[expr {([$wire xMin] + [$wire xMax]) / 2}] [expr {([$wire yMin] + [$wire yMax]) / 2}]" $via
+                }
+                continue
+            }
+            set layer_name [[$wire getTechLayer] getName]
+            set box [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            if {$layer_name eq "M2" && [$wire getDX] > [$wire getDY]} { lappend rails $box }
+            if {$layer_name eq "M5" && [$wire getDY] > [$wire getDX]} { lappend straps $box }
+            if {$layer_name eq "M3"} { lappend pads $box }
+        }
+    }
+    set jumper_wire [odb::dbSWire_create $net ROUTED]
+    set jumpers 0
+    foreach strap $straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        set x [expr {($sx0 + $sx1) / 2}]
+        set crossing [lsort -integer [lmap rail $rails {
+            lassign $rail rx0 ry0 rx1 ry1
+            expr {$rx0 <= $x && $x <= $rx1 ? ($ry0 + $ry1) / 2 : [continue]}
+        }]]
+        set inside [lmap y $crossing { expr {$y >= $sy0 && $y <= $sy1 ? $y : [continue]} }]
+        if {![llength $inside]} continue
+        foreach {outer target} [list \
+            [lindex [lmap y $crossing { expr {$y < $sy0 && $sy0 - $y <= $reach ? $y : [continue]} }] 0] [lindex $inside 0] \
+            [lindex [lmap y $crossing { expr {$y > $sy1 && $y - $sy1 <= $reach ? $y : [continue]} }] end] [lindex $inside end]] {
+            if {$outer eq "" || ![dict exists $vias "$x $target"]} continue
+            set pad [lindex [lmap box $pads {
+                lassign $box px0 py0 px1 py1
+                expr {$px0 <= $x && $x <= $px1 && $py0 <= $target && $target <= $py1 ? $box : [continue]}
+            }] 0]
+            if {$pad eq ""} continue
+            lassign $pad px0 py0 px1 py1
+            set half [expr {($py1 - $py0) / 2}]
+            set low [expr {min($outer, $target) - $half}]
+            set high [expr {max($outer, $target) + $half}]
+            odb::dbSBox_create $jumper_wire [$tech findLayer M3] $px0 $low $px1 $high STRIPE
+            odb::dbSBox_create $jumper_wire [dict get $vias "$x $target"] $x $outer STRIPE
+            incr jumpers
+        }
+    }
+    puts "pdn: $jumpers $net_name rails joined under the edge ports by M3 jumpers"
+}
+
 # Describe the top's straps, the tracks and the stack vias for the planner
 proc json_string {text} { return "\"$text\"" }
 proc json_array {args} { return "\[[join $args ,]\]" }

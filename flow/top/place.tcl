@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 source flow/common/load.tcl
+source flow/common/checks.tcl
 set started [clock seconds]
 
 load_design
@@ -26,21 +27,11 @@ for {set c 0} {$c < $scan_chain_count} {incr c} {
 connect_top_chains $chains $scan_first_port
 global_connect
 
-# Pad flops and cells with five or more signal pins by one site on each side
+# Pad flops and cells with five or more signal pins by one site on each side, every library master that the rule
+# names, since repair sizes cells and swaps their threshold
 set block [ord::get_db_block]
-set padded {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    set signals [llength [lmap mterm [$master getMTerms] {
-        expr {[$mterm getSigType] in {SIGNAL CLOCK} ? $mterm : [continue]}
-    }]]
-    if {[$master isSequential] || $signals >= $padding_least_signal_pins} {
-        dict set padded [$master getName] 1
-    }
-}
-set_placement_padding -masters [dict keys $padded] -left $padding_sites -right $padding_sites
-puts "place: padding [dict size $padded] masters by $padding_sites site"
+set padded [pad_masters $padding_least_signal_pins $padding_sites]
+puts "place: padding [llength $padded] masters by $padding_sites site"
 
 # Buffer the ports, so that each port sees one cell beside its pin
 buffer_ports

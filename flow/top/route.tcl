@@ -9,6 +9,9 @@ load_design_corners
 set_thread_count $::env(THREADS)
 apply_tool_settings
 
+# Hold the clock nets above the leaf level to the clock layers
+hold_clock_trunks clk $clock_layers
+
 # Route in detail on the global routes' layers; the reserved M6 and M7 tracks stay obstructions
 # The time limit ends a route that does not close with its violations left, so that the stage still writes a database.
 set reports $::env(RESULTS)/reports

@@ -16,6 +16,10 @@ set reserved_every 4
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
+
+# The ports along the die's edges stop the M5 straps short of the outermost rails: join such a rail to the next
+# rail of its net that a strap reaches, by an M3 jumper under the strap, up to this far (um)
+set edge_jumper_reach 1.2
 set m5_strap_width 0.12
 set m5_strap_pitch 3.84
 set mesh_width 1.6
@@ -58,6 +62,11 @@ set slice_clock_delay_least 15
 # Timing repair
 set setup_margin 0
 set hold_margin 10
+
+# Hold margin at the slices' clock pins on top of the margins below (ps): the estimated tree puts the top's registers,
+# and with them the ports' reference, about 7 ps later against the slices' clock pins than extraction does at the
+# fast corner, so ports and registers into slice pins met hold in the flow and missed at sign-off
+set slice_pin_hold_margin 10
 
 # Hold margin on the global routes, below the tree's: the tree's repair leaves hundreds of ends at its margin, and the
 # same margin again buffers each one that the routes move by a picosecond, into the crowded strips
