@@ -169,6 +169,16 @@ follows for each run that decided something.
      - --
      - --
      - 41 min on a shared machine; mutants 26 of 30 and 20 of 20
+   * - top-14
+     - 0d6fb70
+     - top
+     - global route, stopped
+     - -62
+     - --
+     - +5.5
+     - 42 edges
+     - --
+     - 22,732 cells; hold in both modes, corner rails fed, rules at zero
 
 The records:
 

@@ -30,3 +30,19 @@ need the review that the plan's changes get, so the top stays open with this fig
 
 Global routing of top-13 also left setup at -108.8 ps at SS on the color return, from repeaters on nets that the
 final full reroute detoured after repair.
+
+Run top-14 (0d6fb70) put the fixes of signoff-top-01 into the flow: hold repair in both modes, 10 ps more hold
+uncertainty at the slice clock pins, M3 jumpers that join the corner's bottom rails to the straps, padding and the
+M6/M7 clock-trunk hold in every stage, and a repair round after the last full global route. On the RTL of the
+reset-bypass and ready-pulse changes, global routing then stopped with 42 over-full edges, all in the gcells that
+straddle the northern slices' east edge and the eastern arm's north edge. A scratch route past that stop ended with
+40,682 markers, so top-13 stays the best routed top.
+
+=====================  =================  ==================
+Figure                 signoff-top-01     top-14, global route
+=====================  =================  ==================
+Hold, FF, func         -3.3 ps            +5.5 ps
+Hold, shift, SS        -74.3 ps           +38.0 ps
+Setup, SS              -96.2 ps           -62 ps
+Padding, clock layers  37, 31             0, 0
+=====================  =================  ==================
