@@ -66,7 +66,8 @@
       "+test=reset_axi",
       "+test=reset_joint +seed=3",
       "+test=count_error",
-      "+test=fill"
+      "+test=fill",
+      "+test=slots"
     ],
     "timescale": "1ns/1ps"
   },

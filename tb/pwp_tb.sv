@@ -113,6 +113,7 @@ module pwp_tb;
   int bank_dequeue_percent;
   int bank_latency_min;
   int bank_latency_max;
+  logic [63:0] bank_hold_tags [8];
   int shader_ready_percent;
   int shader_latency_min;
   int shader_latency_max;
@@ -292,6 +293,7 @@ module pwp_tb;
       .dequeue_percent (bank_dequeue_percent),
       .latency_min     (bank_latency_min),
       .latency_max     (bank_latency_max),
+      .hold_tags       (bank_hold_tags[s]),
       .seed            (seed),
       .req_valid       (tbuf_req_valid[s]),
       .req_quad        (tbuf_req_quad[9*s +: 9]),
@@ -434,6 +436,21 @@ module pwp_tb;
     ready_cycles += rast_ready === 1'b1;
   end
 
+  // Watch for a request of one slice with a given tag
+  int watch_slice;
+  int watch_tag;
+  bit watch_seen;
+  initial begin
+    watch_slice = 0;
+    watch_tag = -1;
+    watch_seen = 0;
+  end
+  always @(posedge clk) begin
+    if (tbuf_req_valid[watch_slice] === 1'b1 && int'(tbuf_req_tag[6*watch_slice +: 6]) == watch_tag) begin
+      watch_seen = 1;
+    end
+  end
+
   // Count forwarded AXI clock edges
   int axil_rises;
   initial axil_rises = 0;
@@ -470,6 +487,9 @@ module pwp_tb;
     bank_dequeue_percent = 100;
     bank_latency_min = 2;
     bank_latency_max = 8;
+    for (int s = 0; s < 8; s++) begin
+      bank_hold_tags[s] = 64'h0;
+    end
     shader_ready_percent = 100;
     shader_latency_min = 8;
     shader_latency_max = 40;
@@ -1304,50 +1324,72 @@ module pwp_tb;
     final_registers();
   endtask
 
-  // Queue filled to its limit behind a blocked head, and every staging slot in use
-  task automatic test_fill();
+  // Fill one slice's queue to its credit limit behind a blocked head, with the write pointer one entry behind
+  // it. Each round moves the head on by one entry, so that rounds in a row wrap the queue at every entry.
+  task automatic fill_queue(int slice, int rounds);
     longint start;
     longint count_before;
     int filled;
-    reg_write(REG_IDLE_TIMEOUT, 32'd16);
 
-    // Move the queue pointers of slice 6 on by 32 entries
-    $display("cycle %0d: 32 quads through slice 6", cycle);
+    // Move the queue pointers on by 32 entries
+    $display("cycle %0d: 32 quads through slice %0d, then %0d fills", cycle, slice, rounds);
     for (int i = 0; i < 32; i++) begin
-      send(0, 2'b01, slice_quad(6, 100 + i), 32'h0);
+      send(0, 2'b01, slice_quad(slice, 100 + i), 32'h0);
     end
     drain();
 
-    // Hold the completion of one quad and block the next one on the same pixels at the head
-    shader_hold = 1;
-    start = delivered;
-    send(0, 2'b01, slice_quad(6, 200), 32'h0);
-    flush_driver();
-    count_before = cycle;
-    while (delivered == start && cycle - count_before < 400) begin
-      @(posedge clk);
-    end
-    if (delivered == start) begin
-      fail("quad of slice 6 not delivered while its completion is held");
-    end
-    send(0, 2'b01, slice_quad(6, 200), 32'h0);
-    flush_driver();
-    cycles(40);
+    for (int round = 0; round < rounds; round++) begin
+      int block;
+      int base;
+      block = 200 + round % 64;
+      base = 300 + 48 * (round % 4);
 
-    // Fill the queue behind the blocked head: one quad, then pairs
-    count_before = accepted;
-    send(0, 2'b01, slice_quad(6, 300), 32'h0);
-    for (int i = 0; i < 30; i++) begin
-      send(0, 2'b11, slice_quad(6, 301 + 2 * i), slice_quad(6, 302 + 2 * i));
+      // Hold the completion of one quad and block the next one on the same pixels at the head
+      shader_hold = 1;
+      start = delivered;
+      send(0, 2'b01, slice_quad(slice, block), 32'h0);
+      flush_driver();
+      count_before = cycle;
+      while (delivered == start && cycle - count_before < 400) begin
+        @(posedge clk);
+      end
+      if (delivered == start) begin
+        fail($sformatf("quad of slice %0d not delivered while its completion is held", slice));
+      end
+      send(0, 2'b01, slice_quad(slice, block), 32'h0);
+      flush_driver();
+      cycles(12);
+
+      // Fill the queue behind the blocked head: one quad, then pairs
+      count_before = accepted;
+      send(0, 2'b01, slice_quad(slice, base), 32'h0);
+      for (int i = 0; i < 30; i++) begin
+        send(0, 2'b11, slice_quad(slice, base + 1 + 2 * i), slice_quad(slice, base + 2 + 2 * i));
+      end
+      start = cycle;
+      while (accepted - count_before < 47 && cycle - start < 200) begin
+        @(posedge clk);
+      end
+      cycles(20);
+      filled = int'(accepted - count_before);
+      if (round == 0 || filled < 47) begin
+        $display("cycle %0d: queue of slice %0d took %0d quads behind its blocked head", cycle, slice, filled);
+      end
+      if (filled < 47) begin
+        fail($sformatf("queue of slice %0d took only %0d quads behind its blocked head, credits allow 47", slice, filled));
+      end
+      shader_hold = 0;
+      drain();
     end
-    cycles(200);
-    filled = int'(accepted - count_before);
-    $display("cycle %0d: queue of slice 6 took %0d quads behind its blocked head", cycle, filled);
-    if (filled < 47) begin
-      fail($sformatf("queue of slice 6 took only %0d quads behind its blocked head, credits allow 47", filled));
+  endtask
+
+  // Queues filled to their limit behind a blocked head, and every staging slot in use
+  task automatic test_fill();
+    reg_write(REG_IDLE_TIMEOUT, 32'd16);
+    fill_queue(0, 48);
+    for (int s = 1; s < 8; s++) begin
+      fill_queue(s, 1);
     end
-    shader_hold = 0;
-    drain();
 
     // Occupy every staging slot of every slice while the lane port is stalled
     $display("cycle %0d: all staging slots in use", cycle);
@@ -1371,6 +1413,95 @@ module pwp_tb;
     for (int bin = 0; bin < 3; bin++) begin
       random_traffic(300, 64, 64, 0, 0);
       send_eob();
+    end
+    final_registers();
+  endtask
+
+  // One slice holds the response of one slot while the end of its bin waits at the queue head. A token that
+  // leaves early lets the next bin's quads of the other slices out ahead of the held quad.
+  task automatic late_slot_round(int slice, int late_slot, int index_base);
+    int sent;
+    int parity;
+    parity = bin_now & 1;
+    bank_hold_tags[slice] = 64'h1 << late_slot;
+    watch_slice = slice;
+    watch_tag = late_slot;
+    watch_seen = 0;
+
+    // Take slots up to the late one while the lane port stalls, then a few more behind it
+    shader_ready_percent = 0;
+    sent = 0;
+    while (!watch_seen && sent < 120) begin
+      send(0, 2'b01, slice_quad(slice, (index_base + sent) % 512), 32'h0);
+      sent++;
+      wait_for_room(1);
+      @(posedge clk);
+    end
+    cycles(8);
+    if (!watch_seen) begin
+      fail($sformatf("slice %0d never requested slot %0d after %0d quads", slice, late_slot, sent));
+    end
+    for (int i = 0; i < 4; i++) begin
+      send(0, 2'b01, slice_quad(slice, (index_base + sent + i) % 512), 32'h0);
+    end
+
+    // End the bin and start the next one in every slice
+    send_eob();
+    for (int s = 0; s < 8; s++) begin
+      send(0, 2'b01, slice_quad(s, (index_base + 200 + s) % 512), 32'h0);
+    end
+    flush_driver();
+    cycles(20);
+    shader_ready_percent = 100;
+    cycles(120);
+    if (check.delivered_in_bin(bin_now) != 0) begin
+      fail($sformatf("%0d quads of bin %0d delivered while slice %0d slot %0d of bin %0d (parity %0d) has no response",
+                     check.delivered_in_bin(bin_now), bin_now, slice, late_slot, bin_now - 1, parity));
+    end
+    bank_hold_tags[slice] = 64'h0;
+    drain();
+  endtask
+
+  // Slots of both parities waiting at a bin end, responses out of order, and the empty queue with a stale head
+  task automatic test_slots();
+    int index_base;
+    reg_write(REG_IDLE_TIMEOUT, 32'd16);
+    bank_latency_min = 1;
+    bank_latency_max = 24;
+    index_base = 0;
+
+    // Every slot of slice 0 late in a bin of each parity
+    for (int pass = 0; pass < 2; pass++) begin
+      $display("cycle %0d: slice 0, every slot late at the bin end, pass %0d", cycle, pass);
+      for (int slot = 0; slot < 64; slot++) begin
+        late_slot_round(0, slot, index_base);
+        index_base += 131;
+      end
+      send_eob();
+    end
+
+    // A few late slots in the other slices
+    $display("cycle %0d: late slots in slices 1 to 7", cycle);
+    for (int s = 1; s < 8; s++) begin
+      for (int round = 0; round < 2; round++) begin
+        late_slot_round(s, random_range(0, 63), index_base);
+        index_base += 131;
+      end
+    end
+
+    // Let slice 0's queue run empty, so that a stale entry stands at its head, while completions of the
+    // same scoreboard words return
+    $display("cycle %0d: slice 0 queue empty with completions returning", cycle);
+    shader_latency_min = 1;
+    shader_latency_max = 12;
+    for (int round = 0; round < 64; round++) begin
+      int index;
+      index = random_range(0, 511);
+      send(0, 2'b01, slice_quad(0, index, 4'(random_range(1, 15))), 32'h0);
+      send(random_range(1, 16), 2'b01, slice_quad(0, index ^ random_range(0, 3), 4'(random_range(1, 15))), 32'h0);
+      send(random_range(0, 12), 2'b01, slice_quad(0, index, 4'(random_range(0, 15))), 32'h0, random_chance(20));
+      wait_for_room(0);
+      cycles(random_range(0, 8));
     end
     final_registers();
   endtask
@@ -1419,6 +1550,7 @@ module pwp_tb;
       "reset_joint": test_reset_joint();
       "count_error": test_count_error();
       "fill": test_fill();
+      "slots": test_slots();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

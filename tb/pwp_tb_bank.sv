@@ -15,6 +15,7 @@ module pwp_tb_bank
   input  int           dequeue_percent,
   input  int           latency_min,
   input  int           latency_max,
+  input  logic [63:0]  hold_tags,
   input  logic [63:0]  seed,
 
   // Read port
@@ -118,10 +119,11 @@ module pwp_tb_bank
     rsp_valid <= 0;
     cpl_valid <= 0;
 
-    // Return reads already inside the array, also during reset
+    // Return reads already inside the array, also during reset, but none of a held tag
     chosen = -1;
     for (int i = 0; i < responses.size(); i++) begin
-      if (responses[i].due <= cycle && (chosen < 0 || responses[i].due < responses[chosen].due)) begin
+      if (responses[i].due <= cycle && !hold_tags[responses[i].tag]
+          && (chosen < 0 || responses[i].due < responses[chosen].due)) begin
         chosen = i;
       end
     end

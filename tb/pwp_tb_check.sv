@@ -222,6 +222,11 @@ module pwp_tb_check
     return table_in.exists(key) ? table_in[key] : 0;
   endfunction
 
+  // Quads of a bin delivered so far
+  function automatic int delivered_in_bin(int bin);
+    return count_of(bin_delivered, bin);
+  endfunction
+
   // Print what each slice still owes
   function automatic void report_waiting();
     for (int s = 0; s < 8; s++) begin
