@@ -304,6 +304,9 @@ the cycle of ``axil_arready``, so you must hold ``axil_araddr`` until then, as A
      - 2
      - OKAY for a mapped address, SLVERR for an unmapped one.
 
+``axil_bresp``, ``axil_rresp`` and ``axil_rdata`` keep the values of their last response while their valid is low.
+After an AXI reset both responses read OKAY until the first response.
+
 
 Registers
 =========

@@ -40,6 +40,8 @@ module pwp_tb_axil
   int reads_open;
   bit last_bvalid_stall;
   bit last_rvalid_stall;
+  bit last_bvalid_low;
+  bit last_rvalid_low;
   logic [1:0] last_bresp;
   logic [1:0] last_rresp;
   logic [31:0] last_rdata;
@@ -61,6 +63,8 @@ module pwp_tb_axil
     reads_open = 0;
     last_bvalid_stall = 0;
     last_rvalid_stall = 0;
+    last_bvalid_low = 0;
+    last_rvalid_low = 0;
     edge_count = 0;
     seeded = 0;
   end
@@ -101,6 +105,8 @@ module pwp_tb_axil
       reads_open <= 0;
       last_bvalid_stall <= 0;
       last_rvalid_stall <= 0;
+      last_bvalid_low <= 0;
+      last_rvalid_low <= 0;
     end else begin
       edges_in_reset <= 0;
     end
@@ -121,6 +127,13 @@ module pwp_tb_axil
       if (last_rvalid_stall && (rvalid !== 1'b1 || rresp !== last_rresp || rdata !== last_rdata)) begin
         fail("read response changed before rready");
       end
+      // Keep the last response between responses
+      if (last_bvalid_low && bvalid !== 1'b1 && bresp !== last_bresp) begin
+        fail("write response changed while no response was valid");
+      end
+      if (last_rvalid_low && rvalid !== 1'b1 && (rresp !== last_rresp || rdata !== last_rdata)) begin
+        fail("read response changed while no response was valid");
+      end
       if (bvalid === 1'b1 && writes_open == 0) begin
         fail("write response with no write address taken");
       end
@@ -131,6 +144,8 @@ module pwp_tb_axil
       reads_open <= reads_open + (arvalid && arready === 1'b1) - (rvalid === 1'b1 && rready);
       last_bvalid_stall <= bvalid === 1'b1 && !bready;
       last_rvalid_stall <= rvalid === 1'b1 && !rready;
+      last_bvalid_low <= bvalid !== 1'b1;
+      last_rvalid_low <= rvalid !== 1'b1;
     end
     last_bresp <= bresp;
     last_rresp <= rresp;
