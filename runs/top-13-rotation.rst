@@ -36,7 +36,8 @@ uncertainty at the slice clock pins, M3 jumpers that join the corner's bottom ra
 M6/M7 clock-trunk hold in every stage, and a repair round after the last full global route. On the RTL of the
 reset-bypass and ready-pulse changes, global routing then stopped with 42 over-full edges, all in the gcells that
 straddle the northern slices' east edge and the eastern arm's north edge. A scratch route past that stop ended with
-40,682 markers, so top-13 stays the best routed top.
+40,682 markers, so top-13 stays the best routed top. Placement met timing (no negative slack at SS) and the
+clock tree left +79.7 ps of setup at SS and +10.0 ps of hold at FF.
 
 =====================  =================  ==================
 Figure                 signoff-top-01     top-14, global route
