@@ -179,6 +179,26 @@ follows for each run that decided something.
      - 42 edges
      - --
      - 22,732 cells; hold in both modes, corner rails fed, rules at zero
+   * - signoff-slice-03
+     - f38e504
+     - slice
+     - full sign-off with --record
+     - +71.9
+     - 0
+     - +12.5
+     - --
+     - 0
+     - 51.1%, IR 0.87%; only stale pending rows failed
+   * - function-top-03
+     - a5c4e0b
+     - top
+     - bench, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants 26 of 30, 20 of 20 with the AXI hold check
 
 The records:
 

@@ -18,7 +18,7 @@ commits. Register-file timing rests on a typical-only view with a 10% derate, so
 
 | Target | Specification | Slice | Top | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 850 MHz, slack at least 0 | +64.7 ps | -96.2 ps | signoff-slice-02, signoff-top-01 |
+| Core clock, setup at SS | 850 MHz, slack at least 0 | +71.9 ps (signoff-slice-03) | -96.2 ps | signoff-slice-02, signoff-top-01 |
 | Hold at FF | slack at least 0 | +11.5 ps | -3.3 ps (func), -74.3 ps (shift, reset port) | signoff-slice-02, signoff-top-01 |
 | Scan shift, 100 MHz | slack at least 0 | +8.25 ns setup | met in setup | signoff-slice-02, signoff-top-01 |
 | Uncertainty and port budgets | 35/8 ps; 530, 410, 590, 1180 ps | in the constraints, checked | in the constraints, checked | signoff-slice-02, early-top-01 |
@@ -34,7 +34,7 @@ commits. Register-file timing rests on a typical-only view with a 10% derate, so
 | Narrow primitive with completions returning | two quads per cycle | -- | 1136 per 1000 cycles | make check-narrow-sustained |
 | Quad latency to the tile-buffer request | at most 10 cycles | -- | 6 cycles | bench, all runs |
 | Coverage | 90% of lines and branches | 100% lines, 98.2% branches | pass | signoff-slice-02, function-top-01 |
-| Mutants caught | 26 of 30, 14 of 20 | 24 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff-slice-02, function-top-02 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff-slice-03, function-top-03 |
 | Cells at synthesis | plan 22,000 and 15,000 | 13,134 | 22,927 | signoff-slice-02, synth-top-02 |
 
 The slice comes out at about 13,100 cells and the top's own logic at about 22,900, against the plan's 22,000 and
