@@ -190,7 +190,7 @@ follows for each run that decided something.
      - 0
      - 51.1%, IR 0.87%; only stale pending rows failed
    * - function-top-03
-     - a5c4e0b
+     - d6c1a00
      - top
      - bench, mutants
      - --
