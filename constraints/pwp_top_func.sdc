@@ -70,9 +70,8 @@ set_input_delay 0 -clock clk [get_ports {rst_n rst_axil_n}]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n rst_axil_n}] -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports {rst_n rst_axil_n}]
 
-# The raw resets reach the outputs only through the synchronizers' test bypass, which test_mode closes here;
-# the timer keeps that arc of the complex gate it is built into, so cut it by name of the ports.
-set_false_path -from [get_ports {rst_n rst_axil_n}] -to [all_outputs]
+# The raw resets reach the outputs only through the synchronizers' test bypass, a cell of its own whose
+# test_mode input the case analysis above holds at 0, so no path from them to an output needs an exception here.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
