@@ -225,3 +225,14 @@ These cases came from runs of the design, not from reading the plan. Each row na
      - medium
      - Both are gated by ``lane_valid``.
      - four-state check (``make check-four-state``)
+   * - I5
+     - The plan places the eastern arm's slices transposed (MXR90) and takes the ASAP7 rules to allow rotated gates.
+       The kit's DRC deck flags every rotated cell (25,983 hits of the vertical fin pitch rule alone), and each via
+       onto a rotated slice's M4 or M5 pin makes a cross that the rectangle-only rule rejects (two thirds of the
+       top's 17,348 router violations).
+     - high
+     - None within the plan. Eight identical slices with their tile-buffer pins on one edge face both notch edges
+       only by a 90-degree turn. The fix is a floorplan decision, either a second layout of the slice in the
+       transposed frame, which the sign-off levels do not name, or an eastern arm without the rotation. The misses
+       are listed in the open items.
+     - runs top-13 and signoff-top-01 (routing, DRC, LVS)

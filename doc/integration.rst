@@ -69,9 +69,11 @@ Rotated gates
 -------------
 
 The four slices of the eastern arm are placed in the transposed orientation MXR90, which turns their transistor gates
-by 90 degrees against those of the rest of the chip. A production FinFET process forbids rotated gates, while the
-ASAP7 rules do not. Before you carry this floorplan to such a process, the eastern arm needs a slice laid out in its
-own orientation, or the floorplan must change.
+by 90 degrees against those of the rest of the chip. A production FinFET process forbids rotated gates, and so does
+the ASAP7 kit's DRC deck, which the plan had taken to allow them. The deck flags the fins, gates and active areas of
+every rotated cell, and the router cannot reach the rotated slices' M4 and M5 pins without breaking the
+rectangle-only rule (review finding I5). The eastern arm therefore needs a slice laid out in its own orientation, or
+a floorplan without the rotation, and until then the top does not pass DRC, LVS or routing.
 
 Reserved tracks
 ---------------

@@ -622,7 +622,10 @@ eastern arm running east.
      - Eastern arm, in a row along the notch's south edge, slice 0 nearest the corner. The transpose turns the east
        edge north, toward the notch, and the south edge west, toward the corner.
 
-A production FinFET process forbids rotated gates, while the ASAP7 rules do not. The eastern slices depend on that.
+A production FinFET process forbids rotated gates, and the ASAP7 kit's DRC deck flags them too, contrary to the
+plan. The eastern slices stay transposed here as the plan places them, and the top's DRC, LVS and routing misses
+that follow are listed (review finding I5). Eight identical slices whose tile-buffer pins face both notch edges need
+the rotation, so the fix is a decision on the floorplan, not on the layout.
 
 Slice origins along an arm keep the slice's rows and pins on the top's rows and tracks, and keep the reserved M6 and
 M7 tracks at the same place in every slice's frame. They lie on the least common multiple of the site width
