@@ -502,6 +502,33 @@ macro at every corner. Every figure that rests on that view is an estimate. With
 about 55 ps of hold margin, so a channel for hold buffers is left in front of every macro's pin edge.
 
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 66de1b9, the last change to ``rtl/``, and the outlines of both levels are fixed with it.
+Sign-off and the project's checks of the slice and the top run on that RTL. From here an RTL change needs a reason
+from a report, a review finding or a failing test.
+
+.. list-table:: Frozen outlines
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Level
+     - Outline (um)
+     - Area
+   * - ``pwp_slice``
+     - Rectangle of 153.36 x 60.48, 2840 sites by 224 rows of 0.27 um, origin at 0, 0
+     - 9 275.21 um\ :sup:`2`, routed at 51.1% with macros, taps and buffers
+   * - ``pwp_top``
+     - L with corners (0, 0), (469.08, 0), (469.08, 158.76), (158.76, 158.76), (158.76, 469.08) and (0, 469.08),
+       the notch of 310.32 x 310.32 at the northeast corner
+     - 123 737.54 um\ :sup:`2`, in a bounding box of 220 036.05 um\ :sup:`2`
+
+Both sign-off configurations hold the die area, which sign-off measures on the bounding box, to these figures as a
+goal, so that a grown outline fails. The top's
+outline follows from the slice's outline and does not depend on how the eastern arm's slices are laid out (review
+finding I5), because a slice laid out in the transposed frame takes the same place.
+
 Floorplan
 =========
 
