@@ -189,6 +189,16 @@ follows for each run that decided something.
      - --
      - 0
      - 51.1%, IR 0.87%; only stale pending rows failed
+   * - signoff-slice-04
+     - 6096f0d
+     - slice
+     - full sign-off with --record, SIGNOFF PASS
+     - +71.9
+     - 0
+     - +12.5
+     - --
+     - 0
+     - 51.1%, IR 0.87%, 13,134 cells
    * - function-top-03
      - d6c1a00
      - top
@@ -209,6 +219,7 @@ The records:
    signoff-slice-01
    top-02-routing
    top-13-rotation
+   signoff-slice-04
    function-top
    signoff-slice-02
    signoff-top-01
