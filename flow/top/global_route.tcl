@@ -31,10 +31,8 @@ if {$strip_fence_stage eq "global_route"} {
 
 # Route on M2 to M7, the clock tree above its leaves on M6 and M7; the reserved tracks stay obstructions
 set_routing_layers -signal $signal_layers -clock $clock_layers
-hold_clock_trunks clk $clock_layers
 set reports $::env(RESULTS)/reports
 file mkdir $reports
-tee -variable route_log [list global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -keep_to_tracks -verbose]
 
 # Read the overflow from the total line of the router's final congestion table; stop on it where asked
 proc check_overflow {route_log {stop 1}} {
@@ -46,55 +44,89 @@ proc check_overflow {route_log {stop 1}} {
     if {$overflow > 0 && $stop} {
         error "global route: $overflow gcell edges overflow"
     }
+    return $overflow
 }
 
-# The first route only times the design for the repairs below; the route after them is the one that must be clean
-check_overflow $route_log 0
+# Route every net from the start, with all the router's congestion rounds
+proc route_all {reports} {
+    hold_clock_trunks clk $::clock_layers
+    tee -variable route_log [list global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 \
+        -allow_congestion -keep_to_tracks -verbose]
+    return $route_log
+}
 
-# Time both corners on the global routes, then repair what the routes moved, setup at the slow corner and hold at both
+# Count the gcell edges over their tracks in the whole grid, from the congestion markers of the last incremental
+# route; clear the markers for the next
+proc incremental_overflow {block} {
+    set overflow 0
+    foreach category [$block getMarkerCategories] {
+        if {[$category getName] ne "Global route"} continue
+        foreach marker [$category getAllMarkers] {
+            if {[regexp {capacity:(\d+) usage:(\d+)} [$marker getComment] -> capacity usage] && $usage > $capacity} {
+                incr overflow
+            }
+        }
+        odb::dbMarkerCategory_destroy $category
+    }
+    return $overflow
+}
+
+# Count the pins over their slew or load limit at the slow corner, and the worst slacks, on the global routes
+proc routed_misses {} {
+    estimate_parasitics -global_routing
+    set hold [tcl::mathfunc::min {*}[lmap corner {slow fast shift_slow shift_fast} {
+        sta::worst_slack_scene [sta::find_corner $corner] min
+    }]]
+    return [dict create slew [sta::max_slew_violation_count] load [sta::max_capacitance_violation_count] \
+        setup [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_corner slow] max]}]] \
+        hold [format %.1f [expr {1e12 * $hold}]]]
+}
+
+# The first route times the design for the first repair round, which keeps a slew and load margin in hand for the
+# detours of the full route after it
+check_overflow [route_all $reports] 0
 set block [ord::get_db_block]
 estimate_parasitics -global_routing
 report_stage_timing global_route_built $timing_corners clk
 puts [report_corner_slack {shift_slow shift_fast}]
+incremental_overflow $block
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental
+puts "global route: overflow [incremental_overflow $block] after the first repair round (incremental)"
 
-# Route every net again from the start: the incremental routes of the repairs left edges over their tracks that
-# detailed routing then had to find room for. This route detours some repaired nets past their slew limit, so one
-# more round repairs them, and its incremental route decides on overflow
-hold_clock_trunks clk $clock_layers
-tee -variable route_log [list global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -keep_to_tracks -verbose]
-check_overflow $route_log 0
-estimate_parasitics -global_routing
+# Route every net again from the start, then close what that route moved in small rounds, each inside an
+# incremental route, until no gcell edge is over its tracks, no pin misses its slew or load limit and no end misses
+# setup or hold
+set overflow [check_overflow [route_all $reports] 0]
+set misses [routed_misses]
 report_stage_timing global_route_rerouted $timing_corners clk
-foreach category [$block getMarkerCategories] {
-    if {[$category getName] eq "Global route"} { odb::dbMarkerCategory_destroy $category }
-}
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin
-detailed_placement
-global_connect
-global_route -end_incremental
-
-# Count the gcell edges over their tracks in the whole grid, from the incremental route's congestion markers, and
-# stop on any
-set overflow 0
-foreach category [$block getMarkerCategories] {
-    if {[$category getName] ne "Global route"} continue
-    foreach marker [$category getAllMarkers] {
-        if {[regexp {capacity:(\d+) usage:(\d+)} [$marker getComment] -> capacity usage] && $usage > $capacity} {
-            incr overflow
-        }
+puts "global route: after the full route $misses"
+for {set round 1} {$round <= $closing_rounds} {incr round} {
+    if {$overflow == 0 && [dict get $misses slew] == 0 && [dict get $misses load] == 0 &&
+        [dict get $misses setup] >= 0 && [dict get $misses hold] >= 0} {
+        break
     }
+    incremental_overflow $block
+    global_route -start_incremental
+    repair_design
+    if {1e12 * [sta::worst_slack_scene [sta::find_corner slow] max] < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    repair_timing -hold -hold_margin $closing_hold_margin
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    set overflow [incremental_overflow $block]
+    set misses [routed_misses]
+    puts "global route: closing round $round, overflow $overflow, $misses"
 }
-puts "global route: overflow $overflow after the last repair round"
+
+# Stop on any gcell edge over its tracks after the last round
 if {$overflow > 0} {
     error "global route: $overflow gcell edges overflow after the last repair round"
 }

@@ -37,8 +37,8 @@ puts "place: padding [llength $padded] masters by $padding_sites site"
 buffer_ports
 
 # Keep the strips for the tile-buffer ports' buffers where asked
+source $::env(FLOW_DIR)/strips.tcl
 if {$strip_fence_stage eq "place"} {
-    source $::env(FLOW_DIR)/strips.tcl
     set port_buffers {}
     foreach bterm [$block getBTerms] {
         if {![string match tbuf_* [$bterm getName]]} continue
@@ -48,6 +48,9 @@ if {$strip_fence_stage eq "place"} {
     }
     puts "place: [fence_strips $block $slice_master $port_buffers] tile-buffer port buffers alone in the strips"
 }
+
+# Keep the strips' mouths at the notch corner free of cells
+puts "place: strip mouths kept free of cells: [block_strip_mouths $block $slice_master $strip_mouth_margin]"
 
 # Place
 global_placement -timing_driven -routability_driven -density $place_density

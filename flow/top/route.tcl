@@ -29,7 +29,10 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 puts "route: $markers violations after detailed routing"
 
-# Fill the rows and join the fill cells' supply pins
+# Fill the rows, the strips' mouths too, and join the fill cells' supply pins
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -41,6 +41,9 @@ set scan_band_height 4.32
 # Stage from which the strips between the slices and the notch are fenced for the cells placed there: "place" keeps
 # them for the tile-buffer ports' buffers alone, "global_route" also for the buses' repeaters that placement put there
 set strip_fence_stage global_route
+
+# Distance between the end of each strip's free mouth and the first tile-buffer pin along the strip (um)
+set strip_mouth_margin 2.0
 set padding_sites 1
 set padding_least_signal_pins 5
 set place_density 0.55
@@ -71,6 +74,15 @@ set slice_pin_hold_margin 10
 # Hold margin on the global routes, below the tree's: the tree's repair leaves hundreds of ends at its margin, and the
 # same margin again buffers each one that the routes move by a picosecond, into the crowded strips
 set routed_hold_margin 5
+
+# Slew and load margin of the first repair round on the global routes (percent of each limit): the full route after
+# it detours nets round the notch corner, and each pin it pushes over its limit costs a buffer in the crowded gcells
+set routed_slew_margin 20
+
+# Rounds of repair after the full route, and their hold margin: just under 0 ends the padding of ends that already
+# meet hold, which otherwise adds buffers beside the strips in every round
+set closing_rounds 6
+set closing_hold_margin -0.1
 
 # Routing and fill
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_*

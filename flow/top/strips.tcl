@@ -54,3 +54,31 @@ proc strip_cells {block slice_master} {
     }
     return $cells
 }
+
+# Keep cells out of each strip between the notch corner and the first tile-buffer pin along it, less a margin: the
+# placer otherwise fills that mouth with the packer's color select, and every bus and port net that leaves the strip
+# then has to pass over it or over the slice beside it. The blockage is soft because the rows' taps stand in it.
+proc block_strip_mouths {block slice_master margin} {
+    set north_pins {}
+    set east_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $slice_master} continue
+        foreach iterm [$inst getITerms] {
+            if {![string match tbuf_* [[$iterm getMTerm] getName]]} continue
+            if {[$inst getOrient] eq "R0"} {
+                lappend north_pins [[$iterm getBBox] yMin]
+            } else {
+                lappend east_pins [[$iterm getBBox] xMin]
+            }
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($margin * $dbu)}]
+    lassign [strip_boxes $block $slice_master] north east
+    lset north 3 [expr {[tcl::mathfunc::min {*}$north_pins] - $reach}]
+    lset east 2 [expr {[tcl::mathfunc::min {*}$east_pins] - $reach}]
+    foreach mouth [list $north $east] {
+        [odb::dbBlockage_create $block {*}$mouth] setSoft
+    }
+    return [lmap mouth [list $north $east] { lmap coordinate $mouth { expr {$coordinate / double($dbu)} } }]
+}

@@ -14,11 +14,21 @@ foreach lib $::env(LIB_FILES) {
     read_liberty -corner $corner $lib
 }
 read_db $::env(INPUT)
+set_mode func
 set ::clock_tree_built 1
 read_top_constraints
 set_thread_count $::env(THREADS)
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $::env(RESULTS)/final.spef
 
-report_stage_timing final_$corner [list $corner] clk
+# Time the shift mode at the same corner in a scene of its own
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+define_scene shift_$corner -mode shift -liberty $::env(LIB_FILES)
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+
+# Read the parasitics for both scenes
+read_spef $::env(RESULTS)/final.spef
+
+report_stage_timing final_$corner [list $corner shift_$corner] clk
 puts "timing: $corner done in [expr {[clock seconds] - $started}] s"
