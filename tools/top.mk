@@ -94,11 +94,12 @@ $(pwp_top_DIR)/final.spef: $(pwp_top_DIR)/final.odb $(pwp_top_FLOW)/parasitics.t
 	$(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(pwp_top_DIR)/parasitics.log $(pwp_top_FLOW)/parasitics.tcl \
 	> /dev/null 2>&1 || (grep -h "ERROR\|Error" $(pwp_top_DIR)/parasitics.log | tail -20; rm -f $@; exit 1)
 
-# Routed timing from the extracted parasitics, one corner a session
+# Routed timing from the extracted parasitics in both modes, one corner a session
 $(pwp_top_DIR)/reports/final_slow_summary.rpt $(pwp_top_DIR)/reports/final_fast_summary.rpt: \
-  $(pwp_top_DIR)/reports/final_%_summary.rpt: $(pwp_top_DIR)/final.spef $(pwp_top_FLOW)/timing.tcl
+  $(pwp_top_DIR)/reports/final_%_summary.rpt: $(pwp_top_DIR)/final.spef $(pwp_top_FLOW)/timing.tcl $(pwp_top_SHIFT_SDC)
 	@echo "timing: pwp_top $*"
 	@LEVEL=pwp_top STAGE=timing CORNER=$* RESULTS=$(pwp_top_DIR) INPUT=$(pwp_top_DIR)/final.odb SDC_FILE=$(pwp_top_SDC) \
+	SHIFT_SDC_FILE=$(pwp_top_SHIFT_SDC) \
 	FLOW_DIR=$(pwp_top_FLOW) LIB_FILES="$(if $(filter slow,$*),$(SS_LIBS) $(SLICE_LIB_SLOW),$(FF_LIBS) $(SLICE_LIB_FAST))" \
 	TECH_LEF=$(TECH_LEF) PYTHON=$(PYTHON) \
 	$(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(pwp_top_DIR)/timing_$*.log $(pwp_top_FLOW)/timing.tcl \
