@@ -11,6 +11,8 @@ $(eval $(call layout_stage,pwp_slice,floorplan,$(pwp_slice_DIR)/synth/pwp_slice.
 $(pwp_slice_DIR)/floorplan.odb: $(pwp_slice_FLOW)/pins.py $(pwp_slice_FLOW)/macros.tcl $(pwp_slice_FLOW)/scan.tcl
 $(eval $(call layout_stage,pwp_slice,pdn,$(pwp_slice_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pwp_slice,global_place,$(pwp_slice_DIR)/pdn.odb))
+# The power grid stage also writes the via stack rows that the top's grid repeats
+$(pwp_slice_DIR)/via_stacks.tcl: $(pwp_slice_DIR)/pdn.odb ;
 $(eval $(call layout_stage,pwp_slice,place,$(pwp_slice_DIR)/global_place.odb))
 $(eval $(call layout_image,pwp_slice,place))
 
