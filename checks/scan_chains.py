@@ -40,6 +40,11 @@ def read_chains(path):
     return chains
 
 
+# Repair puts delay cells and clock inverters on data nets too
+BUFFERS = ("BUF", "HB")
+INVERTERS = ("INV", "CKINV")
+
+
 class Netlist:
     """Cell instances of a flat netlist, their pin nets, and the driver of each net."""
 
@@ -78,9 +83,9 @@ class Netlist:
                 break
             name, pin = self.drivers[net]
             master, pins = self.instances[name]
-            if not master.startswith(("BUF", "INV")):
+            if not master.startswith(BUFFERS + INVERTERS):
                 return (name, pin) if inversions % 2 == 0 else (name, f"{pin} inverted")
-            inversions += master.startswith("INV")
+            inversions += master.startswith(INVERTERS)
             net = pins.get("A", "")
         return (net, "port") if inversions % 2 == 0 else (net, "port inverted")
 
