@@ -51,9 +51,11 @@ handoff: slice-gds slice-views top-final
 
 # Every level from a clean checkout to GDS, then the sign-off command and the project's own checks
 .PHONY: signoff
-# Run every part to its end and fail afterwards, so that one run lists every miss
-signoff: handoff
+# Run every part to its end and fail afterwards, so that one run lists every miss. The sign-off command needs only the
+# routed layouts, so a hand-off view that fails (the top's own extraction) does not stop it
+signoff: slice-gds slice-views top-gds
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	$(SIGNOFF) run signoff/pwp_slice.toml -D build=$(BUILD) -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/pwp_top.toml -D build=$(BUILD) -j $(THREADS) || status=1; \
 	$(MAKE) checks || status=1; \
