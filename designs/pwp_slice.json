@@ -66,8 +66,7 @@
       "+test=reset_axi",
       "+test=reset_joint +seed=3",
       "+test=count_error",
-      "+test=fill",
-      "+test=slots"
+      "+test=fill"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1549,8 +1549,10 @@ module pwp_tb;
       "reset_axi": test_reset_axi();
       "reset_joint": test_reset_joint();
       "count_error": test_count_error();
-      "fill": test_fill();
-      "slots": test_slots();
+      "fill": begin
+        test_fill();
+        test_slots();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
