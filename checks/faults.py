@@ -108,9 +108,14 @@ def net_resistance(text, net, value):
     block = re.search(rf"^\*D_NET \*{index.group(1)} .*?^\*END$", text, re.M | re.S)
     if not block:
         fail(f"no parasitics of {net}")
-    edited, count = re.subn(r"^(\d+ \S+ \S+) \S+$", rf"\g<1> {value}", block.group(0), flags=re.M)
+    # Edit only the resistor section, since coupling capacitors have the same four fields
+    resistors = re.search(r"^\*RES$.*?(?=^\*END$)", block.group(0), re.M | re.S)
+    if not resistors:
+        fail(f"no resistors of {net}")
+    edited, count = re.subn(r"^(\d+ \S+ \S+) \S+[ \t]*$", rf"\g<1> {value}", resistors.group(0), flags=re.M)
     print(f"faults: {count} resistors of {net} set to {value} ohm")
-    return text[:block.start()] + edited + text[block.end():], {}
+    start, end = block.start() + resistors.start(), block.start() + resistors.end()
+    return text[:start] + edited + text[end:], {}
 
 
 def tie_scan_input(text, chain, value, chain_file):
