@@ -22,15 +22,28 @@ CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF)
 SLICE_LEVEL = --level slice $(ROUTED_SLICE_DEF) flow/slice/settings.tcl
 TOP_LEVEL = --level top $(ROUTED_TOP_DEF) flow/top/settings.tcl
 
-# Top netlist and parasitics for flat timing: the final ones, or an estimate from a stage's database
+# Netlists and parasitics for flat timing: each level's final netlist and per-corner parasitics from its sign-off
+# run, or for the top an estimate from the global routes of an earlier stage's database
 FLAT_TOP_STAGE ?= final
 FLAT_DIR ?= $(CHECKS_DIR)/flat
-FLAT_TOP_NETLIST ?= $(pwp_top_DIR)/$(FLAT_TOP_STAGE).v
+FLAT_SIGNOFF_TOP ?= $(BUILD)/signoff/pwp_top
+FLAT_SIGNOFF_SLICE ?= $(BUILD)/signoff/pwp_slice
 FLAT_ESTIMATE ?= $(if $(filter final,$(FLAT_TOP_STAGE)),,1)
 ifeq ($(FLAT_ESTIMATE),1)
+FLAT_TOP_NETLIST ?= $(pwp_top_DIR)/$(FLAT_TOP_STAGE).v
 FLAT_TOP_SPEF ?= $(FLAT_DIR)/top_$(FLAT_TOP_STAGE).spef
+FLAT_TOP_SPEF_SS ?= $(FLAT_TOP_SPEF)
+FLAT_TOP_SPEF_FF ?= $(FLAT_TOP_SPEF)
+FLAT_SLICE_NETLIST ?= $(SLICE_NETLIST)
+FLAT_SLICE_SPEF_SS ?= $(SLICE_SPEF)
+FLAT_SLICE_SPEF_FF ?= $(SLICE_SPEF)
 else
-FLAT_TOP_SPEF ?= $(pwp_top_DIR)/final.spef
+FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF_TOP)/layout/final.v
+FLAT_TOP_SPEF_SS ?= $(FLAT_SIGNOFF_TOP)/parasitics/SS.spef
+FLAT_TOP_SPEF_FF ?= $(FLAT_SIGNOFF_TOP)/parasitics/FF.spef
+FLAT_SLICE_NETLIST ?= $(FLAT_SIGNOFF_SLICE)/layout/final.v
+FLAT_SLICE_SPEF_SS ?= $(FLAT_SIGNOFF_SLICE)/parasitics/SS.spef
+FLAT_SLICE_SPEF_FF ?= $(FLAT_SIGNOFF_SLICE)/parasitics/FF.spef
 endif
 FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
 
@@ -53,27 +66,28 @@ check-targets:
 	@$(CHECK_PYTHON) checks/targets.py layout $(SLICE_LEVEL) $(TOP_LEVEL) --lef $(CHECK_LEFS) \
 	  --report $(CHECKS_DIR)/targets.rpt
 
-# One timing session a mode and corner: $(1) mode, $(2) corner, $(3) libraries, $(4) slice parasitics, $(5) output
+# One timing session a mode and corner: $(1) mode, $(2) corner, $(3) libraries, $(4) output, $(5) other slice parasitics
 define flat_session
 	@echo "flat timing: $(1) at $(2)"
-	@mkdir -p $(5)
-	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(5) FLAT_SLICES="$(FLAT_SLICES)" FLAT_MACROS=fakeregfile_64x64 \
-	FLAT_LIBS="$(3)" FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	FLAT_SDC=constraints/pwp_top_$(1).sdc FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(4) \
-	timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(5)/session.log checks/flat_timing.tcl \
+	@mkdir -p $(4)
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(4) FLAT_SLICES="$(FLAT_SLICES)" FLAT_MACROS=fakeregfile_64x64 \
+	FLAT_LIBS="$(3)" FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	FLAT_SDC=constraints/pwp_top_$(1).sdc FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_SLICE_SPEF=$(if $(5),$(5),$(FLAT_SLICE_SPEF_$(2))) \
+	timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(4)/session.log checks/flat_timing.tcl \
 	  > /dev/null 2>&1; status=$$?; grep -h "^flat timing: setup\|^flat timing: annotation\|^flat timing: [0-9]* register\|^flat timing: done" \
-	  $(5)/session.log; if [ $$status -ne 0 ]; then grep -h "Error\|ERROR\|no file" $(5)/session.log | tail -3; \
+	  $(4)/session.log; if [ $$status -ne 0 ]; then grep -h "Error\|ERROR\|no file" $(4)/session.log | tail -3; \
 	  echo "flat timing: $(1) at $(2) did not finish (exit $$status)"; fi
 endef
 
 check-flat-timing:
 	$(if $(filter 1,$(FLAT_ESTIMATE)),$(estimate_top_spef))
 	@rm -rf $(FLAT_DIR)/func_SS $(FLAT_DIR)/func_FF $(FLAT_DIR)/shift_SS $(FLAT_DIR)/shift_FF
-	@echo "flat timing: top $(FLAT_TOP_NETLIST) with $(FLAT_TOP_SPEF), slices $(SLICE_NETLIST) with $(SLICE_SPEF)"
-	$(call flat_session,func,SS,$(SS_LIBS),$(SLICE_SPEF),$(FLAT_DIR)/func_SS)
-	$(call flat_session,func,FF,$(FF_LIBS),$(SLICE_SPEF),$(FLAT_DIR)/func_FF)
-	$(call flat_session,shift,SS,$(SS_LIBS),$(SLICE_SPEF),$(FLAT_DIR)/shift_SS)
-	$(call flat_session,shift,FF,$(FF_LIBS),$(SLICE_SPEF),$(FLAT_DIR)/shift_FF)
+	@echo "flat timing: top $(FLAT_TOP_NETLIST) with $(FLAT_TOP_SPEF_SS) and $(FLAT_TOP_SPEF_FF)"
+	@echo "flat timing: slices $(FLAT_SLICE_NETLIST) with $(FLAT_SLICE_SPEF_SS) and $(FLAT_SLICE_SPEF_FF)"
+	$(call flat_session,func,SS,$(SS_LIBS),$(FLAT_DIR)/func_SS)
+	$(call flat_session,func,FF,$(FF_LIBS),$(FLAT_DIR)/func_FF)
+	$(call flat_session,shift,SS,$(SS_LIBS),$(FLAT_DIR)/shift_SS)
+	$(call flat_session,shift,FF,$(FF_LIBS),$(FLAT_DIR)/shift_FF)
 	@$(PYTHON) checks/targets.py timing --flat $(FLAT_DIR) --report $(FLAT_DIR)/timing.rpt
 
 # Parasitics estimated from the global routes of an earlier top database, while the routed one is missing
@@ -135,7 +149,7 @@ checks-faults: $(addprefix check-fault-,$(CHECK_FAULTS))
 
 check-fault-%: $(CHECKS_DIR)/cells/cells.f
 	@$(PYTHON) checks/faults.py prepare --cases $(CHECK_CASES) --case $* --out $(CHECK_FAULTS_DIR)/$* \
-	  --slice-def $(ROUTED_SLICE_DEF) --top-def $(ROUTED_TOP_DEF) --slice-spef $(SLICE_SPEF) \
+	  --slice-def $(ROUTED_SLICE_DEF) --top-def $(ROUTED_TOP_DEF) --slice-spef $(FLAT_SLICE_SPEF_SS) \
 	  --slice-netlist $(SLICE_NETLIST) --slice-chains $(SLICE_CHAINS) --lef $(CHECK_LEFS)
 	$(call fault_run_$(call fault_check,$*),$(CHECK_FAULTS_DIR)/$*)
 	@$(PYTHON) checks/faults.py judge --out $(CHECK_FAULTS_DIR)/$* --status $$(cat $(CHECK_FAULTS_DIR)/$*/status) \
@@ -155,7 +169,7 @@ fault_run_targets = $(call fault_layout,$(1),targets.py layout)
 
 define fault_run_flat
 	$(if $(filter 1,$(FLAT_ESTIMATE)),$(estimate_top_spef))
-	$(call flat_session,func,SS,$(SS_LIBS),$$(cat $(1)/input.txt),$(1)/func_SS)
+	$(call flat_session,func,SS,$(SS_LIBS),$(1)/func_SS,$$(cat $(1)/input.txt))
 	@$(PYTHON) checks/targets.py timing --flat $(1) --session func_SS --report $(1)/report.rpt > $(1)/run.log 2>&1; \
 	echo $$? > $(1)/status; cat $(1)/run.log
 endef
