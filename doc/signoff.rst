@@ -110,17 +110,20 @@ Targets
 Flat timing
 -----------
 
-Flat timing reads ``final.v`` of the top and of the slice, links ``pwp_top`` with all eight slices from Liberty,
-and reads the top's SPEF and the slice's SPEF once for each instance ``u_slice0`` to ``u_slice7``. It runs one
-session for each mode and corner: ``func`` and ``shift`` with the top's constraints of that mode, each at SS for
-setup and at FF for hold. The register files get a further 10% derate, because their library is typical only, so
-figures that rest on them are estimates. Each session writes its worst paths, the drivers without parasitics, the
-clock arrival at every register and a summary to ``build/checks/flat/MODE_CORNER``.
+Flat timing reads the final netlists and the extracted parasitics that the sign-off runs of both levels wrote,
+``layout/final.v`` and ``parasitics/SS.spef`` or ``FF.spef`` under ``build/signoff/pwp_top`` and
+``build/signoff/pwp_slice``. It links ``pwp_top`` with all eight slices from Liberty, and reads the top's SPEF and the
+slice's SPEF once for each instance ``u_slice0`` to ``u_slice7``, both of the session's corner. It runs one session
+for each mode and corner: ``func`` and ``shift`` with the top's constraints of that mode, each at SS for setup and at
+FF for hold. The register files get a further 10% derate, because their library is typical only, so figures that
+rest on them are estimates. Each session writes its worst paths, the drivers without parasitics, the clock arrival at
+every register and a summary to ``build/checks/flat/MODE_CORNER``. Give ``FLAT_SIGNOFF_TOP`` and
+``FLAT_SIGNOFF_SLICE`` to read sign-off runs written elsewhere with ``--out``.
 
-While the routed top has no SPEF, you can time it from an earlier stage with
+Before the top has been through sign-off, you can time it from an earlier stage with
 ``make check-flat-timing FLAT_TOP_STAGE=global_route``, or from the routed database with ``FLAT_ESTIMATE=1``. The
-top's parasitics are then estimated from the global routes of that database, and the report names the file, so
-such figures are estimates too.
+top's parasitics are then estimated from the global routes of that database, with the flow's slice netlist and SPEF,
+and the report names the file, so such figures are estimates too.
 
 
 Four-state simulation
