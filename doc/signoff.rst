@@ -220,9 +220,9 @@ threads.
 Results
 =======
 
-The table gives the last run of the checks, on the routed slice and on the first routed top. That top still had
-54,243 router violations and no extracted SPEF, so its flat timing rests on parasitics estimated from its global
-routes, and its figures are estimates.
+The table gives the last run of the checks, on the routed slice of slice-05 and the routed top of top-16, both built
+on 2d08d58. Flat timing read the netlists and parasitics of sign-off runs signoff-top-02 and signoff-slice-05
+(run flat-01).
 
 .. list-table::
    :header-rows: 1
@@ -233,50 +233,53 @@ routes, and its figures are estimates.
      - Top
      - Notes
    * - Padding violations
-     - 187
-     - 3
-     - In the slice 123 against hold buffers and 38 against repair buffers added after placement
+     - 0
+     - 0
+     - 9,551 padded cells in the slice and 14,835 in the top
    * - Clock-layer violations
-     - 4
-     - 2
-     - M2 and M3 wires of nets above the leaf level, 8.5 um the longest
+     - 0
+     - 0
+     - Other layers only in pin stubs, 12.4 um the most on one layer at the top
    * - Reserved-track violations
      - 0
      - 0
-     - The slice has no M6 or M7 shape, the top 346,530
+     - The slice has no M6 or M7 shape, the top 267,373
    * - Utilization, routed
-     - 50.9%
+     - 51.1%
      -
      - Limit 53%
    * - Widest channel
      -
      - 8.64 um
-     - Limit 12 um
+     - Limit 12 um, ``u_slice4`` to ``u_slice5`` in the northern arm
    * - SLVT share
-     - 3.5%
-     - 9.7%
+     - 4.9%
+     - 5.3%
      - Limit 35%
    * - Flat setup, SS (WNS)
      - \-
      - \-
-     - ``func`` -91.2 ps, TNS -1554 ps, slice ``pack_rsp_data`` to the lane queue; ``shift`` +7479.7 ps
+     - ``func`` +52.8 ps, ``shift`` +7793.1 ps
    * - Flat hold, FF (WNS)
      - \-
      - \-
-     - ``func`` +11.8 ps; ``shift`` -37.5 ps, TNS -112 ps, from ``rst_n`` and ``rst_axil_n`` into the first
-       synchronizer stage
+     - ``func`` +8.1 ps, ``shift`` +8.1 ps
    * - Core-domain skew
      - \-
      - \-
-     - 41.0 ps at SS and 36.1 ps at FF over 47,081 registers, limit 100 ps
+     - 46.7 ps at SS and 42.3 ps at FF over 48,054 registers, limit 100 ps
    * - Four-state simulation
      - \-
-     - fail
-     - ``lane_quad_valid[1]`` and ``lane_last`` unknown in the first checked cycle, four cycles after the resets
-       assert, because the lane head's payload has no reset
+     - pass
+     - 437 core and 430 AXI output checks, none unknown
    * - Scan shift
      - pass
      - pass
-     - 4 chains of 1318 and 1319 flops in the slice, 36 chains of 1234 to 1319 flops at the top
+     - 4 chains of 1318 and 1319 flops in the slice, 36 chains of 1318 to 1480 flops at the top
 
-Every case of the fault runs was caught with its message.
+Flat timing found 108 drivers without parasitics. They are tie cells, the unread AXI inputs and seven repair buffers
+of the top, so no timed path rests on them.
+
+Every case of the fault runs in ``tests/cases/check_faults.tsv`` was run on the layouts of 2d08d58 and caught with
+its message. The reset case now ties the synchronizer's output select instead of its last stage, since the bypass
+select became a cell of its own at RTL freeze.

@@ -209,6 +209,96 @@ follows for each run that decided something.
      - --
      - --
      - mutants 26 of 30, 20 of 20 with the AXI hold check
+   * - top-15
+     - 0dfeb77
+     - top
+     - detailed route, rested
+     - +59.3
+     - 0
+     - +7.6
+     - 0
+     - 23,665
+     - global-route timing; router violations at the transposed slices
+   * - slice-05
+     - 2d08d58
+     - slice
+     - GDS and views, clean build
+     - +71.9
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 13,140 cells at synthesis; same layout figures as slice-04
+   * - top-16
+     - 2d08d58
+     - top
+     - detailed route, rested
+     - +4.0
+     - 0
+     - +8.5
+     - 0
+     - 26,791
+     - global-route timing, sixth repair round; 37,077 cells
+   * - signoff-slice-05
+     - 2d08d58
+     - slice
+     - full sign-off, SIGNOFF PASS
+     - +71.9
+     - 0
+     - +12.5
+     - --
+     - 0
+     - figures of signoff-slice-04 repeated exactly
+   * - signoff-top-02
+     - 2d08d58
+     - top
+     - full sign-off with --record, FAIL
+     - +47.2
+     - 0
+     - -0.066
+     - --
+     - 488 shorts
+     - bench checks read a testbench change in flight; not counted
+   * - flat-01
+     - 51408da
+     - both
+     - flat timing on signoff-top-02, pass
+     - +52.8
+     - 0
+     - +8.1
+     - --
+     - --
+     - core skew 46.7 ps at SS, 42.3 ps at FF
+   * - ci-02
+     - 86ecdfd
+     - both
+     - CI in a clean clone, PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 34 min with 3 threads; mutants on
+   * - signoff-slice-06
+     - 86ecdfd
+     - slice
+     - full sign-off, SIGNOFF PASS
+     - +71.9
+     - 0
+     - +12.5
+     - --
+     - 0
+     - mutants 29 of 30, 20 of 20 with the port bench
+   * - signoff-top-03
+     - 86ecdfd
+     - top
+     - full sign-off with --record, FAIL
+     - +47.2
+     - 0
+     - -0.066
+     - --
+     - 488 shorts
+     - 37,890 routing markers; IR 2.15%; mutants 26 of 30, 20 of 20
 
 The records:
 
@@ -223,3 +313,5 @@ The records:
    function-top
    signoff-slice-02
    signoff-top-01
+   signoff-top-02
+   signoff-slice-06

@@ -6,41 +6,56 @@ fetches the quad's colors from the tile buffer and packs ready quads into 32-lan
 850 MHz on ASAP7 as eight identical hardened slices (`pwp_slice`) under one top level (`pwp_top`), with 48 register
 files, in an L-shaped outline around the tile buffer.
 
-**Status: not signed off.** The sign-off command does not yet give SIGNOFF PASS at either level. Every open item is
-listed in `signoff/pending` with its figure, and the table below gives each target with the run that measured it.
+**Status: not signed off.** The slice gives SIGNOFF PASS (signoff-slice-06). The top does not: its eastern arm holds
+transposed slices, whose rotated cells the kit's DRC deck rejects and whose pins the router cannot reach cleanly
+(review finding I5 in [doc/design_review.rst](doc/design_review.rst)). Every open item is listed in
+`signoff/pending` with its figure, and the table below gives each target with the run that measured it.
 
 ![Routed top level](doc/layout.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column, listed in [runs/index.rst](runs/index.rst) with their
-commits. Register-file timing rests on a typical-only view with a 10% derate, so those paths are estimates.
+commits. The layouts are slice-05 and top-16, both built on 2d08d58 from a clean build folder. Register-file timing
+rests on a typical-only view with a 10% derate, so those paths are estimates.
 
 | Target | Specification | Slice | Top | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 850 MHz, slack at least 0 | +71.9 ps (signoff-slice-03) | -96.2 ps | signoff-slice-02, signoff-top-01 |
-| Hold at FF | slack at least 0 | +11.5 ps | -3.3 ps (func), -74.3 ps (shift, reset port) | signoff-slice-02, signoff-top-01 |
-| Scan shift, 100 MHz | slack at least 0 | +8.25 ns setup | met in setup | signoff-slice-02, signoff-top-01 |
-| Uncertainty and port budgets | 35/8 ps; 530, 410, 590, 1180 ps | in the constraints, checked | in the constraints, checked | signoff-slice-02, early-top-01 |
-| Core-domain skew through the hierarchy | at most 100 ps | 27.3 ps within the slice | 41.0 ps flat, estimate | signoff-slice-02, flat check on top-02 |
-| SLVT share | at most 35% | 2.2% | 2.5% | make check-targets on top-13 |
-| Slice utilization, routed | 53% | 51.2% | -- | signoff-slice-02 |
-| Channels between slices | at most 12 um | -- | 8.64 um | make check-targets on top-13 |
-| Static IR drop | 3% per rail, 1.0% slice and 2.0% top | 0.87% | 2.34% | signoff-slice-02, signoff-top-01 |
-| Manufacturability rules | zero violations | 0, 0, 0 | 37 padding, 31 clock layer, 0 reserved track | make check-rules on top-13 |
-| Router violations, DRC, LVS | none | 0, pass, pass | 17,348, --, 677 shorts | signoff-slice-02, top-13, signoff-top-01 |
-| Quads accepted, hazard-free workload | at least 1980 per 1000 cycles | -- | 1999 | signoff-top-01 bench |
-| Cycles per warp x100 | at most 404 | -- | 400 | signoff-top-01 bench |
+| Core clock, setup at SS | 850 MHz, slack at least 0 | +71.9 ps | +47.2 ps; flat +52.8 ps | signoff-slice-06, signoff-top-03, flat-01 |
+| Hold at FF | slack at least 0 | +12.5 ps | -0.066 ps at one scan input; flat +8.1 ps | signoff-slice-06, signoff-top-03, flat-01 |
+| Scan shift, 100 MHz | slack at least 0 | +8.21 ns setup, hold met | +7.82 ns setup; hold as in func mode; flat +7.79 ns, +8.1 ps | signoff-slice-06, signoff-top-03, flat-01 |
+| Scan shift simulation | every bit of every chain | 4 chains, 0 wrong bits | 36 chains, 0 wrong bits | make check-scan-shift on top-16 |
+| Uncertainty and port budgets | 35/8 ps; 530, 410, 590, 1180 ps | in the constraints, checked | in the constraints, checked | signoff-slice-06, signoff-top-03 |
+| Core-domain skew through the hierarchy | at most 100 ps | 26.3 ps within the slice | 46.7 ps at SS, 42.3 ps at FF, flat | signoff-slice-04, flat-01 |
+| SLVT share | at most 35% | 4.9% | 5.3% | make check-targets on top-16 |
+| Slice utilization, routed | 53% | 51.1% | -- | make check-targets on top-16 |
+| Channels between slices | at most 12 um | -- | 8.64 um | make check-targets on top-16 |
+| Static IR drop | 3% per rail, 1.0% slice and 2.0% top | 0.87% | 2.15% VDD, 2.16% VSS | signoff-slice-06, signoff-top-03 |
+| Manufacturability rules | zero violations | 0, 0, 0 | 0, 0, 0 | make check-rules on top-16 |
+| Router violations, DRC, LVS | none | 0, pass, pass | 37,890 markers, DRC fails on the rotated cells, 488 shorts | signoff-slice-06, signoff-top-03 |
+| Unknown control outputs after reset | none | -- | 0 of 437 core and 430 AXI checks | make check-four-state |
+| Quads accepted, hazard-free workload | at least 1980 per 1000 cycles | -- | 1999 | signoff-top-03 bench |
+| Cycles per warp x100 | at most 404 | -- | 400 | signoff-top-03 bench |
 | Narrow primitive with completions returning | two quads per cycle | -- | 1136 per 1000 cycles | make check-narrow-sustained |
 | Quad latency to the tile-buffer request | at most 10 cycles | -- | 6 cycles | bench, all runs |
-| Coverage | 90% of lines and branches | 100% lines, 98.2% branches | pass | signoff-slice-02, function-top-01 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff-slice-03, function-top-03 |
-| Cells at synthesis | plan 22,000 and 15,000 | 13,134 | 22,927 | signoff-slice-02, synth-top-02 |
+| Coverage | 90% of lines and branches | 100% lines, 98.2% branches | pass | signoff-slice-06, signoff-top-03 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff-slice-06, signoff-top-03 |
+| Cells at synthesis | plan 22,000 and 15,000 | 13,134 | 22,800 | signoff-slice-06, signoff-top-03 |
 
-The slice comes out at about 13,100 cells and the top's own logic at about 22,900, against the plan's 22,000 and
+The slice comes out at about 13,100 cells and the top's own logic at about 22,800, against the plan's 22,000 and
 15,000: the queue depth is at the end of its range (48), and the design was not padded. The whole block is about
-128,000 cells at synthesis, not 191,000. The RTL is not frozen yet, because the top's setup miss on the slices' ready
-pulses and its reset crossings still call for RTL changes, and the outline of the top stays open with its routing.
+128,000 cells at synthesis, not 191,000.
+
+The slice's one surviving mutant holds the dispatch's head-valid flag at 1. With the queue empty it only starts a
+scoreboard read whose result nothing uses, so no pin of the slice changes, and no test can catch it. The argument is
+in [runs/signoff-slice-06.rst](runs/signoff-slice-06.rst).
+
+## RTL freeze
+
+The RTL is frozen at 66de1b9 with the outlines of both levels, as the specification's section "RTL freeze" gives
+them: the slice is a rectangle of 153.36 x 60.48 um, and the top an L in a square of 469.08 um with a notch of
+310.32 um at its northeast corner. An RTL change now needs a reason from a report, a review finding or a failing
+test, and none has been made since.
 
 ## Using the repository
 
