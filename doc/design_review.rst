@@ -229,10 +229,19 @@ These cases came from runs of the design, not from reading the plan. Each row na
      - The plan places the eastern arm's slices transposed (MXR90) and takes the ASAP7 rules to allow rotated gates.
        The kit's DRC deck flags every rotated cell (25,983 hits of the vertical fin pitch rule alone), and each via
        onto a rotated slice's M4 or M5 pin makes a cross that the rectangle-only rule rejects (two thirds of the
-       top's 17,348 router violations).
+       top's 17,348 router violations in top-13, and 5,736 of the 37,890 routing markers of signoff-top-03 on the
+       transposed slices' pins alone).
      - high
      - None within the plan. Eight identical slices with their tile-buffer pins on one edge face both notch edges
        only by a 90-degree turn. The fix is a floorplan decision, either a second layout of the slice in the
        transposed frame, which the sign-off levels do not name, or an eastern arm without the rotation. The misses
        are listed in the open items.
-     - runs top-13 and signoff-top-01 (routing, DRC, LVS)
+     - runs top-13, signoff-top-01 and signoff-top-03 (routing, DRC, LVS)
+   * - I6
+     - The top's static drop reaches 2.15% on VDD and 2.16% on VSS at the supply pins of the four transposed slices,
+       against the top's 2.0% share, while the northern slices read 1.90% and the top's own cells at most 1.00%.
+       The path from the eastern arm's M9 lines through the via stacks to the slices' straps is the weaker one.
+     - medium
+     - None yet. More or wider stacks in the eastern arm change the top's grid and its routing, so the fix waits for
+       the eastern arm's floorplan decision of I5. The miss is listed in the open items.
+     - run signoff-top-03 (ir)
