@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow or of the sign-off command, with the commit that it ran on. Slack is in ps at the SS
 corner for setup and at the FF corner for hold, negative when missed. Placement figures use ideal clocks. A record
-follows for each run that decided something.
+follows for each run that decided something. ``runs/signoff.csv`` holds the main figures of the last run of
+each level made with ``signoff run --record``, which writes it, and later runs are compared against it.
 
 .. list-table::
    :header-rows: 1
