@@ -49,7 +49,8 @@ $(eval $(call layout_stage,pwp_top,place,$(pwp_top_DIR)/pdn.odb))
 $(eval $(call layout_stage,pwp_top,cts,$(pwp_top_DIR)/place.odb))
 $(eval $(call layout_stage,pwp_top,global_route,$(pwp_top_DIR)/cts.odb))
 $(eval $(call layout_stage,pwp_top,route,$(pwp_top_DIR)/global_route.odb))
-$(eval $(call layout_stage,pwp_top,final,$(pwp_top_DIR)/route.odb))
+$(eval $(call layout_stage,pwp_top,eco,$(pwp_top_DIR)/route.odb))
+$(eval $(call layout_stage,pwp_top,final,$(pwp_top_DIR)/eco.odb))
 MACRO_LEFS := $(cell_macro_lefs)
 SS_LIBS := $(cell_ss_libs)
 FF_LIBS := $(cell_ff_libs)
@@ -58,7 +59,7 @@ $(pwp_top_DIR)/pdn.odb: $(pwp_top_FLOW)/pdn.py $(SLICE_STACKS)
 $(pwp_top_DIR)/pdn.odb: export SLICE_STACKS := $(SLICE_STACKS)
 $(pwp_top_DIR)/floorplan.odb $(pwp_top_DIR)/pdn.odb $(pwp_top_DIR)/place.odb: $(TOP_SLICE_LEF) $(SLICE_LIB_SLOW)
 $(pwp_top_DIR)/place.odb: $(pwp_top_FLOW)/scan.tcl
-$(pwp_top_DIR)/cts.odb $(pwp_top_DIR)/global_route.odb $(pwp_top_DIR)/route.odb $(pwp_top_DIR)/final.odb: \
+$(pwp_top_DIR)/cts.odb $(pwp_top_DIR)/global_route.odb $(pwp_top_DIR)/route.odb $(pwp_top_DIR)/eco.odb $(pwp_top_DIR)/final.odb: \
   $(TOP_SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 $(pwp_top_DIR)/cts.odb: export SLICE_LIB_SLOW := $(SLICE_LIB_SLOW)
 $(pwp_top_DIR)/cts.odb: export SLICE_LIB_FAST := $(SLICE_LIB_FAST)
@@ -125,10 +126,11 @@ $(pwp_top_DIR)/final_routed.png: $(pwp_top_DIR)/final.gds $(pwp_top_FLOW)/pictur
 	@$(KLAYOUT) -zz -rd gds=$(pwp_top_DIR)/final.gds -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ -rd width=2400 \
 	-r $(pwp_top_FLOW)/picture.py > $(pwp_top_DIR)/final_routed.log 2>&1 && test -s $@ || (tail -20 $(pwp_top_DIR)/final_routed.log; exit 1)
 
-.PHONY: top-cts top-global-route top-route top-final top-gds top-spef top-picture
+.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-spef top-picture
 top-cts: $(pwp_top_DIR)/cts.odb
 top-global-route: $(pwp_top_DIR)/global_route.odb
 top-route: $(pwp_top_DIR)/route.odb
+top-eco: $(pwp_top_DIR)/eco.odb
 top-final: $(pwp_top_DIR)/final.gds $(pwp_top_DIR)/final.png $(pwp_top_DIR)/final_routed.png $(pwp_top_DIR)/final.spef \
   $(pwp_top_DIR)/reports/final_slow_summary.rpt $(pwp_top_DIR)/reports/final_fast_summary.rpt
 top-gds: $(pwp_top_DIR)/final.gds
