@@ -48,6 +48,7 @@ foreach name $hold_pins {
   puts "eco: [get_full_name $buffer] ($delay_cell) before $name"
   incr index
 }
+pad_masters $padding_least_signal_pins $padding_sites
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
