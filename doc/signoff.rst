@@ -220,9 +220,9 @@ threads.
 Results
 =======
 
-The table gives the last run of the checks, on the routed slice of slice-05 and the routed top of top-16, both built
-on 2d08d58. Flat timing read the netlists and parasitics of sign-off runs signoff-top-02 and signoff-slice-05
-(run flat-01).
+The table gives the last run of the checks, on the routed slice of slice-05 and the routed top of top-16 with its hold
+ECO (38c956e). Flat timing read the netlists and parasitics of sign-off runs signoff-top-04 and signoff-slice-06
+(run flat-02).
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +243,7 @@ on 2d08d58. Flat timing read the netlists and parasitics of sign-off runs signof
    * - Reserved-track violations
      - 0
      - 0
-     - The slice has no M6 or M7 shape, the top 267,373
+     - The slice has no M6 or M7 shape
    * - Utilization, routed
      - 51.1%
      -
@@ -259,11 +259,11 @@ on 2d08d58. Flat timing read the netlists and parasitics of sign-off runs signof
    * - Flat setup, SS (WNS)
      - \-
      - \-
-     - ``func`` +52.8 ps, ``shift`` +7793.1 ps
+     - ``func`` +51.4 ps, ``shift`` +7793.2 ps
    * - Flat hold, FF (WNS)
      - \-
      - \-
-     - ``func`` +8.1 ps, ``shift`` +8.1 ps
+     - ``func`` +10.8 ps, ``shift`` +10.8 ps
    * - Core-domain skew
      - \-
      - \-

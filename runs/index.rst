@@ -293,13 +293,53 @@ each level made with ``signoff run --record``, which writes it, and later runs a
    * - signoff-top-03
      - 86ecdfd
      - top
-     - full sign-off with --record, FAIL
+     - full sign-off with --record, OPEN
      - +47.2
      - 0
      - -0.066
      - --
      - 488 shorts
      - 37,890 routing markers; IR 2.15%; mutants 26 of 30, 20 of 20
+   * - ci-03
+     - a97bcbc
+     - both
+     - CI in a clean clone, PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - about 40 min with 3 threads beside a sign-off run; mutants on
+   * - top-16-eco
+     - 38c956e
+     - top
+     - hold ECO on the routed top
+     - +45.1
+     - 0
+     - +10.7
+     - --
+     - 25,600
+     - one delay cell; rules check pass after padding
+   * - flat-02
+     - 38c956e
+     - both
+     - flat timing on signoff-top-04, pass
+     - +51.4
+     - 0
+     - +10.8
+     - --
+     - --
+     - core skew 46.7 ps at SS, 42.3 ps at FF
+   * - signoff-top-04
+     - 38c956e
+     - top
+     - full sign-off with --record, OPEN
+     - +45.1
+     - 0
+     - +10.7
+     - --
+     - 473 shorts
+     - 36,514 routing markers; IR 2.15%; slack passes; mutants 26 of 30, 20 of 20
 
 The records:
 

@@ -1,5 +1,5 @@
-signoff-top-02 and signoff-top-03: the rebuilt top through sign-off
-===================================================================
+signoff-top-02 to signoff-top-04: the rebuilt top through sign-off
+==================================================================
 
 Both levels were rebuilt from a clean build folder on 2d08d58 (runs slice-05 and top-16) and went through the
 sign-off command. The rebuilt slice reproduced the figures of signoff-slice-04 to the last digit and signed off
@@ -75,3 +75,62 @@ The DRC deck ran on 442 of the 2,209 windows, so its counts are a sample. Flat t
 parasitics of signoff-top-02 and signoff-slice-05 passed (flat-01): +52.8 ps setup at SS, +8.1 ps hold at FF, and
 46.7 ps of core-domain skew through the hierarchy. Its 108 drivers without parasitics are tie cells, unread AXI
 inputs and seven repair buffers in the top.
+
+The four top survivors were each traced in the mutated netlist and run through all eleven bench runs with every top
+output folded into a per-cycle trace, which matched the real RTL's in every run. Each is equivalent at the top's
+ports under the specification's operation:
+
+- The packer's second-quad order loses one prefix term, which matters only with slice 3 below the round-robin
+  pointer and slices 0 to 2 above it. The priority mask is either all ones or the slices above the last one served,
+  so that pattern never occurs (all 9 reachable masks checked against every ready pattern).
+- Bit 1 of a scoreboard count stuck at 0: an increment commits only on zero counts, so a count is never above 1.
+- The slice's completion output passed during its own reset: the top's capture register is held in reset in every
+  such cycle, since the slice's reset lags the top's by one cycle and lasts at least 128.
+- The read-pending reset value in ``u_slice3``: the top reads the slice's response registers only three cycles after
+  a request to that slice, which reloads them first. The slice's port bench catches the same mutation at its level.
+  In ``u_slice0``, the default select, the same mutation shows on ``lane_data`` while ``lane_valid`` is low, which
+  the specification leaves undefined, so no test holds it.
+
+These traces ran outside the repository and are not project checks.
+
+Hold ECO and signoff-top-04
+---------------------------
+
+The one hold miss of signoff-top-03 is a scan input whose flow estimate read about 13 ps more hold than the
+sign-off extraction. A new stage, ``eco``, takes the routed database, puts a delay cell (``HB1xp67``) before that
+flop's scan input with every other cell locked, and routes the touched nets again. The first try legalized the cell
+without the flow's padding, which the rules check caught (one padding violation), so the stage now pads as the other
+stages do (38c956e). signoff-top-04 ran the whole top on that layout:
+
+.. list-table:: The ECO
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - signoff-top-03
+     - signoff-top-04
+   * - Setup slack, SS
+     - +47.2 ps
+     - +45.1 ps
+   * - Hold slack, FF
+     - -0.066 ps
+     - +10.7 ps
+   * - Slew over the limit, SS
+     - 53 pins
+     - 48 pins
+   * - Shorts in the GDS
+     - 488
+     - 473
+   * - Routing check markers
+     - 37,890
+     - 36,514 (25,600 left by the router)
+
+The router took the ECO as a change of the layout and ran its rounds again, which also took some violations out
+elsewhere. Flat timing on the new layout (flat-02) gives +51.4 ps setup at SS and +10.8 ps hold at FF. The run ended
+as follows, with every miss listed in the open items and figures written to ``runs/signoff.csv``::
+
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  drc          3 of 37 items passed
+          fail rule/FIN.S.1: 25184 of 'Exact vertical FIN pitch : 27nm' at (219.56, 150.90) ...
+    SIGNOFF OPEN pwp_top (not signed off): 24 passed; open: routing, ir, drc, lvs, electrical

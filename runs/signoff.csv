@@ -15,16 +15,16 @@ pwp_slice,timed_endpoints,24666
 pwp_slice,wire_length_um,145784
 pwp_top,bench_cycles_per_warp_x100,400
 pwp_top,bench_quads_per_kcycle,1999
-pwp_top,cell_area_um2,4841.67
+pwp_top,cell_area_um2,4841.73
 pwp_top,core_area_um2,219977
 pwp_top,die_area_um2,220036
 pwp_top,excepted_endpoints,6
 pwp_top,exceptions,6
-pwp_top,hold_slack_ns,-6.6e-05
+pwp_top,hold_slack_ns,0.010747
 pwp_top,max_delays_ns,1.176
 pwp_top,period_ns,1.176
-pwp_top,power_mw,343.937
-pwp_top,setup_slack_ns,0.047184
+pwp_top,power_mw,343.938
+pwp_top,setup_slack_ns,0.045099
 pwp_top,synth_cells,22800
 pwp_top,timed_endpoints,31038
-pwp_top,wire_length_um,810681
+pwp_top,wire_length_um,810736

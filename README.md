@@ -16,31 +16,31 @@ transposed slices, whose rotated cells the kit's DRC deck rejects and whose pins
 ## Targets and results
 
 Figures come from the runs named in the last column, listed in [runs/index.rst](runs/index.rst) with their
-commits. The layouts are slice-05 and top-16, both built on 2d08d58 from a clean build folder. Register-file timing
+commits. The layouts are slice-05 and top-16, built from a clean build folder, the top with its hold ECO of 38c956e. Register-file timing
 rests on a typical-only view with a 10% derate, so those paths are estimates.
 
 | Target | Specification | Slice | Top | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 850 MHz, slack at least 0 | +71.9 ps | +47.2 ps; flat +52.8 ps | signoff-slice-06, signoff-top-03, flat-01 |
-| Hold at FF | slack at least 0 | +12.5 ps | -0.066 ps at one scan input; flat +8.1 ps | signoff-slice-06, signoff-top-03, flat-01 |
-| Scan shift, 100 MHz | slack at least 0 | +8.21 ns setup, hold met | +7.82 ns setup; hold as in func mode; flat +7.79 ns, +8.1 ps | signoff-slice-06, signoff-top-03, flat-01 |
-| Scan shift simulation | every bit of every chain | 4 chains, 0 wrong bits | 36 chains, 0 wrong bits | make check-scan-shift on top-16 |
-| Uncertainty and port budgets | 35/8 ps; 530, 410, 590, 1180 ps | in the constraints, checked | in the constraints, checked | signoff-slice-06, signoff-top-03 |
-| Core-domain skew through the hierarchy | at most 100 ps | 26.3 ps within the slice | 46.7 ps at SS, 42.3 ps at FF, flat | signoff-slice-04, flat-01 |
-| SLVT share | at most 35% | 4.9% | 5.3% | make check-targets on top-16 |
+| Core clock, setup at SS | 850 MHz, slack at least 0 | +71.9 ps | +45.1 ps; flat +51.4 ps | signoff-slice-06, signoff-top-04, flat-02 |
+| Hold at FF | slack at least 0 | +12.5 ps | +10.7 ps; flat +10.8 ps | signoff-slice-06, signoff-top-04, flat-02 |
+| Scan shift, 100 MHz | slack at least 0 | +8.21 ns setup, hold met | +7.82 ns setup, +10.7 ps hold; flat +7.79 ns, +10.8 ps | signoff-slice-06, signoff-top-04, flat-02 |
+| Scan shift simulation | every bit of every chain | 4 chains, 0 wrong bits | 36 chains, 0 wrong bits | make check-scan-shift on top-16 with its ECO |
+| Uncertainty and port budgets | 35/8 ps; 530, 410, 590, 1180 ps | in the constraints, checked | in the constraints, checked | signoff-slice-06, signoff-top-04 |
+| Core-domain skew through the hierarchy | at most 100 ps | 26.3 ps within the slice | 46.7 ps at SS, 42.3 ps at FF, flat | signoff-slice-06, flat-02 |
+| SLVT share | at most 35% | 4.9% | 5.3% | make check-targets on top-16 with its ECO |
 | Slice utilization, routed | 53% | 51.1% | -- | make check-targets on top-16 |
 | Channels between slices | at most 12 um | -- | 8.64 um | make check-targets on top-16 |
-| Static IR drop | 3% per rail, 1.0% slice and 2.0% top | 0.87% | 2.15% VDD, 2.16% VSS | signoff-slice-06, signoff-top-03 |
-| Manufacturability rules | zero violations | 0, 0, 0 | 0, 0, 0 | make check-rules on top-16 |
-| Router violations, DRC, LVS | none | 0, pass, pass | 37,890 markers, DRC fails on the rotated cells, 488 shorts | signoff-slice-06, signoff-top-03 |
+| Static IR drop | 3% per rail, 1.0% slice and 2.0% top | 0.87% | 2.15% VDD, 2.16% VSS at the eastern slices' pins | signoff-slice-06, signoff-top-04 |
+| Manufacturability rules | zero violations | 0, 0, 0 | 0, 0, 0 | make check-rules on top-16 with its ECO |
+| Router violations, DRC, LVS | none | 0, pass, pass | 36,514 markers, DRC fails on the rotated cells, 473 shorts | signoff-slice-06, signoff-top-04 |
 | Unknown control outputs after reset | none | -- | 0 of 437 core and 430 AXI checks | make check-four-state |
-| Quads accepted, hazard-free workload | at least 1980 per 1000 cycles | -- | 1999 | signoff-top-03 bench |
-| Cycles per warp x100 | at most 404 | -- | 400 | signoff-top-03 bench |
+| Quads accepted, hazard-free workload | at least 1980 per 1000 cycles | -- | 1999 | signoff-top-04 bench |
+| Cycles per warp x100 | at most 404 | -- | 400 | signoff-top-04 bench |
 | Narrow primitive with completions returning | two quads per cycle | -- | 1136 per 1000 cycles | make check-narrow-sustained |
 | Quad latency to the tile-buffer request | at most 10 cycles | -- | 6 cycles | bench, all runs |
-| Coverage | 90% of lines and branches | 100% lines, 98.2% branches | pass | signoff-slice-06, signoff-top-03 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff-slice-06, signoff-top-03 |
-| Cells at synthesis | plan 22,000 and 15,000 | 13,134 | 22,800 | signoff-slice-06, signoff-top-03 |
+| Coverage | 90% of lines and branches | 100% lines, 98.2% branches | pass | signoff-slice-06, signoff-top-04 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff-slice-06, signoff-top-04 |
+| Cells at synthesis | plan 22,000 and 15,000 | 13,134 | 22,800 | signoff-slice-06, signoff-top-04 |
 
 The slice comes out at about 13,100 cells and the top's own logic at about 22,800, against the plan's 22,000 and
 15,000: the queue depth is at the end of its range (48), and the design was not padded. The whole block is about
@@ -48,7 +48,8 @@ The slice comes out at about 13,100 cells and the top's own logic at about 22,80
 
 The slice's one surviving mutant holds the dispatch's head-valid flag at 1. With the queue empty it only starts a
 scoreboard read whose result nothing uses, so no pin of the slice changes, and no test can catch it. The argument is
-in [runs/signoff-slice-06.rst](runs/signoff-slice-06.rst).
+in [runs/signoff-slice-06.rst](runs/signoff-slice-06.rst). The top's four survivors are equivalent at its ports in the
+same way, as [runs/signoff-top-02.rst](runs/signoff-top-02.rst) explains.
 
 ## RTL freeze
 
