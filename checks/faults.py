@@ -13,11 +13,11 @@ def read_cases(path):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.rstrip("\n").split("\t")
-        if len(fields) != 7:
+        if len(fields) not in (7, 8):
             sys.exit(f"faults: {path} has a line of {len(fields)} fields: {line.strip()}")
-        name, check, source, action, target, change, expected = fields
+        name, check, source, action, target, change, expected = fields[:7]
         cases[name] = {"check": check, "input": source, "action": action, "target": target, "change": change,
-                       "expected": expected}
+                       "expected": expected, "plusargs": fields[7] if len(fields) == 8 else ""}
     return cases
 
 
@@ -147,8 +147,9 @@ def prepare(args):
         shutil.rmtree(out)
     os.makedirs(out)
     sources = {"slice_def": args.slice_def, "top_def": args.top_def, "slice_spef": args.slice_spef,
-               "slice_netlist": args.slice_netlist}
-    names = {"slice_def": "slice.def", "top_def": "top.def", "slice_spef": "slice.spef", "slice_netlist": "slice.v"}
+               "slice_netlist": args.slice_netlist, "top_sdc": args.top_sdc}
+    names = {"slice_def": "slice.def", "top_def": "top.def", "slice_spef": "slice.spef", "slice_netlist": "slice.v",
+             "top_sdc": "top_func.sdc"}
     fields = {}
     print(f"faults: {args.case}, {case['check']} check, {case['action']} on {case['input']}")
 
@@ -180,9 +181,10 @@ def prepare(args):
         with open(target, "w") as handle:
             handle.write(text)
     else:
-        # Patch one RTL file in a copy of the RTL folder
+        # Patch one RTL or testbench file in a copy of both folders
         rtl = os.path.join(out, "rtl")
         shutil.copytree(args.rtl, rtl)
+        shutil.copytree(args.tb, os.path.join(out, "tb"))
         path = os.path.join(out, case["input"])
         if not os.path.isfile(path):
             fail(f"no file {case['input']}")
@@ -193,6 +195,8 @@ def prepare(args):
 
     with open(os.path.join(out, "input.txt"), "w") as handle:
         handle.write(os.path.abspath(target) + "\n")
+    with open(os.path.join(out, "plusargs.txt"), "w") as handle:
+        handle.write(case["plusargs"] + "\n")
     expected = case["expected"]
     for key, value in fields.items():
         expected = expected.replace("{" + key + "}", value)
@@ -231,7 +235,9 @@ def main():
     make.add_argument("--slice-spef")
     make.add_argument("--slice-netlist")
     make.add_argument("--slice-chains")
+    make.add_argument("--top-sdc", default="constraints/pwp_top_func.sdc")
     make.add_argument("--rtl", default="rtl")
+    make.add_argument("--tb", default="tb")
     make.add_argument("--lef", nargs="*", default=[])
     verdict = commands.add_parser("judge")
     verdict.add_argument("--out", required=True)

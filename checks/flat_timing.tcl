@@ -61,6 +61,42 @@ set hold_tns [total_negative_slack -min]
 puts [format "flat timing: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
     $setup_wns $setup_tns $hold_wns $hold_tns]
 
+# Time each synchronized reset from its last stage as an ordinary path, in the functional mode only, because the
+# shift mode selects the raw reset ports
+set reset_figures {}
+if {$mode eq "func"} {
+    foreach cell [get_cells u_reset_sync_*] {
+        if {![regexp {^(u_reset_sync_\w+)\.stage\[1\]} [get_full_name $cell] -> sync]} {
+            continue
+        }
+        set clock_pin {}
+        foreach pin [get_pins -of_objects $cell] {
+            if {[string match */CLK [get_full_name $pin]]} {
+                set clock_pin $pin
+            }
+        }
+        set setup_path [find_timing_paths -from $clock_pin -path_delay max]
+        set hold_path [find_timing_paths -from $clock_pin -path_delay min]
+        if {[llength $setup_path] == 0 || [llength $hold_path] == 0} {
+            error "flat timing: no timed path from $sync"
+        }
+        set setup_slack 1e9
+        foreach path $setup_path {
+            if {[get_property $path slack] < $setup_slack} {
+                set setup_slack [get_property $path slack]
+                set endpoint [get_full_name [get_property $path endpoint]]
+            }
+        }
+        set hold_slack [tcl::mathfunc::min {*}[lmap path $hold_path {get_property $path slack}]]
+        puts [format "flat timing: reset %s setup slack %.1f ps to %s, hold slack %.1f ps" $sync $setup_slack \
+            $endpoint $hold_slack]
+        lappend reset_figures [format "reset %s %.3f %.3f" $sync $setup_slack $hold_slack]
+    }
+    if {[llength $reset_figures] != 3} {
+        error "flat timing: [llength $reset_figures] reset synchronizers found, expected 3"
+    }
+}
+
 # Record the clock arrival at every rising-edge register clock pin of the core clock and the clocks made from it,
 # midway between early and late; register files are listed apart
 set arrivals [open $out_dir/clock_arrivals.txt w]
@@ -94,5 +130,8 @@ puts $summary [format "hold_wns %.3f" $hold_wns]
 puts $summary [format "hold_tns %.3f" $hold_tns]
 puts $summary "registers $registers"
 puts $summary "unannotated $unannotated"
+foreach line $reset_figures {
+    puts $summary $line
+}
 close $summary
 puts "flat timing: done in [expr {[clock seconds] - $started}] s"

@@ -139,9 +139,13 @@ def timing_targets(args):
             results.cannot(f"{mode} {corner}", f"no {summary}")
             continue
         figures = {}
+        resets = []
         for line in open(summary):
             key, _, value = line.strip().partition(" ")
-            figures[key] = value
+            if key == "reset":
+                resets.append(value.split())
+            else:
+                figures[key] = value
         try:
             setup, setup_total = float(figures["setup_wns"]), float(figures["setup_tns"])
             hold, hold_total = float(figures["hold_wns"]), float(figures["hold_tns"])
@@ -159,6 +163,16 @@ def timing_targets(args):
                         f"top parasitics {os.path.basename(parasitics)}")
         if corner == args.hold_corner:
             results.add(f"{mode} hold at {corner} (WNS, TNS ps)", f"{hold:.1f} {hold_total:.0f}", ">= 0", hold >= 0)
+
+        # Synchronized resets timed as ordinary paths from their last stage
+        if mode == "func":
+            if len(resets) != 3 or any(len(words) != 3 for words in resets):
+                results.cannot(f"reset paths at {corner}", f"{len(resets)} reset lines in {summary}, expected 3")
+            else:
+                for name, setup_slack, hold_slack in resets:
+                    worst = float(setup_slack) if corner == args.setup_corner else float(hold_slack)
+                    kind = "setup" if corner == args.setup_corner else "hold"
+                    results.add(f"{name} {kind} at {corner} (ps)", f"{worst:.1f}", ">= 0", worst >= 0)
 
         # Spread of the core clock's arrival over the registers of every level
         if mode != args.skew_mode:

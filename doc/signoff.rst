@@ -117,7 +117,10 @@ slice's SPEF once for each instance ``u_slice0`` to ``u_slice7``, both of the se
 for each mode and corner: ``func`` and ``shift`` with the top's constraints of that mode, each at SS for setup and at
 FF for hold. The register files get a further 10% derate, because their library is typical only, so figures that
 rest on them are estimates. Each session writes its worst paths, the drivers without parasitics, the clock arrival at
-every register and a summary to ``build/checks/flat/MODE_CORNER``. Give ``FLAT_SIGNOFF_TOP`` and
+every register and a summary to ``build/checks/flat/MODE_CORNER``. The functional sessions also time the paths from
+the last stage of each of the three reset synchronizers, because the synchronized resets must be timed as ordinary
+paths. The report gives their worst setup slack at SS and hold slack at FF, and a synchronizer without a timed path
+fails the check. Give ``FLAT_SIGNOFF_TOP`` and
 ``FLAT_SIGNOFF_SLICE`` to read sign-off runs written elsewhere with ``--out``.
 
 Before the top has been through sign-off, you can time it from an earlier stage with
@@ -212,6 +215,9 @@ threads.
    * - ``scan_input_tied``
      - The scan input of the middle flop of slice chain 2 tied low
      - wrong bits on chain 2
+   * - ``reset_path_untimed``
+     - A false path from the core reset synchronizer added to a copy of the top's functional constraints
+     - no timed path from ``u_reset_sync_core``
    * - ``reset_never_asserted``
      - The reset synchronizers' output held high, so that no register is reset
      - ``rast_ready`` unknown once the reset should have acted
