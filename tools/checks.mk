@@ -72,7 +72,7 @@ define flat_session
 	@mkdir -p $(4)
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(4) FLAT_SLICES="$(FLAT_SLICES)" FLAT_MACROS=fakeregfile_64x64 \
 	FLAT_LIBS="$(3)" FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	FLAT_SDC=constraints/pwp_top_$(1).sdc FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_SLICE_SPEF=$(if $(5),$(5),$(FLAT_SLICE_SPEF_$(2))) \
+	FLAT_SDC=$(if $(6),$(6),constraints/pwp_top_$(1).sdc) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_SLICE_SPEF=$(if $(5),$(5),$(FLAT_SLICE_SPEF_$(2))) \
 	timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(4)/session.log checks/flat_timing.tcl \
 	  > /dev/null 2>&1; status=$$?; grep -h "^flat timing: setup\|^flat timing: annotation\|^flat timing: [0-9]* register\|^flat timing: done" \
 	  $(4)/session.log; if [ $$status -ne 0 ]; then grep -h "Error\|ERROR\|no file" $(4)/session.log | tail -3; \
@@ -169,9 +169,9 @@ fault_run_targets = $(call fault_layout,$(1),targets.py layout)
 
 define fault_run_flat
 	$(if $(filter 1,$(FLAT_ESTIMATE)),$(estimate_top_spef))
-	$(call flat_session,func,SS,$(SS_LIBS),$(1)/func_SS,$$(cat $(1)/input.txt))
+	$(call flat_session,func,SS,$(SS_LIBS),$(1)/func_SS,$$(grep -hs '\.spef$$' $(1)/input.txt || echo $(FLAT_SLICE_SPEF_SS)),$$(grep -hs '\.sdc$$' $(1)/input.txt || echo constraints/pwp_top_func.sdc))
 	@$(PYTHON) checks/targets.py timing --flat $(1) --session func_SS --report $(1)/report.rpt > $(1)/run.log 2>&1; \
-	echo $$? > $(1)/status; cat $(1)/run.log
+	echo $$? > $(1)/status; grep -h "^flat timing: no \|^Error" $(1)/func_SS/session.log >> $(1)/run.log; cat $(1)/run.log
 endef
 
 define fault_run_scan
@@ -192,6 +192,17 @@ endef
 # Sustained narrow primitive with completions returning, held to two quads per cycle
 NARROW_BENCH = tb/fakeregfile_64x64.sv tb/pwp_tb_pkg.sv tb/pwp_tb_raster.sv tb/pwp_tb_bank.sv tb/pwp_tb_shader.sv \
   tb/pwp_tb_axil.sv tb/pwp_tb_check.sv tb/pwp_tb.sv
+
+# The top's testbench on the damaged copies of rtl/ and tb/, run from a folder that holds the generated cases; the run
+# passes only with BENCH PASS
+define fault_run_bench
+	@mkdir -p $(1)/run/tests && rm -rf $(1)/run/tests/cases && cp -r tests/cases $(1)/run/tests/cases
+	@rtl=$$(cat $(1)/input.txt); copy=$$(dirname $$rtl); \
+	  cd $(1)/run && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim $(abspath $(SEQ_MODEL)) $$rtl/pwp_pkg.sv \
+	  $$(ls $$rtl/*.sv | grep -v pwp_pkg.sv) $$(for file in $(NARROW_BENCH); do echo $$copy/$$file; done) \
+	  --top pwp_tb --threads $(THREADS) +period_ns=1.176 $$(cat ../plusargs.txt) > ../run.log 2>&1; \
+	  grep -q "^BENCH PASS" ../run.log; echo $$? > ../status; grep -h "^ERROR\|^BENCH" ../run.log | head -12
+endef
 
 .PHONY: check-narrow-sustained
 check-narrow-sustained:
