@@ -1,4 +1,4 @@
-# Top hold and slew ECO on the routed database
+# Top hold ECO on the routed database
 
 source $::env(FLOW_DIR)/settings.tcl
 source flow/common/load.tcl
@@ -9,7 +9,6 @@ load_design_corners
 set_thread_count $::env(THREADS)
 apply_tool_settings
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Endpoints that sign-off finds short of hold at FF, with the run that found them. The delay cell goes right before
 # the pin, since the flow's estimate of these nets reads a few ps more hold than the sign-off extraction.
@@ -41,6 +40,7 @@ foreach name $hold_pins {
   set net [$iterm getNet]
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
   set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index]
@@ -48,57 +48,6 @@ foreach name $hold_pins {
   puts "eco: [get_full_name $buffer] ($delay_cell) before $name"
   incr index
 }
-# Nets that sign-off finds over the slew limit at SS once routed, one pin of each, with the run that found them. The
-# router took these long nets of the color select round obstructions after the last repair, so their wire, not the
-# driver, sets the slew. A buffer midway between the driver and the loads halves the wire that each drives.
-# signoff-top-04: 48 pins on 23 nets over 0.32 ns at SS, worst 0.489 ns at load_slew20584/A
-set slew_pins {
-  load_slew20584/A _32162_/B2 _31325_/B2 _31193_/C2 _32381_/C2 load_slew20317/A _31482_/C2 _30479_/B2 _29546_/C2
-  rebuffer8374/A load_slew19139/A load_slew20193/A load_slew20619/A load_slew19757/A _32286_/B3 _32374_/B2
-  _32082_/B3 load_slew19575/A load_slew19515/A rebuffer7222/A rebuffer8085/A load_slew19262/A _31998_/B2
-}
-set slew_cell BUFx4f_ASAP7_75t_R
-set index 0
-foreach name $slew_pins {
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL"} {
-    error "eco: no pin $name in the routed top"
-  }
-  set net [$iterm getNet]
-
-  # Find the driver and the centre of the loads
-  set driver_xy {}
-  set loads {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach load [$net getITerms] {
-    lassign [$load getAvgXY] found x y
-    if {!$found} {
-      error "eco: no location of a pin of [$net getName]"
-    }
-    if {[$load isOutputSignal]} {
-      set driver_xy [list $x $y]
-    } else {
-      lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-  }
-  if {[llength $driver_xy] != 2 || [llength $loads] == 0} {
-    error "eco: [$net getName] has no single driver and loads"
-  }
-  set x [expr {([lindex $driver_xy 0] + $sum_x / [llength $loads]) / 2.0 / $dbu}]
-  set y [expr {([lindex $driver_xy 1] + $sum_y / [llength $loads]) / 2.0 / $dbu}]
-
-  # Put the buffer midway, in front of every load
-  set buffer [insert_buffer -buffer_cell $slew_cell -load_pins [get_pins $loads] -location [list $x $y] \
-    -buffer_name eco_slew_$index -net_name eco_slew_net_$index]
-  lappend touched [$net getName] [[[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] getName]
-  puts [format "eco: %s (%s) on %s at (%.1f, %.1f), %d loads" [get_full_name $buffer] $slew_cell [$net getName] \
-    $x $y [llength $loads]]
-  incr index
-}
-
 pad_masters $padding_least_signal_pins $padding_sites
 detailed_placement
 foreach inst $locked {
