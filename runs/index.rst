@@ -340,6 +340,16 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - --
      - 473 shorts
      - 36,514 routing markers; IR 2.15%; slack passes; mutants 26 of 30, 20 of 20
+   * - eco-03-slew
+     - 19e238b
+     - top
+     - ECO with 23 slew buffers, partial sign-off, withdrawn
+     - +21.4
+     - 0
+     - +10.7
+     - --
+     - 25,962 router
+     - 24 slew pins at SS, worst 0.502 ns
 
 The records:
 
@@ -356,3 +366,4 @@ The records:
    signoff-top-01
    signoff-top-02
    signoff-slice-06
+   eco-03-slew
