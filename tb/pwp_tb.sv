@@ -458,6 +458,77 @@ module pwp_tb;
     axil_rises++;
   end
 
+  // Count warps of four beats
+  int warp_beats;
+  int full_warps;
+  initial begin
+    warp_beats = 0;
+    full_warps = 0;
+  end
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      warp_beats = 0;
+    end else if (lane_valid === 1'b1 && lane_ready === 1'b1) begin
+      warp_beats++;
+      if (lane_last) begin
+        full_warps += warp_beats == 4;
+        warp_beats = 0;
+      end
+    end
+  end
+
+  // Measure clk_axil_out while a window is open
+  bit clock_window;
+  realtime clock_rise;
+  realtime clock_fall;
+  realtime shortest_period;
+  realtime shortest_high;
+  realtime shortest_low;
+  int clock_periods;
+  initial clock_window = 0;
+
+  task automatic open_clock_window();
+    clock_rise = -1.0;
+    clock_fall = -1.0;
+    shortest_period = 1.0e9;
+    shortest_high = 1.0e9;
+    shortest_low = 1.0e9;
+    clock_periods = 0;
+    clock_window = 1;
+  endtask
+
+  always @(clk_axil_out) begin
+    realtime now;
+    now = $realtime;
+    if (!clock_window || test_mode !== 1'b0 || $isunknown(clk_axil_out)) begin
+      clock_rise = -1.0;
+      clock_fall = -1.0;
+    end else if (clk_axil_out) begin
+      if (clock_rise >= 0.0) begin
+        clock_periods++;
+        if (now - clock_rise < shortest_period) begin
+          shortest_period = now - clock_rise;
+        end
+      end
+      if (clock_fall >= 0.0 && now - clock_fall < shortest_low) begin
+        shortest_low = now - clock_fall;
+      end
+      clock_rise = now;
+    end else begin
+      if (clock_rise >= 0.0 && now - clock_rise < shortest_high) begin
+        shortest_high = now - clock_rise;
+      end
+      clock_fall = now;
+    end
+  end
+
+  // Every output but the forwarded clock, for the reset assertion checks
+  wire [754:0] core_outputs = {rast_ready, tbuf_req_valid, tbuf_req_quad, tbuf_req_tag, tbuf_req_parity, lane_valid,
+                               lane_data, lane_quad0, lane_quad1, lane_quad_valid, lane_last, scan_out};
+  wire [40:0] axil_outputs = {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rdata,
+                              axil_rresp};
+  wire [4:0] axil_handshakes = {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid};
+
   //--------------------------------------------------------------------------
   // Helpers
 
@@ -522,6 +593,40 @@ module pwp_tb;
     rst_n = 1;
     accepted_base = accepted;
     warps_base = warps;
+  endtask
+
+  // Assert a reset a given time before an edge, and check that no output moves up to the next clk edge and,
+  // for a lead beyond one period, up to the edge itself
+  task automatic assert_before_edge(ref logic reset_line, input real lead, input string name);
+    logic [754:0] core_before;
+    logic [40:0] axil_before;
+    logic [4:0] handshakes_before;
+    logic ready_before;
+    logic lane_before;
+    logic [7:0] requests_before;
+    real core_lead;
+    core_lead = lead > period_ns ? lead - period_ns : lead;
+    core_before = core_outputs;
+    axil_before = axil_outputs;
+    handshakes_before = axil_handshakes;
+    ready_before = rast_ready;
+    lane_before = lane_valid;
+    requests_before = tbuf_req_valid;
+    reset_line = 0;
+
+    #(core_lead - 0.001);
+    if (core_outputs !== core_before || axil_outputs !== axil_before) begin
+      fail($sformatf("outputs changed between the assertion of %s, %.3f ns before an edge, and the next clk edge: rast_ready %b to %b, lane_valid %b to %b, tbuf_req_valid %h to %h, AXI readies and valids %b to %b",
+                     name, lead, ready_before, rast_ready, lane_before, lane_valid, requests_before, tbuf_req_valid,
+                     handshakes_before, axil_handshakes));
+    end
+    if (lead > core_lead) begin
+      #(lead - core_lead);
+      if (axil_outputs !== axil_before) begin
+        fail($sformatf("AXI outputs changed between the assertion of %s, %.3f ns before a clk_axil_out edge, and that edge: readies and valids %b to %b",
+                       name, lead, handshakes_before, axil_handshakes));
+      end
+    end
   endtask
 
   task automatic axil_reset(int length_axil, real fraction);
@@ -676,6 +781,22 @@ module pwp_tb;
     primitive_tag++;
     return make_quad(4 * (index % 16) + slice % 4, 2 * (index / 16) + slice / 4, mask, primitive_tag);
   endfunction
+
+  // Hazard-free pairs over all eight slices, one column pair per transfer, no end of bin
+  int steady_position;
+  initial steady_position = 0;
+
+  task automatic steady_traffic(int transfers);
+    for (int i = 0; i < transfers; i++) begin
+      int x;
+      int row;
+      x = steady_position % 64;
+      row = (steady_position / 64) % 32;
+      primitive_tag++;
+      send(0, 2'b11, make_quad(x, 2 * row, 4'hF, primitive_tag), make_quad(x, 2 * row + 1, 4'hF, primitive_tag));
+      steady_position++;
+    end
+  endtask
 
   task automatic random_traffic(int count, int width, int height, int eob_percent, int gap_percent);
     int sent;
@@ -1002,10 +1123,205 @@ module pwp_tb;
     end
   endtask
 
+  // Bin N+2 offered while the last quad of bin N waits for a held write back in slice 1. Slice 0 has
+  // completed its bin N quad, so only the open-bin limit keeps the bin N+2 quad on its pixel out.
+  task automatic bin_after_next();
+    logic [31:0] early_quad;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] late_quad;
+    logic [255:0] early_colors;
+    logic [255:0] late_colors;
+    logic [8:0] early_index;
+    logic [8:0] shared_index;
+    logic [31:0] status;
+    int parity;
+    int markers;
+    int slice1_requests;
+    int slice1_completions;
+    int warp_quads;
+    int late_warp_quads;
+    int ready_errors;
+    longint marker_cycle;
+    longint last_completion;
+    longint late_accept;
+    longint late_request;
+    bit late_in_warp;
+    bit held;
+    bit watching;
+
+    // Start the sequence on a bin of parity 0
+    reg_write(REG_IDLE_TIMEOUT, 32'd16);
+    if (bin_now % 2 != 0) begin
+      send_eob();
+      drain();
+    end
+    parity = 0;
+    early_quad = slice_quad(0, 330);
+    first = slice_quad(1, 330, 4'hF);
+    second = slice_quad(1, 330, 4'h1);
+    late_quad = slice_quad(0, 330);
+    early_index = index_of({1'b0, early_quad});
+    shared_index = index_of({1'b0, first});
+    markers = 0;
+    slice1_requests = 0;
+    slice1_completions = 0;
+    warp_quads = 0;
+    late_warp_quads = 0;
+    ready_errors = 0;
+    marker_cycle = -1;
+    last_completion = -1;
+    late_accept = -1;
+    late_request = -1;
+    late_in_warp = 0;
+    held = 0;
+    watching = 1;
+    $display("cycle %0d: bin N+2 behind a held write back of bin N in slice 1", cycle);
+
+    fork
+      // Watch the ports cycle by cycle
+      while (watching) begin
+        @(posedge clk);
+
+        // Note the slice 0 quad's colors and the warp of the bin N+2 quad
+        if (lane_valid === 1'b1 && lane_ready === 1'b1) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            logic [32:0] word;
+            logic [255:0] data;
+            if (lane_quad_valid[lane]) begin
+              word = lane == 0 ? lane_quad0 : lane_quad1;
+              data = lane == 0 ? lane_data[255:0] : lane_data[511:256];
+              warp_quads++;
+              if (word === {1'(parity), early_quad}) begin
+                early_colors = data;
+              end
+              if (word === {1'(parity), late_quad}) begin
+                late_colors = data;
+                late_in_warp = 1;
+              end
+            end
+          end
+          if (lane_last) begin
+            if (late_in_warp) begin
+              late_warp_quads = warp_quads;
+            end
+            warp_quads = 0;
+            late_in_warp = 0;
+          end
+        end
+
+        // Count the markers of bins N and N+1
+        if (rast_ready === 1'b1 && rast_eob === 1'b1) begin
+          markers++;
+          if (markers == 2) begin
+            marker_cycle = cycle;
+          end
+        end
+
+        // Find bin N's last completion, the second on slice 1's shared pixel
+        if (tbuf_cpl_valid[1] === 1'b1 && tbuf_cpl_quad[17:9] === shared_index && tbuf_cpl_parity[1] === 1'(parity)) begin
+          slice1_completions++;
+          if (slice1_completions == 2) begin
+            last_completion = cycle;
+          end
+        end
+
+        // Expect rast_ready low from the cycle after bin N+1's marker until bin N's last completion
+        if (marker_cycle >= 0 && cycle > marker_cycle && last_completion < 0 && rast_ready !== 1'b0) begin
+          if (ready_errors == 0) begin
+            fail($sformatf("rast_ready %b in cycle %0d, %0d cycles after bin N+1's marker, while bin N waits for its last completion",
+                           rast_ready, cycle, cycle - marker_cycle));
+          end
+          ready_errors++;
+        end
+
+        // Allow no request of this parity but slice 1's two before bin N's last completion
+        for (int s = 0; s < 8; s++) begin
+          if (held && tbuf_req_valid[s] === 1'b1 && tbuf_req_parity[s] === 1'(parity)) begin
+            if (last_completion < 0) begin
+              if (s == 1 && tbuf_req_quad[9*s +: 9] === shared_index && slice1_requests < 2) begin
+                slice1_requests++;
+              end else begin
+                fail($sformatf("slice %0d requested quad %0d of parity %0d in cycle %0d, before the last completion of bin N",
+                               s, tbuf_req_quad[9*s +: 9], parity, cycle));
+              end
+            end else if (late_request < 0 && s == 0 && tbuf_req_quad[8:0] === early_index) begin
+              late_request = cycle;
+            end
+          end
+        end
+
+        // Note the bin N+2 quad's handshake
+        if (rast_ready === 1'b1 && rast_valid[0] === 1'b1 && rast_quad0 === late_quad) begin
+          late_accept = cycle;
+          if (last_completion < 0) begin
+            fail($sformatf("bin N+2 quad %h accepted in cycle %0d, before the last completion of bin N", late_quad, cycle));
+          end
+        end
+      end
+
+      begin
+        // Write back and complete the slice 0 quad of bin N
+        send(0, 2'b01, early_quad, 32'h0);
+        drain();
+
+        // Hold slice 1's first quad in the shader, with the second waiting on the shared pixel
+        held = 1;
+        shader_hold = 1;
+        send(0, 2'b11, first, second);
+        send_eob();
+        send(0, 2'b11, slice_quad(2, 330), slice_quad(3, 330));
+        send_eob();
+        send(0, 2'b01, late_quad, 32'h0);
+        send_eob();
+        cycles(300);
+        if (shader.pending_writes() == 0) begin
+          fail("the first slice 1 quad of bin N never reached the shader");
+        end
+        reg_read(REG_STATUS, status);
+        if (status[11:9] !== {2'd2, 1'(parity)}) begin
+          fail($sformatf("STATUS %h while bin N waits: expected 2 open bins and oldest parity %0d", status, parity));
+        end
+
+        // Let bin N finish
+        shader_hold = 0;
+        drain();
+        watching = 0;
+      end
+    join
+
+    // Check the bin N+2 quad's request, warp and colors
+    $display("bin N+2 hold: bin N's last completion in cycle %0d, bin N+2 quad accepted in cycle %0d, first bin N+2 request in cycle %0d",
+             last_completion, late_accept, late_request);
+    if (marker_cycle < 0 || last_completion < 0) begin
+      fail($sformatf("bin N+1's marker (cycle %0d) or bin N's last completion (cycle %0d) never seen", marker_cycle,
+                     last_completion));
+    end
+    if (late_request < 0 || late_accept < 0) begin
+      fail("the bin N+2 quad was never accepted and requested after bin N retired");
+    end
+    if (late_warp_quads != 1) begin
+      fail($sformatf("bin N+2 quad delivered in a warp of %0d quads, expected a warp of its own bin", late_warp_quads));
+    end
+    for (int p = 0; p < 4; p++) begin
+      logic [63:0] expected;
+      expected = blend_color(early_colors[64*p +: 64], {1'(parity), early_quad}, p);
+      if (late_colors[64*p +: 64] !== expected) begin
+        fail($sformatf("bin N+2 quad pixel %0d delivered %h, expected %h from bin N's write", p, late_colors[64*p +: 64],
+                       expected));
+      end
+    end
+
+    // Leave the next bin at parity 0
+    send_eob();
+    drain();
+  endtask
+
   // Bin changes with hazards on the tail and the hold of bin N+2
   task automatic test_bins();
     longint count_before;
     int quads_before_hold;
+    bin_after_next();
     run_case("bins");
 
     // Hold bin N+2 while bin N still waits for completions
@@ -1137,12 +1453,188 @@ module pwp_tb;
     final_registers();
   endtask
 
+  // Core reset while accepted warps wait in the shader with their writes queued. The shader must cancel them,
+  // or their completions would reach the cleared slices and let quad B read pixel P before A's write.
+  task automatic reset_with_warps();
+    logic [31:0] pixel_quad;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [255:0] first_colors;
+    logic [255:0] second_colors;
+    logic [8:0] pixel_index;
+    longint start;
+    longint start_cycle;
+    int warps_before;
+    int allowed;
+    bit watching;
+
+    // Deliver two full warps and a quad on pixel P with their write backs held
+    reg_write(REG_IDLE_TIMEOUT, 32'd24);
+    shader_hold = 1;
+    start = delivered;
+    warps_before = full_warps;
+    for (int k = 0; k < 8; k++) begin
+      send(0, 2'b11, slice_quad(2 * (k % 4), 400 + k / 4), slice_quad(2 * (k % 4) + 1, 400 + k / 4));
+    end
+    pixel_quad = slice_quad(5, 450);
+    pixel_index = index_of({1'b0, pixel_quad});
+    send(0, 2'b01, pixel_quad, 32'h0);
+    flush_driver();
+    start_cycle = cycle;
+    while (delivered - start < 17 && cycle - start_cycle < 600) begin
+      @(posedge clk);
+    end
+    if (delivered - start != 17 || full_warps - warps_before < 1) begin
+      fail($sformatf("%0d of 17 quads and %0d full warps reached the shader before the core reset", delivered - start,
+                     full_warps - warps_before));
+    end
+    if (shader.pending_writes() == 0) begin
+      fail("no write queued in the shader at the core reset");
+    end
+    $display("cycle %0d: core reset with %0d writes queued in the shader", cycle, shader.pending_writes());
+    core_reset(CORE_RESET_CYCLES, 0.5);
+
+    // Send A and then B on pixel P after the clear
+    first = slice_quad(5, 450);
+    second = slice_quad(5, 450);
+    allowed = 0;
+    watching = 1;
+    fork
+      while (watching) begin
+        @(posedge clk);
+        if (lane_valid === 1'b1 && lane_ready === 1'b1) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            logic [32:0] word;
+            word = lane == 0 ? lane_quad0 : lane_quad1;
+            if (lane_quad_valid[lane] && word === {1'b0, first}) begin
+              first_colors = lane == 0 ? lane_data[255:0] : lane_data[511:256];
+              allowed++;
+            end
+            if (lane_quad_valid[lane] && word === {1'b0, second}) begin
+              second_colors = lane == 0 ? lane_data[255:0] : lane_data[511:256];
+              allowed++;
+            end
+          end
+        end
+        for (int s = 0; s < 8; s++) begin
+          if (tbuf_cpl_valid[s] === 1'b1) begin
+            if (s == 5 && tbuf_cpl_quad[9*s +: 9] === pixel_index && allowed > 0) begin
+              allowed--;
+            end else begin
+              fail($sformatf("completion of slice %0d quad %0d in cycle %0d after the core reset, for work delivered before it",
+                             s, tbuf_cpl_quad[9*s +: 9], cycle));
+            end
+          end
+        end
+      end
+      begin
+        cycles(CLEAR_CYCLES + 8);
+        shader_hold = 0;
+        send(0, 2'b01, first, 32'h0);
+        send(0, 2'b01, second, 32'h0);
+        drain();
+        watching = 0;
+      end
+    join
+
+    // Check that B carries A's write and that the core counts only A and B
+    for (int p = 0; p < 4; p++) begin
+      logic [63:0] expected;
+      expected = blend_color(first_colors[64*p +: 64], {1'b0, first}, p);
+      if (second_colors[64*p +: 64] !== expected) begin
+        fail($sformatf("quad B on slice 5 quad %0d pixel %0d delivered %h, expected A's write %h", pixel_index, p,
+                       second_colors[64*p +: 64], expected));
+      end
+    end
+    reg_expect(REG_ERROR, 32'h0);
+    reg_expect(REG_QUAD_COUNT, 32'd2);
+  endtask
+
+  // Core reset asserted at points of the period during a read of QUAD_COUNT, with traffic keeping rast_ready
+  // high and a beat waiting on the lane port
+  task automatic reset_phase_core();
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] data;
+      logic [1:0] response;
+      bit done;
+      real lead;
+      longint low;
+      longint high;
+      bit beat_waiting;
+      logic [580:0] beat;
+      lead = round == 0 ? 0.010 : (round == 1 ? period_ns - 0.010 : 0.5 * period_ns);
+      steady_traffic(300);
+      cycles(40);
+      shader_ready_percent = 0;
+      cycles(6);
+      low = accepted - accepted_base;
+      high = low;
+      fork
+        axil.read(REG_QUAD_COUNT, data, response, done);
+        begin
+          @(posedge clk_axil_out);
+          cycles(1 + round);
+          #(period_ns - lead);
+          if (rast_ready !== 1'b1) begin
+            fail($sformatf("rast_ready %b before the core reset, the traffic should keep it high", rast_ready));
+          end
+          // The checker stops counting at edge e, so count the transfers of cycles e-1 and e here
+          high = accepted - accepted_base + (rast_ready === 1'b1 ? rast_valid[0] + rast_valid[1] : 0);
+          beat_waiting = lane_valid === 1'b1 && lane_ready === 1'b0;
+          beat = {lane_data, lane_quad0, lane_quad1, lane_quad_valid, lane_last};
+          if (round == 0 && !beat_waiting) begin
+            fail("no lane beat waits when the core reset asserts");
+          end
+          $display("cycle %0d: rst_n asserted %.3f ns before a clk edge during a read of QUAD_COUNT, %0d lane beat waiting",
+                   cycle, lead, beat_waiting);
+          assert_before_edge(rst_n, lead, "rst_n");
+
+          // Expect the running values in cycle e
+          @(posedge clk);
+          #(period_ns * 0.3);
+          if (rast_ready !== 1'b1) begin
+            fail($sformatf("rast_ready %b in cycle e of a core reset, expected its running value 1", rast_ready));
+          end
+          high += rast_ready === 1'b1 ? rast_valid[0] + rast_valid[1] : 0;
+          if (beat_waiting && (lane_valid !== 1'b1 || {lane_data, lane_quad0, lane_quad1, lane_quad_valid, lane_last} !== beat)) begin
+            fail($sformatf("waiting lane beat changed or dropped in cycle e of a core reset (lane_valid %b)", lane_valid));
+          end
+
+          // Expect them low in cycle e+1
+          @(posedge clk);
+          #(period_ns * 0.3);
+          if (rast_ready !== 1'b0 || lane_valid !== 1'b0) begin
+            fail($sformatf("rast_ready %b lane_valid %b in cycle e+1 of a core reset", rast_ready, lane_valid));
+          end
+          shader_ready_percent = 100;
+          cycles(CORE_RESET_CYCLES - 2);
+          #(period_ns * 0.37);
+          rst_n = 1;
+          accepted_base = accepted;
+          warps_base = warps;
+        end
+      join
+
+      // Expect a count of the traffic before the reset, or the reset value
+      $display("cycle %0d: QUAD_COUNT read %0d, %0d to %0d quads accepted before the reset", cycle, data, low, high);
+      if (!done || response !== RESP_OKAY || (data !== 32'h0 && (longint'(data) < low || longint'(data) > high))) begin
+        fail($sformatf("read of QUAD_COUNT across a core reset: done %b response %b data %0d, expected 0 or %0d to %0d",
+                       done, response, data, low, high));
+      end
+      cycles(CLEAR_CYCLES + 8);
+      drain();
+      reg_expect(REG_QUAD_COUNT, 32'(accepted - accepted_base));
+    end
+  endtask
+
   // Core reset alone, in traffic and across a register read
   task automatic test_reset_core();
     logic [31:0] data;
     logic [31:0] count_before;
     logic [1:0] response;
     bit done;
+    reset_with_warps();
+    reset_phase_core();
     reg_write(REG_IDLE_TIMEOUT, 32'd24);
     discard_pixel_percent = 10;
     shader_latency_min = 1;
@@ -1202,6 +1694,104 @@ module pwp_tb;
     final_registers();
   endtask
 
+  // AXI reset asserted at points of the clk_axil period while a response waits for its ready, with the core
+  // traffic running on
+  task automatic reset_phase_axi();
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] data;
+      logic [1:0] response;
+      bit done;
+      real lead;
+      logic [40:0] axil_before;
+      logic [4:0] handshakes_before;
+      longint count_before;
+      int ready_errors;
+      bit watching;
+      string kind;
+      lead = round == 0 ? 0.010 : (round == 1 ? period_ns + 0.010 : 2.0 * period_ns - 0.010);
+      kind = "read";
+      if (round == 1) begin
+        kind = "write";
+      end
+      steady_traffic(300);
+      cycles(40);
+      axil_ready_percent = 0;
+      count_before = accepted;
+      ready_errors = 0;
+      watching = 1;
+      fork
+        if (round == 1) begin
+          axil.write(REG_IDLE_TIMEOUT, 32'd77, 4'hF, 0, response, done);
+        end else begin
+          axil.read(REG_QUAD_COUNT, data, response, done);
+        end
+        begin
+          // Wait for the response to stand without its ready
+          for (int i = 0; i < 16 && axil_rvalid !== 1'b1 && axil_bvalid !== 1'b1; i++) begin
+            @(posedge clk);
+          end
+          @(posedge clk_axil_out);
+          #(2.0 * period_ns - lead);
+          if (axil_rvalid !== 1'b1 && axil_bvalid !== 1'b1) begin
+            fail("no AXI response waits when the AXI reset asserts");
+          end
+          if (rast_ready !== 1'b1) begin
+            fail($sformatf("rast_ready %b before the AXI reset, the traffic should keep it high", rast_ready));
+          end
+          axil_before = axil_outputs;
+          handshakes_before = axil_handshakes;
+          $display("cycle %0d: rst_axil_n asserted %.3f ns before a clk_axil_out edge, %s response waiting", cycle, lead,
+                   kind);
+          assert_before_edge(rst_axil_n, lead, "rst_axil_n");
+
+          // Expect the running values in both core cycles of cycle a
+          @(posedge clk_axil_out);
+          for (int half = 0; half < 2; half++) begin
+            #(period_ns * (half == 0 ? 0.3 : 1.0));
+            if (axil_outputs !== axil_before) begin
+              fail($sformatf("AXI outputs changed in clk_axil cycle a of an AXI reset: readies and valids %b, expected the running %b",
+                             axil_handshakes, handshakes_before));
+            end
+          end
+
+          // Expect them low in cycle a+1
+          @(posedge clk_axil_out);
+          #(period_ns * 0.3);
+          if (axil_handshakes !== 5'b0) begin
+            fail($sformatf("AXI readies and valids %b in clk_axil cycle a+1 of an AXI reset", axil_handshakes));
+          end
+          repeat (AXIL_RESET_CYCLES - 2) @(posedge clk_axil_out);
+          #(period_ns * 0.21);
+          rst_axil_n = 1;
+          cycles(8);
+          watching = 0;
+        end
+
+        // Expect rast_ready high through the AXI reset
+        begin
+          wait (rst_axil_n === 1'b0);
+          while (watching) begin
+            @(posedge clk);
+            if (rast_ready !== 1'b1) begin
+              if (ready_errors == 0) begin
+                fail($sformatf("rast_ready %b in cycle %0d of an AXI reset alone", rast_ready, cycle));
+              end
+              ready_errors++;
+            end
+          end
+        end
+      join
+      axil_ready_percent = 100;
+      if (accepted - count_before < 2 * AXIL_RESET_CYCLES) begin
+        fail($sformatf("only %0d quads accepted across an AXI reset alone", accepted - count_before));
+      end
+
+      // Read in the first cycle after the release
+      reg_expect(REG_ID, ID_VALUE);
+      drain();
+    end
+  endtask
+
   // AXI reset alone in traffic
   task automatic test_reset_axi();
     logic [31:0] data;
@@ -1209,6 +1799,7 @@ module pwp_tb;
     bit done;
     longint count_before;
     longint window_start;
+    reset_phase_axi();
     reg_write(REG_IDLE_TIMEOUT, 32'd20);
     for (int round = 0; round < 4; round++) begin
       reg_write(REG_TBUF_CREDITS, 32'd5);
@@ -1266,9 +1857,66 @@ module pwp_tb;
     final_registers();
   endtask
 
+  // Joint reset started in each phase of the divider during an AXI read, with clk_axil_out measured from the
+  // last rise before it to the first cycles after it
+  task automatic joint_reset_clock();
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] data;
+      logic [1:0] response;
+      bit done;
+      int phase;
+      real lead;
+      phase = round % 2;
+      lead = round < 2 ? 0.010 : 0.5 * period_ns;
+      steady_traffic(200);
+      cycles(30);
+      fork
+        axil.read(REG_QUAD_COUNT, data, response, done);
+        begin
+          open_clock_window();
+          @(posedge clk_axil_out);
+          cycles(phase);
+          #(period_ns - lead);
+          $display("cycle %0d: joint reset in divider phase %0d, %.3f ns before a clk edge, AXI read in flight", cycle,
+                   phase, lead);
+          rst_n = 0;
+          rst_axil_n = 0;
+          cycles(CORE_RESET_CYCLES);
+          #(period_ns * 0.4);
+          rst_n = 1;
+          rst_axil_n = 1;
+          accepted_base = accepted;
+          warps_base = warps;
+          cycles(24);
+          clock_window = 0;
+        end
+      join
+
+      // Check the shortest period, high time and low time
+      $display("joint reset, divider phase %0d: clk_axil_out shortest period %.3f ns, shortest high %.3f ns, shortest low %.3f ns over %0d periods",
+               phase, shortest_period, shortest_high, shortest_low, clock_periods);
+      if (clock_periods < CORE_RESET_CYCLES / 2) begin
+        fail($sformatf("joint reset, divider phase %0d: only %0d clk_axil_out periods in %0d core cycles", phase,
+                       clock_periods, CORE_RESET_CYCLES + 30));
+      end
+      if (shortest_period < 2.0 * period_ns - 0.001) begin
+        fail($sformatf("joint reset, divider phase %0d: clk_axil_out period of %.3f ns, shorter than two core periods",
+                       phase, shortest_period));
+      end
+      if (shortest_high < 0.5 * period_ns - 0.001 || shortest_low < 1.5 * period_ns - 0.001) begin
+        fail($sformatf("joint reset, divider phase %0d: clk_axil_out high for %.3f ns and low for %.3f ns, expected at least %.3f and %.3f",
+                       phase, shortest_high, shortest_low, 0.5 * period_ns, 1.5 * period_ns));
+      end
+
+      reg_expect(REG_ID, ID_VALUE);
+      drain();
+    end
+  endtask
+
   // Both resets together, at the minimum length and overlapping
   task automatic test_reset_joint();
     int rises;
+    joint_reset_clock();
     for (int round = 0; round < 3; round++) begin
       reg_write(REG_IDLE_TIMEOUT, 32'd30);
       reg_write(REG_TBUF_CREDITS, 32'd4);
