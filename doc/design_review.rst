@@ -121,6 +121,53 @@ Review of the bin and reset rules
        clock-domain crossing check in sign-off, four-state reset simulation
 
 
+Second review of the plan
+=========================
+
+A second review of the plan, with the same input, worked four cases through it. Each is a case of the review of the
+bin and reset rules, and its fix was already in the specification, so the design was left as it stands. A directed
+step of the named run now works each case through on the design, and a fault case of ``make checks-faults`` damages
+a copy of the design or of the testbench in the way the case describes and must make that step fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Finding
+     - Directed step
+     - Fault case
+   * - S1
+     - Bin 0 is held in slice 1 by two quads on one pixel, bin 1 is short, and bin 2's first quad for slice 0
+       requests a read of parity 0 that returns bin 0's color and joins a bin-0 warp.
+     - R9
+     - ``test=bins``: ``rast_ready`` low, no request of parity 0 and no bin-2 quad accepted until bin 0's last
+       completion, then the quad is delivered in a warp of its own bin with its colors
+     - ``bin_after_next_accepted``, a third open bin allowed
+   * - S2
+     - A warp still in the shader after a core reset writes its pixel and returns a completion that removes the
+       count of a new quad on the same pixel.
+     - R10
+     - ``test=reset_core``: a reset with warps and writes queued in the shader, then two quads on one of their
+       pixels, no completion of the old work after the reset
+     - ``shader_keeps_writes``, a shader that keeps its writes through ``rst_n``
+   * - S3
+     - The divider gate held open in a joint reset runs ``clk_axil_out`` at 850 MHz for a master timed at 425 MHz.
+     - R11
+     - ``test=reset_joint``: the shortest ``clk_axil_out`` period and high and low times measured over joint resets
+       started in both divider phases
+     - ``divider_open_in_joint_reset``, the gate held open in a joint reset
+   * - S4
+     - An asynchronous reset assertion just before a clock edge changes the core's outputs and its response to the
+       AXI domain inside the setup window of flops that are not yet in reset.
+     - R12
+     - ``test=reset_core`` and ``test=reset_axi``: each reset alone 10 ps before an edge during an AXI access, no
+       output change before the next edge, ``rast_ready`` and the AXI outputs dropping only in the cycle the reset
+       table gives; flat timing of each synchronizer's output as an ordinary path
+     - ``reset_asserts_at_once`` (raw reset into the synchronizer's output), ``reset_path_untimed``
+
+
 Protocol models
 ===============
 

@@ -231,6 +231,10 @@ of the next. Within a bin, two quads of one slice that cover a common pixel are 
 every other order is free. The testbench must therefore compare per slice and per pixel, not by position in the
 warp.
 
+A core reset ends the block's work in the shader too. ``rst_n`` resets the shader's lane-port input, and the shader
+must cancel every warp that it has accepted from the block, with its queued tile-buffer writes, so that no completion
+of that work reaches the block after the reset. The integration notes give the time allowed.
+
 A warp ends early, with ``lane_last`` on a beat before the fourth or on a beat with one quad, only when all eight
 slices have reported the end of its bin, when a slice reports a blocked head, or when the idle timeout has expired. A
 beat other than the last of its warp holds two quads.
