@@ -245,7 +245,7 @@ These cases came from runs of the design, not from reading the plan. Each row na
    * - I1
      - A two-pixel-wide vertical primitive keeps its column in one scoreboard bank of each slice, since the bank is
        word address bit 0, which is x[4]. Once completions return, every quad needs an increment and a decrement
-       on that bank, and one read port serves one of them a cycle. The block sustains 1136 quads per 1000 cycles,
+       on that bank, and one read port serves one of them a cycle. The block sustains 1160 quads per 1000 cycles (run checks-04),
        not 2000.
      - medium
      - None within the plan. Two one-read banks give a slice two reads a cycle, exactly what one quad a cycle needs,

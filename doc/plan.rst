@@ -333,7 +333,7 @@ cycles. A two-pixel-wide primitive reaches that rate as well, until completions 
 The rate then drops for a narrow vertical primitive, which is a known limit of the two-bank scoreboard. Its column of
 quads has one x, so it reaches two slices, and in each of them one bank, because the bank is word address bit 0,
 which is x[4]. Once its completions return, every quad needs an increment and a decrement on that bank, whose one
-read port serves one of them per cycle. Such a primitive sustains about 1136 quads per 1000 cycles. Two one-read
+read port serves one of them per cycle. Such a primitive sustains about 1160 quads per 1000 cycles. Two one-read
 banks give a slice exactly the two reads per cycle that one quad per cycle needs, so no bank mapping lifts the limit
 without a third read port, or without decrements that skip the read and lose the underflow check.
 

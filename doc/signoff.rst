@@ -218,6 +218,18 @@ threads.
    * - ``reset_path_untimed``
      - A false path from the core reset synchronizer added to a copy of the top's functional constraints
      - no timed path from ``u_reset_sync_core``
+   * - ``bin_after_next_accepted``
+     - The top allows a third open bin (``test=bins``)
+     - ``rast_ready`` high while bin N waits for its last completion
+   * - ``shader_keeps_writes``
+     - The testbench's shader keeps its queued writes through ``rst_n`` (``test=reset_core``)
+     - a completion of work delivered before the core reset
+   * - ``divider_open_in_joint_reset``
+     - The divider's gate held open during a joint reset (``test=reset_joint``)
+     - a ``clk_axil_out`` period of one core period
+   * - ``reset_asserts_at_once``
+     - The raw reset driving each synchronizer's output (``test=reset_core``)
+     - outputs changed between the reset's assertion and the next edge
    * - ``reset_never_asserted``
      - The reset synchronizers' output held high, so that no register is reset
      - ``rast_ready`` unknown once the reset should have acted
@@ -227,8 +239,8 @@ Results
 =======
 
 The table gives the last run of the checks, on the routed slice of slice-05 and the routed top of top-16 with its hold
-ECO (38c956e). Flat timing read the netlists and parasitics of sign-off runs signoff-top-04 and signoff-slice-06
-(run flat-02).
+ECO (38c956e), run checks-04 on 31b003b. Flat timing read the netlists and parasitics of sign-off runs signoff-top-05
+and signoff-slice-07.
 
 .. list-table::
    :header-rows: 1
@@ -274,6 +286,10 @@ ECO (38c956e). Flat timing read the netlists and parasitics of sign-off runs sig
      - \-
      - \-
      - 46.7 ps at SS and 42.3 ps at FF over 48,054 registers, limit 100 ps
+   * - Reset synchronizer paths
+     - \-
+     - \-
+     - worst setup +262.4 ps at SS (``u_reset_sync_core``), worst hold +46.6 ps at FF, all three timed
    * - Four-state simulation
      - \-
      - pass
@@ -286,6 +302,7 @@ ECO (38c956e). Flat timing read the netlists and parasitics of sign-off runs sig
 Flat timing found 108 drivers without parasitics. They are tie cells, the unread AXI inputs and seven repair buffers
 of the top, so no timed path rests on them.
 
-Every case of the fault runs in ``tests/cases/check_faults.tsv`` was run on the layouts of 2d08d58 and caught with
-its message. The reset case now ties the synchronizer's output select instead of its last stage, since the bypass
+Every layout, timing and simulation case of the fault runs in ``tests/cases/check_faults.tsv`` was run on the layouts
+of 2d08d58 and caught with its message. The case ``reset_path_untimed`` and the four bench cases were run on 31b003b
+and caught. The reset case now ties the synchronizer's output select instead of its last stage, since the bypass
 select became a cell of its own at RTL freeze.

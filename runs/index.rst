@@ -350,6 +350,46 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - --
      - 25,962 router
      - 24 slew pins at SS, worst 0.502 ns
+   * - signoff-slice-07
+     - 31b003b
+     - slice
+     - full sign-off with --record, PASS
+     - +71.9
+     - 0
+     - +12.5
+     - --
+     - 0
+     - 28 checks pass; mutants 29 of 30, 20 of 20
+   * - signoff-top-05
+     - 31b003b
+     - top
+     - full sign-off with --record, OPEN
+     - +45.1
+     - 0
+     - +10.7
+     - --
+     - 473 shorts
+     - bench with the second review's directed steps; 36,514 routing markers; mutants 26 of 30, 20 of 20
+   * - checks-04
+     - 31b003b
+     - both
+     - project checks, pass but narrow sustained
+     - +51.4
+     - 0
+     - +10.8
+     - --
+     - --
+     - flat timing with reset paths (+262.4 setup, +46.6 hold); narrow 1160 per 1000 cycles
+   * - ci-04
+     - 31b003b
+     - both
+     - local CI in a clean clone, CI PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 32 min at 3 threads
 
 The records:
 
@@ -367,3 +407,4 @@ The records:
    signoff-top-02
    signoff-slice-06
    eco-03-slew
+   signoff-top-05

@@ -6,7 +6,7 @@ fetches the quad's colors from the tile buffer and packs ready quads into 32-lan
 850 MHz on ASAP7 as eight identical hardened slices (`pwp_slice`) under one top level (`pwp_top`), with 48 register
 files, in an L-shaped outline around the tile buffer.
 
-**Status: not signed off.** The slice gives SIGNOFF PASS (signoff-slice-06). The top does not: its eastern arm holds
+**Status: not signed off.** The slice gives SIGNOFF PASS (signoff-slice-07). The top does not: its eastern arm holds
 transposed slices, whose rotated cells the kit's DRC deck rejects and whose pins the router cannot reach cleanly
 (review finding I5 in [doc/design_review.rst](doc/design_review.rst)). Every open item is listed in
 `signoff/pending` with its figure, and the table below gives each target with the run that measured it.
@@ -16,31 +16,32 @@ transposed slices, whose rotated cells the kit's DRC deck rejects and whose pins
 ## Targets and results
 
 Figures come from the runs named in the last column, listed in [runs/index.rst](runs/index.rst) with their
-commits. The layouts are slice-05 and top-16, built from a clean build folder, the top with its hold ECO of 38c956e. Register-file timing
+commits. The layouts are slice-05 and top-16, built from a clean build folder, the top with its hold ECO of 38c956e; the sign-off runs were made again on 31b003b for the testbench's new directed steps. Register-file timing
 rests on a typical-only view with a 10% derate, so those paths are estimates.
 
 | Target | Specification | Slice | Top | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 850 MHz, slack at least 0 | +71.9 ps | +45.1 ps; flat +51.4 ps | signoff-slice-06, signoff-top-04, flat-02 |
-| Hold at FF | slack at least 0 | +12.5 ps | +10.7 ps; flat +10.8 ps | signoff-slice-06, signoff-top-04, flat-02 |
-| Scan shift, 100 MHz | slack at least 0 | +8.21 ns setup, hold met | +7.82 ns setup, +10.7 ps hold; flat +7.79 ns, +10.8 ps | signoff-slice-06, signoff-top-04, flat-02 |
+| Core clock, setup at SS | 850 MHz, slack at least 0 | +71.9 ps | +45.1 ps; flat +51.4 ps | signoff-slice-07, signoff-top-05, checks-04 |
+| Hold at FF | slack at least 0 | +12.5 ps | +10.7 ps; flat +10.8 ps | signoff-slice-07, signoff-top-05, checks-04 |
+| Scan shift, 100 MHz | slack at least 0 | +8.21 ns setup, hold met | +7.82 ns setup, +10.7 ps hold; flat +7.79 ns, +10.8 ps | signoff-slice-07, signoff-top-05, checks-04 |
 | Scan shift simulation | every bit of every chain | 4 chains, 0 wrong bits | 36 chains, 0 wrong bits | make check-scan-shift on top-16 with its ECO |
-| Uncertainty and port budgets | 35/8 ps; 530, 410, 590, 1180 ps | in the constraints, checked | in the constraints, checked | signoff-slice-06, signoff-top-04 |
-| Core-domain skew through the hierarchy | at most 100 ps | 26.3 ps within the slice | 46.7 ps at SS, 42.3 ps at FF, flat | signoff-slice-06, flat-02 |
+| Uncertainty and port budgets | 35/8 ps; 530, 410, 590, 1180 ps | in the constraints, checked | in the constraints, checked | signoff-slice-07, signoff-top-05 |
+| Core-domain skew through the hierarchy | at most 100 ps | 26.3 ps within the slice | 46.7 ps at SS, 42.3 ps at FF, flat | signoff-slice-07, checks-04 |
 | SLVT share | at most 35% | 4.9% | 5.3% | make check-targets on top-16 with its ECO |
 | Slice utilization, routed | 53% | 51.1% | -- | make check-targets on top-16 |
 | Channels between slices | at most 12 um | -- | 8.64 um | make check-targets on top-16 |
-| Static IR drop | 3% per rail, 1.0% slice and 2.0% top | 0.87% | 2.15% VDD, 2.16% VSS at the eastern slices' pins | signoff-slice-06, signoff-top-04 |
+| Static IR drop | 3% per rail, 1.0% slice and 2.0% top | 0.87% | 2.15% VDD, 2.16% VSS at the eastern slices' pins | signoff-slice-07, signoff-top-05 |
 | Manufacturability rules | zero violations | 0, 0, 0 | 0, 0, 0 | make check-rules on top-16 with its ECO |
-| Router violations, DRC, LVS | none | 0, pass, pass | 36,514 markers, DRC fails on the rotated cells, 473 shorts | signoff-slice-06, signoff-top-04 |
+| Router violations, DRC, LVS | none | 0, pass, pass | 36,514 markers, DRC fails on the rotated cells, 473 shorts | signoff-slice-07, signoff-top-05 |
+| Synchronized resets timed as ordinary paths | slack at least 0 | -- | +262.4 ps setup at SS, +46.6 ps hold at FF, worst of three | checks-04 (flat) |
 | Unknown control outputs after reset | none | -- | 0 of 437 core and 430 AXI checks | make check-four-state |
-| Quads accepted, hazard-free workload | at least 1980 per 1000 cycles | -- | 1999 | signoff-top-04 bench |
-| Cycles per warp x100 | at most 404 | -- | 400 | signoff-top-04 bench |
-| Narrow primitive with completions returning | two quads per cycle | -- | 1136 per 1000 cycles | make check-narrow-sustained |
+| Quads accepted, hazard-free workload | at least 1980 per 1000 cycles | -- | 1999 | signoff-top-05 bench |
+| Cycles per warp x100 | at most 404 | -- | 400 | signoff-top-05 bench |
+| Narrow primitive with completions returning | two quads per cycle | -- | 1160 per 1000 cycles | make check-narrow-sustained (checks-04) |
 | Quad latency to the tile-buffer request | at most 10 cycles | -- | 6 cycles | bench, all runs |
-| Coverage | 90% of lines and branches | 100% lines, 98.2% branches | pass | signoff-slice-06, signoff-top-04 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff-slice-06, signoff-top-04 |
-| Cells at synthesis | plan 22,000 and 15,000 | 13,134 | 22,800 | signoff-slice-06, signoff-top-04 |
+| Coverage | 90% of lines and branches | 100% lines, 98.2% branches | pass | signoff-slice-07, signoff-top-05 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff-slice-07, signoff-top-05 |
+| Cells at synthesis | plan 22,000 and 15,000 | 13,134 | 22,800 | signoff-slice-07, signoff-top-05 |
 
 The slice comes out at about 13,100 cells and the top's own logic at about 22,800, against the plan's 22,000 and
 15,000: the queue depth is at the end of its range (48), and the design was not padded. The whole block is about
