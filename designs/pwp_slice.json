@@ -28,6 +28,7 @@
   "bench": {
     "top": "pwp_tb",
     "files": [
+      "rtl/pwp_slice_east.sv",
       "rtl/pwp_clock_gate.sv",
       "rtl/pwp_clock_divider.sv",
       "rtl/pwp_reset_sync.sv",
@@ -54,7 +55,7 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_slice0",
+    "instance": "dut.u_slice4",
     "plusargs": [
       "+test=workload",
       "+test=hazards",

@@ -11,6 +11,7 @@
     "rtl/pwp_slice_dispatch.sv",
     "rtl/pwp_slice_staging.sv",
     "rtl/pwp_slice.sv",
+    "rtl/pwp_slice_east.sv",
     "rtl/pwp_clock_gate.sv",
     "rtl/pwp_clock_divider.sv",
     "rtl/pwp_reset_sync.sv",

@@ -377,7 +377,7 @@ module pwp_top
   assign tbuf_credits_used = (tbuf_credits == 4'd0) ? 4'd1 : tbuf_credits;
 
   // Slices
-  pwp_slice u_slice0 (
+  pwp_slice_east u_slice0 (
     .clk                (clk),
     .rst_n              (core_reset_n),
     .scan_en            (scan_en),
@@ -419,7 +419,7 @@ module pwp_top
     .tbuf_cpl_parity    (tbuf_cpl_parity[0])
   );
 
-  pwp_slice u_slice1 (
+  pwp_slice_east u_slice1 (
     .clk                (clk),
     .rst_n              (core_reset_n),
     .scan_en            (scan_en),
@@ -461,7 +461,7 @@ module pwp_top
     .tbuf_cpl_parity    (tbuf_cpl_parity[1])
   );
 
-  pwp_slice u_slice2 (
+  pwp_slice_east u_slice2 (
     .clk                (clk),
     .rst_n              (core_reset_n),
     .scan_en            (scan_en),
@@ -503,7 +503,7 @@ module pwp_top
     .tbuf_cpl_parity    (tbuf_cpl_parity[2])
   );
 
-  pwp_slice u_slice3 (
+  pwp_slice_east u_slice3 (
     .clk                (clk),
     .rst_n              (core_reset_n),
     .scan_en            (scan_en),

@@ -1,8 +1,8 @@
 # Riohacha-PWP slice partition: limits from the specification
 kind = "block"
 kit = "asap7"
-# twice the planned 22,000 cells of one slice
-cells = 44000
+# ceiling: twice the slice's planned size of about 13,100 cells, measured at synthesis with the queue depth at 48
+cells = 26200
 
 [timing]
 
@@ -37,3 +37,8 @@ macro_mw.fakeregfile_64x64 = 1.5
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# outline frozen with the RTL, 153.36 x 60.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 9275.22

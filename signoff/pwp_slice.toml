@@ -78,8 +78,3 @@ output_ns = [0.0, 0.1]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
-
-# Outline frozen with the RTL: 153.36 x 60.48 um
-[[goal]]
-figure = "die_area_um2"
-max = 9275.22

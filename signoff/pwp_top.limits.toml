@@ -1,7 +1,7 @@
 # Riohacha-PWP top level: limits from the specification
 kind = "block"
 kit = "asap7"
-# twice the planned 15,000 cells of the top's own logic
+# ceiling for the top's own logic, about 22,800 cells at synthesis
 cells = 30000
 
 [timing]
@@ -77,3 +77,8 @@ min = 1980
 [[goal]]
 figure = "bench_cycles_per_warp_x100"
 max = 404
+
+# outline frozen with the RTL: an L whose bounding box is 469.08 um square, notch 310.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 220036.05

@@ -109,8 +109,3 @@ input_ns = [0.0, 0.7]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
-
-# Outline frozen with the RTL: the L of 469.08 um with its notch of 310.32 um, whose bounding box the figure measures
-[[goal]]
-figure = "die_area_um2"
-max = 220036.05

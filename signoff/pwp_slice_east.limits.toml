@@ -1,0 +1,44 @@
+# Riohacha-PWP eastern slice partition: the slice's logic in the transposed outline, limits from the specification
+kind = "block"
+kit = "asap7"
+# ceiling: twice the slice's planned size of about 13,100 cells, measured at synthesis with the queue depth at 48
+cells = 26200
+
+[timing]
+
+# core clock, 850 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+# scan shift, 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+# slice share of the 3% static drop per rail
+[limits]
+ir_drop_pct = 1.0
+
+[power]
+corner = "SS"
+macro_mw.fakeregfile_64x64 = 1.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# transposed outline of the frozen slice, 60.48 x 153.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 9275.22
