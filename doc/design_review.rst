@@ -168,6 +168,92 @@ a copy of the design or of the testbench in the way the case describes and must 
      - ``reset_asserts_at_once`` (raw reset into the synchronizer's output), ``reset_path_untimed``
 
 
+Review of the changes after the first full pass
+===============================================
+
+Runs of the design showed two faults that the plan could not answer: the kit's DRC deck rejects rotated cells (I5),
+and a narrow vertical primitive sustains about 1160 quads per 1000 cycles (I1). The plan was changed in three places,
+and the changed plan was reviewed again with only the statement of work and the plan as input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 33 25
+
+   * - ID
+     - Change
+     - Answers
+     - What changed
+     - Covered by
+   * - C1
+     - Eastern slices as a second layout
+     - I5, I6
+     - ``u_slice0`` to ``u_slice3`` are ``pwp_slice_east``, a module that contains ``pwp_slice`` unchanged and is
+       hardened in the transposed outline of 60.48 x 153.36 um with horizontal rows. Every instance in the block is
+       placed R0 or mirrored, never rotated. The top's outline does not change.
+     - ``pwp_slice_east`` sign-off, floorplan check in CI (fails on a rotated instance), top DRC and LVS
+   * - C2
+     - Scoreboard bank by quad x[4] XOR quad y[1], with a completion buffer
+     - I1
+     - A vertical or horizontal strip of quads alternates banks inside a slice. Completions wait in a short buffer,
+       and each bank takes the head's increment or else its oldest buffered decrement in each cycle.
+     - ``make check-narrow-sustained`` and ``make check-wide-sustained``, pipeline model
+   * - C3
+     - Planned size is the measured size
+     - none
+     - With the queue depth at 48 the slice synthesizes to about 13 100 cells and the top's own logic to about
+       22 800. The cell ceilings are twice those figures. Nothing is added to reach the first estimate.
+     - sign-off size check at every level
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 33 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Quad A covers pixels 2 and 3 of quad position q, and its completion is the oldest buffered decrement of the
+       bank. Quad B on pixels 0 and 1 of q passes its check and merges with it. A write of whole 16-bit fields keeps
+       only one change, so either a later quad reads past B's write or pixels 2 and 3 stay at 1 and the slice
+       blocks.
+     - high
+     - The merge works per 4-bit count with the union of the two masks, and the same-word bypass combines a merged
+       write in the same way.
+     - directed step in ``test=hazards``, pipeline model with disjoint masks on one quad position
+   * - D2
+     - The plan's slice area row still used the first-cut outline. Its 5 505 um\ :sup:`2` is 59.4% of the frozen
+       9 275 um\ :sup:`2`, while the routed slice was 51.1%, and C2 adds cells.
+     - medium
+     - The specification derives the row again from the netlist after C2, and the utilization of both routed slice
+       layouts is measured against 53%.
+     - ``make check-targets`` on both routed slice layouts
+   * - D3
+     - Via stacks written once per layout land on different phases of the reserved M6 and M7 tracks unless the
+       slice pitch is a multiple of 0.256 um in both arms and no eastern slice is mirrored about its vertical axis
+       (60.48 um is 945 M6 tracks).
+     - low
+     - The slice pitch stays 69.12 um in both arms, and the eastern slices are placed R0 only.
+     - rules check of reserved tracks on the routed top for every instance, floorplan check in CI
+   * - D4
+     - Eight identical slice layouts cannot face both notch edges without a 90-degree turn, which the kit forbids.
+     - medium
+     - Two layouts of identical logic. The specification, the README and the integration notes state this
+       departure and its reason.
+     - equivalence of each level's netlist with the same RTL, documents
+   * - D5
+     - Bin N+2 behind an open bin N, and completions of warps delivered before a core reset.
+     - high
+     - Already handled by the hold of a third bin (R9) and by ``rst_n`` cancelling accepted warps (R10). A core
+       reset also empties the completion buffer.
+     - existing steps of ``test=bins`` and ``test=reset_core``, directed step with completions buffered at a core
+       reset
+
+The review also worked out the margin of C2. A narrow vertical primitive runs each bank at exactly one update per
+cycle, so each head cycle without an increment, such as an end-of-bin token, is lost. That leaves about 1% against
+the specification's 1980 quads per 1000 cycles, and the sustained checks measure it.
+
 Protocol models
 ===============
 
