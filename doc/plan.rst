@@ -11,8 +11,8 @@ The block runs at 850 MHz (period 1176 ps) in the ASAP7 kit. It is built as eigh
 The ports and registers, with every case in which two requests meet on one resource, are specified in the interface
 specification, and the rules for the chip around the block are in the integration notes.
 
-Without hazards and without back-pressure the block accepts two quads per cycle and issues one warp every four cycles.
-A narrow primitive falls short of that rate once its completions return, as described under Throughput.
+Without hazards and without back-pressure the block accepts two quads per cycle and issues one warp every four cycles,
+narrow primitives included, as described under Throughput.
 
 
 Units
@@ -185,16 +185,34 @@ Scoreboard
 ----------
 
 Each slice keeps a 4-bit pending-write count for each of its 2048 pixels. One 64-bit word holds four quads of 16 bits,
-and the 128 words are split over two 64x64 register-file banks by word address bit 0. A count rises when a quad issues
-its tile-buffer read and falls when the tile buffer returns the write completion of that quad.
+and the 128 words are split over two 64x64 register-file banks. A count rises when a quad issues its tile-buffer read
+and falls when the tile buffer returns the write completion of that quad.
+
+.. list-table:: Scoreboard place of quad (x, y) inside its slice
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Bits
+   * - Bank
+     - x[4] XOR y[1]
+   * - Register-file address
+     - {y[5:1], x[5]}
+   * - Field in the word
+     - x[3:2], pixel p at bits [16 x[3:2] + 4p +: 4]
+
+A vertical strip of quads in one slice steps y by 2, so y[1] alternates, and a horizontal strip steps x by 4, so x[4]
+alternates every fourth quad. Both therefore alternate banks, where a bank chosen by x[4] alone would keep a vertical
+strip on one bank.
 
 Every count update is a read, modify and write of one word. The update reads in cycle n and writes in cycle n+1, with
-the write mask set for the fields that it changes. The next update of the same word reads in cycle n+1 and would get
-the stale word, so each bank keeps the address, data and mask of its last write. When the word addresses match, the
-modify stage takes every field set in that mask from the last write instead of from the read data. This same-word
-bypass is one cycle deep by design. The loop through it holds the register-file access, the field select, the zero
-check and the new counts. The commit decision of the same cycle also selects the next quad's word address, so the
-next read can follow in the cycle after. The loop must close at 1176 ps less the 35 ps uncertainty.
+the write mask set for the counts that it changes. The next update of the same word reads in cycle n+1 and would get
+the stale word, so each bank keeps the address, data and per-count mask of its last write. When the addresses match,
+the modify stage takes every count set in that mask from the last write instead of from the read data. This same-word
+bypass is one cycle deep by design. The loop through it holds the register-file access, the count select, the zero
+check and the new counts. The commit decision of the same cycle also selects the next quad's word address and each
+bank's read, so the next read can follow in the cycle after. The loop must close at 1176 ps less the 35 ps
+uncertainty.
 
 .. list-table:: Scoreboard loop budget at SS, 0.63 V, 100 C
    :header-rows: 1
@@ -212,30 +230,93 @@ next read can follow in the cycle after. The loop must close at 1176 ps less the
    * - Register-file write setup, 50 ps with the 10% derate
      - 55
      - 846
-   * - Bypass select, zero check, commit, new counts and next read address
+   * - Bypass select, zero check, commit, new counts, bank choice and next read address
      - 846
      - 0
 
-The word compare is made in the read cycle and registered, so the modify stage only selects on its result.
+The address compare is made in the read cycle and registered, so the modify stage only selects on its result.
 
-A completion decrements the counts of its coverage mask, which are exactly the counts that its quad incremented. An
-increment and a decrement that reach the same bank in one cycle are merged when they address the same word, and the
-merged update writes both fields. When they address different words the decrement goes first, because completions
-have no back-pressure, and the head's read is repeated in the next cycle. The check of a merged update sees the
-counts before the decrement, so a head that overlaps the completing quad's pixels is still found blocked and
-retries.
+Completion buffer
+-----------------
 
-A decrement of a zero count is an error. The slice leaves the count at zero, pulses ``pack_err_underflow``, and the
-top sets the slice's sticky bit in the ERROR register. An increment commits only on counts of zero, so every count is
-0 or 1 in operation and no count can overflow.
+A completion decrements the counts of its coverage mask, which are exactly the counts that its quad incremented.
+Completions have no back-pressure, and in every cycle the held quad may need a read of either bank, so a completion
+first enters a completion buffer. The buffer holds 8 entries for each bank, and each entry keeps the register-file
+address, the field and the mask of one completion. A completion that the slice registers in cycle k enters its bank's
+part at the end of cycle k, and a bank can read it from cycle k+1. The ``pack_cpl`` pulse follows the registered
+completion as before, whether its decrement has been applied or not.
+
+The quad that the slice checks is held in a check register. In each cycle the slice reads the counts of one candidate
+for the next check: the held quad again when it did not issue, otherwise the queue head. Each bank then takes one
+update per cycle by these rules, in order:
+
+1. A bank takes its oldest buffered decrement first when its part of the buffer holds 8 entries, or when one of its
+   buffered decrements has the held quad's position and covers one of the held quad's pixels. A candidate on that
+   bank then waits, and reads again in the next cycle.
+2. Otherwise a bank takes the candidate's increment if the candidate addresses that bank. If the bank's oldest
+   buffered decrement addresses the same word, it is read with the increment and merged.
+3. Otherwise a bank takes its oldest buffered decrement.
+
+Decrements of one bank leave in the order in which their completions arrived. Decrements of different banks may be
+applied out of arrival order, and a decrement may be applied after later quads have issued. That is safe because a
+late decrement can only keep a quad waiting. A held quad that rule 1 names would fail its check anyway, since the
+buffered decrement's count is still at least one. The rule lets its bank drain toward that decrement, where a quad
+reading again in every cycle would keep the decrement out of the bank until the buffer filled.
+
+The buffer never overflows. At most one completion arrives per cycle, and a bank whose part is full takes one entry in
+that same cycle, so the arriving completion takes the place that was freed. The depth of 8 covers the spread of the
+completion latency. The completions of the quads issued within one spread can return in any order, and half of those
+quads of a narrow primitive fall on each bank, which takes a decrement only in every other cycle. A spread of 16
+cycles therefore puts up to about 8 decrements of one bank ahead of the cycles in which it can take them. A longer
+spread fills a bank's part, and rule 1 then takes a cycle from the candidate but loses nothing.
+
+A merged update works per 4-bit count. Counts in the decrement's mask fall by one, counts in the increment's mask rise
+by one if the held quad issues, and the write mask is the union of the two masks. Both masks can fall in one field,
+because two quads on one quad position can hold disjoint pixels. The check of a merged update sees the counts before
+the decrement, so a held quad that overlaps the completing quad's pixels is still found blocked and passes on its next
+check. The same-word bypass combines a merged write in the same way, with the union mask and the data of both changes.
+
+.. list-table:: Updates that meet on one bank
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Candidate's increment and the oldest buffered decrement, same bank, same word
+     - One merged read, modify and write, unless rule 1 applies. A count in both masks is only possible for a
+       decrement of a zero count, and then ends at 1 if the held quad issues.
+   * - Candidate's increment and the oldest buffered decrement, same bank, different words
+     - The increment goes first and the decrement waits, unless rule 1 applies, in which case the decrement goes
+       first and the candidate reads again in the next cycle.
+   * - Increment and decrements of different banks
+     - Both banks proceed in the same cycle.
+   * - Update of a word in the cycle after an update of the same word
+     - The second update takes every count in the first update's write mask from that write, so no update is lost
+       and no stale count is seen.
+   * - Completion arriving while its bank's part is full
+     - The bank takes its oldest decrement in that cycle, and the completion enters the freed place.
+   * - End-of-bin token at the head
+     - A token reads no count. Both banks take their oldest decrements in every cycle in which the token is the
+       candidate or is held.
+
+A decrement of a zero count is an error. The slice leaves the count at zero, pulses ``pack_err_underflow`` in the
+cycle after the decrement's modify stage, and the top sets the slice's sticky bit in the ERROR register. Because the
+decrement can wait in the buffer, the pulse comes at least 4 cycles after ``tbuf_cpl_valid`` at the slice pin, and
+later while its bank is busy. An increment commits only on counts of zero, so every count is 0 or 1 in operation and
+no count can overflow.
 
 Only a completion for a quad that was never delivered can cause an underflow. The slice still reports that completion
 with ``pack_cpl``, so the top also takes it off the owed-completion count of its parity. That count is then one short,
 a bin can retire while a write of it is still pending, and the bin accounting stays undefined until the next core
 reset. The ERROR register in the interface specification gives the rule that software follows.
 
-After a core reset the slice writes zero to all 64 words of both banks, which takes 64 cycles, before it takes a quad.
-During the clear ``pack_clearing`` is high, and responses and completions are dropped.
+At a bin boundary the buffer needs no rule of its own, because the counts carry no bin. A bin is retired once all its
+completions have been registered, and some of their decrements may still be in the buffer. A quad of the next bin on
+such a pixel then waits for that decrement like any other hazard, and rule 1 lets it reach the bank first.
+
+After a core reset the slice empties the completion buffer, and then writes zero to all 64 words of both banks, which
+takes 64 cycles, before it takes a quad. During the clear ``pack_clearing`` is high, and responses and completions are
+dropped, so the buffer is still empty when the first quad is checked.
 
 Tile-buffer requests
 --------------------
@@ -328,17 +409,21 @@ Throughput
 ----------
 
 Without hazards and without back-pressure the block accepts two quads per cycle and issues one warp every four
-cycles. A two-pixel-wide primitive reaches that rate as well, until completions return to its scoreboard bank.
+cycles. A slice checks one quad per cycle, and each of its banks makes one update per cycle.
 
-The rate then drops for a narrow vertical primitive, which is a known limit of the two-bank scoreboard. Its column of
-quads has one x, so it reaches two slices, and in each of them one bank, because the bank is word address bit 0,
-which is x[4]. Once its completions return, every quad needs an increment and a decrement on that bank, whose one
-read port serves one of them per cycle. Such a primitive sustains about 1160 quads per 1000 cycles. Two one-read
-banks give a slice exactly the two reads per cycle that one quad per cycle needs, so no bank mapping lifts the limit
-without a third read port, or without decrements that skip the read and lose the underflow check.
+The narrow primitives are the hardest case. A two-pixel-wide vertical primitive puts its column of quads into two
+slices, one quad per cycle each. In each slice its quads alternate banks, so once its completions return every bank
+serves one increment and one decrement in every two cycles, which is exactly its rate. A two-pixel-tall horizontal
+primitive reaches four slices at one quad in two cycles each, and its quads change bank every fourth quad, so each bank
+runs at half its rate. With completions returning at random latency within a spread of 16 cycles, both primitives must
+sustain at least 1980 quads per 1000 cycles. ``make check-narrow-sustained`` measures the vertical case, and the
+project's own checks are described in `Riohacha-PWP sign-off checks`_.
 
-``make check-narrow-sustained`` holds this case to 1980 quads per 1000 cycles and fails today. The design review
-lists it as finding I1, and the project's own checks are described in `Riohacha-PWP sign-off checks`_.
+The vertical primitive leaves each bank no spare update, so every cycle in which the candidate reads no increment is
+lost for good. An end-of-bin token costs at least one such cycle in each slice, and a token waits at the head until
+every earlier slot of its bin has its response. A bank that rule 1 holds for decrements costs one too. The quad queues
+hide these losses until a queue fills, and the margin of 1% below two quads per cycle allows about one lost cycle in a
+hundred.
 
 .. _Riohacha-PWP sign-off checks: signoff.html
 
@@ -523,6 +608,14 @@ from a report, a review finding or a failing test.
      - L with corners (0, 0), (469.08, 0), (469.08, 158.76), (158.76, 158.76), (158.76, 469.08) and (0, 469.08),
        the notch of 310.32 x 310.32 at the northeast corner
      - 123 737.54 um\ :sup:`2`, in a bounding box of 220 036.05 um\ :sup:`2`
+
+One change was made to the RTL after the freeze, for review finding I1. A two-pixel-wide vertical primitive
+sustained 1160 quads per 1000 cycles once its completions returned, against the 1980 that the specification asks for,
+and ``make check-narrow-sustained`` failed. With the bank chosen by x[4] alone, all of that primitive's quads in a slice
+used one bank, which had to serve an increment and a decrement for every quad. The bank is now x[4] XOR y[1], and
+completions wait in the completion buffer until their bank is free, as the Scoreboard and Completion buffer sections
+give. The change adds cells to the slice but does not touch its outline, pins or macros, and the slice size section
+gives its figures.
 
 Both sign-off configurations hold the die area, which sign-off measures on the bounding box, to these figures as a
 goal, so that a grown outline fails. The top's
@@ -788,13 +881,17 @@ counts, the staging slots, the tile-buffer requests, responses, credits and comp
 write-back. It checks that no read passes a pending write, that no read or write of bin N+2 happens while bin N still
 has one to come, that counts equal the quads in flight, that warps never mix bins, that at most two bins are open, and
 that no state is stuck. The pipeline model follows one slice's scoreboard cycle by cycle, with the read, modify and
-write stages, the merge, the decrement priority and the same-word bypass, and checks after every cycle that the counts
-equal the pending writes. A fault variant of each rule must fail, and each counterexample is a directed test.
+write stages, the bank hash, the completion buffer and its priority rules, the per-count merge and the same-word bypass,
+and checks after every cycle that the counts equal the pending writes, that no quad issues over a pending write, that
+no completion finds its buffer full and that the slice never hangs. A fault variant of each rule must fail, and each
+counterexample is a directed test.
 
 The rules that the models forced are in the sections above. Owed completions are counted from the packer's request,
 the bin N+2 hold also stops a lone marker, the partial warp on a blocked head is needed when the idle timeout is 0, and
 a core reset without the integration rule lets an old credit return after the clear and overfill the credit counter.
-They also show that no count exceeds one. The other choices made in the models agree with the RTL. A slice's ready and
+The pipeline model forced the second half of rule 1 of the completion buffer. Without it a held quad that reads again
+in every cycle keeps the decrement that would unblock it out of the bank, and the slice hangs once no further
+completion arrives to fill the buffer. They also show that no count exceeds one. The other choices made in the models agree with the RTL. A slice's ready and
 end-of-bin reports reach the packer in order, a bin with no quads closes without a beat, the close waits for room on
 the lane port, the slot order within a bin and the order of responses and completions are free, and the check of a
 merged update sees the counts before the decrement.
@@ -811,10 +908,9 @@ merged update sees the counts before the decrement.
        are 2 slices, 2 pixels, 2 slots, a queue of 2, a warp of 2 quads and 1 credit. Liveness is checked as the
        absence of stuck states only, because the full liveness check ran past five minutes.
    * - Pipeline
-     - Two quads per cycle (one enters), slot and credit logic (a stall input only), completions earlier than two
-       cycles after issue, counts wider than 2 bits. A held quad is re-read every second cycle, where the RTL re-reads
-       it every cycle, and the last write is kept until the next one, where the RTL keeps it for the one cycle in which
-       a read can miss it.
+     - Two quads per cycle (one enters), slot and credit logic (a stall input only), end-of-bin tokens, counts wider
+       than 2 bits. The buffer holds 3 entries per bank against 8, and a completion can return in the cycle after
+       its quad issues.
 
 
 Targets
@@ -851,8 +947,8 @@ Every target holds at the SS corner (0.63 V, 100 C) with OCV. Hold also closes a
    * - Modes
      - functional and scan shift, full scan, clock gating
    * - Throughput, hazard-free workload
-     - two quads accepted per cycle, one warp every four cycles, with the known limit for a narrow primitive
-       given under Throughput
+     - two quads accepted per cycle, one warp every four cycles, and at least 1980 quads per 1000 cycles for a
+       narrow primitive with completions returning
    * - Latency, hazard-free quad without contention
      - at most 10 cycles from the rasterizer handshake to the tile-buffer request
    * - Manufacturability rules
