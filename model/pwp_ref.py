@@ -56,9 +56,9 @@ def index_of(word):
 
 
 def scoreboard_place(index):
-    """Scoreboard bank, SRAM address and field of a quad index."""
+    """Scoreboard bank x[4] ^ y[1], SRAM address {y[5:1], x[5]} and field x[3:2] of a quad index."""
     word_address = index >> 2
-    return word_address & 1, word_address >> 1, index & 3
+    return (word_address ^ word_address >> 2) & 1, word_address >> 1, index & 3
 
 
 def initial_color(parity, slice_number, index, pixel):
@@ -225,7 +225,8 @@ def self_test():
             index = index_of(word)
             assert 0 <= index < 512
             bank, address, field = scoreboard_place(index)
-            assert (address << 1 | bank) << 2 | field == index
+            assert bank == (x >> 4 ^ y >> 1) & 1
+            assert (address << 1 | bank ^ address >> 1 & 1) << 2 | field == index
     seen = {(slice_of(make_quad(x, y, 1, 0)), index_of(make_quad(x, y, 1, 0))) for y in range(64) for x in range(64)}
     assert len(seen) == 4096
     registers = Registers()
