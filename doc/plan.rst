@@ -241,7 +241,7 @@ Completion buffer
 
 A completion decrements the counts of its coverage mask, which are exactly the counts that its quad incremented.
 Completions have no back-pressure, and in every cycle the held quad may need a read of either bank, so a completion
-first enters a completion buffer. The buffer holds 8 entries for each bank, and each entry keeps the register-file
+first enters a completion buffer. The buffer holds 6 entries for each bank, and each entry keeps the register-file
 address, the field and the mask of one completion. A completion that the slice registers in cycle k enters its bank's
 part at the end of cycle k, and a bank can read it from cycle k+1. The ``pack_cpl`` pulse follows the registered
 completion as before, whether its decrement has been applied or not.
@@ -250,7 +250,7 @@ The quad that the slice checks is held in a check register. In each cycle the sl
 for the next check: the held quad again when it did not issue, otherwise the queue head. Each bank then takes one
 update per cycle by these rules, in order:
 
-1. A bank takes its oldest buffered decrement first when its part of the buffer holds 8 entries, or when one of its
+1. A bank takes its oldest buffered decrement first when its part of the buffer holds 6 entries, or when one of its
    buffered decrements has the held quad's position and covers one of the held quad's pixels. A candidate on that
    bank then waits, and reads again in the next cycle.
 2. Otherwise a bank takes the candidate's increment if the candidate addresses that bank. If the bank's oldest
@@ -264,11 +264,14 @@ buffered decrement's count is still at least one. The rule lets its bank drain t
 reading again in every cycle would keep the decrement out of the bank until the buffer filled.
 
 The buffer never overflows. At most one completion arrives per cycle, and a bank whose part is full takes one entry in
-that same cycle, so the arriving completion takes the place that was freed. The depth of 8 covers the spread of the
-completion latency. The completions of the quads issued within one spread can return in any order, and half of those
-quads of a narrow primitive fall on each bank, which takes a decrement only in every other cycle. A spread of 16
-cycles therefore puts up to about 8 decrements of one bank ahead of the cycles in which it can take them. A longer
-spread fills a bank's part, and rule 1 then takes a cycle from the candidate but loses nothing.
+that same cycle, so the arriving completion takes the place that was freed.
+
+The depth follows from the spread of the completion latency. The completions of the quads issued within one spread
+can return in any order, and half of a narrow vertical primitive's quads fall on each bank, which can take a
+decrement only in every other cycle. When the completions of one spread return bank by bank, a bank falls behind by
+about a quarter of the spread, 4 entries for the 16 cycles of the bench, and further when such runs follow each other.
+A part of 6 entries therefore fills only now and then. Each fill costs the candidate one cycle through rule 1 and loses
+no completion. Two more entries in each bank's part would cost about 190 cells, and the slice's routed utilization is close to its 53% limit.
 
 A merged update works per 4-bit count. Counts in the decrement's mask fall by one, counts in the increment's mask rise
 by one if the held quad issues, and the write mask is the union of the two masks. Both masks can fall in one field,
@@ -909,7 +912,7 @@ merged update sees the counts before the decrement.
        absence of stuck states only, because the full liveness check ran past five minutes.
    * - Pipeline
      - Two quads per cycle (one enters), slot and credit logic (a stall input only), end-of-bin tokens, counts wider
-       than 2 bits. The buffer holds 3 entries per bank against 8, and a completion can return in the cycle after
+       than 2 bits. The buffer holds 3 entries per bank against 6, and a completion can return in the cycle after
        its quad issues.
 
 
