@@ -68,6 +68,9 @@ foreach flops $chains {
 }
 connect_chains $chains $scan_out_buffer
 write_chains $chains $::env(RESULTS)/scan_chains.txt
+
+# Connect the supplies of a chain output buffer that the stitch made again
+global_connect
 check_constraints
 
 save_stage
