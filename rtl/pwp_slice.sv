@@ -81,9 +81,13 @@ module pwp_slice
   logic                        head_valid;
   logic [QUEUE_ENTRY_BITS-1:0] head_entry;
   logic                        dequeue;
-  logic                        increment_request;
-  logic [6:0]                  increment_word;
+  logic                        advance;
+  logic                        head_request;
+  logic [6:0]                  head_word;
+  logic                        held_request;
   logic                        increment_granted;
+  logic                        held_quad;
+  logic [6:0]                  held_word;
   logic                        check_read;
   logic                        check_bank;
   logic [1:0]                  check_field;
@@ -177,9 +181,13 @@ module pwp_slice
     .head_valid        (head_valid),
     .head_entry        (head_entry),
     .dequeue           (dequeue),
-    .increment_request (increment_request),
-    .increment_word    (increment_word),
+    .advance           (advance),
+    .head_request      (head_request),
+    .head_word         (head_word),
+    .held_request      (held_request),
     .increment_granted (increment_granted),
+    .held_quad         (held_quad),
+    .held_word         (held_word),
     .check_read        (check_read),
     .check_bank        (check_bank),
     .check_field       (check_field),
@@ -209,10 +217,14 @@ module pwp_slice
     .cpl_quad             (tbuf_cpl_quad_q),
     .cpl_mask             (tbuf_cpl_mask_q),
     .cpl_parity           (tbuf_cpl_parity_q),
-    .increment_request    (increment_request),
-    .increment_word       (increment_word),
+    .advance              (advance),
+    .head_request         (head_request),
+    .head_word            (head_word),
+    .held_request         (held_request),
     .increment_granted    (increment_granted),
+    .held_quad            (held_quad),
     .check_read           (check_read),
+    .held_word            (held_word),
     .check_bank           (check_bank),
     .check_field          (check_field),
     .check_mask           (check_mask),

@@ -15,12 +15,16 @@ module pwp_slice_dispatch
   input  logic [QUEUE_ENTRY_BITS-1:0] head_entry,
   output logic                        dequeue,
 
-  // Scoreboard read of the next quad
-  output logic                        increment_request,
-  output logic [6:0]                  increment_word,
+  // Scoreboard read of the next candidate
+  output logic                        advance,
+  output logic                        head_request,
+  output logic [6:0]                  head_word,
+  output logic                        held_request,
   input  logic                        increment_granted,
 
   // Scoreboard check of the held quad
+  output logic                        held_quad,
+  output logic [6:0]                  held_word,
   output logic                        check_read,
   output logic                        check_bank,
   output logic [1:0]                  check_field,
@@ -53,21 +57,20 @@ module pwp_slice_dispatch
   logic                        check_parity;
   logic                        credit_any;
   logic                        token_pass;
-  logic                        advance;
-  logic [6:0]                  head_word;
   logic [QUAD_INDEX_BITS-1:0]  check_index;
-  logic                        candidate_valid;
-  logic                        candidate_token;
+  logic                        increment_request;
 
   // Decode the held entry
   assign check_token = check_entry_q[QUEUE_ENTRY_BITS-1];
   assign check_word = check_entry_q[QUAD_BITS-1:0];
   assign check_parity = check_entry_q[QUAD_PARITY_BIT];
   assign check_index = {check_word[11:7], check_word[5:2]};
-  assign check_bank = check_index[2];
+  assign check_bank = check_index[2] ^ check_index[4];
   assign check_field = check_index[1:0];
   assign check_mask = check_word[QUAD_MASK_LSB +: 4];
   assign check_read = check_read_q;
+  assign held_quad = check_valid_q && !check_token;
+  assign held_word = check_index[8:2];
   assign credit_any = credits_q != 4'd0;
 
   // Commit a hazard-free quad that has a slot and a credit
@@ -80,12 +83,11 @@ module pwp_slice_dispatch
   assign advance = !check_valid_q || commit || token_pass;
   assign dequeue = active && advance && head_valid;
   assign head_word = {head_entry[11:7], head_entry[5:4]};
-  assign candidate_valid = advance ? head_valid : check_valid_q;
-  assign candidate_token = advance ? head_entry[QUEUE_ENTRY_BITS-1] : check_token;
 
   // Read the counts of the entry held next cycle
-  assign increment_request = active && candidate_valid && !candidate_token;
-  assign increment_word = advance ? head_word : check_index[8:2];
+  assign head_request = active && head_valid && !head_entry[QUEUE_ENTRY_BITS-1];
+  assign held_request = active && held_quad;
+  assign increment_request = advance ? head_request : held_request;
 
   // Hold the checked entry
   always_ff @(posedge clk) begin

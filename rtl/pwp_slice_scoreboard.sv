@@ -15,13 +15,17 @@ module pwp_slice_scoreboard
   input  logic [3:0]                 cpl_mask,
   input  logic                       cpl_parity,
 
-  // Read of the next quad
-  input  logic                       increment_request,
-  input  logic [6:0]                 increment_word,
+  // Read of the next candidate
+  input  logic                       advance,
+  input  logic                       head_request,
+  input  logic [6:0]                 head_word,
+  input  logic                       held_request,
   output logic                       increment_granted,
 
   // Check of the held quad
+  input  logic                       held_quad,
   input  logic                       check_read,
+  input  logic [6:0]                 held_word,
   input  logic                       check_bank,
   input  logic [1:0]                 check_field,
   input  logic [3:0]                 check_mask,
@@ -34,40 +38,82 @@ module pwp_slice_scoreboard
   output logic                       pack_err_underflow_q
 );
 
-  logic       decrement;
-  logic       decrement_bank;
-  logic       increment_bank;
-  logic       same_word;
+  logic       push;
+  logic       push_bank;
+  logic       head_bank;
+  logic [1:0] decrement_first;
   logic [1:0] bank_hazard;
   logic [1:0] bank_underflow;
 
-  // Word address {y[5:1], x[5:4]}: bit 0 picks the bank, the rest address the SRAM
-  assign decrement = active && cpl_valid;
-  assign decrement_bank = cpl_quad[2];
-  assign increment_bank = increment_word[0];
-  assign same_word = cpl_quad[8:2] == increment_word;
+  // Bank x[4] XOR y[1] of the word address {y[5:1], x[5:4]}, which bits 6 to 1 address within the bank
+  assign push = active && cpl_valid;
+  assign push_bank = cpl_quad[2] ^ cpl_quad[4];
+  assign head_bank = head_word[0] ^ head_word[2];
 
-  // Give the decrement the read port. An increment of the same word shares the read; one of another
-  // word of that bank retries, because completions cannot wait.
-  assign increment_granted = !(decrement && decrement_bank == increment_bank && !same_word);
+  // Grant the candidate's read unless its bank takes a decrement first
+  assign increment_granted = advance ? !decrement_first[head_bank] : !decrement_first[check_bank];
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic decrement_here;
-    logic increment_here;
+    logic       buffer_valid;
+    logic [5:0] buffer_address;
+    logic [1:0] buffer_field;
+    logic [3:0] buffer_mask;
+    logic       buffer_full;
+    logic       held_match;
+    logic       head_here;
+    logic       held_here;
+    logic       increment_here;
+    logic       merge;
+    logic       decrement_here;
+    logic [5:0] read_address;
 
-    assign decrement_here = decrement && decrement_bank == 1'(b);
-    assign increment_here = increment_request && increment_granted && increment_bank == 1'(b);
+    pwp_slice_completion_buffer u_buffer (
+      .clk          (clk),
+      .reset        (reset),
+      .push         (push && push_bank == 1'(b)),
+      .push_address (cpl_quad[8:3]),
+      .push_field   (cpl_quad[1:0]),
+      .push_mask    (cpl_mask),
+      .pop          (decrement_here),
+      .head_valid   (buffer_valid),
+      .head_address (buffer_address),
+      .head_field   (buffer_field),
+      .head_mask    (buffer_mask),
+      .full         (buffer_full),
+      .held_address (held_word[6:1]),
+      .held_field   (check_field),
+      .held_mask    (check_mask),
+      .held_match   (held_match)
+    );
+
+    // Take the oldest decrement first when the buffer is full or holds one on a pixel of the held quad
+    assign decrement_first[b] = buffer_full || (held_match && held_quad && check_bank == 1'(b));
+
+    // Choose the update. Both arms are formed before the commit decision, which then only selects.
+    assign head_here = head_request && head_bank == 1'(b) && !decrement_first[b];
+    assign held_here = held_request && check_bank == 1'(b) && !decrement_first[b];
+    assign increment_here = advance ? head_here : held_here;
+    assign merge = advance ? buffer_address == head_word[6:1] : buffer_address == held_word[6:1];
+    assign decrement_here = active && buffer_valid && (!increment_here || merge);
+
+    always_comb begin
+      if (advance) begin
+        read_address = head_here ? head_word[6:1] : buffer_address;
+      end else begin
+        read_address = held_here ? held_word[6:1] : buffer_address;
+      end
+    end
 
     pwp_slice_scoreboard_bank u_bank (
       .clk              (clk),
       .reset            (reset),
       .clearing         (clearing),
       .clear_address    (clear_address),
-      .read_enable      (decrement_here || increment_here),
-      .read_address     (decrement_here ? cpl_quad[8:3] : increment_word[6:1]),
+      .read_enable      (increment_here || decrement_here),
+      .read_address     (read_address),
       .decrement_read   (decrement_here),
-      .decrement_field  (cpl_quad[1:0]),
-      .decrement_mask   (cpl_mask),
+      .decrement_field  (buffer_field),
+      .decrement_mask   (buffer_mask),
       .increment_valid  (check_read && check_bank == 1'(b)),
       .increment_field  (check_field),
       .increment_mask   (check_mask),
@@ -86,13 +132,13 @@ module pwp_slice_scoreboard
       pack_cpl_q <= 1'b0;
       pack_err_underflow_q <= 1'b0;
     end else begin
-      pack_cpl_q <= decrement;
+      pack_cpl_q <= push;
       pack_err_underflow_q <= |bank_underflow;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (decrement) begin
+    if (push) begin
       pack_cpl_parity_q <= cpl_parity;
     end
   end
