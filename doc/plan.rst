@@ -620,6 +620,34 @@ completions wait in the completion buffer until their bank is free, as the Score
 give. The change adds cells to the slice but does not touch its outline, pins or macros, and the slice size section
 gives its figures.
 
+.. list-table:: Figures before and after the change
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Figure
+     - e38b81d
+     - 1ba7767
+   * - ``make check-narrow-sustained``, quads per 1000 cycles
+     - 1160
+     - 1996
+   * - Top bench, quads per 1000 cycles and cycles per warp x100
+     - 1999, 400
+     - 1999, 400
+   * - Slice cells at synthesis
+     - 13 140
+     - 13 768
+   * - Worst setup slack at placement, ideal clocks, ps
+     - +34.5
+     - +52.7
+   * - Worst slack of a path from a scoreboard register file, ps
+     - +80.7
+     - +105.4
+   * - Worst slack through the same-word bypass, ps
+     - +96.9
+     - +95.5
+
+The quad latency stays at 6 cycles, because the candidate's read is chosen in the same cycle as before.
+
 Both sign-off configurations hold the die area, which sign-off measures on the bounding box, to these figures as a
 goal, so that a grown outline fails. The top's
 outline follows from the slice's outline and does not depend on how the eastern arm's slices are laid out (review
@@ -638,30 +666,45 @@ outline was derived again from the first synthesis of the full RTL, for 53% of t
 
 .. list-table:: Slice area from synthesis at a queue depth of 48
    :header-rows: 1
-   :widths: 60 20
+   :widths: 52 16 16
 
    * - Item
-     - um\ :sup:`2`
-   * - Standard cells after the scan swap, about 13 100 cells
+     - Frozen RTL, um\ :sup:`2`
+     - With the completion buffer, um\ :sup:`2`
+   * - Standard cells after the scan swap
      - 2 897
+     - 3 012
    * - The same, grown by 15% from placement to routing
      - 3 332
+     - 3 464
    * - Taps
+     - 51
      - 51
    * - Macros, 6 x 8.36 x 28.00
      - 1 405
+     - 1 405
    * - Routed area in all
      - 4 788
+     - 4 920
+   * - Share of the frozen outline, 9 275 um\ :sup:`2`
+     - 51.6%
+     - 53.0%
 
-The width stays at 153.36 um, because it sets the tracks for the color buses. At 53% the routed area needs
-4 788 / 0.53 = 9 034 um\ :sup:`2`, which is 58.9 um of height at that width. The outline rounds this up to the next
-multiple of 2.16 um, 60.48 um or 224 rows, and 153.36 x 60.48 = 9 275 um\ :sup:`2` holds the routed area at 51.6%.
-The routed slice reached 51.2%. The outline is fixed at RTL freeze.
+The width stays at 153.36 um, because it sets the tracks for the color buses. At 53% the frozen RTL's routed area
+needed 4 788 / 0.53 = 9 034 um\ :sup:`2`, which is 58.9 um of height at that width. The outline rounds this up to the
+next multiple of 2.16 um, 60.48 um or 224 rows, and 153.36 x 60.48 = 9 275 um\ :sup:`2` held the routed area at
+51.6%. The routed slice reached 51.2%. The outline is fixed at RTL freeze.
 
-The synthesized slice has about 13 100 cells and the top's own logic about 22 900, against 22 000 and 15 000 in the
-plan. The top holds more, mostly in its lane-port stage and its color-select register. With
-eight slices the block has about 128 000 cells at synthesis, before buffers. The design is not padded to the plan's
-figure.
+The completion buffer and its arbitration (the change after freeze) add 628 cells and 115 um\ :sup:`2` of cells, so
+the estimate reaches 53.0% of the frozen outline, the limit itself. Before the change the routed slice came out 0.4
+points under its estimate, because cells grew by less than 15% from placement to routing. The routed layouts of both
+slices measure the real figure against 53%. The figures of the second column are from the floorplan stage on commit
+1ba7767, where the placed slice filled 50% of the core with no negative setup slack at placement.
+
+The synthesized slice has 13 768 cells (13 140 before the completion buffer) and the top's own logic about 22 900,
+against 22 000 and 15 000 in the plan. The top holds more, mostly in its lane-port stage and its color-select
+register. With eight slices the block has about 133 000 cells at synthesis, before buffers. The design is not padded
+to the plan's figure.
 
 Macros
 ------
