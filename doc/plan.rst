@@ -242,9 +242,9 @@ Completion buffer
 A completion decrements the counts of its coverage mask, which are exactly the counts that its quad incremented.
 Completions have no back-pressure, and in every cycle the held quad may need a read of either bank, so a completion
 first enters a completion buffer. The buffer holds 6 entries for each bank, and each entry keeps the register-file
-address, the field and the mask of one completion. A completion that the slice registers in cycle k enters its bank's
-part at the end of cycle k, and a bank can read it from cycle k+1. The ``pack_cpl`` pulse follows the registered
-completion as before, whether its decrement has been applied or not.
+address, the field and the mask of one completion. A completion that is valid at the slice pin in cycle k is registered
+at the end of that cycle, enters its bank's part at the end of cycle k+1, and can be read from cycle k+2. The
+``pack_cpl`` pulse follows the registered completion as before, whether its decrement has been applied or not.
 
 The quad that the slice checks is held in a check register. In each cycle the slice reads the counts of one candidate
 for the next check: the held quad again when it did not issue, otherwise the queue head. Each bank then takes one
@@ -271,7 +271,8 @@ can return in any order, and half of a narrow vertical primitive's quads fall on
 decrement only in every other cycle. When the completions of one spread return bank by bank, a bank falls behind by
 about a quarter of the spread, 4 entries for the 16 cycles of the bench, and further when such runs follow each other.
 A part of 6 entries therefore fills only now and then. Each fill costs the candidate one cycle through rule 1 and loses
-no completion. Two more entries in each bank's part would cost about 190 cells, and the slice's routed utilization is close to its 53% limit.
+no completion. Two more entries in each bank's part would cost about 190 cells, and the slice's routed utilization is
+close to its 53% limit.
 
 A merged update works per 4-bit count. Counts in the decrement's mask fall by one, counts in the increment's mask rise
 by one if the held quad issues, and the write mask is the union of the two masks. Both masks can fall in one field,
