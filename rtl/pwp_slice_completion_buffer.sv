@@ -40,14 +40,26 @@ module pwp_slice_completion_buffer (
     return (pointer == 3'(DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
   endfunction
 
-  // Present the oldest entry
-  assign head_valid = valid_q[read_pointer_q];
-  assign head_address = address_q[read_pointer_q];
-  assign head_field = field_q[read_pointer_q];
-  assign head_mask = mask_q[read_pointer_q];
-
-  // Full when the next write place is taken
-  assign full = valid_q[write_pointer_q];
+  // Present the oldest entry. Every pointer access decodes the places one by one, so that the pointer values past the
+  // last place select nothing in the RTL as in the netlist.
+  always_comb begin
+    head_valid = 1'b0;
+    head_address = '0;
+    head_field = '0;
+    head_mask = '0;
+    full = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer_q == 3'(i)) begin
+        head_valid = valid_q[i];
+        head_address = address_q[i];
+        head_field = field_q[i];
+        head_mask = mask_q[i];
+      end
+      if (write_pointer_q == 3'(i)) begin
+        full = valid_q[i];
+      end
+    end
+  end
 
   // Move the pointers. A push into a full buffer takes the place that the pop of the same cycle frees.
   always_ff @(posedge clk) begin
@@ -56,12 +68,17 @@ module pwp_slice_completion_buffer (
       read_pointer_q <= '0;
       write_pointer_q <= '0;
     end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push && write_pointer_q == 3'(i)) begin
+          valid_q[i] <= 1'b1;
+        end else if (pop && read_pointer_q == 3'(i)) begin
+          valid_q[i] <= 1'b0;
+        end
+      end
       if (pop) begin
-        valid_q[read_pointer_q] <= 1'b0;
         read_pointer_q <= step(read_pointer_q);
       end
       if (push) begin
-        valid_q[write_pointer_q] <= 1'b1;
         write_pointer_q <= step(write_pointer_q);
       end
     end

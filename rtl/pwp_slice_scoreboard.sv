@@ -62,10 +62,15 @@ module pwp_slice_scoreboard
     logic       held_match;
     logic       head_here;
     logic       held_here;
+    logic       head_decrement;
+    logic       held_decrement;
     logic       increment_here;
-    logic       merge;
     logic       decrement_here;
+    logic [5:0] head_read_address;
+    logic [5:0] held_read_address;
     logic [5:0] read_address;
+    logic [5:0] modify_address;
+    logic       read_hit;
 
     pwp_slice_completion_buffer u_buffer (
       .clk          (clk),
@@ -89,20 +94,17 @@ module pwp_slice_scoreboard
     // Take the oldest decrement first when the buffer is full or holds one on a pixel of the held quad
     assign decrement_first[b] = buffer_full || (held_match && held_quad && check_bank == 1'(b));
 
-    // Choose the update. Both arms are formed before the commit decision, which then only selects.
+    // Choose the update for either outcome of the commit decision, which then only selects
     assign head_here = head_request && head_bank == 1'(b) && !decrement_first[b];
     assign held_here = held_request && check_bank == 1'(b) && !decrement_first[b];
+    assign head_decrement = active && buffer_valid && (!head_here || buffer_address == head_word[6:1]);
+    assign held_decrement = active && buffer_valid && (!held_here || buffer_address == held_word[6:1]);
+    assign head_read_address = head_here ? head_word[6:1] : buffer_address;
+    assign held_read_address = held_here ? held_word[6:1] : buffer_address;
     assign increment_here = advance ? head_here : held_here;
-    assign merge = advance ? buffer_address == head_word[6:1] : buffer_address == held_word[6:1];
-    assign decrement_here = active && buffer_valid && (!increment_here || merge);
-
-    always_comb begin
-      if (advance) begin
-        read_address = head_here ? head_word[6:1] : buffer_address;
-      end else begin
-        read_address = held_here ? held_word[6:1] : buffer_address;
-      end
-    end
+    assign decrement_here = advance ? head_decrement : held_decrement;
+    assign read_address = advance ? head_read_address : held_read_address;
+    assign read_hit = advance ? head_read_address == modify_address : held_read_address == modify_address;
 
     pwp_slice_scoreboard_bank u_bank (
       .clk              (clk),
@@ -111,6 +113,8 @@ module pwp_slice_scoreboard
       .clear_address    (clear_address),
       .read_enable      (increment_here || decrement_here),
       .read_address     (read_address),
+      .read_hit         (read_hit),
+      .modify_address   (modify_address),
       .decrement_read   (decrement_here),
       .decrement_field  (buffer_field),
       .decrement_mask   (buffer_mask),

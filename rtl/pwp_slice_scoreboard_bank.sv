@@ -9,6 +9,8 @@ module pwp_slice_scoreboard_bank (
   // Read stage
   input  logic       read_enable,
   input  logic [5:0] read_address,
+  input  logic       read_hit,
+  output logic [5:0] modify_address,
   input  logic       decrement_read,
   input  logic [1:0] decrement_field,
   input  logic [3:0] decrement_mask,
@@ -42,14 +44,17 @@ module pwp_slice_scoreboard_bank (
   logic [63:0] write_data;
   logic [63:0] write_mask;
 
-  // Compare with the word written this cycle, so that the next modify stage can take its fields
+  // Register the compare with the word written this cycle, so that the next modify stage can take its counts. The
+  // compare is made outside, on each read address before the commit decision selects one.
+  assign modify_address = address_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       decrement_valid_q <= 1'b0;
       bypass_hit_q <= 1'b0;
     end else begin
       decrement_valid_q <= decrement_read;
-      bypass_hit_q <= read_enable && read_address == address_q;
+      bypass_hit_q <= read_enable && read_hit;
     end
   end
 
