@@ -627,7 +627,7 @@ gives its figures.
 
    * - Figure
      - e38b81d
-     - 1ba7767
+     - fc898b8
    * - ``make check-narrow-sustained``, quads per 1000 cycles
      - 1160
      - 1996
@@ -636,16 +636,22 @@ gives its figures.
      - 1999, 400
    * - Slice cells at synthesis
      - 13 140
-     - 13 768
+     - 13 776
    * - Worst setup slack at placement, ideal clocks, ps
      - +34.5
-     - +52.7
+     - +44.1
    * - Worst slack of a path from a scoreboard register file, ps
      - +80.7
-     - +105.4
-   * - Worst slack through the same-word bypass, ps
+     - +154.9
+   * - Worst slack into the same-word bypass register, ps
+     - +120.8
+     - +81.8
+   * - Worst slack from the same-word bypass register, ps
      - +96.9
-     - +95.5
+     - +161.8
+   * - Placed netlist against the RTL (``make check-equivalence``)
+     - equivalent
+     - equivalent
 
 The quad latency stays at 6 cycles, because the candidate's read is chosen in the same cycle as before.
 
@@ -674,10 +680,10 @@ outline was derived again from the first synthesis of the full RTL, for 53% of t
      - With the completion buffer, um\ :sup:`2`
    * - Standard cells after the scan swap
      - 2 897
-     - 3 012
+     - 3 016
    * - The same, grown by 15% from placement to routing
      - 3 332
-     - 3 464
+     - 3 468
    * - Taps
      - 51
      - 51
@@ -686,23 +692,24 @@ outline was derived again from the first synthesis of the full RTL, for 53% of t
      - 1 405
    * - Routed area in all
      - 4 788
-     - 4 920
+     - 4 924
    * - Share of the frozen outline, 9 275 um\ :sup:`2`
      - 51.6%
-     - 53.0%
+     - 53.1%
 
 The width stays at 153.36 um, because it sets the tracks for the color buses. At 53% the frozen RTL's routed area
 needed 4 788 / 0.53 = 9 034 um\ :sup:`2`, which is 58.9 um of height at that width. The outline rounds this up to the
 next multiple of 2.16 um, 60.48 um or 224 rows, and 153.36 x 60.48 = 9 275 um\ :sup:`2` held the routed area at
 51.6%. The routed slice reached 51.2%. The outline is fixed at RTL freeze.
 
-The completion buffer and its arbitration (the change after freeze) add 628 cells and 115 um\ :sup:`2` of cells, so
-the estimate reaches 53.0% of the frozen outline, the limit itself. Before the change the routed slice came out 0.4
-points under its estimate, because cells grew by less than 15% from placement to routing. The routed layouts of both
-slices measure the real figure against 53%. The figures of the second column are from the floorplan stage on commit
-1ba7767, where the placed slice filled 50% of the core with no negative setup slack at placement.
+The completion buffer and its arbitration (the change after freeze) add 636 cells and 119 um\ :sup:`2` of cells, so
+the estimate reaches 53.1% of the frozen outline, just past the limit. Before the change the routed slice came out 0.4
+points under its estimate, because cells grew by less than 15% from placement to routing, and the same would put it
+at about 52.7%. The routed layouts of both slices measure the real figure against 53%. The figures of the second
+column are from the floorplan stage on commit fc898b8, where the placed slice filled 50% of the core with no negative
+setup slack at placement.
 
-The synthesized slice has 13 768 cells (13 140 before the completion buffer) and the top's own logic about 22 900,
+The synthesized slice has 13 776 cells (13 140 before the completion buffer) and the top's own logic about 22 900,
 against 22 000 and 15 000 in the plan. The top holds more, mostly in its lane-port stage and its color-select
 register. With eight slices the block has about 133 000 cells at synthesis, before buffers. The design is not padded
 to the plan's figure.
