@@ -110,8 +110,8 @@ top sees any of these, and only then:
 * an accepted transfer that carries a lane and ``rast_eob``, because the tokens follow the lanes one cycle later.
 
 While no hazard and no lane-port back-pressure occurs, ``rast_ready`` stays high but for the last case, and the block
-accepts two quads per cycle. A narrow vertical primitive keeps that rate only until its completions return, which is
-a known limit of the two-bank scoreboard. The specification gives its sustained rate under Throughput.
+accepts two quads per cycle. A two-pixel-wide vertical or two-pixel-tall horizontal primitive keeps at least 1980
+quads per 1000 cycles once its completions return, as the specification's section Throughput states.
 
 Tile-buffer port
 ----------------
@@ -555,8 +555,8 @@ which the second is, with no contention.
      - 3
    * - ``tbuf_cpl_valid``, ``pack_cpl`` at the slice pin
      - 2
-   * - ``tbuf_cpl_valid``, ``pack_err_underflow`` at the slice pin
-     - 3
+   * - ``tbuf_cpl_valid``, ``pack_err_underflow`` at the slice pin, earliest (later while the bank is busy)
+     - 4
    * - ``pack_req`` at the slice pin, ``lane_valid`` of the beat that carries the quad
      - 5
    * - ``pack_rsp_valid`` at the slice pin, ``lane_valid`` of the beat that carries the quad
@@ -615,16 +615,22 @@ that the order is free, the testbench must accept either order.
 
    * - Case
      - Outcome
-   * - Increment of the queue head and decrement of a completion, same bank, same word
-     - One merged read, modify and write that writes both fields. The head's check sees the counts before the
-       decrement. A head that shares a pixel with the completing quad is therefore found blocked in this cycle and
-       passes on its next check. Pixels in only one of the two masks change by one.
-   * - Increment and decrement, same bank, different words
-     - The decrement goes first. The head's read is repeated in the next cycle.
+   * - Increment of the checked quad and the bank's oldest buffered decrement, same bank, same word
+     - One merged read, modify and write, per 4-bit count with the union of the two masks, so two quads on one quad
+       position with disjoint pixels both keep their change. The check sees the counts before the decrement. A quad
+       that shares a pixel with the completing quad is therefore found blocked in this cycle and passes on a later
+       check.
+   * - Increment and the oldest buffered decrement, same bank, different words
+     - The increment goes first and the decrement waits in the completion buffer, unless the bank's part of the
+       buffer is full or holds a decrement on a pixel of the held quad. Then the decrement goes first and the
+       quad's read is repeated in the next cycle.
    * - Increment and decrement, different banks
      - Both proceed in the same cycle.
+   * - Completion while its bank's part of the completion buffer is full
+     - The bank takes its oldest decrement in that cycle and the completion takes the freed place. No completion is
+       lost.
    * - Update of a word in the cycle after an update of the same word
-     - The second update takes every field of the first update's write mask from that write (same-word bypass),
+     - The second update takes every count of the first update's write mask from that write (same-word bypass),
        so no update is lost and no stale count is seen.
    * - Decrement of a zero count
      - The count stays 0, ``pack_err_underflow`` and the ERROR bit follow, and the other pixels of the update
@@ -652,7 +658,9 @@ that the order is free, the testbench must accept either order.
      - The bit stays set.
    * - Completion, response or credit return during the core reset or scoreboard clear
      - Dropped. No count changes, no ``pack_cpl`` and no ready slot result, and the credit counter is loaded
-       from TBUF_CREDITS in the last cycle of the clear. A credit return in that cycle is dropped too.
+       from TBUF_CREDITS in the last cycle of the clear. A credit return in that cycle is dropped too. A core
+       reset also empties the completion buffer, so no completion registered before the reset changes a count
+       after it.
    * - Completion of bin N+2 while bin N is open
      - Cannot happen, because no quad of bin N+2 is accepted until bin N has been retired.
    * - Rasterizer transfer during the core reset or scoreboard clear
