@@ -451,6 +451,44 @@ module pwp_tb;
     end
   end
 
+  // Requests, deliveries and completions of each quad index, seen at the ports
+  int request_count [8][512];
+  int completion_count [8][512];
+  int delivery_count [8][512];
+  longint completion_cycle [8][512];
+  int slice_requests [8];
+  initial begin
+    for (int s = 0; s < 8; s++) begin
+      slice_requests[s] = 0;
+      for (int i = 0; i < 512; i++) begin
+        request_count[s][i] = 0;
+        completion_count[s][i] = 0;
+        delivery_count[s][i] = 0;
+        completion_cycle[s][i] = -1;
+      end
+    end
+  end
+  always @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (tbuf_req_valid[s] === 1'b1) begin
+        request_count[s][tbuf_req_quad[9*s +: 9]]++;
+        slice_requests[s]++;
+      end
+      if (tbuf_cpl_valid[s] === 1'b1) begin
+        completion_count[s][tbuf_cpl_quad[9*s +: 9]]++;
+        completion_cycle[s][tbuf_cpl_quad[9*s +: 9]] = cycle;
+      end
+    end
+    if (lane_valid === 1'b1 && lane_ready === 1'b1) begin
+      if (lane_quad_valid[0] === 1'b1) begin
+        delivery_count[slice_of(lane_quad0)][index_of(lane_quad0)]++;
+      end
+      if (lane_quad_valid[1] === 1'b1) begin
+        delivery_count[slice_of(lane_quad1)][index_of(lane_quad1)]++;
+      end
+    end
+  end
+
   // Count forwarded AXI clock edges
   int axil_rises;
   initial axil_rises = 0;
@@ -1049,6 +1087,19 @@ module pwp_tb;
     end
   endtask
 
+  // Two-pixel-tall horizontal primitive: one quad row, four slices taking every fourth quad
+  task automatic narrow_rows(int bin_count, int rows);
+    for (int bin = 0; bin < bin_count; bin++) begin
+      for (int row = 0; row < rows; row++) begin
+        primitive_tag++;
+        for (int x = 0; x < 64; x += 2) begin
+          send(0, 2'b11, make_quad(x, row, 4'hF, primitive_tag), make_quad(x + 1, row, 4'hF, primitive_tag),
+               row == rows - 1 && x == 62);
+        end
+      end
+    end
+  endtask
+
   function automatic longint rate(longint quads, longint span);
     return quads * 1000 / span;
   endfunction
@@ -1058,6 +1109,13 @@ module pwp_tb;
     longint start_accepted;
     longint burst;
     longint sustained;
+    string goal;
+
+    // Which sustained rate is held to two quads per cycle: none, vertical or horizontal
+    goal = "none";
+    if ($test$plusargs("sustained_goal") && !$value$plusargs("sustained_goal=%s", goal)) begin
+      goal = "vertical";
+    end
 
     // Burst before the first completion returns: request credits alone set the pace
     shader_latency_min = 400;
@@ -1087,8 +1145,21 @@ module pwp_tb;
     flush_driver();
     sustained = rate(accepted - start_accepted, cycle - start_cycle);
     $display("narrow primitive, sustained with completions: %0d quads per 1000 cycles", sustained);
-    if ($test$plusargs("sustained_goal") && sustained < 1980) begin
+    if (goal == "vertical" && sustained < 1980) begin
       fail($sformatf("narrow primitive sustains %0d quads per 1000 cycles with completions returning, below 1980", sustained));
+    end
+    drain();
+
+    // The same for a horizontal primitive, whose quads alternate banks along the row
+    start_accepted = accepted;
+    start_cycle = cycle;
+    narrow_rows(2, 64);
+    flush_driver();
+    sustained = rate(accepted - start_accepted, cycle - start_cycle);
+    $display("horizontal primitive, sustained with completions: %0d quads per 1000 cycles", sustained);
+    if (goal == "horizontal" && sustained < 1980) begin
+      fail($sformatf("horizontal primitive sustains %0d quads per 1000 cycles with completions returning, below 1980",
+                     sustained));
     end
     final_registers();
   endtask
@@ -2162,6 +2233,329 @@ module pwp_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Scoreboard banks, completion buffer and merged updates
+
+  // Word n of a scoreboard bank among the words with bit 2 clear, whose bank is then word bit 0
+  function automatic int bank_word(int bank, int n);
+    return ((n >> 1) << 3) | ((n & 1) << 1) | bank;
+  endfunction
+
+  // Quad in field f of scoreboard word w of a slice
+  function automatic logic [31:0] word_quad(int slice, int word, int field, logic [3:0] mask);
+    return slice_quad(slice, 4 * word + field, mask);
+  endfunction
+
+  function automatic logic [8:0] quad_index(logic [31:0] quad);
+    return index_of({1'b0, quad});
+  endfunction
+
+  // Wait until a number of quads has been delivered, or fail
+  task automatic wait_delivered(longint count, int limit, string what);
+    longint start;
+    start = cycle;
+    while (delivered < count && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (delivered < count) begin
+      fail($sformatf("%s: %0d quads not delivered within %0d cycles", what, count - delivered, limit));
+    end
+  endtask
+
+  // Wait until a slice has sent a number of requests, or fail
+  task automatic wait_requests(int slice, int count, int limit, string what);
+    longint start;
+    start = cycle;
+    while (slice_requests[slice] < count && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (slice_requests[slice] < count) begin
+      fail($sformatf("%s: slice %0d sent no request within %0d cycles", what, slice, limit));
+    end
+  endtask
+
+  // Send quads n to m - 1 of a bank in pairs, quad n in field n % 4 of word n / 4
+  task automatic send_bank_quads(int slice, int bank, int first, int last, logic [3:0] mask = 4'hF);
+    for (int n = first; n < last; n += 2) begin
+      send(0, 2'b11, word_quad(slice, bank_word(bank, n / 4), n % 4, mask),
+           word_quad(slice, bank_word(bank, (n + 1) / 4), (n + 1) % 4, mask));
+    end
+  endtask
+
+  // Completions of one bank return one per cycle while the queue head increments the same bank, so the
+  // completion buffer fills. Every count must still come back to zero.
+  task automatic buffer_full_step(int slice, int bank);
+    longint base;
+    longint released;
+    longint last_request;
+    int requests;
+    int pause;
+    $display("cycle %0d: slice %0d bank %0d, a burst of completions against a stream of increments", cycle, slice,
+             bank);
+
+    // Deliver 24 quads of words 0 to 5 with their writes held
+    shader_hold = 1;
+    base = delivered;
+    send_bank_quads(slice, bank, 0, 24);
+    wait_delivered(base + 24, 600, "first batch of the completion burst");
+
+    // Stream 40 quads of words 6 to 15 and release the held writes once they increment
+    requests = slice_requests[slice];
+    send_bank_quads(slice, bank, 24, 64);
+    wait_requests(slice, requests + 1, 100, "stream of increments");
+    shader_hold = 0;
+    released = cycle;
+    last_request = cycle;
+    requests = slice_requests[slice];
+    pause = 0;
+    while (cycle - released < 80) begin
+      @(posedge clk);
+      if (slice_requests[slice] != requests) begin
+        requests = slice_requests[slice];
+        if (cycle - last_request - 1 > pause) begin
+          pause = int'(cycle - last_request - 1);
+        end
+        last_request = cycle;
+      end
+    end
+    $display("cycle %0d: longest pause in the requests of slice %0d during the burst: %0d cycles", cycle, slice, pause);
+    drain();
+
+    // Take the first batch's pixels again, which a lost decrement would block
+    send_bank_quads(slice, bank, 0, 24);
+    drain();
+    reg_expect(REG_ERROR, 32'h0);
+  endtask
+
+  // The head is blocked on a count that a buffered decrement will lower, behind older decrements of other words of
+  // the same bank that lower none of its counts. The decrements must go ahead of the head's re-reads.
+  task automatic blocked_head_step(int slice, int bank, int older);
+    logic [31:0] first;
+    logic [8:0] index;
+    longint base;
+    longint start;
+    int requests;
+    int completions;
+    $display("cycle %0d: slice %0d bank %0d, head blocked behind %0d older decrements", cycle, slice, bank, older);
+    shader_latency_min = 8;
+    shader_latency_max = 8;
+
+    // Deliver the older quads and then A, all with their writes held
+    shader_hold = 1;
+    base = delivered;
+    for (int k = 0; k < older; k++) begin
+      send(0, 2'b01, word_quad(slice, bank_word(bank, 1 + k), 0, 4'hF), 32'h0);
+      flush_driver();
+      cycles(2);
+    end
+    first = word_quad(slice, bank_word(bank, 0), 2, 4'hF);
+    index = quad_index(first);
+    send(0, 2'b01, first, 32'h0);
+    wait_delivered(base + older + 1, 600, "quads ahead of the blocked head");
+
+    // B on two of A's pixels waits at the head, with a quad of the same word behind it
+    requests = request_count[slice][index];
+    completions = completion_count[slice][index];
+    send(0, 2'b01, word_quad(slice, bank_word(bank, 0), 2, 4'b0110), 32'h0);
+    send(0, 2'b01, word_quad(slice, bank_word(bank, 0), 3, 4'hF), 32'h0);
+    cycles(40);
+    if (request_count[slice][index] != requests) begin
+      fail($sformatf("slice %0d quad %0d requested while an earlier quad on its pixels has its write held", slice, index));
+    end
+
+    // Release every write: A's completion comes last and must let B issue
+    shader_hold = 0;
+    start = cycle;
+    while (completion_count[slice][index] == completions && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    start = cycle;
+    while (request_count[slice][index] == requests && cycle - start < 64) begin
+      @(posedge clk);
+    end
+    if (request_count[slice][index] == requests) begin
+      fail($sformatf("head blocked on slice %0d quad %0d not requested within 64 cycles of the completion that lowers its count",
+                     slice, index));
+    end else begin
+      $display("cycle %0d: blocked head requested %0d cycles after its completion", cycle, cycle - start);
+    end
+    drain();
+    shader_latency_min = 8;
+    shader_latency_max = 40;
+  endtask
+
+  // Quad A on one set of pixels of quad position q, its completion buffered while a train of increments holds the
+  // bank, then quad B on the other pixels of q, whose increment meets A's decrement in one word. Both changes must
+  // survive: a quad on A's pixels issues while B's write is held, and a quad on B's pixels waits for it.
+  task automatic merge_step(int slice, int bank, int field_a, logic [3:0] mask_a, int field_b, logic [3:0] mask_b,
+                            int offset);
+    logic [31:0] quad_a;
+    logic [31:0] quad_b;
+    logic [8:0] index_a;
+    logic [8:0] index_b;
+    longint base;
+    int requests;
+    int word;
+    word = bank_word(bank, 0);
+    quad_a = word_quad(slice, word, field_a, mask_a);
+    quad_b = word_quad(slice, word, field_b, mask_b);
+    index_a = quad_index(quad_a);
+    index_b = quad_index(quad_b);
+
+    // Deliver A with its write held
+    shader_hold = 1;
+    base = delivered;
+    send(0, 2'b01, quad_a, 32'h0);
+    wait_delivered(base + 1, 400, "quad A of the merge");
+
+    // Eight increments of other words of the bank, then B, with A's write released during the train
+    base = delivered;
+    requests = slice_requests[slice];
+    send_bank_quads(slice, bank, 4, 12);
+    send(0, 2'b01, quad_b, 32'h0);
+    wait_requests(slice, requests + 1, 100, "train before the merge");
+    cycles(offset);
+    if (shader.release_write(slice, index_a) != 1) begin
+      fail($sformatf("slice %0d quad %0d: no held write of quad A to release", slice, index_a));
+    end
+    wait_delivered(base + 9, 600, "train and quad B");
+
+    // A's pixels again, with B's write still held
+    base = delivered;
+    send(0, 2'b01, word_quad(slice, word, field_a, mask_a), 32'h0);
+    wait_delivered(base + 1, 200, "quad on A's pixels while B's write is held, A's decrement lost in the merge");
+
+    // B's pixels again, which must wait for B's write
+    cycles(4);
+    requests = request_count[slice][index_b];
+    send(0, 2'b01, word_quad(slice, word, field_b, mask_b), 32'h0);
+    cycles(60);
+    if (request_count[slice][index_b] != requests) begin
+      fail($sformatf("slice %0d quad %0d mask %b requested while B's write is held, B's increment lost in the merge",
+                     slice, index_b, mask_b));
+    end
+    shader_hold = 0;
+    drain();
+  endtask
+
+  // Quad A of bin N with its write held, then bin N+1 with a train on the bank and B on A's pixels, and bin N+2 with
+  // C on A's pixels. B must wait for A's completion, buffered behind the train, and C must read A's write.
+  task automatic bin_boundary_step(int slice, int bank, int offset);
+    logic [31:0] quad_a;
+    logic [8:0] index;
+    longint base;
+    longint start;
+    int requests;
+    int completions;
+    quad_a = word_quad(slice, bank_word(bank, 0), 1, 4'hF);
+    index = quad_index(quad_a);
+    $display("cycle %0d: slice %0d bank %0d, quads on one pixel in bins %0d to %0d", cycle, slice, bank, bin_now,
+             bin_now + 2);
+
+    // Bin N: A alone, with its write held
+    shader_hold = 1;
+    base = delivered;
+    send(0, 2'b01, quad_a, 32'h0, 1'b1);
+    wait_delivered(base + 1, 400, "quad A of bin N");
+
+    // Bin N+1: eight increments of other words of the bank, then B on A's pixels
+    requests = request_count[slice][index];
+    completions = completion_count[slice][index];
+    start = slice_requests[slice];
+    send_bank_quads(slice, bank, 4, 12);
+    send(0, 2'b01, word_quad(slice, bank_word(bank, 0), 1, 4'b1001), 32'h0, 1'b1);
+    wait_requests(slice, int'(start) + 1, 100, "train of bin N+1");
+    cycles(offset);
+    if (request_count[slice][index] != requests) begin
+      fail($sformatf("slice %0d quad %0d of bin %0d requested while bin %0d's write on its pixels is held", slice,
+                     index, bin_now - 1, bin_now - 2));
+    end
+    void'(shader.release_write(slice, index));
+    start = cycle;
+    while (completion_count[slice][index] == completions && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    if (request_count[slice][index] != requests) begin
+      fail($sformatf("slice %0d quad %0d of bin N+1 requested before bin N's completion on its pixels", slice, index));
+    end
+    start = cycle;
+    while (request_count[slice][index] == requests && cycle - start < 64) begin
+      @(posedge clk);
+    end
+    if (request_count[slice][index] == requests) begin
+      fail($sformatf("slice %0d quad %0d of bin N+1 not requested within 64 cycles of bin N's completion", slice, index));
+    end
+
+    // Bin N+2: C on A's pixels reads A's write
+    send(0, 2'b01, word_quad(slice, bank_word(bank, 0), 1, 4'hF), 32'h0, 1'b1);
+    shader_hold = 0;
+    drain();
+  endtask
+
+  // A core reset while decrements wait in the completion buffer. None of them may lower a count after the reset.
+  task automatic reset_buffered_step(int slice, int bank, int delay);
+    longint base;
+    int requests;
+    $display("cycle %0d: slice %0d bank %0d, core reset %0d cycles into a completion burst", cycle, slice, bank, delay);
+
+    // Deliver 16 quads of words 0 to 3 with their writes held, stream 32 more and release the writes
+    shader_hold = 1;
+    base = delivered;
+    send_bank_quads(slice, bank, 0, 16);
+    wait_delivered(base + 16, 600, "first batch before the core reset");
+    requests = slice_requests[slice];
+    send_bank_quads(slice, bank, 16, 48);
+    wait_requests(slice, requests + 1, 100, "stream of increments before the core reset");
+    shader_hold = 0;
+    cycles(delay);
+    core_reset(CORE_RESET_CYCLES, 0.5);
+    cycles(CLEAR_CYCLES + 8);
+    flush_driver();
+    drain();
+
+    // The first batch's pixels again with their writes held, then a second quad on each
+    shader_hold = 1;
+    base = delivered;
+    send_bank_quads(slice, bank, 0, 16);
+    wait_delivered(base + 16, 600, "quads after the core reset on pixels whose completions were buffered");
+    requests = slice_requests[slice];
+    send_bank_quads(slice, bank, 0, 16, 4'b1010);
+    cycles(80);
+    if (slice_requests[slice] != requests) begin
+      fail($sformatf("slice %0d sent %0d requests on pixels whose writes are held after the core reset, a decrement buffered before the reset lowered a count",
+                     slice, slice_requests[slice] - requests));
+    end
+    reg_expect(REG_ERROR, 32'h0);
+    shader_hold = 0;
+    drain();
+  endtask
+
+  task automatic test_scoreboard();
+    reg_write(REG_IDLE_TIMEOUT, 32'd16);
+    buffer_full_step(0, 0);
+    buffer_full_step(1, 1);
+    for (int older = 0; older < 4; older++) begin
+      blocked_head_step(2, older % 2, older);
+    end
+
+    $display("cycle %0d: merged increment and decrement of one word", cycle);
+    for (int offset = 0; offset < 12; offset++) begin
+      merge_step(3, 0, 1, 4'b1100, 1, 4'b0011, offset);
+    end
+    for (int offset = 0; offset < 12; offset += 3) begin
+      merge_step(4, 1, 2, 4'b0011, 2, 4'b1100, offset);
+      merge_step(5, 0, 0, 4'b1111, 3, 4'b0101, offset);
+    end
+
+    for (int offset = 0; offset < 8; offset += 2) begin
+      bin_boundary_step(6, offset / 2 % 2, offset);
+    end
+    for (int delay = 1; delay < 12; delay += 4) begin
+      reset_buffered_step(7, delay / 4 % 2, delay);
+    end
+    final_registers();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Sequencer
 
   initial begin
@@ -2197,6 +2591,7 @@ module pwp_tb;
       "reset_axi": test_reset_axi();
       "reset_joint": test_reset_joint();
       "count_error": test_count_error();
+      "scoreboard": test_scoreboard();
       "fill": begin
         test_fill();
         test_slots();

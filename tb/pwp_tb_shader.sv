@@ -43,6 +43,7 @@ module pwp_tb_shader
     logic         parity;
     logic [255:0] data;
     bit           bogus;
+    bit           released;
   } write_t;
 
   write_t pending [8][$];
@@ -90,8 +91,32 @@ module pwp_tb_shader
     entry.parity = parity;
     entry.data = 0;
     entry.bogus = 1;
+    entry.released = 0;
     pending[slice].push_back(entry);
   endtask
+
+  // Let the writes of one quad through while the others are held
+  function automatic int release_write(int slice, logic [8:0] quad);
+    int count;
+    count = 0;
+    foreach (pending[slice][i]) begin
+      if (pending[slice][i].quad == quad && !pending[slice][i].released) begin
+        pending[slice][i].released = 1;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Writes of one quad still to come
+  function automatic int writes_of(int slice, logic [8:0] quad);
+    int count;
+    count = 0;
+    foreach (pending[slice][i]) begin
+      count += pending[slice][i].quad == quad;
+    end
+    return count;
+  endfunction
 
   function automatic int pending_writes();
     int total;
@@ -113,6 +138,7 @@ module pwp_tb_shader
     entry.enable = word[15:12] & ~discards;
     entry.parity = word[32];
     entry.bogus = 0;
+    entry.released = 0;
     for (int p = 0; p < 4; p++) begin
       entry.data[64*p +: 64] = blend_color(colors[64*p +: 64], word, p);
     end
@@ -150,15 +176,16 @@ module pwp_tb_shader
       end
       lane_ready <= random_chance(ready_percent);
 
-      // Write back one quad per bank, earliest due first
+      // Write back one quad per bank, earliest due first among those not held
       for (int s = 0; s < 8; s++) begin
         chosen = -1;
         for (int i = 0; i < pending[s].size(); i++) begin
-          if (pending[s][i].due <= cycle && (chosen < 0 || pending[s][i].due < pending[s][chosen].due)) begin
+          if (pending[s][i].due <= cycle && (!hold || pending[s][i].bogus || pending[s][i].released)
+              && (chosen < 0 || pending[s][i].due < pending[s][chosen].due)) begin
             chosen = i;
           end
         end
-        if (chosen >= 0 && (!hold || pending[s][chosen].bogus)) begin
+        if (chosen >= 0) begin
           write_valid[s] <= 1;
           write_quad[9*s +: 9] <= pending[s][chosen].quad;
           write_mask[4*s +: 4] <= pending[s][chosen].mask;
