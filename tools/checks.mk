@@ -53,7 +53,8 @@ FOUR_STATE_OPTIONS = --top pwp_xcheck_tb -nospecify --threads $(THREADS)
 
 .PHONY: checks checks-faults check-narrow-sustained check-rules check-targets check-flat-timing check-four-state check-four-state-netlist \
   check-scan-shift check-cell-models
-checks: check-rules check-targets check-flat-timing check-four-state check-scan-shift check-narrow-sustained
+checks: check-rules check-targets check-flat-timing check-four-state check-scan-shift check-narrow-sustained \
+  check-horizontal-sustained
 
 # Manufacturability rules on both routed levels
 check-rules:
@@ -204,10 +205,19 @@ define fault_run_bench
 	  grep -q "^BENCH PASS" ../run.log; echo $$? > ../status; grep -h "^ERROR\|^BENCH" ../run.log | head -12
 endef
 
-.PHONY: check-narrow-sustained
+.PHONY: check-narrow-sustained check-horizontal-sustained
 check-narrow-sustained:
-	@mkdir -p $(CHECKS_DIR)/narrow
-	@echo "narrow: sustained rate of a two-pixel-wide primitive with completions returning"
-	@cd $(CHECKS_DIR)/narrow && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim $(abspath $(SEQ_MODEL) $(FOUR_STATE_RTL) $(NARROW_BENCH)) \
-	  --top pwp_tb --threads $(THREADS) +test=narrow +sustained_goal +period_ns=1.176 > sim.log 2>&1; status=$$?; \
-	  grep -h "^narrow\|ERROR\|BENCH" sim.log; grep -q "^BENCH PASS" sim.log && [ $$status -eq 0 ]
+	$(call sustained_run,vertical,narrow,two-pixel-wide vertical)
+
+check-horizontal-sustained:
+	$(call sustained_run,horizontal,horizontal,two-pixel-tall horizontal)
+
+# Sustained rate of one primitive with completions returning: $(1) the goal's plusarg value, $(2) the folder, $(3) the
+# primitive
+define sustained_run
+	@mkdir -p $(CHECKS_DIR)/$(2)
+	@echo "$(2): sustained rate of a $(3) primitive with completions returning"
+	@cd $(CHECKS_DIR)/$(2) && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim $(abspath $(SEQ_MODEL) $(FOUR_STATE_RTL) $(NARROW_BENCH)) \
+	  --top pwp_tb --threads $(THREADS) +test=narrow +sustained_goal=$(1) +period_ns=1.176 > sim.log 2>&1; status=$$?; \
+	  grep -h "^narrow\|^horizontal\|ERROR\|BENCH" sim.log; grep -q "^BENCH PASS" sim.log && [ $$status -eq 0 ]
+endef
