@@ -7,6 +7,7 @@
     "rtl/pwp_slice_control.sv",
     "rtl/pwp_slice_queue.sv",
     "rtl/pwp_slice_scoreboard_bank.sv",
+    "rtl/pwp_slice_completion_buffer.sv",
     "rtl/pwp_slice_scoreboard.sv",
     "rtl/pwp_slice_dispatch.sv",
     "rtl/pwp_slice_staging.sv",
