@@ -181,16 +181,18 @@ def prepare(args):
         with open(target, "w") as handle:
             handle.write(text)
     else:
-        # Patch one RTL or testbench file in a copy of both folders
+        # Patch RTL or testbench files in a copy of both folders; several files are joined by '+', and each must match
         rtl = os.path.join(out, "rtl")
         shutil.copytree(args.rtl, rtl)
         shutil.copytree(args.tb, os.path.join(out, "tb"))
-        path = os.path.join(out, case["input"])
-        if not os.path.isfile(path):
-            fail(f"no file {case['input']}")
-        text, fields = substitute(open(path).read(), case["target"], case["change"], case["action"] == "suball")
-        with open(path, "w") as handle:
-            handle.write(text)
+        for name in case["input"].split("+"):
+            path = os.path.join(out, name)
+            if not os.path.isfile(path):
+                fail(f"no file {name}")
+            print(f"faults: {name}")
+            text, fields = substitute(open(path).read(), case["target"], case["change"], case["action"] == "suball")
+            with open(path, "w") as handle:
+                handle.write(text)
         target = rtl
 
     with open(os.path.join(out, "input.txt"), "w") as handle:

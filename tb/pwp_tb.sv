@@ -456,6 +456,7 @@ module pwp_tb;
   int completion_count [8][512];
   int delivery_count [8][512];
   longint completion_cycle [8][512];
+  longint request_cycle [8][512];
   int slice_requests [8];
   initial begin
     for (int s = 0; s < 8; s++) begin
@@ -465,6 +466,7 @@ module pwp_tb;
         completion_count[s][i] = 0;
         delivery_count[s][i] = 0;
         completion_cycle[s][i] = -1;
+        request_cycle[s][i] = -1;
       end
     end
   end
@@ -472,6 +474,7 @@ module pwp_tb;
     for (int s = 0; s < 8; s++) begin
       if (tbuf_req_valid[s] === 1'b1) begin
         request_count[s][tbuf_req_quad[9*s +: 9]]++;
+        request_cycle[s][tbuf_req_quad[9*s +: 9]] = cycle;
         slice_requests[s]++;
       end
       if (tbuf_cpl_valid[s] === 1'b1) begin
@@ -2235,9 +2238,12 @@ module pwp_tb;
   //--------------------------------------------------------------------------
   // Scoreboard banks, completion buffer and merged updates
 
-  // Word n of a scoreboard bank among the words with bit 2 clear, whose bank is then word bit 0
+  // Word n of a scoreboard bank. The bank is word bit 0 XOR word bit 2 (quad x[4] XOR y[1]), and every other pair
+  // of words has bit 2 set, so that the steps use both kinds of word.
   function automatic int bank_word(int bank, int n);
-    return ((n >> 1) << 3) | ((n & 1) << 1) | bank;
+    int high;
+    high = (n >> 1) & 1;
+    return ((n >> 2) << 3) | (high << 2) | ((n & 1) << 1) | (bank ^ high);
   endfunction
 
   // Quad in field f of scoreboard word w of a slice
@@ -2318,17 +2324,23 @@ module pwp_tb;
       end
     end
     $display("cycle %0d: longest pause in the requests of slice %0d during the burst: %0d cycles", cycle, slice, pause);
+    if (pause < 14) begin
+      fail($sformatf("slice %0d requests paused at most %0d cycles in a burst of 24 completions on its bank, a full buffer of 6 must hold the increments back",
+                     slice, pause));
+    end
     drain();
 
     // Take the first batch's pixels again, which a lost decrement would block
+    base = delivered;
     send_bank_quads(slice, bank, 0, 24);
+    wait_delivered(base + 24, 600, "first batch's pixels again after the burst, a decrement lost or applied to the other bank");
     drain();
     reg_expect(REG_ERROR, 32'h0);
   endtask
 
   // The head is blocked on a count that a buffered decrement will lower, behind older decrements of other words of
   // the same bank that lower none of its counts. The decrements must go ahead of the head's re-reads.
-  task automatic blocked_head_step(int slice, int bank, int older);
+  task automatic blocked_head_step(int slice, int bank, int older, bit fill = 0);
     logic [31:0] first;
     logic [8:0] index;
     longint base;
@@ -2362,6 +2374,19 @@ module pwp_tb;
       fail($sformatf("slice %0d quad %0d requested while an earlier quad on its pixels has its write held", slice, index));
     end
 
+    // With fill set, the older completions return first while A's write stays held, and fill the bank's part of
+    // the buffer while B reads again in every cycle
+    if (fill) begin
+      for (int k = 0; k < older; k++) begin
+        void'(shader.release_write(slice, quad_index(word_quad(slice, bank_word(bank, 1 + k), 0, 4'hF))));
+      end
+      cycles(older + 40);
+      if (request_count[slice][index] != requests) begin
+        fail($sformatf("slice %0d quad %0d requested while A's write is held, behind %0d completions of its bank", slice,
+                       index, older));
+      end
+    end
+
     // Release every write: A's completion comes last and must let B issue
     shader_hold = 0;
     start = cycle;
@@ -2387,7 +2412,8 @@ module pwp_tb;
   // bank, then quad B on the other pixels of q, whose increment meets A's decrement in one word. Both changes must
   // survive: a quad on A's pixels issues while B's write is held, and a quad on B's pixels waits for it.
   task automatic merge_step(int slice, int bank, int field_a, logic [3:0] mask_a, int field_b, logic [3:0] mask_b,
-                            int offset);
+                            int offset, bit behind = 0);
+    longint train_start;
     logic [31:0] quad_a;
     logic [31:0] quad_b;
     logic [8:0] index_a;
@@ -2406,18 +2432,42 @@ module pwp_tb;
     base = delivered;
     send(0, 2'b01, quad_a, 32'h0);
     wait_delivered(base + 1, 400, "quad A of the merge");
+    cycles(48);
 
-    // Eight increments of other words of the bank, then B, with A's write released during the train
+    // Sixteen increments of other words of the bank, then B, with A's write released during the train
     base = delivered;
-    requests = slice_requests[slice];
-    send_bank_quads(slice, bank, 4, 12);
-    send(0, 2'b01, quad_b, 32'h0);
-    wait_requests(slice, requests + 1, 100, "train before the merge");
+    send_bank_quads(slice, bank, 4, 20);
+    if (behind) begin
+      requests = request_count[slice][index_b];
+      send(0, 2'b11, quad_b, word_quad(slice, word, field_b, mask_b & -mask_b));
+    end else begin
+      send(0, 2'b01, quad_b, 32'h0);
+    end
+    wait_requests(slice, slice_requests[slice] + 1, 100, "train before the merge");
+    train_start = cycle;
     cycles(offset);
     if (shader.release_write(slice, index_a) != 1) begin
       fail($sformatf("slice %0d quad %0d: no held write of quad A to release", slice, index_a));
     end
-    wait_delivered(base + 9, 600, "train and quad B");
+    wait_delivered(base + 17, 600, "train and quad B");
+
+    // A's completion reached the pins during the train, at least five cycles before B's request, so the bank
+    // held its decrement until B's read
+    if (completion_cycle[slice][index_a] > train_start && completion_cycle[slice][index_a] + 5 <= request_cycle[slice][index_b]) begin
+      merges_set_up++;
+    end
+
+    // With behind set, a quad on one of B's pixels was read in the cycle of the merged write and must wait
+    if (behind) begin
+      cycles(60);
+      if (request_count[slice][index_b] != requests + 1) begin
+        fail($sformatf("slice %0d quad %0d: the quad behind B on one of its pixels was requested while B's write is held",
+                       slice, index_b));
+      end
+      shader_hold = 0;
+      drain();
+      return;
+    end
 
     // A's pixels again, with B's write still held
     base = delivered;
@@ -2438,7 +2488,8 @@ module pwp_tb;
   endtask
 
   // Quad A of bin N with its write held, then bin N+1 with a train on the bank and B on A's pixels, and bin N+2 with
-  // C on A's pixels. B must wait for A's completion, buffered behind the train, and C must read A's write.
+  // C on A's pixels. B must wait for A's completion, buffered behind the train, and C must read A's write. A negative
+  // offset releases A's write only once B has waited at the head.
   task automatic bin_boundary_step(int slice, int bank, int offset);
     logic [31:0] quad_a;
     logic [8:0] index;
@@ -2456,6 +2507,7 @@ module pwp_tb;
     base = delivered;
     send(0, 2'b01, quad_a, 32'h0, 1'b1);
     wait_delivered(base + 1, 400, "quad A of bin N");
+    cycles(48);
 
     // Bin N+1: eight increments of other words of the bank, then B on A's pixels
     requests = request_count[slice][index];
@@ -2464,7 +2516,12 @@ module pwp_tb;
     send_bank_quads(slice, bank, 4, 12);
     send(0, 2'b01, word_quad(slice, bank_word(bank, 0), 1, 4'b1001), 32'h0, 1'b1);
     wait_requests(slice, int'(start) + 1, 100, "train of bin N+1");
-    cycles(offset);
+    if (offset < 0) begin
+      wait_requests(slice, int'(start) + 8, 100, "train of bin N+1");
+      cycles(30);
+    end else begin
+      cycles(offset);
+    end
     if (request_count[slice][index] != requests) begin
       fail($sformatf("slice %0d quad %0d of bin %0d requested while bin %0d's write on its pixels is held", slice,
                      index, bin_now - 1, bin_now - 2));
@@ -2529,13 +2586,18 @@ module pwp_tb;
     drain();
   endtask
 
+  int merges_set_up;
+
   task automatic test_scoreboard();
+    merges_set_up = 0;
     reg_write(REG_IDLE_TIMEOUT, 32'd16);
     buffer_full_step(0, 0);
     buffer_full_step(1, 1);
     for (int older = 0; older < 4; older++) begin
       blocked_head_step(2, older % 2, older);
     end
+    blocked_head_step(2, 0, 7, 1);
+    blocked_head_step(2, 1, 9, 1);
 
     $display("cycle %0d: merged increment and decrement of one word", cycle);
     for (int offset = 0; offset < 12; offset++) begin
@@ -2544,10 +2606,16 @@ module pwp_tb;
     for (int offset = 0; offset < 12; offset += 3) begin
       merge_step(4, 1, 2, 4'b0011, 2, 4'b1100, offset);
       merge_step(5, 0, 0, 4'b1111, 3, 4'b0101, offset);
+      merge_step(3, 1, 1, 4'b1100, 1, 4'b0011, offset, 1);
     end
 
-    for (int offset = 0; offset < 8; offset += 2) begin
-      bin_boundary_step(6, offset / 2 % 2, offset);
+    $display("cycle %0d: %0d of 24 merge steps had A's completion buffered when B was read", cycle, merges_set_up);
+    if (merges_set_up < 12) begin
+      fail($sformatf("only %0d merge steps had A's completion buffered when B was read", merges_set_up));
+    end
+
+    for (int offset = -2; offset < 8; offset += 2) begin
+      bin_boundary_step(6, (offset + 2) / 2 % 2, offset);
     end
     for (int delay = 1; delay < 12; delay += 4) begin
       reset_buffered_step(7, delay / 4 % 2, delay);

@@ -99,7 +99,7 @@ module pwp_tb_shader
   function automatic int release_write(int slice, logic [8:0] quad);
     int count;
     count = 0;
-    foreach (pending[slice][i]) begin
+    for (int i = 0; i < pending[slice].size(); i++) begin
       if (pending[slice][i].quad == quad && !pending[slice][i].released) begin
         pending[slice][i].released = 1;
         count++;
@@ -112,7 +112,7 @@ module pwp_tb_shader
   function automatic int writes_of(int slice, logic [8:0] quad);
     int count;
     count = 0;
-    foreach (pending[slice][i]) begin
+    for (int i = 0; i < pending[slice].size(); i++) begin
       count += pending[slice][i].quad == quad;
     end
     return count;
