@@ -1114,8 +1114,8 @@ module pwp_tb;
     longint sustained;
     string goal;
 
-    // Which sustained rate is held to two quads per cycle: none, vertical or horizontal
-    goal = "none";
+    // Hold both sustained rates to 1980 quads per 1000 cycles, or only the one that a check names
+    goal = "both";
     if ($test$plusargs("sustained_goal") && !$value$plusargs("sustained_goal=%s", goal)) begin
       goal = "vertical";
     end
@@ -1148,7 +1148,7 @@ module pwp_tb;
     flush_driver();
     sustained = rate(accepted - start_accepted, cycle - start_cycle);
     $display("narrow primitive, sustained with completions: %0d quads per 1000 cycles", sustained);
-    if (goal == "vertical" && sustained < 1980) begin
+    if (goal != "horizontal" && sustained < 1980) begin
       fail($sformatf("narrow primitive sustains %0d quads per 1000 cycles with completions returning, below 1980", sustained));
     end
     drain();
@@ -1160,7 +1160,7 @@ module pwp_tb;
     flush_driver();
     sustained = rate(accepted - start_accepted, cycle - start_cycle);
     $display("horizontal primitive, sustained with completions: %0d quads per 1000 cycles", sustained);
-    if (goal == "horizontal" && sustained < 1980) begin
+    if (goal != "vertical" && sustained < 1980) begin
       fail($sformatf("horizontal primitive sustains %0d quads per 1000 cycles with completions returning, below 1980",
                      sustained));
     end

@@ -521,6 +521,11 @@ module pwp_tb_check
           int seq;
           logic [32:0] word;
           tag = int'(tbuf_req_tag[6*s +: 6]);
+
+          // The lowest free slot is taken, and every slot is free once every requested quad has been delivered
+          if (staged[s] == 0 && tag != 0) begin
+            fail($sformatf("slice %0d request with tag %0d while every staging slot is free, expected slot 0", s, tag));
+          end
           outstanding_requests[s]++;
           staged[s]++;
           if (waiting_request[s].size() == 0) begin
