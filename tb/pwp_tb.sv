@@ -2338,6 +2338,51 @@ module pwp_tb;
     reg_expect(REG_ERROR, 32'h0);
   endtask
 
+  // Five completions of one bank return while the head streams increments of that bank. The part of the buffer
+  // never fills and no buffered decrement covers the held quad, so every increment must go without a pause.
+  task automatic buffer_partial_step(int slice, int bank);
+    longint base;
+    longint last_request;
+    int requests;
+    int last_count;
+    int pause;
+    shader_hold = 1;
+    base = delivered;
+    send_bank_quads(slice, bank, 0, 4);
+    send(0, 2'b01, word_quad(slice, bank_word(bank, 1), 0, 4'hF), 32'h0);
+    wait_delivered(base + 5, 600, "quads of the partial burst");
+    cycles(48);
+
+    // Stream 36 increments of words 2 to 10 and release the five writes alone as the stream starts. The 41
+    // completions of a round move the buffer's pointers back by one place, so six rounds start at every place.
+    requests = slice_requests[slice];
+    send_bank_quads(slice, bank, 8, 44);
+    wait_requests(slice, requests + 1, 100, "stream against a partial burst");
+    for (int n = 0; n < 4; n++) begin
+      void'(shader.release_write(slice, quad_index(word_quad(slice, bank_word(bank, 0), n, 4'hF))));
+    end
+    void'(shader.release_write(slice, quad_index(word_quad(slice, bank_word(bank, 1), 0, 4'hF))));
+    last_request = cycle;
+    last_count = slice_requests[slice];
+    pause = 0;
+    while (slice_requests[slice] < requests + 36 && cycle - last_request < 100) begin
+      @(posedge clk);
+      if (slice_requests[slice] != last_count) begin
+        last_count = slice_requests[slice];
+        if (cycle - last_request - 1 > pause) begin
+          pause = int'(cycle - last_request - 1);
+        end
+        last_request = cycle;
+      end
+    end
+    if (pause != 0) begin
+      fail($sformatf("slice %0d bank %0d: requests paused %0d cycles with five completions buffered, below a full part of 6",
+                     slice, bank, pause));
+    end
+    shader_hold = 0;
+    drain();
+  endtask
+
   // The head is blocked on a count that a buffered decrement will lower, behind older decrements of other words of
   // the same bank that lower none of its counts. The decrements must go ahead of the head's re-reads.
   task automatic blocked_head_step(int slice, int bank, int older, bit fill = 0);
@@ -2591,8 +2636,13 @@ module pwp_tb;
   task automatic test_scoreboard();
     merges_set_up = 0;
     reg_write(REG_IDLE_TIMEOUT, 32'd16);
-    buffer_full_step(0, 0);
-    buffer_full_step(1, 1);
+    for (int s = 0; s < 8; s++) begin
+      buffer_full_step(s, s % 2);
+      for (int round = 0; round < 6; round++) begin
+        buffer_partial_step(s, 0);
+        buffer_partial_step(s, 1);
+      end
+    end
     for (int older = 0; older < 4; older++) begin
       blocked_head_step(2, older % 2, older);
     end
