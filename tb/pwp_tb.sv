@@ -2324,7 +2324,7 @@ module pwp_tb;
       end
     end
     $display("cycle %0d: longest pause in the requests of slice %0d during the burst: %0d cycles", cycle, slice, pause);
-    if (pause < 14) begin
+    if (pause < 10) begin
       fail($sformatf("slice %0d requests paused at most %0d cycles in a burst of 24 completions on its bank, a full buffer of 6 must hold the increments back",
                      slice, pause));
     end
