@@ -55,7 +55,8 @@ The four earlier bench cases (``bin_after_next_accepted``, ``shader_keeps_writes
 ``reset_asserts_at_once``) are still caught on d81b894.
 
 The burst step's pause measured 18 or 19 cycles in every slice in the four-state simulator and 14 to 19 in Verilator,
-so its bound was set at 10 cycles (commit after d81b894), which the fault case's pause of 0 still fails.
+so its bound was set at 10 cycles in 5d3bbec, which the fault case's pause of 0 still fails. The twelve runs pass in
+Verilator on 5d3bbec (``--only lock,design,bench``).
 
 Two steps needed a second try. The first merge step released A's write before the shader's random latency had
 passed, so A's completion came after B had issued and no merge happened, and the bypass fault passed. A now waits 48
