@@ -55,8 +55,9 @@ The four earlier bench cases (``bin_after_next_accepted``, ``shader_keeps_writes
 ``reset_asserts_at_once``) are still caught on d81b894.
 
 The burst step's pause measured 18 or 19 cycles in every slice in the four-state simulator and 14 to 19 in Verilator,
-so its bound was set at 10 cycles in 5d3bbec, which the fault case's pause of 0 still fails. The twelve runs pass in
-Verilator on 5d3bbec (``--only lock,design,bench``).
+so its bound was set at 10 cycles in 5d3bbec, which the fault case's pause of 0 still fails. A fourth top run on
+aa61018, which has that bound, gave the figures of d81b894 again: 29 of 30 and 19 of 20 mutants caught, with the same
+two survivors, 99.6% of lines and 98.2% of branches.
 
 Two steps needed a second try. The first merge step released A's write before the shader's random latency had
 passed, so A's completion came after B had issued and no merge happened, and the bypass fault passed. A now waits 48
