@@ -196,7 +196,7 @@ and the changed plan was reviewed again with only the statement of work and the 
      - I1
      - A vertical or horizontal strip of quads alternates banks inside a slice. Completions wait in a short buffer,
        and each bank takes the head's increment or else its oldest buffered decrement in each cycle.
-     - ``make check-narrow-sustained`` and ``make check-wide-sustained``, pipeline model
+     - ``make check-narrow-sustained`` and ``make check-horizontal-sustained`` (1996 and 1999 quads per 1000 cycles), ``test=scoreboard``, pipeline model
    * - C3
      - Planned size is the measured size
      - none
@@ -221,7 +221,8 @@ and the changed plan was reviewed again with only the statement of work and the 
      - high
      - The merge works per 4-bit count with the union of the two masks, and the same-word bypass combines a merged
        write in the same way.
-     - directed step in ``test=hazards``, pipeline model with disjoint masks on one quad position
+     - ``test=scoreboard``, the merge of quads A and B swept over 24 release offsets, and the pipeline model with
+       disjoint masks on one quad position
    * - D2
      - The plan's slice area row still used the first-cut outline. Its 5 505 um\ :sup:`2` is 59.4% of the frozen
        9 275 um\ :sup:`2`, while the routed slice was 51.1%, and C2 adds cells.
@@ -247,8 +248,8 @@ and the changed plan was reviewed again with only the statement of work and the 
      - high
      - Already handled by the hold of a third bin (R9) and by ``rst_n`` cancelling accepted warps (R10). A core
        reset also empties the completion buffer.
-     - existing steps of ``test=bins`` and ``test=reset_core``, directed step with completions buffered at a core
-       reset
+     - existing steps of ``test=bins`` and ``test=reset_core``, and core resets during a completion burst in
+       ``test=scoreboard``
 
 The review also worked out the margin of C2. A narrow vertical primitive runs each bank at exactly one update per
 cycle, so each head cycle without an increment, such as an end-of-bin token, is lost. That leaves about 1% against
@@ -334,11 +335,9 @@ These cases came from runs of the design, not from reading the plan. Each row na
        on that bank, and one read port serves one of them a cycle. The block sustains 1160 quads per 1000 cycles (run checks-04),
        not 2000.
      - medium
-     - None within the plan. Two one-read banks give a slice two reads a cycle, exactly what one quad a cycle needs,
-       so no bank mapping reaches 99% without a third read port or decrements that skip the read, which would lose
-       the underflow check. The specification claims two quads per cycle until completions return, and the
-       sustained figure is listed as a miss.
-     - ``test=narrow`` (burst), ``make check-narrow-sustained`` (fails)
+     - Change C2: the bank is x[4] XOR y[1], so a strip of quads alternates banks, and a completion buffer of 6
+       entries per bank lets each bank take a decrement in any cycle that the head leaves it free.
+     - ``test=narrow``, ``make check-narrow-sustained`` (1996 per 1000 cycles after C2)
    * - I2
      - The routed top missed setup by 60 ps from a slice's color output over the arm through the 8-to-2 select into
        the lane queue, in one cycle.
