@@ -58,7 +58,7 @@ puts $plan " \"ports\": \[[join $entries {, }]\]}"
 close $plan
 
 # Pins, placed from the data flow
-exec $::env(PYTHON) $::env(FLOW_DIR)/pins.py $::env(RESULTS)/pin_plan.json $::env(RESULTS)/pins.tcl >@ stdout
+exec $::env(PYTHON) $::env(FLOW_DIR)/$pin_placement $::env(RESULTS)/pin_plan.json $::env(RESULTS)/pins.tcl >@ stdout
 source $::env(RESULTS)/pins.tcl
 
 # Scan flops

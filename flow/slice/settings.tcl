@@ -2,8 +2,6 @@
 
 # Floorplan
 set site_name asap7sc7p5t
-set core_sites 2840
-set core_rows 224
 set target_utilization 0.53
 set routed_growth 1.15
 
@@ -12,8 +10,6 @@ set macro_master fakeregfile_64x64
 set staging_pattern {*staging*}
 set scoreboard_pattern {*scoreboard*}
 set macro_channel 14.04
-set macro_corridor 6.48
-set macro_pair_gap 1.08
 set macro_grid_y 2.16
 set least_row_length 14.0
 
@@ -79,3 +75,6 @@ set routed_hold_margin 12
 # Routing and fill
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_*
   DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+
+# Outline, macro and pin placement of this layout
+source [file join [file dirname [info script]] $::env(LEVEL).tcl]
