@@ -58,20 +58,23 @@ $(eval $(call equivalence_rules,pwp_slice,place))
 check-equivalence: $(EQUIVALENCE_DIR)/pwp_slice_global_place/pass $(EQUIVALENCE_DIR)/pwp_slice_place/pass
 check-equivalence-fault: $(EQUIVALENCE_DIR)/pwp_slice_global_place_fault/pass
 
-# Floorplan and scan targets on the slice's placed layouts
+# Floorplan and scan targets on both slice layouts, placed
 FLOORPLAN_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
 FLOORPLAN_STAGES ?= global_place place
+SLICE_LAYOUTS := pwp_slice pwp_slice_east
 
 .PHONY: check-floorplan check-floorplan-faults
-check-floorplan: $(foreach stage,$(FLOORPLAN_STAGES),$(pwp_slice_DIR)/$(stage).odb)
-	@for stage in $(FLOORPLAN_STAGES); do \
-	  $(PYTHON) flow/check_floorplan.py $(pwp_slice_DIR)/$$stage.def --settings flow/slice/settings.tcl \
-	    --limits signoff/pwp_slice.limits.toml --lef $(FLOORPLAN_LEFS) || exit 1; \
-	done
+check-floorplan: $(foreach level,$(SLICE_LAYOUTS),$(foreach stage,$(FLOORPLAN_STAGES),$($(level)_DIR)/$(stage).odb))
+	@for level in $(SLICE_LAYOUTS); do for stage in $(FLOORPLAN_STAGES); do \
+	  $(PYTHON) flow/check_floorplan.py $(BUILD)/$$level/$$stage.def --settings flow/slice/settings.tcl flow/slice/$$level.tcl \
+	    --limits signoff/$$level.limits.toml --lef $(FLOORPLAN_LEFS) || exit 1; \
+	done; done
 
-check-floorplan-faults: $(pwp_slice_DIR)/global_place.odb $(pwp_slice_DIR)/place.odb
-	@$(PYTHON) tests/floorplan_faults.py --def $(pwp_slice_DIR)/global_place.def --placed-def $(pwp_slice_DIR)/place.def \
-	  --settings flow/slice/settings.tcl --lef $(FLOORPLAN_LEFS) --out $(BUILD)/floorplan_faults
+FLOORPLAN_FAULT_INPUTS = --def $(pwp_slice_DIR)/global_place.def --placed-def $(pwp_slice_DIR)/place.def \
+  --east-def $(pwp_slice_east_DIR)/global_place.def --east-placed-def $(pwp_slice_east_DIR)/place.def \
+  --lef $(FLOORPLAN_LEFS) --out $(BUILD)/floorplan_faults
+check-floorplan-faults: $(foreach level,$(SLICE_LAYOUTS),$($(level)_DIR)/global_place.odb $($(level)_DIR)/place.odb)
+	@$(PYTHON) tests/floorplan_faults.py $(FLOORPLAN_FAULT_INPUTS)
 
 # The same where it applies on the placed top, with the slice's abstract
 TOP_FLOORPLAN_STAGE ?= place
@@ -82,8 +85,8 @@ check-floorplan-top: $(pwp_top_DIR)/$(TOP_FLOORPLAN_STAGE).odb
 	@$(PYTHON) flow/check_floorplan.py --level top $(pwp_top_DIR)/$(TOP_FLOORPLAN_STAGE).def \
 	  --settings flow/top/settings.tcl --limits signoff/pwp_top.limits.toml --lef $(FLOORPLAN_LEFS) $(TOP_FLOORPLAN_SLICE_LEF)
 
-check-floorplan-faults-top: $(pwp_slice_DIR)/global_place.odb $(pwp_slice_DIR)/place.odb $(pwp_top_DIR)/$(TOP_FLOORPLAN_STAGE).odb
-	@$(PYTHON) tests/floorplan_faults.py --def $(pwp_slice_DIR)/global_place.def --placed-def $(pwp_slice_DIR)/place.def \
-	  --settings flow/slice/settings.tcl --lef $(FLOORPLAN_LEFS) --out $(BUILD)/floorplan_faults \
+check-floorplan-faults-top: $(foreach level,$(SLICE_LAYOUTS),$($(level)_DIR)/global_place.odb $($(level)_DIR)/place.odb) \
+  $(pwp_top_DIR)/$(TOP_FLOORPLAN_STAGE).odb
+	@$(PYTHON) tests/floorplan_faults.py $(FLOORPLAN_FAULT_INPUTS) \
 	  --top-def $(pwp_top_DIR)/$(TOP_FLOORPLAN_STAGE).def --top-settings flow/top/settings.tcl \
 	  --top-lef $(TOP_FLOORPLAN_SLICE_LEF)
