@@ -10,6 +10,7 @@ import sys
 DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
               "MY": "FN", "MX": "FS", "MXR90": "FW", "MYR90": "FE"}
 ODB_ORIENT = {value: key for key, value in DEF_ORIENT.items()}
+UNROTATED = ("R0", "MX", "MY", "R180")
 
 
 class CheckError(Exception):
@@ -18,9 +19,9 @@ class CheckError(Exception):
 
 # Settings and limits
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
+    for line in (line for path in paths for line in open(path)):
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
         if not match:
             continue
@@ -193,7 +194,7 @@ class Checker:
 
     def setting(self, name):
         if name not in self.settings:
-            raise CheckError(f"{self.args.settings} does not set {name}")
+            raise CheckError(f"{' '.join(self.args.settings)} does not set {name}")
         return self.settings[name]
 
     def run(self, name, function):
@@ -318,13 +319,15 @@ class Checker:
             messages.append(f"note: {loose} cells of the unlegalized placement lie in halos; legalization finds no row there")
         return messages
 
-    # Pin edges and layers
+    # Pin edges and layers: tile-buffer pins on one edge, the rest on another, the clock in the middle of its edge
     def check_pins(self):
         messages = []
         x0, y0, x1, y1 = self.design["die"]
-        vertical_layer = self.setting("pin_layer_vertical_edge")
-        horizontal_layer = self.setting("pin_layer_horizontal_edge")
-        counts = {"east": 0, "south": 0}
+        tbuf_edge = self.setting("pin_edge_tbuf")
+        top_edge = self.setting("pin_edge_top")
+        layers = {edge: self.setting("pin_layer_vertical_edge") for edge in ("east", "west")}
+        layers.update({edge: self.setting("pin_layer_horizontal_edge") for edge in ("north", "south")})
+        counts = {tbuf_edge: 0, top_edge: 0}
         faults = []
         clock = None
         for name, pin in self.design["pins"].items():
@@ -336,29 +339,48 @@ class Checker:
             px0, py0, px1, py1 = pin["box"]
             edge = "east" if abs(px1 - x1) < 1e-3 else "south" if abs(py0 - y0) < 1e-3 else \
                 "west" if abs(px0 - x0) < 1e-3 else "north" if abs(py1 - y1) < 1e-3 else "inside"
-            wanted = "east" if name.startswith("tbuf_") else "south"
+            wanted = tbuf_edge if name.startswith("tbuf_") else top_edge
             if edge != wanted:
                 faults.append(f"{name} is on the {edge} edge, not the {wanted}")
                 continue
-            layer = vertical_layer if edge == "east" else horizontal_layer
-            if pin["layer"] != layer:
-                faults.append(f"{name} is on {pin['layer']}, not {layer}")
+            if pin["layer"] != layers[edge]:
+                faults.append(f"{name} is on {pin['layer']}, not {layers[edge]}")
             counts[edge] += 1
             if name == self.args.clock:
-                clock = (px0 + px1) / 2
+                clock = (px0 + px1) / 2 if edge in ("north", "south") else (py0 + py1) / 2
         if clock is None:
-            faults.append(f"no clock pin {self.args.clock} on the south edge")
+            faults.append(f"no clock pin {self.args.clock} on the {top_edge} edge")
         else:
-            middle = (x0 + x1) / 2
+            middle = (x0 + x1) / 2 if top_edge in ("north", "south") else (y0 + y1) / 2
+            axis = "x" if top_edge in ("north", "south") else "y"
             if abs(clock - middle) > self.args.clock_window:
-                faults.append(f"clock pin at x {clock:.3f} is {abs(clock - middle):.3f} um from the middle {middle:.3f}")
+                faults.append(f"clock pin at {axis} {clock:.3f} is {abs(clock - middle):.3f} um from the middle {middle:.3f}")
             else:
-                messages.append(f"clock pin {self.args.clock} at x {clock:.3f}, {abs(clock - middle):.3f} um from the middle")
+                messages.append(f"clock pin {self.args.clock} at {axis} {clock:.3f}, {abs(clock - middle):.3f} um from the middle")
         messages += [f"FAIL {fault}" for fault in faults[:10]]
         if len(faults) > 10:
             messages.append(f"FAIL and {len(faults) - 10} more pin faults")
-        messages.append(f"{counts['east']} tbuf_ pins east on {vertical_layer}, "
-                        f"{counts['south']} pins south on {horizontal_layer}")
+        messages.append(f"{counts[tbuf_edge]} tbuf_ pins {tbuf_edge} on {layers[tbuf_edge]}, "
+                        f"{counts[top_edge]} pins {top_edge} on {layers[top_edge]}")
+        return messages
+
+    # No instance rotated: the kit's rules check rejects every cell whose gates turn by 90 degrees
+    def check_orientations(self):
+        messages = []
+        rotated = []
+        counts = {}
+        for name, component in sorted(self.design["components"].items()):
+            if component["orient"] is None:
+                continue
+            orient = ODB_ORIENT.get(component["orient"], component["orient"])
+            counts[orient] = counts.get(orient, 0) + 1
+            if orient not in UNROTATED:
+                rotated.append(f"{name} ({component['master']}) has orientation {orient}")
+        messages += [f"FAIL {fault}" for fault in rotated[:10]]
+        if len(rotated) > 10:
+            messages.append(f"FAIL and {len(rotated) - 10} more rotated instances")
+        messages.append(", ".join(f"{count} {orient}" for orient, count in sorted(counts.items())) +
+                        f"; allowed are {' '.join(UNROTATED)}")
         return messages
 
     # Macro orientation, grid and status
@@ -462,6 +484,7 @@ class Checker:
                 messages.append(f"FAIL {start} drives no net")
                 continue
             chain = []
+            blocks = set()
             while True:
                 found = [f for f in successors(net, set()) if f[0] != "port" or f[1].startswith("scan_out")]
                 if len(found) != 1:
@@ -482,6 +505,7 @@ class Checker:
                     break
                 chain.append(name)
                 if kind == "block":
+                    blocks.add(name)
                     instance, pin = name.split("/", 1)
                     segments.setdefault(c, []).append(instance)
                     exit_pin = pin.replace("scan_in", "scan_out")
@@ -500,7 +524,7 @@ class Checker:
                 net = pin_net[(name, output[0])]
             if chain is None:
                 continue
-            chain = [name for name in chain if "/" not in name]
+            chain = [name for name in chain if name not in blocks]
             for name in chain:
                 on_chain.setdefault(name, []).append(c)
             if self.args.chains_per_block:
@@ -679,7 +703,7 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed slice and its settings to the floorplan and scan targets.")
     parser.add_argument("def_file")
-    parser.add_argument("--settings", default="flow/slice/settings.tcl")
+    parser.add_argument("--settings", nargs="+", default=["flow/slice/settings.tcl", "flow/slice/pwp_slice.tcl"])
     parser.add_argument("--limits", default="signoff/pwp_slice.limits.toml")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--stage-script", nargs="*", default=["flow/slice/global_place.tcl", "flow/slice/floorplan.tcl"])
@@ -703,10 +727,10 @@ def main():
     parser.add_argument("--slices", type=int, default=8)
     parser.add_argument("--channel", type=float, default=12.0)
     parser.add_argument("--chains-per-block", type=int, default=0)
-    parser.add_argument("--orientation", nargs="*", default=["u_slice[0-3]=MXR90", "u_slice[4-7]=R0"])
+    parser.add_argument("--orientation", nargs="*", default=["u_slice[0-7]=R0"])
     args = parser.parse_args()
     if args.level == "top":
-        top_defaults = {"settings": "flow/top/settings.tcl", "limits": "signoff/pwp_top.limits.toml",
+        top_defaults = {"settings": ["flow/top/settings.tcl"], "limits": "signoff/pwp_top.limits.toml",
                         "chains": 36, "clock_layers": "M6-M7", "clock_setting": "clock_layers", "chains_per_block": 4}
         for key, value in top_defaults.items():
             if getattr(args, key) == parser.get_default(key):
@@ -724,12 +748,14 @@ def main():
         checker.run("keep-outs", checker.check_keep_outs)
         checker.run("pin sides", checker.check_pins)
         checker.run("macro orientation", checker.check_macros)
+        checker.run("cell orientation", checker.check_orientations)
     else:
         print("utilization: the target is the slice's; the top is held to its outline")
         checker.run("outline", checker.check_outline)
         checker.run("keep-outs", checker.check_top_keep_outs)
         checker.run("pin sides", checker.check_top_pins)
         checker.run("macro orientation", checker.check_top_orientation)
+        checker.run("cell orientation", checker.check_orientations)
     checker.run("scan chains", checker.check_chains)
     checker.run("routing layers", checker.check_layers)
     if checker.failures:

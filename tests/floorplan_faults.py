@@ -9,7 +9,7 @@ import sys
 
 
 def run_check(script, def_file, settings, lefs, level="slice"):
-    command = [sys.executable, script, def_file, "--level", level, "--settings", settings, "--lef", *lefs]
+    command = [sys.executable, script, def_file, "--level", level, "--settings", *settings, "--lef", *lefs]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -45,19 +45,27 @@ def main():
     parser.add_argument("--check", default="flow/check_floorplan.py")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--placed-def", required=True)
-    parser.add_argument("--settings", default="flow/slice/settings.tcl")
+    parser.add_argument("--settings", nargs=2, default=["flow/slice/settings.tcl", "flow/slice/pwp_slice.tcl"],
+                        help="the slices' settings and the northern layout's own")
+    parser.add_argument("--east-def")
+    parser.add_argument("--east-placed-def")
+    parser.add_argument("--east-settings", default="flow/slice/pwp_slice_east.tcl")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--top-def")
     parser.add_argument("--top-settings", default="flow/top/settings.tcl")
     parser.add_argument("--top-lef", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    levels = ["slice", "top"] if args.top_def else ["slice"]
+    levels = ["slice"] + (["east"] if args.east_def else []) + (["top"] if args.top_def else [])
     os.makedirs(args.out, exist_ok=True)
+    east_settings = [args.settings[0], args.east_settings]
 
     # Clean inputs pass, so each failure below is the fault's, except the top's own scan that is not inserted yet
-    for def_file in (args.def_file, args.placed_def):
-        code, output = run_check(args.check, def_file, args.settings, args.lef)
+    clean = [(args.def_file, args.settings), (args.placed_def, args.settings)]
+    if args.east_def:
+        clean += [(args.east_def, east_settings), (args.east_placed_def, east_settings)]
+    for def_file, settings in clean:
+        code, output = run_check(args.check, def_file, settings, args.lef)
         if code != 0:
             print(output)
             print(f"faults: FAIL the check fails on the clean {def_file}")
@@ -65,23 +73,33 @@ def main():
         print(f"faults: clean {def_file} passes")
 
     if args.top_def:
-        code, output = run_check(args.check, args.top_def, args.top_settings, args.lef + args.top_lef, "top")
+        code, output = run_check(args.check, args.top_def, [args.top_settings], args.lef + args.top_lef, "top")
         clean = [line for line in output.splitlines() if re.match(r"\w[\w -]*: (pass|FAIL)$", line)]
         print(f"faults: clean {args.top_def}: {', '.join(clean)}")
 
     misses = []
     cases = [line.rstrip("\n").split("\t") for line in open(args.cases) if line.strip() and not line.startswith("#")]
-    cases = [case for case in cases if ("top" if case[2].startswith("top") else "slice") in levels]
+    cases = [case for case in cases if case[2].split("_")[0] in levels or
+             case[2] in ("settings", "layout", "def", "place")]
     for name, check, target, action, pattern, replacement, message in cases:
-        level = "top" if target.startswith("top") else "slice"
-        source = {"settings": args.settings, "def": args.def_file, "place": args.placed_def,
-                  "top": args.top_def, "top_settings": args.top_settings}[target]
+        level = target.split("_")[0] if target.startswith(("top", "east")) else "slice"
         if level == "top":
-            code, output = run_check(args.check, args.top_def, args.top_settings, args.lef + args.top_lef, "top")
+            code, output = run_check(args.check, args.top_def, [args.top_settings], args.lef + args.top_lef, "top")
             if f"{check}: pass" not in output:
                 misses.append(name)
                 print(f"fault {name}: MISS {check} fails on the clean top already")
                 continue
+
+        # The clean inputs of the case's level, and the one file that the case damages
+        inputs = {"slice": {"def": args.def_file, "place": args.placed_def, "settings": list(args.settings)},
+                  "east": {"def": args.east_def, "place": args.east_placed_def, "settings": east_settings},
+                  "top": {"def": args.top_def, "settings": [args.top_settings]}}[level]
+        kind = target.split("_", 1)[1] if level != "slice" else target
+        kind = "def" if kind == "top" else kind
+        if kind in ("def", "place"):
+            source = inputs[kind]
+        else:
+            source = inputs["settings"][0 if kind == "settings" else 1]
         text = open(source).read()
         if action == "halo":
             damaged = move_into_halo(text)
@@ -97,12 +115,10 @@ def main():
         path = os.path.join(args.out, f"{name}{os.path.splitext(source)[1]}")
         with open(path, "w") as handle:
             handle.write(damaged)
-        clean_def = args.top_def if level == "top" else args.def_file
-        clean_settings = args.top_settings if level == "top" else args.settings
-        def_file = clean_def if target.endswith("settings") else path
-        settings = path if target.endswith("settings") else clean_settings
+        def_file = path if kind in ("def", "place") else inputs["def"]
+        settings = [path if file == source else file for file in inputs["settings"]]
         lefs = args.lef + args.top_lef if level == "top" else args.lef
-        code, output = run_check(args.check, def_file, settings, lefs, level)
+        code, output = run_check(args.check, def_file, settings, lefs, "top" if level == "top" else "slice")
         with open(os.path.join(args.out, f"{name}.log"), "w") as handle:
             handle.write(output)
         caught = code == 1 and f"{check}: FAIL" in output and re.search(message, output)
