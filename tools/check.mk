@@ -8,6 +8,9 @@ EQUIVALENCE_DIR ?= $(BUILD)/equivalence
 pwp_slice_EQ_CLOCKS ?= 'clk'
 pwp_slice_EQ_CONSTANTS ?= scan_en: 0
 pwp_slice_EQ_REMOVED ?= scan_out
+pwp_slice_east_EQ_CLOCKS ?= $(pwp_slice_EQ_CLOCKS)
+pwp_slice_east_EQ_CONSTANTS ?= $(pwp_slice_EQ_CONSTANTS)
+pwp_slice_east_EQ_REMOVED ?= $(pwp_slice_EQ_REMOVED)
 
 comma := ,
 empty :=
@@ -51,12 +54,16 @@ $(EQUIVALENCE_DIR)/$(1)_$(2)_fault/pass: $($(1)_DIR)/$(2).odb $($(1)_RTL) tools/
 	@touch $$@
 endef
 
-$(eval $(call equivalence_rules,pwp_slice,global_place))
-$(eval $(call equivalence_rules,pwp_slice,place))
+# Both slice layouts, placed and routed
+$(foreach level,pwp_slice pwp_slice_east,$(foreach stage,global_place place final, \
+  $(eval $(call equivalence_rules,$(level),$(stage)))))
 
-.PHONY: check-equivalence check-equivalence-fault
-check-equivalence: $(EQUIVALENCE_DIR)/pwp_slice_global_place/pass $(EQUIVALENCE_DIR)/pwp_slice_place/pass
-check-equivalence-fault: $(EQUIVALENCE_DIR)/pwp_slice_global_place_fault/pass
+# The placed netlists in CI, and the final netlists of both layouts where they are routed
+.PHONY: check-equivalence check-equivalence-placed check-equivalence-fault
+check-equivalence-placed: $(foreach level,pwp_slice pwp_slice_east,$(EQUIVALENCE_DIR)/$(level)_global_place/pass \
+  $(EQUIVALENCE_DIR)/$(level)_place/pass)
+check-equivalence: check-equivalence-placed $(EQUIVALENCE_DIR)/pwp_slice_final/pass $(EQUIVALENCE_DIR)/pwp_slice_east_final/pass
+check-equivalence-fault: $(EQUIVALENCE_DIR)/pwp_slice_global_place_fault/pass $(EQUIVALENCE_DIR)/pwp_slice_east_global_place_fault/pass
 
 # Floorplan and scan targets on both slice layouts, placed
 FLOORPLAN_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
