@@ -5,7 +5,7 @@ import re
 import sys
 
 
-def main(slice_netlist, top, instance, out_file):
+def main(slice_netlist, top, instance, out_file, wrapper_file=None):
     text = open(slice_netlist).read()
     header = re.search(r"^module\s+(\w+)\s*\((.*?)\);", text, re.S | re.M)
     if header is None:
@@ -18,14 +18,19 @@ def main(slice_netlist, top, instance, out_file):
     if sorted(declared) != sorted(ports):
         sys.exit(f"east netlist: the port list of {module} and its declarations differ")
 
-    # Copy the slice as it is, then wrap it port for port
-    lines = [text.rstrip(), "", f"module {top}({', '.join(ports)});"]
+    # Wrap the slice port for port, then write the slice as it is with the wrapper behind it
+    wrapper = [f"module {top}({', '.join(ports)});"]
     for direction, width, name in declarations:
-        lines.append(f"  {direction} {width.strip() + ' ' if width else ''}{name};")
+        wrapper.append(f"  {direction} {width.strip() + ' ' if width else ''}{name};")
     connections = ",\n".join(f"    .{name}({name})" for name in ports)
-    lines += [f"  {module} {instance} (", connections, "  );", "endmodule", ""]
+    wrapper += [f"  {module} {instance} (", connections, "  );", "endmodule", ""]
     with open(out_file, "w") as handle:
-        handle.write("\n".join(lines))
+        handle.write("\n".join([text.rstrip(), ""] + wrapper))
+
+    # The wrapper alone, for its own equivalence proof with the slice as a black box
+    if wrapper_file:
+        with open(wrapper_file, "w") as handle:
+            handle.write("\n".join(wrapper))
     print(f"east netlist: {module} as {instance} in {top}, {len(ports)} ports")
 
 
