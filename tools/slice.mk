@@ -17,11 +17,11 @@ pwp_slice_east_PLACEMENT := flow/slice/macros_east.tcl flow/slice/pins_east.py f
 $(eval $(call synthesis_rules,pwp_slice))
 
 # The eastern slice's netlist is the slice's own inside a wrapper of the same ports, so that both layouts carry
-# the same logic; equivalence reads the slice's synthesis stages for both
+# the same logic; the wrapper is also written alone for its equivalence proof
 $(pwp_slice_east_DIR)/synth/pwp_slice_east.v: $(pwp_slice_DIR)/synth/pwp_slice.v flow/slice/east_netlist.py
 	@mkdir -p $(@D)
-	@$(PYTHON) flow/slice/east_netlist.py $< pwp_slice_east u_slice $@
-	@rm -rf $(@D)/stages && cp -r $(pwp_slice_DIR)/synth/stages $(@D)/stages
+	@$(PYTHON) flow/slice/east_netlist.py $< pwp_slice_east u_slice $@ $(@D)/pwp_slice_east_wrapper.v
+$(pwp_slice_east_DIR)/synth/pwp_slice_east_wrapper.v: $(pwp_slice_east_DIR)/synth/pwp_slice_east.v ;
 
 # Layout stages of slice level $(1), all from the same scripts, with the level's own settings file
 define slice_layout
