@@ -532,6 +532,16 @@ finding I5), because a slice laid out in the transposed frame takes the same pla
 Floorplan
 =========
 
+The slice is hardened as two layouts of one netlist. The ASAP7 DRC deck rejects every rotated cell, because fins and
+gates must keep one direction, so a slice turned by 90 degrees cannot face the notch's south edge. The northern arm
+uses ``pwp_slice``, a wide and short layout with its tile-buffer pins on its east edge. The eastern arm uses
+``pwp_slice_east``, the same netlist inside a wrapper of the same ports, laid out in the transposed outline with
+horizontal rows and its tile-buffer pins on its north edge. Both layouts come from one synthesis of ``pwp_slice``,
+share every stage script and differ only in their settings files, ``flow/slice/pwp_slice.tcl`` and
+``flow/slice/pwp_slice_east.tcl``, which name the outline and the macro and pin placement. Cells and macros are placed
+in R0, MX, MY or R180 only, and the floorplan check fails on any other orientation. This departs from eight identical
+slice layouts, which the plan first asked for.
+
 Slice size
 ----------
 
@@ -560,7 +570,12 @@ outline was derived again from the first synthesis of the full RTL, for 53% of t
 The width stays at 153.36 um, because it sets the tracks for the color buses. At 53% the routed area needs
 4 788 / 0.53 = 9 034 um\ :sup:`2`, which is 58.9 um of height at that width. The outline rounds this up to the next
 multiple of 2.16 um, 60.48 um or 224 rows, and 153.36 x 60.48 = 9 275 um\ :sup:`2` holds the routed area at 51.6%.
-The routed slice reached 51.2%. The outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze. The routed northern slice reached 51.1% (run east-01).
+
+The eastern slice takes the transposed outline, 60.48 x 153.36 um, which is 1120 sites by 568 rows of 0.27 um. Its
+area is the same 9 275.22 um\ :sup:`2`, so it fits where the turned slice stood and the top's outline does not change.
+Its rows are shorter and more numerous, so it takes a little more tap area, 54.7 against 50.8 um\ :sup:`2`. The routed
+eastern slice reached 50.6% of its core with cells, taps, buffers and macros (run east-01), under the 53% target.
 
 The synthesized slice has about 13 100 cells and the top's own logic about 22 900, against 22 000 and 15 000 in the
 plan. The top holds more, mostly in its lane-port stage and its color-select register. With
@@ -570,11 +585,11 @@ figure.
 Macros
 ------
 
-Each macro has its pins on one long edge, so the macros stand in facing pairs with a channel of 14.04 um between
-their pin edges for the wiring and the hold buffers. A pair is therefore 8.37 + 14.04 + 8.37 = 30.78 um wide, each
-macro taking 155 sites.
+Each macro has its pins on one long edge, which faces west in R0 and east in MY. In the northern slice the macros
+stand in facing pairs with a channel of 14.04 um between their pin edges for the wiring and the hold buffers. A pair
+is therefore 8.37 + 14.04 + 8.37 = 30.78 um wide, each macro taking 155 sites.
 
-.. list-table:: Macro placement in the slice frame
+.. list-table:: Macro placement of the northern slice
    :header-rows: 1
    :widths: 22 22 56
 
@@ -597,14 +612,38 @@ macro taking 155 sites.
 The staging pairs sit in the southeast corner, between the tile-buffer pins on the east edge and the packer pins on
 the south edge.
 
+The eastern slice is 60.48 um wide, too narrow for two staging pairs side by side (2 x 30.78 + 1.08 = 62.64 um).
+Its pins to the top are on M4 at the west edge, and M4 cannot cross a macro, so no macro may stand between the
+staging logic and that edge. The four staging macros therefore stand in one column flush with the east edge, each in
+R0 with its pins facing west, pixel 0 at the north edge. The response enters from the north edge and runs down the
+strip west of the column, and each pixel's read data leave along the rows straight to the west edge.
+
+.. list-table:: Macro placement of the eastern slice
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Macros
+     - Lower left (um)
+     - Rule
+   * - Staging, pixels 0 to 3
+     - 52.11, 125.28 - 28.08 p
+     - Flush with the east edge. 60.48 - 8.37 = 52.11. Pixel 0 starts at the highest multiple of 2.16 that
+       leaves the macro inside the core, and each next pixel 28.08 um (13 x 2.16) lower, 0.08 um apart.
+   * - Scoreboard banks 0 and 1
+     - 29.70, 0 (MY) and 52.11, 0 (R0)
+     - A facing pair flush with the south and east edges, 60.48 - 30.78 = 29.70, under the staging column and
+       beside the quad queue, which fills the south of the slice behind the quad inputs.
+
+The scoreboard's completion and request pins are at the north edge, about 120 um from the pair, and those wires run
+between two registers, since every slice port is registered.
+
 Slice pins
 ----------
 
-The slice's tile-buffer pins are on its east edge on M4, and its pins to the top are on its south edge on M5. The
-pins are spread along the edges from the data flow by the rules below, so that the top can reach every pin with a
-via at its edge in either arm.
+Pins on an east or west edge are on M4, and pins on a north or south edge on M5. The pins are spread along the edges
+from the data flow by the rules below.
 
-.. list-table::
+.. list-table:: Pins of the northern slice
    :header-rows: 1
    :widths: 22 78
 
@@ -624,6 +663,26 @@ via at its edge in either arm.
      - West of the clock, with both lanes of one bit side by side.
    * - Packer handshakes and ``pack_rsp_quad``
      - East of the clock, up to the staging block.
+
+.. list-table:: Pins of the eastern slice
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Pins
+     - Rule
+   * - North edge, 296 pins
+     - At least two M5 tracks apart, off the power straps and their neighbouring tracks, and west of the staging
+       column, since a pin over it would run down its whole height on M5. From the west the order is request,
+       completion and response, so the 256 response bits are nearest the column.
+   * - West edge, 388 pins
+     - At least three M4 tracks apart.
+   * - ``clk``
+     - The M4 track nearest the middle of the west edge (76.668 um), with four free tracks on each side.
+   * - ``pack_rsp_data``
+     - Each pixel's 64 bits are spread over the height of its own staging macro, 0.3 um inside its edges, so the
+       read data run straight along the rows.
+   * - Test, configuration, quad inputs, packer handshakes and ``pack_rsp_quad``
+     - South of the staging column, in that order from the south corner, with both lanes of one bit side by side.
 
 Outline
 -------
@@ -746,27 +805,55 @@ channels and the corner.
 Power grid and IR drop
 ======================
 
-Each slice has M1 and M2 rails and M5 straps 0.408 um wide, alternately VDD and VSS every 1.92 um, with its supply
-pins on M5. A macro is 8.37 um wide and each supply repeats every 3.84 um, so at least two straps of each supply
-cross every macro. The plan's M4 straps are not built, which is a deviation from the plan, because the grid generator
-leaves the rails under and beside an M4 strap without their vias to M5. The top has an M8 and M9 mesh with via
-stacks down to the slices' M5 straps and to its own M1 to M5 grid in the corner, the channels and the strips. Over
-the northern arm the stacks hang from M8 lines, and over the eastern arm from M9 lines.
+Each slice layout has M1 and M2 rails along its rows and vertical M5 straps 0.408 um wide, alternately VSS and VDD
+every 1.92 um from x = 0.96 um, with its supply pins on M5. A macro is 8.37 um wide and each supply repeats every
+3.84 um, so at least two straps of each supply cross every macro in both layouts, which the grid stage checks. The
+macros' own M4 supply bars join the straps above them. The northern slice has 40 straps of each supply, and the
+eastern slice, 60.48 um wide, has 15 of VDD and 16 of VSS. The top has an M8 and M9 mesh with via stacks down to the
+slices' M5 straps and to its own M1 to M5 grid in the corner, the channels and the strips.
 
-The slice fixes its stack positions in its own frame, in five rows at y = 6.48 + 12.96 k um (k = 0 to 4). On each row
-the top runs a pair of lines 1.6 um wide and 1.0 um apart, VDD below the row and VSS above it, and every M5 strap gets
-one stack at the centre of its own supply's line, 1.3 um from the row. That makes 80 stacks a row and 400 a slice. The
-slice records each point on a free M6 and M7 track of its own frame, counted from the same track origin as the top's
-(0.016 um, pitch 0.064 um). Slice origins are multiples of the 0.256 um period of the reserved tracks, so every stack
-lands exactly on the slice's recorded point, and that point is a free track in every slice of both arms. The mesh
-continues through the corner at the 12.96 um pitch, with one more pair in each channel and one pair along the
-eastern strip that joins the two arms' meshes.
+Each layout fixes its stack positions in its own frame, in rows at y = 6.48 + 12.96 k um: five rows in the northern
+slice (k = 0 to 4) and twelve in the eastern slice (k = 0 to 11). On each row the top runs a pair of lines 1.6 um wide
+and 1.0 um apart, VDD below the row and VSS above it, and every M5 strap gets one stack at the centre of its own
+supply's line, 1.3 um from the row. That makes 400 stacks a northern slice and 372 an eastern slice. The power-grid
+stage writes the straps, rows and points to ``via_stacks.tcl`` for the top and to ``power_sources.toml`` for the
+slice's own IR-drop analysis. Each point lies on a free M6 and M7 track of the slice's own frame, counted from the
+same track origin as the top's (0.016 um, pitch 0.064 um), away from every fourth track. Slice origins in both arms
+are multiples of the 0.256 um period of the reserved tracks, and every slice is placed in R0, so every stack lands
+exactly on the recorded point, and that point is a free track in every slice of its arm. An eastern slice placed MY
+would move its stacks to another phase of the reserved tracks, because 60.48 um is 945 M6 tracks.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. The slice gets 1.0%
 (6.3 mV at 0.63 V) and the top 2.0% (12.6 mV), at the SS corner, taking 1.5 mW for each macro, which is 2.4 mA. The
 slice's own analysis feeds its straps only at the stack positions, so the strap between two stacks counts in the
 slice's share and the top's analysis ends at the stacks.
 
+.. list-table:: Static IR drop of the slice layouts at SS
+   :header-rows: 1
+   :widths: 22 13 13 13 39
+
+   * - Layout and run
+     - VDD
+     - VSS
+     - Cells, worst
+     - Worst point
+   * - Eastern, signoff-east-01
+     - 0.68%
+     - 0.87%
+     - 0.31%
+     - VSS at scoreboard bank 0's supply pin
+   * - Northern, east-01-ir
+     - 0.81%
+     - 0.87%
+     - 0.29%
+     - VSS at staging pixel 0's supply pin
+
+The plan also asked for M4 straps. They are not built, because the grid generator leaves the rails under and beside
+an M4 strap without their vias to M5, and the rails with the M5 straps meet the slice's share without them, with
+0.13 points (13% of the share) to spare on the worse rail of each layout. In both
+layouts the standard cells see at most 0.31% of drop. The worst points, 0.87%, are the macros' own supply pins,
+whose current flows through their M4 bars into the M5 straps over them. M4 straps in the rows could not reach those
+bars, which lie under the macro's obstruction, so they would not lower the worst drop.
 
 Clock tree
 ==========
