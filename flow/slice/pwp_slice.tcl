@@ -6,7 +6,7 @@ set core_rows 224
 
 # Macros
 set macro_placement macros_north.tcl
-set macro_corridor 6.48
+set macro_corridor 8.64
 set macro_pair_gap 1.08
 
 # Pins
