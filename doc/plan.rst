@@ -703,12 +703,14 @@ outline was derived again from the first synthesis of the full RTL, for 53% of t
 The width stays at 153.36 um, because it sets the tracks for the color buses. At 53% the frozen RTL's routed area
 needed 4 788 / 0.53 = 9 034 um\ :sup:`2`, which is 58.9 um of height at that width. The outline rounds this up to the
 next multiple of 2.16 um, 60.48 um or 224 rows, and 153.36 x 60.48 = 9 275 um\ :sup:`2` held the routed area at
-51.6%. The routed slice reached 51.1% on the frozen RTL (run east-01). The outline is fixed at RTL freeze.
+51.6%. The routed slice reached 51.1% on the frozen RTL (run east-01) and 51.9% with the completion buffer (run
+east-02). The outline is fixed at RTL freeze.
 
 The eastern slice takes the transposed outline, 60.48 x 153.36 um, which is 1120 sites by 568 rows of 0.27 um. Its
 area is the same 9 275.22 um\ :sup:`2`, so it fits where the turned slice stood and the top's outline does not change.
 Its rows are shorter and more numerous, so it takes a little more tap area, 54.7 against 50.8 um\ :sup:`2`. On the
-frozen RTL the routed eastern slice reached 50.6% of its core with cells, taps, buffers and macros (run east-01).
+frozen RTL the routed eastern slice reached 50.6% of its core with cells, taps, buffers and macros (run east-01), and
+51.9% with the completion buffer (run east-02), under the 53% target.
 
 The completion buffer and its arbitration (the change after freeze) add 628 cells and 115 um\ :sup:`2` of cells, so
 the estimate reaches 53.0% of the frozen outline, the limit itself. Before the change the routed slice came out 0.4
@@ -743,13 +745,16 @@ is therefore 8.37 + 14.04 + 8.37 = 30.78 um wide, each macro taking 155 sites.
      - Flush with the south and east edges. The two pairs stand 1.08 um apart, because the site grid would
        leave their obstructions 10 nm apart.
    * - Scoreboard banks 0 and 1
-     - 53.46, 32.40
+     - 51.30, 32.40
      - Flush with the north edge, between the queue in the west and the completion and request pins in the east.
-       A corridor of 6.48 um west of the staging block lets rows join the rails of the eastern part to the rest
-       of the grid, so the pair starts at 90.72 - 6.48 - 30.78 = 53.46 rather than centred.
+       A corridor of 8.64 um west of the staging block lets rows join the rails of the eastern part to the rest
+       of the grid and carries the wires between the two parts, so the pair starts at 90.72 - 8.64 - 30.78 = 51.30
+       rather than centred.
 
 The staging pairs sit in the southeast corner, between the tile-buffer pins on the east edge and the packer pins on
-the south edge.
+the south edge. Every wire between the eastern part of the slice and the rest turns in the corner where the corridor
+meets the 4.4 um strip between the staging block and the scoreboard pair. With the completion buffer a corridor of
+6.48 um left 34 router violations in that corner (run east-02), and 8.64 um routes clean.
 
 The eastern slice is 60.48 um wide, too narrow for two staging pairs side by side (2 x 30.78 + 1.08 = 62.64 um).
 Its pins to the top are on M4 at the west edge, and M4 cannot cross a macro, so no macro may stand between the
@@ -976,21 +981,21 @@ slice's share and the top's analysis ends at the stacks.
      - VSS
      - Cells, worst
      - Worst point
-   * - Eastern, signoff-east-01
+   * - Eastern, signoff-east-02
      - 0.68%
      - 0.87%
-     - 0.31%
+     - 0.36%
      - VSS at scoreboard bank 0's supply pin
-   * - Northern, east-01-ir
-     - 0.81%
+   * - Northern, signoff-north-02
+     - 0.85%
      - 0.87%
-     - 0.29%
+     - 0.34%
      - VSS at staging pixel 0's supply pin
 
 The plan also asked for M4 straps. They are not built, because the grid generator leaves the rails under and beside
 an M4 strap without their vias to M5, and the rails with the M5 straps meet the slice's share without them, with
 0.13 points (13% of the share) to spare on the worse rail of each layout. In both
-layouts the standard cells see at most 0.31% of drop. The worst points, 0.87%, are the macros' own supply pins,
+layouts the standard cells see at most 0.36% of drop. The worst points, 0.87%, are the macros' own supply pins,
 whose current flows through their M4 bars into the M5 straps over them. M4 straps in the rows could not reach those
 bars, which lie under the macro's obstruction, so they would not lower the worst drop.
 
