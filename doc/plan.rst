@@ -658,7 +658,7 @@ The quad latency stays at 6 cycles, because the candidate's read is chosen in th
 Both sign-off configurations hold the die area, which sign-off measures on the bounding box, to these figures as a
 goal, so that a grown outline fails. The top's
 outline follows from the slice's outline and does not depend on how the eastern arm's slices are laid out (review
-finding I5), because a slice laid out in the transposed frame takes the same place.
+finding I5), because the eastern layout's transposed outline takes the same place as the first plan's turned slice.
 
 Floorplan
 =========
@@ -856,14 +856,14 @@ eastern arm running east.
      - Northern arm, stacked along the notch's west edge, slice 4 nearest the corner. The east edge faces the notch
        and the south edge faces the corner.
    * - 0 to 3
-     - MXR90
-     - Eastern arm, in a row along the notch's south edge, slice 0 nearest the corner. The transpose turns the east
-       edge north, toward the notch, and the south edge west, toward the corner.
+     - R0
+     - Eastern arm, in a row along the notch's south edge, slice 0 nearest the corner. These are the eastern
+       layout ``pwp_slice_east``, whose north edge faces the notch and whose west edge faces the corner.
 
-A production FinFET process forbids rotated gates, and the ASAP7 kit's DRC deck flags them too, contrary to the
-plan. The eastern slices stay transposed here as the plan places them, and the top's DRC, LVS and routing misses
-that follow are listed (review finding I5). Eight identical slices whose tile-buffer pins face both notch edges need
-the rotation, so the fix is a decision on the floorplan, not on the layout.
+The first plan turned the eastern slices by 90 degrees. The ASAP7 DRC deck rejects rotated cells, so the eastern
+arm holds the second layout of the same logic, placed in R0 (review findings I5 and D4). No instance in the block is
+rotated, and the eastern slices are never mirrored about their vertical axis, which would move their via stacks to
+another phase of the reserved tracks (review finding D3).
 
 Slice origins along an arm keep the slice's rows and pins on the top's rows and tracks, and keep the reserved M6 and
 M7 tracks at the same place in every slice's frame. They lie on the least common multiple of the site width
