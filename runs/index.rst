@@ -390,6 +390,66 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - --
      - --
      - 32 min at 3 threads
+   * - function-c2
+     - d81b894
+     - top, slice
+     - bench, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - vertical 1996, horizontal 1999 quads per 1000 cycles; mutants 29 of 30 and 19 of 20 (top), 30 of 30 and 20 of 20 (slice)
+   * - east-01
+     - 13098c4
+     - eastern slice
+     - routed GDS
+     - +71.3
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 50.6% routed
+   * - signoff-east-01
+     - 13098c4
+     - eastern slice
+     - full sign-off, FAIL (record only)
+     - +76.1
+     - 0
+     - +12.1
+     - --
+     - 0
+     - IR 0.68% VDD, 0.87% VSS
+   * - east-02
+     - 2c4fa57
+     - both slices
+     - routed GDS on the scoreboard change
+     - --
+     - 0
+     - --
+     - 0
+     - 0
+     - 51.9% routed, both layouts
+   * - signoff-east-02
+     - 2c4fa57
+     - eastern slice
+     - full sign-off, PASS
+     - +91.1
+     - 0
+     - +11.8
+     - --
+     - 0
+     - mutants 28 of 30 and 17 of 20
+   * - signoff-north-02
+     - 2c4fa57
+     - slice
+     - full sign-off, PASS
+     - +72.5
+     - 0
+     - +12.5
+     - --
+     - 0
+     - mutants 30 of 30 and 20 of 20
 
 The records:
 
@@ -408,3 +468,6 @@ The records:
    signoff-slice-06
    eco-03-slew
    signoff-top-05
+   function-c2
+   east-01
+   east-02
