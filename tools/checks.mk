@@ -17,9 +17,14 @@ ROUTED_TOP_DEF ?= $(pwp_top_DIR)/final.def
 SLICE_NETLIST ?= $(pwp_slice_DIR)/final.v
 SLICE_SPEF ?= $(pwp_slice_DIR)/final.spef
 SLICE_CHAINS ?= $(pwp_slice_DIR)/scan_chains.txt
+ROUTED_EAST_SLICE_DEF ?= $(pwp_slice_east_DIR)/final.def
+EAST_SLICE_NETLIST ?= $(pwp_slice_east_DIR)/final.v
+EAST_SLICE_SPEF ?= $(pwp_slice_east_DIR)/final.spef
+EAST_SLICE_SETTINGS ?= flow/slice/settings_east.tcl
 TOP_CHAINS ?= $(pwp_top_DIR)/scan_chains.txt
-CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF)
+CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF) $(EAST_SLICE_LEF)
 SLICE_LEVEL = --level slice $(ROUTED_SLICE_DEF) flow/slice/settings.tcl
+EAST_SLICE_LEVEL = --level slice_east $(ROUTED_EAST_SLICE_DEF) $(EAST_SLICE_SETTINGS)
 TOP_LEVEL = --level top $(ROUTED_TOP_DEF) flow/top/settings.tcl
 
 # Netlists and parasitics for flat timing: each level's final netlist and per-corner parasitics from its sign-off
@@ -28,6 +33,7 @@ FLAT_TOP_STAGE ?= final
 FLAT_DIR ?= $(CHECKS_DIR)/flat
 FLAT_SIGNOFF_TOP ?= $(BUILD)/signoff/pwp_top
 FLAT_SIGNOFF_SLICE ?= $(BUILD)/signoff/pwp_slice
+FLAT_SIGNOFF_EAST_SLICE ?= $(BUILD)/signoff/pwp_slice_east
 FLAT_ESTIMATE ?= $(if $(filter final,$(FLAT_TOP_STAGE)),,1)
 ifeq ($(FLAT_ESTIMATE),1)
 FLAT_TOP_NETLIST ?= $(pwp_top_DIR)/$(FLAT_TOP_STAGE).v
@@ -37,6 +43,9 @@ FLAT_TOP_SPEF_FF ?= $(FLAT_TOP_SPEF)
 FLAT_SLICE_NETLIST ?= $(SLICE_NETLIST)
 FLAT_SLICE_SPEF_SS ?= $(SLICE_SPEF)
 FLAT_SLICE_SPEF_FF ?= $(SLICE_SPEF)
+FLAT_EAST_SLICE_NETLIST ?= $(EAST_SLICE_NETLIST)
+FLAT_EAST_SLICE_SPEF_SS ?= $(EAST_SLICE_SPEF)
+FLAT_EAST_SLICE_SPEF_FF ?= $(EAST_SLICE_SPEF)
 else
 FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF_TOP)/layout/final.v
 FLAT_TOP_SPEF_SS ?= $(FLAT_SIGNOFF_TOP)/parasitics/SS.spef
@@ -44,8 +53,12 @@ FLAT_TOP_SPEF_FF ?= $(FLAT_SIGNOFF_TOP)/parasitics/FF.spef
 FLAT_SLICE_NETLIST ?= $(FLAT_SIGNOFF_SLICE)/layout/final.v
 FLAT_SLICE_SPEF_SS ?= $(FLAT_SIGNOFF_SLICE)/parasitics/SS.spef
 FLAT_SLICE_SPEF_FF ?= $(FLAT_SIGNOFF_SLICE)/parasitics/FF.spef
+FLAT_EAST_SLICE_NETLIST ?= $(FLAT_SIGNOFF_EAST_SLICE)/layout/final.v
+FLAT_EAST_SLICE_SPEF_SS ?= $(FLAT_SIGNOFF_EAST_SLICE)/parasitics/SS.spef
+FLAT_EAST_SLICE_SPEF_FF ?= $(FLAT_SIGNOFF_EAST_SLICE)/parasitics/FF.spef
 endif
-FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
+FLAT_SLICES := u_slice4 u_slice5 u_slice6 u_slice7
+FLAT_EAST_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 
 # Four-state simulation of the RTL, and of the synthesized netlists
 FOUR_STATE_RTL = rtl/pwp_pkg.sv $(filter-out rtl/pwp_pkg.sv,$(wildcard rtl/*.sv))
@@ -55,22 +68,26 @@ FOUR_STATE_OPTIONS = --top pwp_xcheck_tb -nospecify --threads $(THREADS)
   check-scan-shift check-cell-models
 checks: check-rules check-targets check-flat-timing check-four-state check-scan-shift check-narrow-sustained
 
-# Manufacturability rules on both routed levels
+# Manufacturability rules on the three routed levels
 check-rules:
-	@echo "rules: $(ROUTED_SLICE_DEF) and $(ROUTED_TOP_DEF)"
-	@$(CHECK_PYTHON) checks/rules.py $(SLICE_LEVEL) $(TOP_LEVEL) --lef $(CHECK_LEFS) --report $(CHECKS_DIR)/rules.rpt
+	@echo "rules: $(ROUTED_SLICE_DEF), $(ROUTED_EAST_SLICE_DEF) and $(ROUTED_TOP_DEF)"
+	@$(CHECK_PYTHON) checks/rules.py $(SLICE_LEVEL) $(EAST_SLICE_LEVEL) $(TOP_LEVEL) --lef $(CHECK_LEFS) \
+	  --report $(CHECKS_DIR)/rules.rpt
 
 # Utilization, channels and SLVT share from the routed levels
 check-targets:
-	@echo "targets: $(ROUTED_SLICE_DEF) and $(ROUTED_TOP_DEF)"
-	@$(CHECK_PYTHON) checks/targets.py layout $(SLICE_LEVEL) $(TOP_LEVEL) --lef $(CHECK_LEFS) \
+	@echo "targets: $(ROUTED_SLICE_DEF), $(ROUTED_EAST_SLICE_DEF) and $(ROUTED_TOP_DEF)"
+	@$(CHECK_PYTHON) checks/targets.py layout $(SLICE_LEVEL) $(EAST_SLICE_LEVEL) $(TOP_LEVEL) --lef $(CHECK_LEFS) \
 	  --report $(CHECKS_DIR)/targets.rpt
 
-# One timing session a mode and corner: $(1) mode, $(2) corner, $(3) libraries, $(4) output, $(5) other slice parasitics
+# One timing session a mode and corner: $(1) mode, $(2) corner, $(3) libraries, $(4) output, $(5) other northern slice
+# parasitics, $(6) other constraints
 define flat_session
 	@echo "flat timing: $(1) at $(2)"
 	@mkdir -p $(4)
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(4) FLAT_SLICES="$(FLAT_SLICES)" FLAT_MACROS=fakeregfile_64x64 \
+	FLAT_EAST_SLICES="$(FLAT_EAST_SLICES)" FLAT_EAST_SLICE_NETLIST=$(FLAT_EAST_SLICE_NETLIST) \
+	FLAT_EAST_SLICE_SPEF=$(FLAT_EAST_SLICE_SPEF_$(2)) \
 	FLAT_LIBS="$(3)" FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	FLAT_SDC=$(if $(6),$(6),constraints/pwp_top_$(1).sdc) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_SLICE_SPEF=$(if $(5),$(5),$(FLAT_SLICE_SPEF_$(2))) \
 	timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(4)/session.log checks/flat_timing.tcl \
@@ -83,7 +100,8 @@ check-flat-timing:
 	$(if $(filter 1,$(FLAT_ESTIMATE)),$(estimate_top_spef))
 	@rm -rf $(FLAT_DIR)/func_SS $(FLAT_DIR)/func_FF $(FLAT_DIR)/shift_SS $(FLAT_DIR)/shift_FF
 	@echo "flat timing: top $(FLAT_TOP_NETLIST) with $(FLAT_TOP_SPEF_SS) and $(FLAT_TOP_SPEF_FF)"
-	@echo "flat timing: slices $(FLAT_SLICE_NETLIST) with $(FLAT_SLICE_SPEF_SS) and $(FLAT_SLICE_SPEF_FF)"
+	@echo "flat timing: northern slices $(FLAT_SLICE_NETLIST) with $(FLAT_SLICE_SPEF_SS) and $(FLAT_SLICE_SPEF_FF)"
+	@echo "flat timing: eastern slices $(FLAT_EAST_SLICE_NETLIST) with $(FLAT_EAST_SLICE_SPEF_SS) and $(FLAT_EAST_SLICE_SPEF_FF)"
 	$(call flat_session,func,SS,$(SS_LIBS),$(FLAT_DIR)/func_SS)
 	$(call flat_session,func,FF,$(FF_LIBS),$(FLAT_DIR)/func_FF)
 	$(call flat_session,shift,SS,$(SS_LIBS),$(FLAT_DIR)/shift_SS)
@@ -94,7 +112,7 @@ check-flat-timing:
 define estimate_top_spef
 	@mkdir -p $(FLAT_DIR)
 	@echo "flat timing: estimating the top's parasitics from $(pwp_top_DIR)/$(FLAT_TOP_STAGE).odb"
-	@ESTIMATE_LIBS="$(SS_LIBS) $(SLICE_LIB_SLOW)" ESTIMATE_DB=$(pwp_top_DIR)/$(FLAT_TOP_STAGE).odb \
+	@ESTIMATE_LIBS="$(SS_LIBS) $(SLICE_LIB_SLOW) $(EAST_SLICE_LIB_SLOW)" ESTIMATE_DB=$(pwp_top_DIR)/$(FLAT_TOP_STAGE).odb \
 	ESTIMATE_SPEF=$(FLAT_TOP_SPEF) timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) \
 	  -log $(FLAT_DIR)/estimate_$(FLAT_TOP_STAGE).log checks/estimate_spef.tcl > /dev/null 2>&1 \
 	  || (tail -5 $(FLAT_DIR)/estimate_$(FLAT_TOP_STAGE).log; exit 1)

@@ -17,32 +17,49 @@ SLICE_LIB_FAST ?= $(SLICE_VIEWS)/pwp_slice_FF.lib
 SLICE_GDS ?= $(pwp_slice_DIR)/final.gds
 SLICE_DEF ?= $(pwp_slice_DIR)/final.def
 
-# The slice's abstract as the top reads it: its obstruction opened around each pin on the pin's layer, where the
-# slice's routed DEF shows no wire of another net
+# Eastern slice views and stack rows from its own flow
+pwp_slice_east_DIR ?= $(BUILD)/pwp_slice_east
+EAST_SLICE_VIEWS ?= $(pwp_slice_east_DIR)/views
+EAST_SLICE_STACKS ?= $(pwp_slice_east_DIR)/via_stacks.tcl
+EAST_SLICE_LEF ?= $(EAST_SLICE_VIEWS)/pwp_slice_east.lef
+EAST_SLICE_LIB_SLOW ?= $(EAST_SLICE_VIEWS)/pwp_slice_east_SS.lib
+EAST_SLICE_LIB_FAST ?= $(EAST_SLICE_VIEWS)/pwp_slice_east_FF.lib
+EAST_SLICE_GDS ?= $(pwp_slice_east_DIR)/final.gds
+EAST_SLICE_DEF ?= $(pwp_slice_east_DIR)/final.def
+
+# Each slice layout's abstract as the top reads it: its obstruction opened around each pin on the pin's layer, where
+# the layout's routed DEF shows no wire of another net
 TOP_SLICE_LEF := $(pwp_top_DIR)/slice_abstract/pwp_slice.lef
 $(TOP_SLICE_LEF): $(SLICE_LEF) $(SLICE_DEF) $(pwp_top_FLOW)/slice_abstract.py
 	@mkdir -p $(@D)
 	$(PYTHON) $(pwp_top_FLOW)/slice_abstract.py $(SLICE_LEF) $(SLICE_DEF) $@
+TOP_EAST_SLICE_LEF := $(pwp_top_DIR)/slice_abstract/pwp_slice_east.lef
+$(TOP_EAST_SLICE_LEF): $(EAST_SLICE_LEF) $(EAST_SLICE_DEF) $(pwp_top_FLOW)/slice_abstract.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(pwp_top_FLOW)/slice_abstract.py $(EAST_SLICE_LEF) $(EAST_SLICE_DEF) $@
+TOP_SLICE_LEFS := $(TOP_SLICE_LEF) $(TOP_EAST_SLICE_LEF)
+TOP_SLICE_LIBS_SLOW := $(SLICE_LIB_SLOW) $(EAST_SLICE_LIB_SLOW)
+TOP_SLICE_LIBS_FAST := $(SLICE_LIB_FAST) $(EAST_SLICE_LIB_FAST)
 
 # Synthesis with the slices as black boxes timed by their view
-$(pwp_top_DIR)/synth/pwp_top.v: $(pwp_top_RTL) $(pwp_top_SDC) $(SLICE_LIB_SLOW) tools/synth_top.tcl tools/top.mk
+$(pwp_top_DIR)/synth/pwp_top.v: $(pwp_top_RTL) $(pwp_top_SDC) $(TOP_SLICE_LIBS_SLOW) tools/synth_top.tcl tools/top.mk
 	@mkdir -p $(@D)
 	@echo "synthesis: pwp_top"
 	SYNTH_TOP=pwp_top SYNTH_OUT=$(@D) SYNTH_RTL="$(pwp_top_RTL)" SYNTH_SDC=$(pwp_top_SDC) SYNTH_SDC_DIR=/opt/signoff \
-	SYNTH_LIBS="$(SS_LIBS)" SYNTH_BLOCK_LIBS="$(SLICE_LIB_SLOW)" SYNTH_BLACKBOXES=pwp_slice \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_BLOCK_LIBS="$(TOP_SLICE_LIBS_SLOW)" SYNTH_BLACKBOXES="pwp_slice pwp_slice_east" \
 	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) \
 	$(SYNTHESIS) tools/synth_top.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	@grep -h "^Cell count\|^SLVT" $(@D)/summary.rpt || true
 
-# Layout stages; every stage reads the slice's abstract and its SS view, and from the clock tree on its FF view too
+# Layout stages; every stage reads both slices' abstracts and SS views, and from the clock tree on their FF views too
 # The stage rule expands the LEF and Liberty lists when it is called, so the slice's views join them around the calls.
 cell_macro_lefs := $(MACRO_LEFS)
 cell_ss_libs := $(SS_LIBS)
 cell_ff_libs := $(FF_LIBS)
-MACRO_LEFS := $(cell_macro_lefs) $(TOP_SLICE_LEF)
-SS_LIBS := $(cell_ss_libs) $(SLICE_LIB_SLOW)
-FF_LIBS := $(cell_ff_libs) $(SLICE_LIB_FAST)
+MACRO_LEFS := $(cell_macro_lefs) $(TOP_SLICE_LEFS)
+SS_LIBS := $(cell_ss_libs) $(TOP_SLICE_LIBS_SLOW)
+FF_LIBS := $(cell_ff_libs) $(TOP_SLICE_LIBS_FAST)
 $(eval $(call layout_stage,pwp_top,floorplan,$(pwp_top_DIR)/synth/pwp_top.v))
 $(eval $(call layout_stage,pwp_top,pdn,$(pwp_top_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pwp_top,place,$(pwp_top_DIR)/pdn.odb))
@@ -55,14 +72,17 @@ MACRO_LEFS := $(cell_macro_lefs)
 SS_LIBS := $(cell_ss_libs)
 FF_LIBS := $(cell_ff_libs)
 $(pwp_top_DIR)/floorplan.odb: $(pwp_top_FLOW)/floorplan.py
-$(pwp_top_DIR)/pdn.odb: $(pwp_top_FLOW)/pdn.py $(SLICE_STACKS)
+$(pwp_top_DIR)/pdn.odb: $(pwp_top_FLOW)/pdn.py $(SLICE_STACKS) $(EAST_SLICE_STACKS)
 $(pwp_top_DIR)/pdn.odb: export SLICE_STACKS := $(SLICE_STACKS)
-$(pwp_top_DIR)/floorplan.odb $(pwp_top_DIR)/pdn.odb $(pwp_top_DIR)/place.odb: $(TOP_SLICE_LEF) $(SLICE_LIB_SLOW)
+$(pwp_top_DIR)/pdn.odb: export EAST_SLICE_STACKS := $(EAST_SLICE_STACKS)
+$(pwp_top_DIR)/floorplan.odb $(pwp_top_DIR)/pdn.odb $(pwp_top_DIR)/place.odb: $(TOP_SLICE_LEFS) $(TOP_SLICE_LIBS_SLOW)
 $(pwp_top_DIR)/place.odb: $(pwp_top_FLOW)/scan.tcl
 $(pwp_top_DIR)/cts.odb $(pwp_top_DIR)/global_route.odb $(pwp_top_DIR)/route.odb $(pwp_top_DIR)/eco.odb $(pwp_top_DIR)/final.odb: \
-  $(TOP_SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+  $(TOP_SLICE_LEFS) $(TOP_SLICE_LIBS_SLOW) $(TOP_SLICE_LIBS_FAST)
 $(pwp_top_DIR)/cts.odb: export SLICE_LIB_SLOW := $(SLICE_LIB_SLOW)
 $(pwp_top_DIR)/cts.odb: export SLICE_LIB_FAST := $(SLICE_LIB_FAST)
+$(pwp_top_DIR)/cts.odb: export EAST_SLICE_LIB_SLOW := $(EAST_SLICE_LIB_SLOW)
+$(pwp_top_DIR)/cts.odb: export EAST_SLICE_LIB_FAST := $(EAST_SLICE_LIB_FAST)
 
 # Hold repair times the shift mode beside the functional one
 $(pwp_top_DIR)/cts.odb $(pwp_top_DIR)/global_route.odb: $(pwp_top_SHIFT_SDC)
@@ -70,7 +90,7 @@ $(pwp_top_DIR)/cts.odb $(pwp_top_DIR)/global_route.odb: export SHIFT_SDC_FILE :=
 
 # Pictures of each stage's DEF, whole and at the notch corner
 $(pwp_top_DIR)/%.png: $(pwp_top_DIR)/%.odb $(pwp_top_FLOW)/image.tcl
-	DEF_FILE=$(pwp_top_DIR)/$*.def IMAGE=$@ TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLICE_LEF)" \
+	DEF_FILE=$(pwp_top_DIR)/$*.def IMAGE=$@ TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLICE_LEFS)" \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit $(pwp_top_FLOW)/image.tcl \
 	> $(pwp_top_DIR)/$*.image.log 2>&1 || (tail -20 $(pwp_top_DIR)/$*.image.log; exit 1)
 
@@ -87,10 +107,10 @@ $(pwp_top_DIR)/final.def $(pwp_top_DIR)/final.v: $(pwp_top_DIR)/final.odb
 
 # Parasitics of the final database and the routed timing of both corners, in a session of its own
 $(pwp_top_DIR)/final.spef: $(pwp_top_DIR)/final.odb $(pwp_top_FLOW)/parasitics.tcl $(pwp_top_FLOW_DEPS) $(pwp_top_SDC) \
-  $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+  $(TOP_SLICE_LIBS_SLOW) $(TOP_SLICE_LIBS_FAST)
 	@echo "parasitics: pwp_top"
 	@LEVEL=pwp_top STAGE=parasitics RESULTS=$(pwp_top_DIR) INPUT=$(pwp_top_DIR)/final.odb SDC_FILE=$(pwp_top_SDC) \
-	FLOW_DIR=$(pwp_top_FLOW) LIB_FILES="$(SS_LIBS) $(SLICE_LIB_SLOW)" FAST_LIB_FILES="$(FF_LIBS) $(SLICE_LIB_FAST)" \
+	FLOW_DIR=$(pwp_top_FLOW) LIB_FILES="$(SS_LIBS) $(TOP_SLICE_LIBS_SLOW)" FAST_LIB_FILES="$(FF_LIBS) $(TOP_SLICE_LIBS_FAST)" \
 	TECH_LEF=$(TECH_LEF) PYTHON=$(PYTHON) \
 	$(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(pwp_top_DIR)/parasitics.log $(pwp_top_FLOW)/parasitics.tcl \
 	> /dev/null 2>&1 || (grep -h "ERROR\|Error" $(pwp_top_DIR)/parasitics.log | tail -20; rm -f $@; exit 1)
@@ -101,20 +121,20 @@ $(pwp_top_DIR)/reports/final_slow_summary.rpt $(pwp_top_DIR)/reports/final_fast_
 	@echo "timing: pwp_top $*"
 	@LEVEL=pwp_top STAGE=timing CORNER=$* RESULTS=$(pwp_top_DIR) INPUT=$(pwp_top_DIR)/final.odb SDC_FILE=$(pwp_top_SDC) \
 	SHIFT_SDC_FILE=$(pwp_top_SHIFT_SDC) \
-	FLOW_DIR=$(pwp_top_FLOW) LIB_FILES="$(if $(filter slow,$*),$(SS_LIBS) $(SLICE_LIB_SLOW),$(FF_LIBS) $(SLICE_LIB_FAST))" \
+	FLOW_DIR=$(pwp_top_FLOW) LIB_FILES="$(if $(filter slow,$*),$(SS_LIBS) $(TOP_SLICE_LIBS_SLOW),$(FF_LIBS) $(TOP_SLICE_LIBS_FAST))" \
 	TECH_LEF=$(TECH_LEF) PYTHON=$(PYTHON) \
 	$(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(pwp_top_DIR)/timing_$*.log $(pwp_top_FLOW)/timing.tcl \
 	> /dev/null 2>&1 || (grep -h "ERROR\|Error" $(pwp_top_DIR)/timing_$*.log | tail -20; exit 1)
 
-# GDS: the final DEF streamed by KLayout with the cells' layouts and the slice's GDS merged in; the slice's register
+# GDS: the final DEF streamed by KLayout with the cells' layouts and both slices' GDS merged in; the slices' register
 # files have no layout and stay empty cells
-$(pwp_top_DIR)/final.gds: $(pwp_top_DIR)/final.odb $(SLICE_GDS)
+$(pwp_top_DIR)/final.gds: $(pwp_top_DIR)/final.odb $(SLICE_GDS) $(EAST_SLICE_GDS)
 	@echo "gds: pwp_top"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
-	--output $(pwp_top_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLICE_LEF) \
+	--output $(pwp_top_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLICE_LEFS) \
 	--reference-dir $(abspath $(pwp_top_DIR)) > $(pwp_top_DIR)/gds.log 2>&1
 	@GDS_ALLOW_EMPTY="$(GDS_EMPTY_CELLS)" $(KLAYOUT) -zz -rd design_name=pwp_top -rd in_def=$(pwp_top_DIR)/final.def \
-	-rd in_files="$(CELL_GDS) $(SLICE_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(pwp_top_DIR)/klayout.lyt \
+	-rd in_files="$(CELL_GDS) $(SLICE_GDS) $(EAST_SLICE_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(pwp_top_DIR)/klayout.lyt \
 	-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(pwp_top_DIR)/gds.log 2>&1 || (tail -20 $(pwp_top_DIR)/gds.log; exit 1)
 	@grep -h "ERROR" $(pwp_top_DIR)/gds.log && exit 1 || true
 
