@@ -5,24 +5,35 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out_dir $::env(FLAT_OUT)
 set slices $::env(FLAT_SLICES)
+set east_slices $::env(FLAT_EAST_SLICES)
 file mkdir $out_dir
 puts "flat timing: mode $mode, corner $corner"
 
 # Stop on a missing input before reading any
-foreach name {FLAT_SLICE_NETLIST FLAT_TOP_NETLIST FLAT_SDC FLAT_TOP_SPEF FLAT_SLICE_SPEF} {
+foreach name {FLAT_SLICE_NETLIST FLAT_EAST_SLICE_NETLIST FLAT_TOP_NETLIST FLAT_SDC FLAT_TOP_SPEF FLAT_SLICE_SPEF
+    FLAT_EAST_SLICE_SPEF} {
     if {![file isfile $::env($name)]} {
         error "flat timing: no file $::env($name)"
     }
 }
 
-# Read the corner's libraries and both levels' netlists, and link the top from Liberty alone
+# Read the corner's libraries and the netlists of the top and both slice layouts, and link the top from Liberty alone
 foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib
 }
 read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_EAST_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design pwp_top
-puts "flat timing: linked pwp_top with [llength $slices] slices, [llength [get_cells -hierarchical *]] cells"
+foreach {master_name instances} [list pwp_slice $slices pwp_slice_east $east_slices] {
+    foreach slice $instances {
+        set cell [get_cells $slice]
+        if {[llength $cell] != 1 || [get_property $cell ref_name] ne $master_name} {
+            error "flat timing: $slice is no instance of $master_name"
+        }
+    }
+}
+puts "flat timing: linked pwp_top with [llength $slices] pwp_slice and [llength $east_slices] pwp_slice_east instances, [llength [get_cells -hierarchical *]] cells"
 
 # Read the mode's constraints with the clock tree built, so that port budgets count from the registers' arrival
 set ::clock_tree_built 1
@@ -35,11 +46,13 @@ set_timing_derate -early 0.90 -cell_delay $register_files
 set_timing_derate -late 1.10 -cell_delay $register_files
 puts "flat timing: [llength $register_files] register files derated by 10%"
 
-# Read the parasitics of the top, then of each slice under its instance
+# Read the parasitics of the top, then of each slice under its instance from its own layout's extraction
 read_spef $::env(FLAT_TOP_SPEF)
-foreach slice $slices {
-    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
-    puts "flat timing: parasitics of $slice read"
+foreach {instances spef} [list $slices $::env(FLAT_SLICE_SPEF) $east_slices $::env(FLAT_EAST_SLICE_SPEF)] {
+    foreach slice $instances {
+        read_spef -path $slice $spef
+        puts "flat timing: parasitics of $slice read from $spef"
+    }
 }
 
 # Count the drivers that the parasitics leave out, and list them

@@ -204,6 +204,24 @@ def check_reserved(layout, layers, every, expected_grid, out):
             if hits(box, layer):
                 violations.append((net.getName(), layer, "via" if is_via else "wire", layout.um(box[0]), layout.um(box[1]),
                                    layout.um(box[2]), layout.um(box[3])))
+
+    # Every slice instance must stand unrotated on a whole period of the reserved tracks, so that its own level's
+    # check, made in its frame on the same track grid, holds at its place in the top
+    placed = []
+    for inst in layout.block.getInsts():
+        if not inst.getMaster().isBlock() or inst.getMaster().getName().startswith("fakeregfile"):
+            continue
+        x, y = inst.getOrigin()
+        orient = inst.getOrient()
+        for layer_name, (horizontal, origin, period, half) in grids.items():
+            offset = (y if horizontal else x) % period
+            if orient != "R0" or offset:
+                violations.append((inst.getName(), layer_name, f"instance {orient}, phase {layout.um(offset):.3f} um",
+                                   layout.um(x), layout.um(y), layout.um(x), layout.um(y)))
+        placed.append(f"{inst.getName()} ({inst.getMaster().getName()}) {orient}")
+    if placed:
+        out.append(f"reserved tracks: {len(placed)} block instances checked for orientation and track phase: "
+                   + ", ".join(placed))
     out.append("reserved tracks: " + ", ".join(f"{count} shapes on {layer}" for layer, count in shapes.items())
                + f", {len(violations)} violations")
     listing(out, [f"VIOLATION {name}: {kind} on {layer} ({x0:.3f}, {y0:.3f}) ({x1:.3f}, {y1:.3f}) on a reserved track"
@@ -220,7 +238,7 @@ def check_level(name, def_path, settings_path, lefs, args):
     started = time.time()
 
     # One section a rule; a rule that cannot run counts as failed
-    if name == "slice":
+    if name.startswith("slice"):
         clock_layers = setting(settings, "cts_layers", settings_path).split()
         every = int(setting(settings, "top_reserved_every", settings_path))
         expected = (float(setting(settings, "top_track_offset", settings_path)),
@@ -252,7 +270,7 @@ def check_level(name, def_path, settings_path, lefs, args):
 def main():
     parser = argparse.ArgumentParser(description="Manufacturability rules on routed layouts.")
     parser.add_argument("--level", nargs=3, action="append", metavar=("NAME", "DEF", "SETTINGS"), required=True,
-                        help="slice or top, its routed DEF and its settings")
+                        help="slice, slice_east or top, its routed DEF and its settings")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--clock-ports", nargs="+", default=["clk"])
     parser.add_argument("--reserved-layers", nargs="+", default=["M6", "M7"])

@@ -81,12 +81,12 @@ def layout_targets(args):
         results.add(f"{name} SLVT share of {counts['cells']} cells", f"{share:.1f}%", f"<= {args.slvt:.0f}%",
                     share <= args.slvt, f"{counts['slvt']} SLVT")
 
-        if name == "slice":
+        if name.startswith("slice"):
             core = layout.core_box()
             core_area = (core[2] - core[0]) * (core[3] - core[1])
             used = counts["cell_area"] + counts["tap_area"] + counts["macro_area"]
             utilization = 100.0 * used / core_area
-            results.add("slice utilization, routed", f"{utilization:.1f}%", f"<= {args.utilization:.0f}%",
+            results.add(f"{name} utilization, routed", f"{utilization:.1f}%", f"<= {args.utilization:.0f}%",
                         utilization <= args.utilization + 1e-9,
                         f"cells {layout.um(layout.um(counts['cell_area'])):.0f}, taps "
                         f"{layout.um(layout.um(counts['tap_area'])):.0f}, macros "
@@ -108,7 +108,7 @@ def channels(layout, args, results):
     notch_x, notch_y = inner[0]
     slices = []
     for inst in layout.block.getInsts():
-        if inst.getMaster().isBlock() and inst.getMaster().getName() == args.slice_master:
+        if inst.getMaster().isBlock() and inst.getMaster().getName() in args.slice_master:
             box = inst.getBBox()
             slices.append((inst.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     if len(slices) != args.slices:
@@ -219,7 +219,7 @@ def main():
     layout.add_argument("--slvt", type=float, default=35.0)
     layout.add_argument("--channel", type=float, default=12.0)
     layout.add_argument("--slices", type=int, default=8)
-    layout.add_argument("--slice-master", default="pwp_slice")
+    layout.add_argument("--slice-master", nargs="+", default=["pwp_slice", "pwp_slice_east"])
     layout.add_argument("--report", required=True)
 
     timing = commands.add_parser("timing", help="slack and core skew from the flat timing sessions")

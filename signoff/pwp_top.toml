@@ -29,6 +29,12 @@ lef = "$build/pwp_slice/views/pwp_slice.lef"
 gds = "$build/pwp_slice/final.gds"
 lib = { slow = "$build/pwp_slice/views/pwp_slice_SS.lib", typical = "$build/pwp_slice/views/pwp_slice_TT.lib", fast = "$build/pwp_slice/views/pwp_slice_FF.lib" }
 
+[[macro]]
+name = "pwp_slice_east"
+lef = "$build/pwp_slice_east/views/pwp_slice_east.lef"
+gds = "$build/pwp_slice_east/final.gds"
+lib = { slow = "$build/pwp_slice_east/views/pwp_slice_east_SS.lib", typical = "$build/pwp_slice_east/views/pwp_slice_east_TT.lib", fast = "$build/pwp_slice_east/views/pwp_slice_east_FF.lib" }
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

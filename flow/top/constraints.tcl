@@ -26,6 +26,15 @@ proc add_shift_mode {} {
     set_mode func
 }
 
+# Clock pins of the slices of both layouts
+proc slice_clock_pins {} {
+    set pins {}
+    foreach master_name $::slice_masters {
+        lappend pins {*}[get_pins -of_objects [get_cells -filter "ref_name == $master_name"] -filter "name == clk"]
+    }
+    return $pins
+}
+
 # Add a hold margin at the slices' clock pins in both modes, over the SDC's hold uncertainty
 proc margin_slice_pins {margin} {
     set channel [open $::env(SDC_FILE)]
@@ -36,7 +45,7 @@ proc margin_slice_pins {margin} {
     }
     foreach mode {func shift} {
         set_mode $mode
-        set pins [get_pins -of_objects [get_cells -filter "ref_name == $::slice_master"] -filter "name == clk"]
+        set pins [slice_clock_pins]
         set_clock_uncertainty -hold [expr {$uncertainty + $margin}] $pins
     }
     set_mode func

@@ -36,8 +36,13 @@ proc slice_insertion {lib_file} {
     }
     return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
 }
-set insertion [dict create slow [slice_insertion $::env(SLICE_LIB_SLOW)] fast [slice_insertion $::env(SLICE_LIB_FAST)]]
-puts [format "cts: slice insertion delay %.1f ps (slow), %.1f ps (fast)" [dict get $insertion slow] [dict get $insertion fast]]
+set insertion {}
+foreach {master_name slow_view fast_view} [list $slice_master $::env(SLICE_LIB_SLOW) $::env(SLICE_LIB_FAST) \
+    $east_slice_master $::env(EAST_SLICE_LIB_SLOW) $::env(EAST_SLICE_LIB_FAST)] {
+    dict set insertion $master_name [dict create slow [slice_insertion $slow_view] fast [slice_insertion $fast_view]]
+    puts [format "cts: %s insertion delay %.1f ps (slow), %.1f ps (fast)" $master_name \
+        [dict get $insertion $master_name slow] [dict get $insertion $master_name fast]]
+}
 
 # Build the tree; the slices' clock pins are sinks with their insertion delay from their view
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -no_inverters -max_skew $cts_max_skew \
@@ -48,19 +53,22 @@ estimate_parasitics -placement
 # Report where the tree puts the slices' clock pins against the top's registers: a slice's registers lie one insertion
 # delay behind its pin, and the top's registers should meet them there
 set ::clock_tree_built 1
-proc slice_pin_arrivals {corner} {
+proc slice_pin_arrivals {corner {insertion {}}} {
     set pins {}
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::slice_master"] -filter "name == clk"] {
-        with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-        if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-            lappend pins [expr {($early + $late) / 2}]
+    foreach master_name $::slice_masters {
+        set delay [expr {$insertion eq {} ? 0 : [dict get $insertion $master_name $corner]}]
+        foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master_name"] -filter "name == clk"] {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+            if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                lappend pins [expr {($early + $late) / 2 + $delay}]
+            }
         }
     }
     return $pins
 }
 proc slice_register_arrival {corner insertion} {
-    set pins [slice_pin_arrivals $corner]
-    return [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [dict get $insertion $corner]}]
+    set registers [slice_pin_arrivals $corner $insertion]
+    return [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
 }
 proc report_tree_balance {insertion} {
     set lines {}
@@ -85,7 +93,7 @@ puts [report_tree_balance $insertion]
 # more than half a buffer's delay; the tree builder balances the slices' insertion delay only coarsely
 set offset [expr {[mean_clock_arrival clk slow] - [slice_register_arrival slow $insertion]}]
 if {$offset > $slice_clock_delay_least} {
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $slice_master"] -filter "name == clk"] {
+    foreach pin [slice_clock_pins] {
         set name [get_name [$pin instance]]
         insert_buffer -buffer_cell $slice_clock_delay_cell -load_pins [list $pin] \
             -buffer_name ${name}_clock_delay -net_name ${name}_clock

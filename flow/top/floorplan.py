@@ -71,15 +71,6 @@ def pin_side(shape, width, height):
     return [side for side, touches in sides.items() if touches]
 
 
-def transform(orientation, origin, x, y):
-    """Slice-frame point to die point for the two orientations in use."""
-    if orientation == "R0":
-        return origin[0] + x, origin[1] + y
-    if orientation == "MXR90":
-        return origin[0] + y, origin[1] + x
-    raise ValueError(orientation)
-
-
 def main():
     description = json.loads(Path(sys.argv[1]).read_text())
     out_dir = Path(sys.argv[2])
@@ -96,42 +87,51 @@ def main():
     corner_x, corner_y = inner[0]
     print(f"floorplan.py: outline {die_x / dbu} x {die_y / dbu} um, notch corner at ({corner_x / dbu}, {corner_y / dbu})")
 
-    # Read the slice abstract
-    slice_width, slice_height = description["slice"]["size"]
-    slice_pins = description["slice"]["pins"]
-    signal_pins = {name: pin for name, pin in slice_pins.items() if pin["use"] not in ("POWER", "GROUND")}
-    east_pins = {name for name, pin in signal_pins.items() if "east" in pin_side(pin["shapes"][0], slice_width, slice_height)}
-    south_pins = {name for name, pin in signal_pins.items() if "south" in pin_side(pin["shapes"][0], slice_width, slice_height)}
-    print(f"floorplan.py: slice {slice_width / dbu} x {slice_height / dbu} um, "
-          f"{len(east_pins)} pins on its east edge, {len(south_pins)} on its south edge")
+    # Read both slice abstracts: the northern slice faces the notch with its east edge and the corner with its south
+    # edge, the eastern slice with its north and west edges
+    def read_master(name, notch_side, corner_side):
+        master = description["masters"][name]
+        width, height = master["size"]
+        signal = {pin: info for pin, info in master["pins"].items() if info["use"] not in ("POWER", "GROUND")}
+        facing = lambda side: {pin for pin, info in signal.items() if side in pin_side(info["shapes"][0], width, height)}
+        notch, corner = facing(notch_side), facing(corner_side)
+        print(f"floorplan.py: {name} {width / dbu} x {height / dbu} um, {len(notch)} pins on its {notch_side} edge, "
+              f"{len(corner)} on its {corner_side} edge")
+        return {"name": name, "width": width, "height": height, "pins": signal, "notch": notch, "corner": corner}
+
+    north_master = read_master(description["north_master"], "east", "south")
+    east_master = read_master(description["east_master"], "north", "west")
+    if (east_master["width"], east_master["height"]) != (north_master["height"], north_master["width"]):
+        raise SystemExit("floorplan.py: the eastern slice's outline is not the northern slice's transposed")
+    slice_width, slice_height = north_master["width"], north_master["height"]
 
     # Derive the grids a slice origin must keep so that its pins sit on the top's tracks
     tracks = description["tracks"]
     site_width, site_height = description["site"]
     m4_origin, _, m4_step = tracks["M4"]["y"]
     m5_origin, _, m5_step = tracks["M5"]["x"]
-    east_centers = [(s[2] + s[4]) // 2 for name in east_pins for s in signal_pins[name]["shapes"]]
-    south_centers = [(s[1] + s[3]) // 2 for name in south_pins for s in signal_pins[name]["shapes"]]
-    east_residue = common_residue(east_centers, m4_step)
-    south_residue = common_residue(south_centers, m5_step)
 
-    # Keep every slice origin on a whole period of the reserved M6 and M7 tracks, so that the slice's via stack points,
-    # which its record gives on its own free tracks, land on free tracks of the top in every slice and both arms;
-    # the slice's tracks start where the top's do
+    def residue(master, side, axis, step):
+        centers = [(s[axis] + s[axis + 2]) // 2 for name in master[side] for s in master["pins"][name]["shapes"]]
+        return common_residue(centers, step)
+
+    # Keep every slice origin on a whole period of the reserved M6 and M7 tracks, so that each layout's via stack
+    # points, which its record gives on its own free tracks, land on free tracks of the top in every slice of its arm;
+    # the slices' tracks start where the top's do
     m6_origin, _, m6_step = tracks["M6"]["y"]
     m7_origin, _, m7_step = tracks["M7"]["x"]
     every = description["reserved_every"]
     if (m6_origin, m6_step) != (m7_origin, m7_step):
-        raise SystemExit("floorplan.py: M6 and M7 tracks differ, so a transposed slice cannot keep its stack points")
+        raise SystemExit("floorplan.py: M6 and M7 tracks differ, so the two arms cannot share the reserved phase")
     reserved_period = [(m6_step * every, 0)]
 
-    # North arm in R0: east pins on M4 rows of y, south pins on M5 columns of x
-    north_along = [(m4_step, m4_origin - east_residue), (site_height, 0)] + reserved_period
-    north_cross = [(m5_step, m5_origin - south_residue)] + reserved_period
+    # North arm: east pins on M4 rows of y, south pins on M5 columns of x
+    north_along = [(m4_step, m4_origin - residue(north_master, "notch", 2, m4_step)), (site_height, 0)] + reserved_period
+    north_cross = [(m5_step, m5_origin - residue(north_master, "corner", 1, m5_step))] + reserved_period
 
-    # East arm transposed: east pins face north on M5 columns, south pins face west on M4 rows
-    east_along = [(m5_step, m5_origin - east_residue), (site_width, 0)] + reserved_period
-    east_cross = [(m4_step, m4_origin - south_residue)] + reserved_period
+    # East arm, unrotated: north pins on M5 columns of x, west pins on M4 rows of y
+    east_along = [(m5_step, m5_origin - residue(east_master, "notch", 1, m5_step)), (site_width, 0)] + reserved_period
+    east_cross = [(m4_step, m4_origin - residue(east_master, "corner", 2, m4_step))] + reserved_period
 
     # Place slices along each arm with equal channels, at most the limit
     along_rules = north_along + east_along
@@ -141,7 +141,7 @@ def main():
     north_first = first_at_least(corner_y + um(ARM_START_MARGIN), along_rules)
     east_first = first_at_least(corner_x + um(ARM_START_MARGIN), along_rules)
     north_cross_at = last_at_most(corner_x - um(STRIP_LEAST) - slice_width, north_cross)
-    east_cross_at = last_at_most(corner_y - um(STRIP_LEAST) - slice_width, east_cross)
+    east_cross_at = last_at_most(corner_y - um(STRIP_LEAST) - east_master["height"], east_cross)
 
     if north_cross_at < 0 or east_cross_at < 0:
         raise SystemExit("floorplan.py: the slice does not fit across an arm with its strip")
@@ -149,36 +149,45 @@ def main():
     places = {}
     for position, index in enumerate(NORTH_ARM):
         origin = (north_cross_at, north_first + position * pitch)
-        places[index] = {"orientation": "R0", "origin": origin, "box": (origin[0], origin[1], origin[0] + slice_width, origin[1] + slice_height), "tbuf_side": "east", "clock_side": "south", "arm": "north"}
+        places[index] = {"master": north_master["name"], "orientation": "R0", "origin": origin,
+                         "box": (origin[0], origin[1], origin[0] + slice_width, origin[1] + slice_height),
+                         "tbuf_side": "east", "clock_side": "south", "arm": "north"}
     for position, index in enumerate(EAST_ARM):
         origin = (east_first + position * pitch, east_cross_at)
-        places[index] = {"orientation": "MXR90", "origin": origin, "box": (origin[0], origin[1], origin[0] + slice_height, origin[1] + slice_width), "tbuf_side": "north", "clock_side": "west", "arm": "east"}
+        places[index] = {"master": east_master["name"], "orientation": "R0", "origin": origin,
+                         "box": (origin[0], origin[1], origin[0] + east_master["width"], origin[1] + east_master["height"]),
+                         "tbuf_side": "north", "clock_side": "west", "arm": "east"}
     if places[NORTH_ARM[-1]]["box"][3] > die_y or places[EAST_ARM[-1]]["box"][2] > die_x:
         raise SystemExit("floorplan.py: four slices and their channels do not fit along an arm")
 
     north_strip = corner_x - (north_cross_at + slice_width)
-    east_strip = corner_y - (east_cross_at + slice_width)
+    east_strip = corner_y - (east_cross_at + east_master["height"])
     print(f"floorplan.py: slice pitch {pitch / dbu} um, channels {channel / dbu} um, "
           f"strips {north_strip / dbu} um (north arm) and {east_strip / dbu} um (east arm)")
 
     instances = {slice_index(name): name for name in description["slices"]}
     if sorted(instances) != list(range(8)):
         raise SystemExit(f"floorplan.py: expected slices 0 to 7, found {sorted(instances)}")
+    for index, name in instances.items():
+        if description["slices"][name] != places[index]["master"]:
+            raise SystemExit(f"floorplan.py: {name} is a {description['slices'][name]}, its arm takes {places[index]['master']}")
+    masters = {north_master["name"]: north_master, east_master["name"]: east_master}
 
     # Put each tbuf_ port on the notch edge across from its slice pin
     pin_places = []
     placed = set()
     ports = description["ports"]
     for port, info in sorted(ports.items(), key=lambda item: natural_key(item[0])):
-        reached = [(inst, pin) for inst, pin in info["slice_pins"] if pin in east_pins]
+        reached = [(inst, pin) for inst, pin in info["slice_pins"]
+                   if pin in masters[description["slices"][inst]]["notch"]]
         if not reached:
             continue
         if len(reached) != 1:
             raise SystemExit(f"floorplan.py: port {port} reaches {len(reached)} slice tbuf_ pins")
         inst, pin = reached[0]
         place = places[slice_index(inst)]
-        layer, x0, y0, x1, y1 = signal_pins[pin]["shapes"][0]
-        center = transform(place["orientation"], place["origin"], (x0 + x1) // 2, (y0 + y1) // 2)
+        layer, x0, y0, x1, y1 = masters[place["master"]]["pins"][pin]["shapes"][0]
+        center = (place["origin"][0] + (x0 + x1) // 2, place["origin"][1] + (y0 + y1) // 2)
         inset = um(NOTCH_PIN_SETBACK) + um(PIN_DEPTH) // 2
         if place["tbuf_side"] == "east":
             pin_places.append((port, "M4", corner_x - inset, center[1], um(PIN_DEPTH), m4_step // 2))
@@ -242,7 +251,7 @@ def main():
     x0, _, x1, _ = places[NORTH_ARM[0]]["box"]
     over = [k for k in range(m7_count) if x0 <= m7_origin + k * m7_step <= x1]
     over_reserved = [k for k in over if k % every == 0]
-    crossing = sum(1 for name in south_pins if signal_pins[name]["use"] != "CLOCK") * (len(NORTH_ARM) - 1)
+    crossing = sum(1 for name in north_master["corner"] if north_master["pins"][name]["use"] != "CLOCK") * (len(NORTH_ARM) - 1)
     budget = {"tracks": len(over), "reserved": len(over_reserved), "free": len(over) - len(over_reserved), "needed": crossing}
     print(f"floorplan.py: M7 over slice {NORTH_ARM[0]}: {budget['tracks']} tracks, {budget['free']} after reservation, "
           f"{crossing} needed by slices {NORTH_ARM[1]} to {NORTH_ARM[-1]} ({100 * crossing / budget['free']:.0f}%)")
@@ -270,7 +279,8 @@ def main():
         "dbu": dbu, "die": [die_x, die_y], "notch_corner": [corner_x, corner_y], "pitch": pitch, "channel": channel,
         "strips": {"north": north_strip, "east": east_strip},
         "slices": {instances[index]: {**places[index], "index": index} for index in places},
-        "slice_size": [slice_width, slice_height], "m7_over_first_north_slice": budget,
+        "slice_size": [slice_width, slice_height], "east_slice_size": [east_master["width"], east_master["height"]],
+        "m7_over_first_north_slice": budget,
     }
     (out_dir / "floorplan_plan.json").write_text(json.dumps(plan, indent=1))
 

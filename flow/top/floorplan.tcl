@@ -43,20 +43,26 @@ foreach layer_name {M4 M5 M6 M7} {
 set site_master [[lindex [$block getRows] 0] getSite]
 set layer_widths [concat {*}[lmap layer_name $reserved_layers { list $layer_name [[$tech findLayer $layer_name] getWidth] }]]
 
-set master [[ord::get_db] findMaster $slice_master]
-set slice_pins {}
-foreach mterm [$master getMTerms] {
-    set shapes {}
-    foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-            lappend shapes [json_array [json_string [[$box getTechLayer] getName]] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# Describe each slice layout's outline and pins
+proc describe_master {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "floorplan: no abstract of $master_name" }
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        set shapes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [json_array [json_string [[$box getTechLayer] getName]] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
         }
+        lappend pins [$mterm getName] [json_object \
+            direction [json_string [$mterm getIoType]] use [json_string [$mterm getSigType]] \
+            shapes [json_array {*}$shapes]]
     }
-    lappend slice_pins [$mterm getName] [json_object \
-        direction [json_string [$mterm getIoType]] use [json_string [$mterm getSigType]] \
-        shapes [json_array {*}$shapes]]
+    return [json_object size [json_array [$master getWidth] [$master getHeight]] pins [json_object {*}$pins]]
 }
+set masters [concat {*}[lmap name $slice_masters { list $name [describe_master $name] }]]
 
 # Follow a port's net through buffers to the slice pins it reaches
 proc slice_pins_of_net {net depth} {
@@ -64,7 +70,7 @@ proc slice_pins_of_net {net depth} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master getName] eq $::slice_master} {
+        if {[$master getName] in $::slice_masters} {
             lappend found [json_array [json_string [$inst getName]] [json_string [[$iterm getMTerm] getName]]]
             continue
         }
@@ -87,17 +93,16 @@ foreach bterm [$block getBTerms] {
         direction [json_string [$bterm getIoType]] slice_pins [json_array {*}$reached]]
 }
 
-set slices [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getName] eq $slice_master ? [json_string [$inst getName]] : [continue]}
-}]
+set slices [concat {*}[lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] in $slice_masters ? [list [$inst getName] [json_string [[$inst getMaster] getName]]] : [continue]}
+}]]
 
 set description [json_object \
     dbu $dbu outline [json_array {*}$outline] tracks [json_object {*}$tracks] \
     layer_widths [json_object {*}$layer_widths] reserved_every $reserved_every \
     site [json_array [$site_master getWidth] [$site_master getHeight]] \
-    slice [json_object name [json_string $slice_master] \
-        size [json_array [$master getWidth] [$master getHeight]] pins [json_object {*}$slice_pins]] \
-    slices [json_array {*}$slices] ports [json_object {*}$ports]]
+    north_master [json_string $slice_master] east_master [json_string $east_slice_master] \
+    masters [json_object {*}$masters] slices [json_object {*}$slices] ports [json_object {*}$ports]]
 set channel [open $::env(RESULTS)/floorplan.json w]
 puts $channel $description
 close $channel

@@ -71,9 +71,11 @@ def main():
     m6 = Tracks(grid["tracks"]["M6"], grid["reserved_every"])
     m7 = Tracks(grid["tracks"]["M7"], grid["reserved_every"])
 
-    # Stack rows in the slice's frame: the slice's own, and one in the middle of the channel beyond it for the
-    # channel's straps, where a pair fits between the slices
-    rows = list(grid["stack_rows"])
+    # Stack rows in each layout's frame: the northern slice's own, and one in the middle of the channel beyond it for
+    # the channel's straps, where a pair fits between the slices
+    records = grid["records"]
+    north_master, east_master = description["north_master"], description["east_master"]
+    rows = list(records[north_master]["rows"])
     channel_row = slice_height + plan["channel"] // 2
     if plan["channel"] >= 2 * half_pair + 2 * LINE_MARGIN:
         rows.append(channel_row)
@@ -81,7 +83,7 @@ def main():
     north = sorted((s for s in plan["slices"].values() if s["arm"] == "north"), key=lambda s: s["origin"][1])
     east = sorted((s for s in plan["slices"].values() if s["arm"] == "east"), key=lambda s: s["origin"][0])
 
-    # M8 rows: at the stack rows of each northern slice, then on down through the corner at the same pitch
+    # M8 rows: at the stack rows of each northern slice, across the northern arm
     m8 = []
     for place in north:
         for row in rows:
@@ -95,31 +97,32 @@ def main():
     m8 += [(net, 0, low, die_x, high) for net, low, high in pair(strip_center, mesh["strip_width"], spacing)]
     strip_bottom = strip_center - spacing // 2 - mesh["strip_width"]
 
+    # M8 rows at the eastern slices' stack rows, which all four share, along the whole eastern arm and on west through
+    # the corner; the corner's rows between them keep the mesh pitch down from the northern arm
+    east_rows = sorted(east[0]["origin"][1] + row for row in records[east_master]["rows"])
+    for center in east_rows:
+        if center - half_pair < 0 or center + half_pair + spacing > strip_bottom:
+            raise SystemExit(f"pdn.py: the eastern stack row at {center / dbu} um leaves the arm")
+        m8 += [(net, 0, low, die_x, high) for net, low, high in pair(center, width, spacing)]
     corner_rows = []
     center = north[0]["origin"][1] + rows[0] - pitch
     while center - half_pair >= 0:
-        if center + half_pair + spacing <= strip_bottom:
+        clear = all(abs(center - row) >= 2 * half_pair + spacing for row in east_rows)
+        if clear and center + half_pair + spacing <= strip_bottom:
             corner_rows.append(center)
         center -= pitch
     for center in corner_rows:
         m8 += [(net, 0, low, corner_x, high) for net, low, high in pair(center, width, spacing)]
 
-    # Short M8 rows in the eastern channels, at the corner's rows, for the channels' own straps
-    for before, after in zip(east, east[1:]):
-        for center in corner_rows:
-            m8 += [(net, before["box"][2], low, after["box"][0], high) for net, low, high in pair(center, width, spacing)]
-
-    # M9 columns: at the stack rows of each eastern slice, and on west through the corner and the northern arm
+    # M9 columns at the mesh pitch over the whole L, the columns that reach past the notch corner stopping below it
     m9 = []
-    for place in east:
-        for row in rows:
-            center = place["origin"][0] + row
-            if center + half_pair <= die_x:
-                m9 += [(net, low, 0, high, corner_y) for net, low, high in pair(center, width, spacing)]
-    center = east[0]["origin"][0] + rows[0] - pitch
-    while center - half_pair >= 0:
-        m9 += [(net, low, 0, high, die_y) for net, low, high in pair(center, width, spacing)]
+    center = east[0]["origin"][0] + plan["east_slice_size"][0] // 2
+    while center - pitch >= half_pair:
         center -= pitch
+    while center + half_pair <= die_x:
+        for net, low, high in pair(center, width, spacing):
+            m9.append((net, low, 0, high, die_y if high <= corner_x else corner_y))
+        center += pitch
 
     shapes = [(net, "M8", *box) for net, *box in m8] + [(net, "M9", *box) for net, *box in m9]
 
@@ -152,25 +155,24 @@ def main():
 
     # Put a stack on every point of the slice's record in each slice, turned into the top's frame; each point must
     # land on free M6 and M7 tracks and inside a mesh line of its net
-    record = grid["slice_stacks"]
-    if not record:
-        raise SystemExit("pdn.py: the slice's via stack record lists no stack positions")
-    for place in north + east:
-        ox, oy = place["origin"]
-        for net, points in record.items():
-            for sx, sy in points:
-                if place["orientation"] == "R0":
-                    x, y, layer, lines = ox + sx, oy + sy, "M8", m8
-                else:
-                    x, y, layer, lines = ox + sy, oy + sx, "M9", m9
-                if not (m6.is_free(y) and m7.is_free(x)):
-                    raise SystemExit(f"pdn.py: the {net} stack at ({sx / dbu}, {sy / dbu}) of {place['index']} misses a free M6 or M7 track")
-                if not any(line_net == net and line[0] <= x <= line[2] and line[1] <= y <= line[3] for line_net, *line in lines):
-                    raise SystemExit(f"pdn.py: the {net} stack at ({sx / dbu}, {sy / dbu}) of {place['index']} lies on no {layer} line of its net")
-                full_stack(net, x, y, layer)
-    print(f"pdn.py: {sum(len(points) for points in record.values())} stacks a slice at the points of the slice's record")
+    for master_name, places in ((north_master, north), (east_master, east)):
+        record = records[master_name]["stacks"]
+        if not any(record.values()):
+            raise SystemExit(f"pdn.py: the via stack record of {master_name} lists no stack positions")
+        for place in places:
+            ox, oy = place["origin"]
+            for net, points in record.items():
+                for sx, sy in points:
+                    x, y = ox + sx, oy + sy
+                    if not (m6.is_free(y) and m7.is_free(x)):
+                        raise SystemExit(f"pdn.py: the {net} stack at ({sx / dbu}, {sy / dbu}) of {place['index']} misses a free M6 or M7 track")
+                    if not any(line_net == net and line[0] <= x <= line[2] and line[1] <= y <= line[3] for line_net, *line in m8):
+                        raise SystemExit(f"pdn.py: the {net} stack at ({sx / dbu}, {sy / dbu}) of {place['index']} lies on no M8 row of its net")
+                    full_stack(net, x, y, "M8")
+        print(f"pdn.py: {sum(len(points) for points in record.values())} stacks in each {master_name} at the points of its record")
     (results / "slice_feeds.json").write_text(json.dumps(
-        {"dbu": dbu, "points": [{"net": net, "x": x, "y": y} for net, points in record.items() for x, y in points]}, indent=0))
+        {"dbu": dbu, "points": [{"master": name, "net": net, "x": x, "y": y} for name in (north_master, east_master)
+                                for net, points in records[name]["stacks"].items() for x, y in points]}, indent=0))
 
     # Stack from each of the top's own vertical M5 straps to an M8 row: V5 on the strap, then a short M6 jog to a free
     # M7 track, sharing tracks between stacks wherever they can, so that fewer are lost to the buses

@@ -123,15 +123,24 @@ foreach via_name {VIA56 VIA67 VIA78 VIA89} {
     }]
     lappend vias $via_name [json_array {*}$shapes]
 }
-source $::env(SLICE_STACKS)
-set record {}
-foreach {net_name points} [list VDD [expr {[info exists slice_stacks_vdd] ? $slice_stacks_vdd : {}}] VSS [expr {[info exists slice_stacks_vss] ? $slice_stacks_vss : {}}]] {
-    lappend record $net_name [json_array {*}[lmap point $points { json_array {*}[lmap value $point { expr {round($value * $dbu)} }] }]]
+
+# Read each slice layout's stack record, each in a namespace of its own, since both set the same names
+set records {}
+foreach {master_name stack_file} [list $slice_master $::env(SLICE_STACKS) $east_slice_master $::env(EAST_SLICE_STACKS)] {
+    namespace eval ::record_$master_name [list source $stack_file]
+    set record {}
+    foreach net_name {VDD VSS} {
+        set variable ::record_${master_name}::slice_stacks_[string tolower $net_name]
+        set points [expr {[info exists $variable] ? [set $variable] : {}}]
+        lappend record $net_name [json_array {*}[lmap point $points { json_array {*}[lmap value $point { expr {round($value * $dbu)} }] }]]
+    }
+    set rows [set ::record_${master_name}::slice_stack_rows]
+    lappend records $master_name [json_object stacks [json_object {*}$record] \
+        rows [json_array {*}[lmap row $rows { expr {round($row * $dbu)} }]]]
 }
 set description [json_object \
     straps [json_array {*}$straps] tracks [json_object {*}$tracks] reserved_every $reserved_every \
-    slice_stacks [json_object {*}$record] \
-    vias [json_object {*}$vias] stack_rows [json_array {*}[lmap row $slice_stack_rows { expr {round($row * $dbu)} }]] \
+    records [json_object {*}$records] vias [json_object {*}$vias] \
     mesh [json_object width [expr {round($mesh_width * $dbu)}] spacing [expr {round($mesh_spacing * $dbu)}] \
         pitch [expr {round($mesh_pitch * $dbu)}] strip_width [expr {round($strip_mesh_width * $dbu)}] \
         cut [expr {round($mesh_cut * $dbu)}] cut_pitch [expr {round($mesh_cut_pitch * $dbu)}]]]

@@ -58,7 +58,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Stitch the chains again by location and write their order
 set chains [order_chains_by_location $scan_flops $scan_chain_count $scan_band_height]
 connect_top_chains $chains $scan_first_port
-set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $slice_master ? [$inst getName] : [continue]} }]
+set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] in $slice_masters ? [$inst getName] : [continue]} }]
 check_top_chains $chains $scan_exclude_patterns [lsort -dictionary $slices] $slice_chain_count
 write_top_chains $chains $scan_first_port [lsort -dictionary $slices] $slice_chain_count $::env(RESULTS)/scan_chains.txt
 

@@ -4,6 +4,8 @@
 set site_name asap7sc7p5t
 set die_outline {0 0 469.08 0 469.08 158.76 158.76 158.76 158.76 469.08 0 469.08}
 set slice_master pwp_slice
+set east_slice_master pwp_slice_east
+set slice_masters [list $slice_master $east_slice_master]
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 

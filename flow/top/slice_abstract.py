@@ -7,10 +7,10 @@ import sys
 # Window cut into the pin's own layer of the obstruction, in um: along the edge beside the pin, and into the slice.
 # The top reaches a pin whose layer runs along the edge in its arm by a via, whose metal and the patch that makes up
 # the layer's least area reach past the pin along the edge; the abstract's solid obstruction, which covers the pins,
-# otherwise shorts them. The south pins stand at least three tracks apart, the east pins two. The window goes a
-# spacing deeper than a via's metal at the pin's outer end, and a side stays shut where another net's wire of the
-# slice reaches its edge.
-ALONG = {"south": 0.072, "east": 0.048}
+# otherwise shorts them. The M5 pins (the northern slice's south edge, the eastern slice's north edge) stand at least
+# three tracks apart, the M4 pins (east and west edges) two. The window goes a spacing deeper than a via's metal at the
+# pin's outer end, and a side stays shut where another net's wire of the slice reaches its edge.
+ALONG = {"south": 0.072, "north": 0.072, "east": 0.048, "west": 0.048}
 DEPTH = 0.048
 SPACING = 0.012
 
@@ -65,11 +65,17 @@ def windows(pins, width, height, points):
         if abs(y0) < 1e-6:
             reach = ALONG["south"]
             low, high, along = (x0 - reach, -1.0, x0, DEPTH), (x1, -1.0, x1 + reach, DEPTH), 0
+        elif abs(y1 - height) < 1e-6:
+            reach = ALONG["north"]
+            low, high, along = (x0 - reach, height - DEPTH, x0, height + 1.0), (x1, height - DEPTH, x1 + reach, height + 1.0), 0
         elif abs(x1 - width) < 1e-6:
             reach = ALONG["east"]
             low, high, along = (width - DEPTH, y0 - reach, width + 1.0, y0), (width - DEPTH, y1, width + 1.0, y1 + reach), 1
+        elif abs(x0) < 1e-6:
+            reach = ALONG["west"]
+            low, high, along = (-1.0, y0 - reach, DEPTH, y0), (-1.0, y1, DEPTH, y1 + reach), 1
         else:
-            sys.exit(f"slice_abstract: pin {name} is on neither the south nor the east edge")
+            sys.exit(f"slice_abstract: pin {name} is on no edge")
         box = [min(low[0], x0), min(low[1], y0), max(high[2], x1), max(high[3], y1)]
         for side, index, pin_edge in ((low, along, (x0, y0)[along]), (high, along + 2, (x1, y1)[along])):
             near = [p for net, *p in points[layer] if net != name.replace("\\", "")

@@ -12,8 +12,9 @@ proc strip_boxes {block slice_master} {
     set north {}
     set east {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $slice_master} continue
-        if {[$inst getOrient] eq "R0"} { lappend north [$inst getBBox] } else { lappend east [$inst getBBox] }
+        set master_name [[$inst getMaster] getName]
+        if {$master_name eq $slice_master} { lappend north [$inst getBBox] }
+        if {$master_name eq $::east_slice_master} { lappend east [$inst getBBox] }
     }
     return [list \
         [list [tcl::mathfunc::max {*}[lmap box $north {$box xMax}]] [tcl::mathfunc::min {*}[lmap box $north {$box yMin}]] \
@@ -62,10 +63,11 @@ proc block_strip_mouths {block slice_master margin} {
     set north_pins {}
     set east_pins {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $slice_master} continue
+        set master_name [[$inst getMaster] getName]
+        if {$master_name ni $::slice_masters} continue
         foreach iterm [$inst getITerms] {
             if {![string match tbuf_* [[$iterm getMTerm] getName]]} continue
-            if {[$inst getOrient] eq "R0"} {
+            if {$master_name eq $slice_master} {
                 lappend north_pins [[$iterm getBBox] yMin]
             } else {
                 lappend east_pins [[$iterm getBBox] xMin]
