@@ -76,7 +76,8 @@ $(pwp_top_DIR)/pdn.odb: $(pwp_top_FLOW)/pdn.py $(SLICE_STACKS) $(EAST_SLICE_STAC
 $(pwp_top_DIR)/pdn.odb: export SLICE_STACKS := $(SLICE_STACKS)
 $(pwp_top_DIR)/pdn.odb: export EAST_SLICE_STACKS := $(EAST_SLICE_STACKS)
 $(pwp_top_DIR)/floorplan.odb $(pwp_top_DIR)/pdn.odb $(pwp_top_DIR)/place.odb: $(TOP_SLICE_LEFS) $(TOP_SLICE_LIBS_SLOW)
-$(pwp_top_DIR)/place.odb: $(pwp_top_FLOW)/scan.tcl
+$(pwp_top_DIR)/place.odb: $(pwp_top_FLOW)/scan.tcl $(pwp_top_FLOW)/repeaters.tcl $(pwp_top_FLOW)/strips.tcl
+$(pwp_top_DIR)/global_route.odb: $(pwp_top_FLOW)/strips.tcl
 $(pwp_top_DIR)/cts.odb $(pwp_top_DIR)/global_route.odb $(pwp_top_DIR)/route.odb $(pwp_top_DIR)/eco.odb $(pwp_top_DIR)/final.odb: \
   $(TOP_SLICE_LEFS) $(TOP_SLICE_LIBS_SLOW) $(TOP_SLICE_LIBS_FAST)
 $(pwp_top_DIR)/cts.odb: export SLICE_LIB_SLOW := $(SLICE_LIB_SLOW)
