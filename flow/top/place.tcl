@@ -62,6 +62,17 @@ set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] in $
 check_top_chains $chains $scan_exclude_patterns [lsort -dictionary $slices] $slice_chain_count
 write_top_chains $chains $scan_first_port [lsort -dictionary $slices] $slice_chain_count $::env(RESULTS)/scan_chains.txt
 
+# Give each bus net of an arm a repeater in the channel next to the arm's first slice, on a track of its own over it
+source $::env(FLOW_DIR)/repeaters.tcl
+set clock_nets [list [[[$block findBTerm clk] getNet] getName]]
+foreach {master_name layer_name} [list $slice_master $north_bus_layer $east_slice_master $east_bus_layer] {
+    set arm [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $master_name ? $inst : [continue]} }]
+    set arm [lsort -command [list compare_along [expr {$master_name eq $slice_master ? "x" : "y"}]] $arm]
+    set repeaters [plan_arm_repeaters $block [lrange $arm 1 end] [lindex $arm 0] $layer_name $reserved_every \
+        $bus_repeater_cell $clock_nets $bus_repeater_rows]
+    puts "place: $repeaters bus repeaters beside [[lindex $arm 0] getName] on $layer_name"
+}
+
 # Repair with the scan enable free, so that it gets a buffer tree
 estimate_parasitics -placement
 repair_design

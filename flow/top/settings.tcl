@@ -46,6 +46,11 @@ set strip_fence_stage global_route
 
 # Distance between the end of each strip's free mouth and the first tile-buffer pin along the strip (um)
 set strip_mouth_margin 2.0
+# Bus repeaters: the arm buses cross the first slice of each arm on the layer that runs along the arm
+set north_bus_layer M7
+set east_bus_layer M6
+set bus_repeater_cell BUFx4_ASAP7_75t_L
+set bus_repeater_rows 8
 set padding_sites 1
 set padding_least_signal_pins 5
 set place_density 0.55

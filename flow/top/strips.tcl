@@ -56,9 +56,10 @@ proc strip_cells {block slice_master} {
     return $cells
 }
 
-# Keep cells out of each strip between the notch corner and the first tile-buffer pin along it, less a margin: the
-# placer otherwise fills that mouth with the packer's color select, and every bus and port net that leaves the strip
-# then has to pass over it or over the slice beside it. The blockage is soft because the rows' taps stand in it.
+# Keep cells out of each strip between the notch corner and the first tile-buffer pin along it, less a margin, where
+# the pins leave such a mouth: the placer otherwise fills that mouth with the packer's color select, and every bus
+# and port net that leaves the strip then has to pass over it or over the slice beside it. The blockage is soft
+# because the rows' taps stand in it.
 proc block_strip_mouths {block slice_master margin} {
     set north_pins {}
     set east_pins {}
@@ -79,8 +80,12 @@ proc block_strip_mouths {block slice_master margin} {
     lassign [strip_boxes $block $slice_master] north east
     lset north 3 [expr {[tcl::mathfunc::min {*}$north_pins] - $reach}]
     lset east 2 [expr {[tcl::mathfunc::min {*}$east_pins] - $reach}]
+    set mouths {}
     foreach mouth [list $north $east] {
+        lassign $mouth x0 y0 x1 y1
+        if {$x1 <= $x0 || $y1 <= $y0} continue
         [odb::dbBlockage_create $block {*}$mouth] setSoft
+        lappend mouths [lmap coordinate $mouth { expr {$coordinate / double($dbu)} }]
     }
-    return [lmap mouth [list $north $east] { lmap coordinate $mouth { expr {$coordinate / double($dbu)} } }]
+    return $mouths
 }
