@@ -7,10 +7,12 @@ import sys
 # Window cut into the pin's own layer of the obstruction, in um: along the edge beside the pin, and into the slice.
 # The top reaches a pin whose layer runs along the edge in its arm by a via, whose metal and the patch that makes up
 # the layer's least area reach past the pin along the edge; the abstract's solid obstruction, which covers the pins,
-# otherwise shorts them. The M5 pins (the northern slice's south edge, the eastern slice's north edge) stand at least
-# three tracks apart, the M4 pins (east and west edges) two. The window goes a spacing deeper than a via's metal at the
-# pin's outer end, and a side stays shut where another net's wire of the slice reaches its edge.
-ALONG = {"south": 0.072, "north": 0.072, "east": 0.048, "west": 0.048}
+# otherwise shorts them. The windows reach far enough that those of neighbouring pins join and leave no sliver of
+# obstruction between two pins, which the router takes for wide metal within spacing of both: the northern slice's
+# east pins stand two M4 tracks apart, the other edges' pins three tracks or more. The window goes a spacing deeper
+# than a via's metal at the pin's outer end, and a side stays shut where another net's wire of the slice reaches its
+# edge.
+ALONG = {"south": 0.072, "north": 0.072, "east": 0.048, "west": 0.072}
 DEPTH = 0.048
 SPACING = 0.012
 
