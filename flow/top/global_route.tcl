@@ -126,6 +126,10 @@ for {set round 1} {$round <= $closing_rounds} {incr round} {
     puts "global route: closing round $round, overflow $overflow, $misses"
 }
 
+# List the pins still over their slew or load limit
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.rpt
+
 # Stop on any gcell edge over its tracks after the last round
 if {$overflow > 0} {
     error "global route: $overflow gcell edges overflow after the last repair round"

@@ -79,16 +79,16 @@ proc plan_arm_repeaters {block arm_slices first_slice layer_name every repeater_
         error "repeaters: $count bus nets over [$first_slice getName] and [llength $tracks] free $layer_name tracks"
     }
     set placed 0
-    foreach entry $nets {
-        lassign $entry net iterm offset index
+    set repeaters 0
+    foreach bus_net $nets {
+        lassign $bus_net net iterm offset index
         set track [lindex $tracks [expr {int(($placed + 0.5) * [llength $tracks] / $count)}]]
-        lassign $channel low high
-        set across [expr {$low + ($placed % $rows) * ($high - $low) / ($rows - 1)}]
-        set location [expr {$horizontal ? [list $across $track] : [list $track $across]}]
-        set location [lmap value $location { expr {$value / double($dbu)} }]
         set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set name [string map {/ _} "bus_repeater_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
 
-        # Drive the corner's loads from the repeater where the slice drives the net, else the slice pin
+        # Drive the corner's loads from the repeater where the slice drives the net, else the slice pin. Keep repairs
+        # off the repeater, and off the corner's loads that it drives across the first slice, since a buffer there
+        # would take a track of its own; the driver of a slice input stays free for repair to size.
         if {[$iterm isOutputSignal]} {
             set loads [lmap other [$net getITerms] {
                 expr {$other ne $iterm && [$other isInputSignal] ? [sta::find_pin [[$other getInst] getName]/[[$other getMTerm] getName]] : [continue]}
@@ -97,13 +97,27 @@ proc plan_arm_repeaters {block arm_slices first_slice layer_name every repeater_
         } else {
             set loads $pin
         }
-        set name [string map {/ _} "bus_repeater_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
-        set repeater [insert_buffer -buffer_cell $repeater_cell -load_pins $loads -location $location \
-            -buffer_name $name -net_name ${name}_net]
-        set_dont_touch $repeater
+        set repeater [insert_bus_repeater $block $repeater_cell $loads $channel $track $horizontal $placed $rows $name]
+        set_dont_touch [get_cells [$repeater getName]]
+        if {[$iterm isOutputSignal]} {
+            set_dont_touch [get_nets [[[$repeater findITerm Y] getNet] getName]]
+        }
+        incr repeaters
         incr placed
     }
-    return $placed
+    return $repeaters
+}
+
+# Insert one repeater before the loads, on its track, stepped across the span between low and high by its turn
+proc insert_bus_repeater {block cell loads span track horizontal turn rows name} {
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $span low high
+    set across [expr {$low + ($turn % $rows) * ($high - $low) / ($rows - 1)}]
+    set location [expr {$horizontal ? [list $across $track] : [list $track $across]}]
+    set location [lmap value $location { expr {$value / double($dbu)} }]
+    set repeater [insert_buffer -buffer_cell $cell -load_pins $loads -location $location -buffer_name $name \
+        -net_name ${name}_net]
+    return [$block findInst [get_full_name $repeater]]
 }
 
 proc compare_along {axis a b} {

@@ -7,12 +7,13 @@ import sys
 # Window cut into the pin's own layer of the obstruction, in um: along the edge beside the pin, and into the slice.
 # The top reaches a pin whose layer runs along the edge in its arm by a via, whose metal and the patch that makes up
 # the layer's least area reach past the pin along the edge; the abstract's solid obstruction, which covers the pins,
-# otherwise shorts them. The windows reach far enough that those of neighbouring pins join and leave no sliver of
-# obstruction between two pins, which the router takes for wide metal within spacing of both: the northern slice's
-# east pins stand two M4 tracks apart, the other edges' pins three tracks or more. The window goes a spacing deeper
-# than a via's metal at the pin's outer end, and a side stays shut where another net's wire of the slice reaches its
-# edge.
+# otherwise shorts them. Each window reaches far enough that those of neighbouring pins join, leaving no sliver of
+# obstruction between two pins: the northern slice's east pins stand two tracks apart, the other edges' pins three.
+# A side with no pin beside it reaches further, so that the last pin of a group keeps the wide-metal spacing to the
+# obstruction beyond it. The window goes a spacing deeper than a via's metal at the pin's outer end, and a side stays
+# shut where another net's wire of the slice reaches its edge.
 ALONG = {"south": 0.072, "north": 0.072, "east": 0.048, "west": 0.072}
+GROUP_END = 0.072
 DEPTH = 0.048
 SPACING = 0.012
 
@@ -61,21 +62,35 @@ def windows(pins, width, height, points):
     points = {layer: [(net, x, y) for net, x, y in entries
                       if not any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in own.get((layer, net), []))]
               for layer, entries in points.items()}
+    def edge_of(x0, y0, x1, y1):
+        sides = {"south": abs(y0) < 1e-6, "north": abs(y1 - height) < 1e-6,
+                 "east": abs(x1 - width) < 1e-6, "west": abs(x0) < 1e-6}
+        return next((side for side, touches in sides.items() if touches), None)
+
+    # Pin spans along each edge, to tell the ends of groups
+    spans = {}
+    for name, layer, (x0, y0, x1, y1) in pins:
+        edge = edge_of(x0, y0, x1, y1)
+        spans.setdefault(edge, []).append((y0, y1) if edge in ("east", "west") else (x0, x1))
+
+    def reach(edge, low, high, toward):
+        if any((toward < 0 and other[1] <= low and low - other[1] < 2 * GROUP_END) or
+               (toward > 0 and other[0] >= high and other[0] - high < 2 * GROUP_END) for other in spans[edge]):
+            return ALONG[edge]
+        return GROUP_END
+
     cut = {}
     shut = 0
     for name, layer, (x0, y0, x1, y1) in pins:
-        if abs(y0) < 1e-6:
-            reach = ALONG["south"]
-            low, high, along = (x0 - reach, -1.0, x0, DEPTH), (x1, -1.0, x1 + reach, DEPTH), 0
-        elif abs(y1 - height) < 1e-6:
-            reach = ALONG["north"]
-            low, high, along = (x0 - reach, height - DEPTH, x0, height + 1.0), (x1, height - DEPTH, x1 + reach, height + 1.0), 0
-        elif abs(x1 - width) < 1e-6:
-            reach = ALONG["east"]
-            low, high, along = (width - DEPTH, y0 - reach, width + 1.0, y0), (width - DEPTH, y1, width + 1.0, y1 + reach), 1
-        elif abs(x0) < 1e-6:
-            reach = ALONG["west"]
-            low, high, along = (-1.0, y0 - reach, DEPTH, y0), (-1.0, y1, DEPTH, y1 + reach), 1
+        edge = edge_of(x0, y0, x1, y1)
+        if edge in ("south", "north"):
+            before, after = reach(edge, x0, x1, -1), reach(edge, x0, x1, 1)
+            y_low, y_high = (-1.0, DEPTH) if edge == "south" else (height - DEPTH, height + 1.0)
+            low, high, along = (x0 - before, y_low, x0, y_high), (x1, y_low, x1 + after, y_high), 0
+        elif edge in ("east", "west"):
+            before, after = reach(edge, y0, y1, -1), reach(edge, y0, y1, 1)
+            x_low, x_high = (width - DEPTH, width + 1.0) if edge == "east" else (-1.0, DEPTH)
+            low, high, along = (x_low, y0 - before, x_high, y0), (x_low, y1, x_high, y1 + after), 1
         else:
             sys.exit(f"slice_abstract: pin {name} is on no edge")
         box = [min(low[0], x0), min(low[1], y0), max(high[2], x1), max(high[3], y1)]
