@@ -84,7 +84,7 @@ proc plan_arm_repeaters {block arm_slices first_slice layer_name every repeater_
         lassign $bus_net net iterm offset index
         set track [lindex $tracks [expr {int(($placed + 0.5) * [llength $tracks] / $count)}]]
         set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set name [string map {/ _} "bus_repeater_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+        set name [string map {/ _ [ _ ] _} "bus_repeater_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
 
         # Drive the corner's loads from the repeater where the slice drives the net, else the slice pin. Keep repairs
         # off the repeater, and off the corner's loads that it drives across the first slice, since a buffer there
@@ -98,9 +98,9 @@ proc plan_arm_repeaters {block arm_slices first_slice layer_name every repeater_
             set loads $pin
         }
         set repeater [insert_bus_repeater $block $repeater_cell $loads $channel $track $horizontal $placed $rows $name]
-        set_dont_touch [get_cells [$repeater getName]]
+        $repeater setDoNotTouch 1
         if {[$iterm isOutputSignal]} {
-            set_dont_touch [get_nets [[[$repeater findITerm Y] getNet] getName]]
+            [[$repeater findITerm Y] getNet] setDoNotTouch 1
         }
         incr repeaters
         incr placed
