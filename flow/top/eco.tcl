@@ -1,4 +1,4 @@
-# Top hold ECO on the routed database
+# Top ECO on the routed database
 
 source $::env(FLOW_DIR)/settings.tcl
 source flow/common/load.tcl
@@ -47,6 +47,26 @@ foreach name $hold_pins {
   lappend touched [$net getName] [[[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] getName]
   puts "eco: [get_full_name $buffer] ($delay_cell) before $name"
   incr index
+}
+
+# Input ports that sign-off finds meeting logic with no buffer, with the run that found them: setup repair takes out
+# the buffer that placement gives rst_n, to gain time into its synchronizer. The new buffer goes beside the pin.
+# top-17-routing (sign-off run top-a): rst_n
+set unbuffered_ports {rst_n}
+set port_buffer_cell BUFx2_ASAP7_75t_R
+foreach port $unbuffered_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port in the routed top"
+  }
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+    -location [list [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name eco_port_$port -net_name eco_port_net_$port]
+  lappend touched [$net getName] [[[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] getName]
+  puts "eco: [get_full_name $buffer] ($port_buffer_cell) after port $port"
 }
 pad_masters $padding_least_signal_pins $padding_sites
 detailed_placement
