@@ -90,6 +90,18 @@ estimate_parasitics -global_routing
 report_stage_timing global_route_built $timing_corners clk
 puts [report_corner_slack {shift_slow shift_fast}]
 incremental_overflow $block
+
+# Free the bus repeaters' wires across the first slices for repair from here on: on the global routes a repair
+# buffer goes where the route runs to its far loads, in the band before the corner, not in the channel, where the
+# placement's repairs would have put it
+set freed 0
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [string match bus_repeater_* [$net getName]]} {
+        $net setDoNotTouch 0
+        incr freed
+    }
+}
+puts "global route: $freed bus repeater wires freed for repair"
 global_route -start_incremental
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
 repair_timing -setup -setup_margin $setup_margin
