@@ -23,15 +23,19 @@ sdc = ["constraints/pwp_top_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["tb/fakeregfile_64x64.sv"]
 
+# Each slice by the abstract that the top was routed against: the flow opens the plain abstract's obstruction around
+# each pin where the slice's routed layout has no wire of another net (flow/top/slice_abstract.py). The plain
+# obstruction stands 23 nm past the slice's outline and meets every wire that reaches a pin; the merged GDS is the
+# check of what the windows claim.
 [[macro]]
 name = "pwp_slice"
-lef = "$build/pwp_slice/views/pwp_slice.lef"
+lef = "$build/pwp_top/slice_abstract/pwp_slice.lef"
 gds = "$build/pwp_slice/final.gds"
 lib = { slow = "$build/pwp_slice/views/pwp_slice_SS.lib", typical = "$build/pwp_slice/views/pwp_slice_TT.lib", fast = "$build/pwp_slice/views/pwp_slice_FF.lib" }
 
 [[macro]]
 name = "pwp_slice_east"
-lef = "$build/pwp_slice_east/views/pwp_slice_east.lef"
+lef = "$build/pwp_top/slice_abstract/pwp_slice_east.lef"
 gds = "$build/pwp_slice_east/final.gds"
 lib = { slow = "$build/pwp_slice_east/views/pwp_slice_east_SS.lib", typical = "$build/pwp_slice_east/views/pwp_slice_east_TT.lib", fast = "$build/pwp_slice_east/views/pwp_slice_east_FF.lib" }
 
