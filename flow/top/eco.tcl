@@ -29,8 +29,34 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Insert a delay cell before each pin, beside its flop
 set touched {}
+
+# Find the loads that the routed wires leave over their slew limit at either corner, from the wires' own extraction,
+# before any cell is added
+source $::env(FLOW_DIR)/constraints.tcl
+set_mode func
+set ::clock_tree_built 1
+read_top_constraints
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS)/eco.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $::env(RESULTS)/eco.spef
+}
+set slew_loads {}
+foreach corner $timing_corners {
+  with_output_to_variable report [list report_check_types -max_slew -violators -scene $corner]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm isInputSignal] && $pin_name ni $slew_loads} { lappend slew_loads $pin_name }
+    }
+  }
+}
+puts "eco: [llength $slew_loads] loads over their slew limit on the routed wires"
+
+# Insert a delay cell before each pin, beside its flop
 set index 0
 foreach name $hold_pins {
   set iterm [$block findITerm $name]
@@ -49,25 +75,61 @@ foreach name $hold_pins {
   incr index
 }
 
-# Input ports that sign-off finds meeting logic with no buffer, with the run that found them: setup repair takes out
-# the buffer that placement gives rst_n, to gain time into its synchronizer. The new buffer goes beside the pin.
-# top-17-routing (sign-off run top-a): rst_n
-set unbuffered_ports {rst_n}
-set port_buffer_cell BUFx2_ASAP7_75t_R
-foreach port $unbuffered_ports {
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL"} {
-    error "eco: no port $port in the routed top"
+# Give a buffer beside its pin to every input port that drives logic directly, other than the clocks' own ports and
+# those that drive one buffer, inverter or delay cell: setup repair takes out the buffers that placement gives ports
+# such as rst_n and lane_ready, to gain time
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach clock_source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $clock_source]
   }
+}
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set slew_buffer_cell BUFx4_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+  set loads [$net getITerms]
+  if {![llength $loads] || ([llength $loads] == 1 && [regexp {^(BUF|HB|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]])} continue
   set box [$bterm getBBox]
-  set dbu [$block getDbUnitsPerMicron]
+  set name [string map {\[ _ \] _} [$bterm getName]]
   set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
     -location [list [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMin] / double($dbu)}]] \
-    -buffer_name eco_port_$port -net_name eco_port_net_$port]
+    -buffer_name eco_port_$name -net_name eco_port_net_$name]
   lappend touched [$net getName] [[[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] getName]
-  puts "eco: [get_full_name $buffer] ($port_buffer_cell) after port $port"
+  puts "eco: [get_full_name $buffer] ($port_buffer_cell) after port [$bterm getName]"
 }
+
+# Drive each such load from a repeater halfway along the line from its driver, moved off any slice it would fall on
+set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] && [string match u_slice* [$inst getName]] ? [$inst getBBox] : [continue]} }]
+set index 0
+foreach pin_name $slew_loads {
+  set iterm [$block findITerm $pin_name]
+  set net [$iterm getNet]
+  set driver [lindex [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
+  if {$driver eq ""} continue
+  set load_box [$iterm getBBox]
+  set driver_box [$driver getBBox]
+  set x [expr {([$load_box xMin] + [$driver_box xMin]) / 2}]
+  set y [expr {([$load_box yMin] + [$driver_box yMin]) / 2}]
+  foreach box $slices {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      set moves [list [list [expr {[$box xMin] - $dbu}] $y] [list [expr {[$box xMax] + $dbu}] $y] \
+        [list $x [expr {[$box yMin] - $dbu}]] [list $x [expr {[$box yMax] + $dbu}]]]
+      lassign [lindex [lsort -real -index 0 [lmap move $moves {
+        list [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}] {*}$move
+      }]] 0] distance x y
+    }
+  }
+  set buffer [insert_buffer -buffer_cell $slew_buffer_cell -load_pins [sta::find_pin $pin_name] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_slew_$index \
+    -net_name eco_slew_net_$index]
+  lappend touched [$net getName] [[[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] getName]
+  puts "eco: [get_full_name $buffer] ($slew_buffer_cell) before $pin_name"
+  incr index
+}
+
 pad_masters $padding_least_signal_pins $padding_sites
 detailed_placement
 foreach inst $locked {
@@ -76,7 +138,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Route the touched nets again, from new global routes
-foreach name $touched {
+foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "eco: no net $name"
