@@ -36,14 +36,21 @@ over the limit, all inverters that timing-driven placement had put deep in the c
     setup/func/SS: -0.01396 ns, u_slice7/pack_rsp_data[45] to u_packer.beat_data0[45]$_DFFE_PP_/D
 
 Freeing the wires after the first global route closed both in the flow's extraction (worst slew 278 ps, setup
-+44.4 ps at SS).
++44.4 ps at SS). On the rebuilt slices one load still read 375 ps after routing, which the ECO stage now finds by
+query in the routed wires' own extraction and drives from a repeater halfway to its driver. Sign-off (run top-d, on
+the final layout) then finds one pin over the limit, by 10 ps, which the flow's extraction read under it::
+
+    fail slew/func/SS: 1 pins over; worst rebuffer7766/A 0.33 ns (at most 0.32)
+
+A slew target below the limit in the ECO's query was tried and taken back: at 260 ps it chose 15 loads, two on one
+net and one before a held repeater, which insert_buffer refuses.
 
 =====================================  ==============  =================  ==================
 Figure                                 signoff-top-04  top-17, held wires  top-17, freed wires
 =====================================  ==============  =================  ==================
 Slew misses at SS after global route   --              0                  0
 Slew misses at SS, flow's extraction   --              1 (356 ps)         0 (278 ps worst)
-Slew misses at SS, sign-off            48              5 (385 ps)         see top-17 sign-off
+Slew misses at SS, sign-off            48              5 (385 ps)         1 (330 ps), top-d
 Setup at SS, flow's extraction         --              -18.1 ps           +44.4 ps
 Router violations                      25,600          0                  0
 =====================================  ==============  =================  ==================
