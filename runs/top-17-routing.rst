@@ -15,7 +15,7 @@ could not close::
     global route: after the full route slew 659 load 0 setup -325.3 hold 3.0
     global route: closing round 6, overflow 502, slew 100 load 0 setup -15.6 hold 3.0
 
-The congestion map (``check_routability``, worst first) and the nets over their slew limit put the cause over
+The router's map of crowded gcells, worst first, and the nets over their slew limit put the cause over
 ``u_slice4``. Of the 127 slew misses on the first global route, 52 were nets from ``u_slice5`` whose routes ran to
 twice their half perimeter (``_07595_``: 85.4 um between pins, 167.6 um routed, 77.5 um of it on M7 and 48.5 um on M6).
 The northern slice puts all 256 ``pack_rsp_data`` pins within 92.6 to 151.5 um of its 153.36 um south edge, so the
