@@ -90,6 +90,18 @@ estimate_parasitics -global_routing
 report_stage_timing global_route_built $timing_corners clk
 puts [report_corner_slack {shift_slow shift_fast}]
 incremental_overflow $block
+
+# Free the bus repeaters' wires across the first slices for repair from here on: on the global routes a repair
+# buffer goes where the route runs to its far loads, in the band before the corner, not in the channel, where the
+# placement's repairs would have put it
+set freed 0
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [string match bus_repeater_* [$net getName]]} {
+        $net setDoNotTouch 0
+        incr freed
+    }
+}
+puts "global route: $freed bus repeater wires freed for repair"
 global_route -start_incremental
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
 repair_timing -setup -setup_margin $setup_margin
@@ -125,6 +137,10 @@ for {set round 1} {$round <= $closing_rounds} {incr round} {
     set misses [routed_misses]
     puts "global route: closing round $round, overflow $overflow, $misses"
 }
+
+# List the pins still over their slew or load limit
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.rpt
 
 # Stop on any gcell edge over its tracks after the last round
 if {$overflow > 0} {
