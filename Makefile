@@ -9,6 +9,7 @@ include tools/slice.mk
 include tools/top.mk
 include tools/check.mk
 include tools/checks.mk
+include tools/handoff.mk
 include model/model.mk
 
 .DEFAULT_GOAL := place
@@ -36,30 +37,57 @@ early: slice-global-place top-synth
 .PHONY: check
 check: check-floorplan check-floorplan-faults check-equivalence check-equivalence-fault
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
-HANDOFF := $(BUILD)/handoff
-
+# Hand-off views of every level into build/handoff/LEVEL: GDS, LEF, Liberty, netlist, SPEF and SDC
+# Build every view that can be built, then list each one and fail if any is missing
 .PHONY: handoff
-handoff: slice-gds slice-views top-final
-	@mkdir -p $(HANDOFF)/pwp_slice $(HANDOFF)/pwp_top
-	cp $(pwp_slice_DIR)/final.gds $(pwp_slice_DIR)/final.v $(pwp_slice_DIR)/final.spef $(HANDOFF)/pwp_slice/
-	cp $(pwp_slice_DIR)/views/pwp_slice.lef $(pwp_slice_DIR)/views/pwp_slice_*.lib $(HANDOFF)/pwp_slice/
-	cp constraints/pwp_slice_func.sdc constraints/pwp_slice_shift.sdc $(HANDOFF)/pwp_slice/
-	cp $(pwp_top_DIR)/final.gds $(pwp_top_DIR)/final.v $(pwp_top_DIR)/final.spef $(HANDOFF)/pwp_top/
-	cp constraints/pwp_top_func.sdc constraints/pwp_top_shift.sdc $(HANDOFF)/pwp_top/
-	@echo "handoff: views of both levels in $(HANDOFF)"
+handoff:
+	@status=0; $(MAKE) -k $(HANDOFF_FILES) || status=1; \
+	for level in $(HANDOFF_LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  git log -1 --format="commit %H%n%s" > $(HANDOFF)/$$level/manifest.txt 2> /dev/null || status=1; \
+	  git status --porcelain --untracked-files=no | sed 's/^/changed /' >> $(HANDOFF)/$$level/manifest.txt; \
+	done; \
+	for file in $(HANDOFF_FILES); do \
+	  if [ -s $$file ]; then sha256sum $$file | sed "s| .*/| |" >> $$(dirname $$file)/manifest.txt; \
+	  else echo "handoff: missing $$file"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "handoff: every view of $(HANDOFF_LEVELS) in $(HANDOFF)"; \
+	else echo "handoff: FAIL, views missing"; fi; exit $$status
 
-# Every level from a clean checkout to GDS, then the sign-off command and the project's own checks
+# Every level from a clean checkout to GDS, then the sign-off command at each level and the project's own checks
+# Run every part to its end and fail afterwards, so that one run lists every miss. One sign-off runs at a time, the
+# slices first; SIGNOFF_SLICES_TOGETHER=1 runs the two slice levels side by side where memory allows.
+SIGNOFF_LEVELS := pwp_slice pwp_slice_east pwp_top
+SIGNOFF_SLICES_TOGETHER ?= 0
+SIGNOFF_LOGS := $(BUILD)/signoff
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS) > $(SIGNOFF_LOGS)/$(1).log 2>&1
+
 .PHONY: signoff
-# Run every part to its end and fail afterwards, so that one run lists every miss. The sign-off command needs only the
-# routed layouts, so a hand-off view that fails (the top's own extraction) does not stop it
-signoff: slice-gds slice-views top-gds
-	status=0; \
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(MAKE) -k $(foreach level,$(SIGNOFF_LEVELS),$($(level)_DIR)/final.gds) || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(SIGNOFF) run signoff/pwp_slice.toml -D build=$(BUILD) -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/pwp_top.toml -D build=$(BUILD) -j $(THREADS) || status=1; \
-	$(MAKE) checks || status=1; \
+	echo "signoff: pwp_slice and pwp_slice_east"; \
+	if [ "$(SIGNOFF_SLICES_TOGETHER)" = 1 ]; then \
+	  ( $(call signoff_run,pwp_slice) ) & north=$$!; ( $(call signoff_run,pwp_slice_east) ) & east=$$!; \
+	  wait $$north || status=1; wait $$east || status=1; \
+	else \
+	  $(call signoff_run,pwp_slice) || status=1; $(call signoff_run,pwp_slice_east) || status=1; \
+	fi; \
+	echo "signoff: pwp_top"; \
+	$(call signoff_run,pwp_top) || status=1; \
+	for level in $(SIGNOFF_LEVELS); do echo "signoff: $$level: $$(tail -1 $(SIGNOFF_LOGS)/$$level.log)"; done; \
+	$(MAKE) -k checks || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: every level and check passed"; else echo "signoff: FAIL"; fi; \
 	exit $$status
+
+# Report excerpts for runs/reports from the last sign-off runs and checks; RUN names the run in their headers
+RUN ?= $(error name the run, for example make reports RUN=signoff-05)
+.PHONY: reports
+reports:
+	$(PYTHON) flow/handoff/reports.py --run $(RUN) --levels $(SIGNOFF_LEVELS) --signoff $(SIGNOFF_LOGS) \
+	  --checks $(CHECKS_DIR) --out runs/reports
 
 # The README's picture, drawn from the routed top with its power mesh dimmed
 .PHONY: picture
