@@ -16,9 +16,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(level)_shift_HANDOFF_SDC ?= $(or $($(
 
 # Libraries of each corner for the top's sessions: the cells and register file, then the slices' own views
 handoff_cell_libs = $(if $(filter SS,$(1)),$(SS_LIBS),$(if $(filter TT,$(1)),$(TT_LIBS),$(FF_LIBS)))
-pwp_top_HANDOFF_BLOCK_LIBS_SS ?= $(foreach level,$(filter-out pwp_top,$(HANDOFF_LEVELS)),$($(level)_HANDOFF_VIEWS)/$(level)_SS.lib)
-pwp_top_HANDOFF_BLOCK_LIBS_TT ?= $(foreach level,$(filter-out pwp_top,$(HANDOFF_LEVELS)),$($(level)_HANDOFF_VIEWS)/$(level)_TT.lib)
-pwp_top_HANDOFF_BLOCK_LIBS_FF ?= $(foreach level,$(filter-out pwp_top,$(HANDOFF_LEVELS)),$($(level)_HANDOFF_VIEWS)/$(level)_FF.lib)
+pwp_top_HANDOFF_BLOCK_LIBS_SS ?= $(TOP_SLICE_LIBS_SLOW)
+pwp_top_HANDOFF_BLOCK_LIBS_TT ?= $(SLICE_VIEWS)/pwp_slice_TT.lib $(EAST_SLICE_VIEWS)/pwp_slice_east_TT.lib
+pwp_top_HANDOFF_BLOCK_LIBS_FF ?= $(TOP_SLICE_LIBS_FAST)
 
 # One session on the final database of level $(1): view $(2) (sdc or lib), output $(3), constraints $(4),
 # libraries $(5), further environment $(6)
