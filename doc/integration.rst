@@ -2,142 +2,348 @@
 Riohacha-PWP integration notes
 =====================================
 
-Riohacha-PWP is delivered as one hard block, ``pwp_top``, with the eight slices ``pwp_slice`` inside it. Its outline
-is an L of 469.08 x 469.08 um with a notch of 310.32 x 310.32 um at the northeast corner, which the tile buffer fills.
-The rasterizer, AXI4-Lite, clock, reset and test ports are on the west edge of the southwest corner, the lane port is
-on its south edge, and the tile-buffer ports of all eight slices line the two notch edges. These notes give the rules
-that you must keep when you place the block in the shader core and the chip. The ports themselves are specified in
-the interface specification.
+Riohacha-PWP is delivered as one hard block, ``pwp_top``, which you place in the shader core beside the tile buffer.
+The block holds eight slices of identical logic and the top's own logic in an L-shaped outline around the tile
+buffer. These notes give what you need to place, connect, time, power and route the block, and the rules that the
+tile buffer and the shader must keep. The ports are specified in the interface specification, and the function and
+the derivation of every size in the specification.
+
+Figures that come from a run name it. The runs are listed in the project's run table.
+
+
+Outline and slices
+==================
+
+The outline is an L of 469.08 x 469.08 um with a notch of 310.32 x 310.32 um at its northeast corner. The tile buffer
+fills the notch. The block's origin is its southwest corner, and its abstract is a rectangle of 469.08 x 469.08 um
+whose notch carries no obstruction and no overlap shape, so you can place the tile buffer there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Region
+     - Lower left, size (um)
+     - Contents
+   * - Corner
+     - (0, 0), 158.76 x 158.76
+     - The top's own logic, the rasterizer, AXI4-Lite, clock, reset and test ports, and the lane port
+   * - Northern arm
+     - (0, 158.76), 158.76 x 310.32
+     - Slices 4 to 7 and the strip of port buffers along the notch's west edge
+   * - Eastern arm
+     - (158.76, 0), 310.32 x 158.76
+     - Slices 0 to 3 and the strip of port buffers along the notch's south edge
+   * - Notch
+     - (158.76, 158.76), 310.32 x 310.32
+     - Outside the block, for the tile buffer
+
+Each slice is a hard block inside ``pwp_top``. You do not place the slices yourself, but their layouts, positions and
+orientations decide where the tile-buffer pins stand, so the table gives them as the specification's floorplan does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 22 18 20
+
+   * - Instances
+     - Layout
+     - Origins (um)
+     - Orientation
+     - Size (um)
+   * - ``u_slice4`` to ``u_slice7``
+     - ``pwp_slice``
+     - x 0, y 172.80 + 69.12 k
+     - R0
+     - 153.36 x 60.48
+   * - ``u_slice0`` to ``u_slice3``
+     - ``pwp_slice_east``
+     - x 172.80 + 69.12 k, y 0
+     - R0
+     - 60.48 x 153.36
+
+Slice 4 and slice 0 are nearest the corner (k = 0). The slices are 8.64 um apart, and a strip of 5.40 um lies
+between each arm's slices and the notch.
+
+The eastern slices are a second layout of the same logic. A slice turned by 90 degrees would put its transistor
+gates across those of the rest of the chip, which a FinFET process forbids and the kit's DRC deck rejects. The
+eastern layout therefore has the transposed outline, with its tile-buffer pins on its north edge and its pins to the
+top on its west edge, and both layouts are placed unrotated. Both are built from one synthesized netlist of
+``pwp_slice``, and ``pwp_slice_east`` only wraps it, so all eight slices have exactly the same logic. Every cell,
+macro and slice of the block is placed in R0 or a mirror orientation.
+
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Edge
+     - Layer
+     - Ports
+   * - West edge of the corner
+     - M4
+     - ``clk``, ``rst_n``, ``rst_axil_n``, ``rast_``, ``axil_``, ``clk_axil_out``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+   * - South edge of the corner
+     - M5
+     - ``lane_``
+   * - West edge of the notch
+     - M4
+     - ``tbuf_`` of slices 4 to 7, slice 4 at the south
+   * - South edge of the notch
+     - M5
+     - ``tbuf_`` of slices 0 to 3, slice 0 at the west
+
+Each slice's 296 tile-buffer ports stand straight across the strip from the slice's own pins, within the slice's
+length of the notch edge. Each notch pin is 0.024 um wide and stands 0.072 um back from the notch edge, which is the
+wide-metal spacing of M4 and M5, because the block's router treats the notch as an obstruction. Run the tile buffer's
+wires 0.072 um into the outline to reach the pins, on the pin's layer and track. The abstract gives every pin shape.
+
+
+Port timing
+===========
+
+The input and output delays below are the time that the chip may use outside the block. They count from the
+block's mean clock arrival, the mean latency from the ``clk`` pin to the block's own registers, and not from the
+``clk`` pin. Balance your tree so that the registers on your side of each port see ``clk`` at that mean arrival. Every
+minimum delay is 0 ps, so your side must also give each input enough hold margin against the same arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 14 46
+
+   * - Ports
+     - Clock
+     - Delay (ps)
+     - Environment assumed
+   * - ``rast_``
+     - ``clk``
+     - 530
+     - BUFx2_ASAP7_75t_R driving each input, 4 fF on each output
+   * - ``tbuf_``
+     - ``clk``
+     - 410
+     - the same
+   * - ``lane_``
+     - ``clk``
+     - 590
+     - the same
+   * - ``axil_``
+     - ``clk_axil_out``
+     - 1180
+     - the same, against the forwarded clock at its port
+   * - ``scan_in``, ``scan_out``, ``rst_n``, ``rst_axil_n`` in scan shift
+     - ``clk`` at 10 ns
+     - 700
+     - the tester's budget
+
+In functional mode nothing samples the chain ends, and each reset input only has to reach its synchronizer within
+one ``clk`` period.
+
+The top's mean clock arrival is not yet measured on a final layout of the top. The hand-off session that writes the
+top's constraints reports it, and it will be given here. Inside the top, the tree delays the top's own registers by
+the slices' insertion delay, which is 223.5 ps for ``pwp_slice`` and 169.7 ps for ``pwp_slice_east`` at SS from the
+``clk`` pin of each layout (handoff-01), so that every core register of the block meets the 100 ps skew target.
+
+The hand-off constraints of each mode give these delays with the reference point resolved on the final layout, so
+you can time the block, or a netlist that contains it, with them and no other file.
+
+
+Clocks
+======
+
+``clk`` is the core clock, 1176 ps (850 MHz), and it clocks every register of the block but the AXI4-Lite slave.
+``clk_axil`` is ``clk`` divided by two in the block, through a clock gate whose enable toggles every cycle, and the
+block forwards it on ``clk_axil_out``. Clock the AXI4-Lite master, or the bridge in front of it, from
+``clk_axil_out``, and use only its rising edge. The block's tree balances the AXI registers with the core's, and
+paths between ``clk`` and ``clk_axil`` inside the block are ordinary synchronous paths.
+
+.. list-table:: ``clk_axil_out`` in each state
+   :header-rows: 1
+   :widths: 28 72
+
+   * - State
+     - Waveform
+   * - Normal operation
+     - Period 2352 ps, high for 588 ps (one ``clk`` phase), low for 1764 ps. Each rising edge follows a rising
+       edge of ``clk``, every second one.
+   * - ``rst_n`` alone
+     - Unchanged, with the same phase.
+   * - ``rst_axil_n`` alone
+     - Unchanged, with the same phase.
+   * - Both resets asserted
+     - In the first ``clk`` cycle of the joint reset the gate stays closed, so one period lasts three ``clk``
+       cycles (3528 ps). From the next cycle the divider runs as in normal operation, from a known phase. No
+       period is ever shorter than two ``clk`` cycles.
+   * - ``test_mode`` high
+     - The gate is held open, and ``clk_axil_out`` equals ``clk``.
+
+In scan shift (``test_mode`` and ``scan_en`` high) every flop, the AXI domain's included, shifts on ``clk`` at
+100 MHz. The block has 36 chains, four for each slice on ``scan_in[4s + c]`` and four of the top's own on bits 35 to
+32. Tie ``test_mode`` and ``scan_en`` low in functional operation.
 
 
 Resets
 ======
 
-The block synchronizes both resets itself, for assertion and release, so you may drive ``rst_n`` and
-``rst_axil_n`` from any source. Hold ``rst_n`` low for at least 128 ``clk`` cycles and ``rst_axil_n`` for at least
-8 ``clk_axil_out`` cycles.
-
-``rst_n`` must also reset the parts of the tile buffer and the shader that hold the block's work:
-
-* the request and completion paths of all eight tile-buffer banks,
-* the shader's lane-port input,
-* every warp that the shader has accepted from the block, which it cancels together with its queued tile-buffer
-  writes.
-
-Every read return still in flight, and that cancel, must finish within 64 ``clk`` cycles of ``rst_n`` asserting.
-After ``rst_n`` releases, no response, completion or credit for work issued before the reset may reach the block.
-A completion of a cancelled warp that arrives later would decrement the count of a new quad on the same pixels and
-let its read pass a pending write, and the block cannot detect that.
-
-Without the bank reset an old request could also return its credit after the scoreboard clear, on top of the credits
-that the slice has just loaded, and the slice would send more requests than the bank can hold.
-
-Give software a way to assert ``rst_n`` for the block. The interface specification requires a core reset after ERROR
-reports a count underflow, because the block's bin accounting is undefined from then on.
-
-A reset of the AXI domain alone abandons a transfer in flight. Reset the AXI4-Lite master with ``rst_axil_n``, or
-reset the AXI domain only while no transfer is outstanding.
-
-
-Bins in the tile buffer
-=======================
-
-Every request and completion carries the bin parity, and the tile buffer keeps one half for each parity. The block
-gives no separate signal when a half may pass from bin N to bin N+2. Instead it sends no read request of bin N+2 to
-any bank before it has received every write completion of bin N from all eight banks. You may therefore switch the
-half of parity P to the new bin at the first request of parity P that follows the last completion of bin N.
-
-
-AXI clock
-=========
-
-``clk_axil_out`` is the block's AXI clock, ``clk`` divided by two through a clock gate, forwarded to a port. Clock the
-AXI4-Lite master, or the clock-domain bridge in front of it, from ``clk_axil_out``. The AXI4-Lite ports are timed
-against it with 1180 ps of input and output delay.
-
-The clock is high for one ``clk`` phase (588 ps) in every 2352 ps period, so use only its rising edge. Its rising edges
-coincide with every other rising edge of ``clk``. Neither reset alone stops it or moves its phase. At the start of a
-joint reset the divider can skip one cycle, so one period then lasts three ``clk`` cycles, and no period is ever
-shorter than two. With ``test_mode`` high the gate is held open and ``clk_axil_out`` equals ``clk``. Tie ``test_mode``
-low in functional operation.
-
-
-Floorplan
-=========
-
-Rotated gates
--------------
-
-The four slices of the eastern arm are placed in the transposed orientation MXR90, which turns their transistor gates
-by 90 degrees against those of the rest of the chip. A production FinFET process forbids rotated gates, and so does
-the ASAP7 kit's DRC deck, which the plan had taken to allow them. The deck flags the fins, gates and active areas of
-every rotated cell, and the router cannot reach the rotated slices' M4 and M5 pins without breaking the
-rectangle-only rule (review finding I5). The eastern arm therefore needs a slice laid out in its own orientation, or
-a floorplan without the rotation, and until then the top does not pass DRC, LVS or routing.
-
-Reserved tracks
----------------
-
-Every fourth M6 and M7 track over the whole outline is left free for chip routing that crosses the GPU. Both layers
-have a pitch of 0.064 um, with the first track 0.016 um from the outline's origin. Counting the tracks of each layer
-from there, with the first track numbered 0, the reserved tracks are those whose number is a multiple of 4. The
-block places no wire and no via on them, and its LEF view leaves them open. Route over
-the block on those tracks only, and on M8 and M9 nowhere, because M8 and M9 carry the block's power mesh.
-
-Pins
-----
+``rst_n`` resets the core domain and ``rst_axil_n`` the AXI domain. Both are asynchronous and active low, and the
+block synchronizes each for assertion and release, so you may drive them from any source.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 16 36 34
 
-   * - Edge
-     - Ports
-   * - West edge of the corner
-     - ``clk``, resets, ``rast_``, ``axil_``, ``clk_axil_out``, ``test_mode``, ``scan_``
-   * - South edge of the corner
-     - ``lane_``
-   * - Notch west edge
-     - ``tbuf_`` of slices 4 to 7, slice 4 at the south, on M4
-   * - Notch south edge
-     - ``tbuf_`` of slices 0 to 3, slice 0 at the west, on M5
+   * - Reset
+     - Minimum
+     - Effect
+     - What the other domain and the ports see
+   * - ``rst_n``
+     - 128 ``clk`` cycles
+     - Every queue, count, slot, warp and counter and the ERROR register return to reset. After release each slice
+       clears its scoreboard for 64 cycles and then accepts quads. The next bin has parity 0.
+     - ``rast_ready`` and ``lane_valid`` drop one cycle after the reset is first sampled, and ``tbuf_req_valid``
+       one cycle later. Tile-buffer responses, completions and credits are dropped until the clear ends.
+       ``rast_ready`` rises 68 cycles after release. ``clk_axil_out`` keeps running, and AXI transfers complete.
+   * - ``rst_axil_n``
+     - 8 ``clk_axil`` cycles
+     - The AXI4-Lite slave and the two configuration registers return to reset, and a transfer in flight is
+       abandoned.
+     - The AXI ready and valid outputs drop one ``clk_axil`` cycle after the reset is first sampled. The core keeps
+       running, with the reset values of the configuration registers from then on.
+   * - Both
+     - Both of the above
+     - Both of the above, and the divider restarts from a known phase.
+     - As in the table of ``clk_axil_out``.
 
-Each notch pin is 0.024 um wide and 0.3 um deep, and stands 0.072 um back from the notch edge, the wide-metal spacing
-of M4 and M5. The router treats the notch as an obstruction and marks every pin nearer to it. Run the tile buffer's
-wires 0.072 um into the block's outline to reach the pins, on the pin's layer and track.
+The interface specification gives every cycle of these sequences. Reset the AXI4-Lite master with ``rst_axil_n``, or
+assert ``rst_axil_n`` only while no transfer is outstanding, because the slave abandons a transfer in flight.
+
+
+Rules for the tile buffer and the shader
+=========================================
+
+A core reset must clear the work of the block outside it too, because the block cannot tell an old completion from
+a new one. ``rst_n`` must also reset these:
+
+* the request and completion paths of all eight tile-buffer banks,
+* the shader's lane-port input,
+* every warp that the shader has accepted from the block, which the shader cancels together with its queued
+  tile-buffer writes.
+
+Every read return still in flight, and that cancel, must end within 64 ``clk`` cycles of ``rst_n`` asserting, which
+the 128-cycle minimum covers. After ``rst_n`` releases, no response, completion or credit for work issued before the
+reset may reach the block. A completion of a cancelled warp would decrement the count of a new quad on the same
+pixels and let its read pass a pending write, and an old credit would let a slice send more requests than its bank
+holds.
+
+Every request and completion carries a bin parity, and the tile buffer keeps one half for each parity. The block
+sends no read request of bin N+2 to any bank before every write completion of bin N has returned from all eight
+banks. You may therefore switch the half of parity P to a new bin at the first request of parity P that follows the
+last completion of bin N. The block gives no other signal for it.
+
+Each bank must also keep the port rules of the interface specification: it holds as many requests as the credits
+that TBUF_CREDITS grants, returns one response per request with its tag, and returns exactly one completion for each
+quad delivered on the lane port, with the quad's coverage mask, discarded pixels and quads included. Give software a
+way to assert ``rst_n``, because a count underflow reported in ERROR needs a core reset.
 
 
 Power
 =====
 
-The block has one supply, VDD, and its ground, VSS. Its mesh on M8 and M9 covers the whole outline with pairs of
-lines 1.6 um wide and 1.0 um apart, mostly at a pitch of 12.96 um, and the supply pins are the M9 lines. Connect the
-chip's grid to every M9 line. The block's static IR-drop limit of 3% per rail is counted from those lines, so the
-drop in the chip's grid up to them belongs to the chip's budget. Each of the 48 macros is taken at 1.5 mW.
+The block has one supply, ``VDD``, and its ground, ``VSS``, at 0.63 V at the SS corner. Its supply pins are the lines
+of its M8 and M9 mesh on M9, which cover the whole outline in pairs of 1.6 um lines 1.0 um apart at a pitch of
+12.96 um. Connect the chip's grid to every M9 line. The mesh reaches the slices through via stacks onto their M5
+straps, and the top's own cells through its M1 to M5 grid in the corner, the channels and the strips.
+
+The static IR-drop limit of the specification is 3% per rail, at the SS corner, with 1.5 mW taken for each of the 48
+register files. The block spends all of it inside, 1.0% in the slices and 2.0% in the top, counted from the M9 lines,
+so the drop of the chip's grid up to those lines is outside the block's share and must be budgeted by the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Level
+     - Share
+     - Worst drop
+     - Run
+   * - ``pwp_slice``
+     - 1.0%
+     - 0.81% VDD, 0.87% VSS
+     - handoff-01, at the top's via stack positions
+   * - ``pwp_slice_east``
+     - 1.0%
+     - not yet measured
+     -
+   * - ``pwp_top``
+     - 2.0%
+     - not yet measured
+     -
+
+The worst instance pins of each level are given in the IR report of the hand-off.
+
+
+Routing over the block
+======================
+
+The block routes signals on M1 to M7. The slices use M1 to M5, and the top uses M1 to M7 over the corner, the
+channels and the strips and M6 and M7 over the slices, where the long buses of the far slices and the clock trunks
+run. M8 and M9 carry the block's power mesh and no signal.
+
+Every fourth M6 and M7 track over the whole outline is reserved for chip routing that crosses the GPU. Both layers
+have a pitch of 0.064 um with the first track 0.016 um from the outline's origin, and the reserved tracks are those
+whose number, counted from 0 there, is a multiple of 4 (M6 horizontal, M7 vertical). The block places no wire and
+no via on them, and its abstract leaves a corridor of 0.048 um on each side of each reserved track's centre open,
+enough for a wire of minimum width at minimum spacing. Every other part of M1 to M9 over the outline is obstructed in
+the abstract, so route over the block on those tracks only.
+
+The project's rules check holds the routed databases of all three levels to the reserved tracks, the padding rule and
+the clock layers. Its report is part of the hand-off.
+
+
+Estimates
+=========
+
+The kit's register file, ``fakeregfile_64x64``, has a typical-only Liberty view, so every analysis adds a derate of
+10% on it at every corner, on top of the 5% on-chip variation of the other cells. These figures rest on that view
+and are estimates:
+
+* every setup and hold figure of a path into or out of a register file, the scoreboard loop and the staging reads
+  among them, and with them the slices' timing views at all three corners,
+* the power of the register files, which the analyses take as 1.5 mW each rather than from the view, and therefore
+  every IR-drop figure.
 
 
 Hand-off views
 ==============
 
+``make handoff`` writes the views of each level to ``build/handoff/LEVEL/``, with a ``manifest.txt`` that gives the
+commit they were built on and a checksum of each file. A view that cannot be built fails the target.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - View
-     - Contents
-   * - GDS
-     - The top with the eight slices merged, from the routed databases.
-   * - LEF
-     - Abstracts of ``pwp_top`` and ``pwp_slice``, with pins, obstructions and the open reserved tracks.
-   * - Liberty
-     - Timing models of ``pwp_top`` and ``pwp_slice`` at the SS and FF corners, for the functional and scan shift
-       modes.
-   * - Netlist
-     - Verilog of ``pwp_top`` and ``pwp_slice`` after routing, with scan chains stitched.
-   * - SPEF
-     - Parasitics of each level from the routed databases.
-   * - SDC
-     - Constraints of each level in the functional and scan shift modes.
-
-The macro's Liberty view is typical only, with a 10% derate added in every analysis, so every timing and power figure
-that rests on it is an estimate.
+   * - File
+     - Use
+   * - ``LEVEL.gds``
+     - Layout with the cells' layouts merged in, and at the top with both slice layouts. The register files have
+       no layout in the kit and stay empty cells, which you replace with the real macro.
+   * - ``LEVEL.lef``
+     - Abstract. The slices' abstracts obstruct M1 to M5. The top's obstructs M1 to M9 over the L outline only,
+       with an overlap shape of the L and the corridors of the reserved M6 and M7 tracks open.
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing views at each corner, each written in a session of its own from the functional constraints without
+       their driving cell, so that your drivers are counted once.
+   * - ``LEVEL.v``
+     - Final netlist after routing, with the scan chains stitched. At the top the slices are instances of
+       ``pwp_slice`` and ``pwp_slice_east``, whose netlists are their own files.
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Parasitics from the flow's own extraction of the final layout. The kit has one set of extraction rules, so
+       the three files hold the same extraction. A slice's parasitics are read with ``-path`` for each of its
+       instances.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of the functional and the scan shift mode, written from the final layout with every port
+       delay resolved against the level's mean clock arrival, so that they need no other file.

@@ -235,6 +235,84 @@ threads.
      - ``rast_ready`` unknown once the reset should have acted
 
 
+Sign-off run
+============
+
+``make signoff`` takes every level from the checkout to GDS, the top's ECO stage included, builds the hand-off views
+and then runs the sign-off command on ``pwp_slice``, ``pwp_slice_east`` and ``pwp_top``, in that order, followed by
+``make checks``. Every part runs to its end, whatever failed before it, and the target fails afterwards if any part
+failed. Its last lines give the verdict line of each level. From an empty build folder this is the run that signs the
+design off.
+
+Only one sign-off runs at a time, because a whole run of a level of this size can take tens of gigabytes. With
+``SIGNOFF_SLICES_TOGETHER=1`` the two slice levels run side by side, which you should only do when the machine has
+the memory free. The top always runs after both slices, since its check of levels reads their runs. The command's
+own output for each level is in ``build/signoff/LEVEL.log`` and its reports in ``build/signoff/LEVEL/``.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds every view of the three levels into ``build/handoff/LEVEL/`` and lists them. It builds
+whatever is out of date first, the layouts included, and fails when a view is missing. The integration notes give
+each file and its use. ``manifest.txt`` in each folder gives the commit and a checksum of each view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - How it is made
+   * - GDS, netlist
+     - Copies of the level's ``final.gds`` and ``final.v``.
+   * - SPEF
+     - The flow's own extraction of the final layout, ``final.spef``, under the name of each corner. The kit has one
+       set of extraction rules, so the three files are the same.
+   * - Slice LEF and Liberty
+     - Copies of the views that the slice flow writes for the top, one session a corner from the functional
+       constraints without their driving cell.
+   * - Top LEF and Liberty
+     - ``flow/handoff/views.tcl`` writes the top's timing view in one session for each corner, with the slices'
+       views of that corner and the top's extracted parasitics, from the functional constraints without their
+       driving cell. The session of the SS corner also writes the abstract with every occupied layer obstructed,
+       and ``flow/handoff/block_lef.py`` then cuts the obstructions to the L outline, adds the outline as an
+       overlap shape, and opens a corridor of half the minimum width plus the minimum spacing on each side of every
+       reserved M6 and M7 track.
+   * - SDC
+     - ``flow/handoff/views.tcl`` reads each mode's constraints on the final layout with its parasitics and writes
+       them out again, so that every port delay names the register clock pin that stands for the mean clock
+       arrival, and the file needs no helper. The session prints that arrival.
+
+
+Reports
+=======
+
+The reports that are deliverables are short excerpts in ``runs/reports``. ``make reports RUN=NAME`` writes them with
+``flow/handoff/reports.py`` from the sign-off runs in ``build/signoff`` and the checks' reports in
+``build/checks``, and each file begins with a line that names the script, the run and its commit. A report whose
+input is missing or cannot be parsed is not written, and the target fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Contents
+   * - ``timing_LEVEL.rpt``
+     - The verdict line of the level's sign-off run, the worst slack of each mode, and the worst setup path at SS
+       and the worst hold path at FF of each mode, from ``timing/MODE/CORNER`` of the run.
+   * - ``flat_timing.rpt``
+     - The report of ``make check-flat-timing``, and the worst path of each of its four sessions.
+   * - ``ir.rpt``
+     - The static drop of each rail of each level at SS with the solver's figures and the instance pin farthest from
+       the supply, each level against its share (1.0% for a slice level, 2.0% for the top), and the worst slice's
+       drop plus the top's against the 3% per rail.
+   * - ``rules.rpt``
+     - The report of ``make check-rules`` on the routed databases of all three levels, whole: the count of each
+       rule's violations and what was checked (padded cells, clock nets above the leaf level with their wire length
+       by layer, the reserved tracks and the shapes on them, and the slice instances' orientation and track phase).
+
+
 Results
 =======
 
