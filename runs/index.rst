@@ -390,6 +390,16 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - --
      - --
      - 32 min at 3 threads
+   * - handoff-01
+     - 9aadbb4
+     - both slices
+     - hand-off views; sign-off timing, power and IR, PARTIAL
+     - +71.9, +76.1
+     - 0
+     - +12.5, +12.1
+     - --
+     - --
+     - IR 0.87% and 0.87%
 
 The records:
 
@@ -408,3 +418,4 @@ The records:
    signoff-slice-06
    eco-03-slew
    signoff-top-05
+   handoff-01
