@@ -76,7 +76,7 @@ $(HANDOFF_LOGS)/pwp_top_written.lef: $(HANDOFF)/pwp_top/pwp_top_SS.lib ;
 $(HANDOFF)/pwp_top/pwp_top.lef: $(HANDOFF_LOGS)/pwp_top_written.lef $(pwp_top_DIR)/final.def flow/handoff/block_lef.py
 	@echo "handoff: pwp_top abstract"
 	@$(PYTHON) flow/handoff/block_lef.py --lef $< --def $(pwp_top_DIR)/final.def --tech-lef $(TECH_LEF) \
-	  --reserved-layers M6 M7 --reserved-every 4 --output $@
+	  --reserved-layers M6 M7 --reserved-every 4 --supply-layer M9 --output $@
 
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level), \
   .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
