@@ -70,6 +70,50 @@ def open_tracks(boxes, horizontal, centres, half):
     return stripes
 
 
+# Keep a supply pin's shapes on the supply layer only; the rails' ends at the outline are no place to feed the block
+def supply_pins(text, layer):
+    kept = {}
+
+    def trim(match):
+        lines = match.group(0).splitlines()
+        out = []
+        current = None
+        port = []
+        for line in lines:
+            words = line.split()
+            if words[:1] == ["PORT"]:
+                port = [line]
+                current = None
+            elif words[:1] == ["END"] and port and len(words) == 1:
+                if any(entry.split()[:1] == ["RECT"] for entry in port):
+                    out += port + [line]
+                port = []
+            elif port:
+                if words[:1] == ["LAYER"]:
+                    current = words[1]
+                    port.append(line)
+                elif words[:1] == ["RECT"]:
+                    if current == layer:
+                        port.append(line)
+                        kept[match.group(1)] = kept.get(match.group(1), 0) + 1
+                else:
+                    port.append(line)
+            else:
+                out.append(line)
+
+        # Drop a layer line left without shapes
+        cleaned = []
+        for index, line in enumerate(out):
+            following = out[index + 1].split()[:1] if index + 1 < len(out) else []
+            if line.split()[:1] == ["LAYER"] and following != ["RECT"]:
+                continue
+            cleaned.append(line)
+        return "\n".join(cleaned) + "\n"
+
+    pattern = re.compile(r"^  PIN (\S+)\n(?:(?!^  END \1\n).)*?USE (?:POWER|GROUND) ;.*?^  END \1\n", re.M | re.S)
+    return pattern.sub(trim, text), kept
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract written with every occupied layer obstructed")
@@ -77,6 +121,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--reserved-layers", nargs="+", required=True)
     parser.add_argument("--reserved-every", type=int, required=True)
+    parser.add_argument("--supply-layer", required=True, help="layer of the supply pins that the chip connects to")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -118,6 +163,11 @@ def main():
         lines += [f"     RECT {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;" for x0, y0, x1, y1 in boxes]
     lines.append("  END")
     text = text[:section.start()] + "\n".join(lines) + "\n" + text[section.end():]
+    text, kept = supply_pins(text, args.supply_layer)
+    if not kept:
+        fail(f"no supply pin shape on {args.supply_layer} in {args.lef}")
+    print("block abstract: supply pins on " + args.supply_layer + " only, "
+          + ", ".join(f"{net} {count}" for net, count in sorted(kept.items())) + " shapes", flush=True)
     with open(args.output, "w") as handle:
         handle.write(text)
     print("block abstract: " + ", ".join(f"{layer} {count}" for layer, count in counts.items()) + " rectangles", flush=True)
