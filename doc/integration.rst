@@ -5,8 +5,8 @@ Riohacha-PWP integration notes
 Riohacha-PWP is delivered as one hard block, ``pwp_top``, which you place in the shader core beside the tile buffer.
 The block holds eight slices of identical logic and the top's own logic in an L-shaped outline around the tile
 buffer. These notes give what you need to place, connect, time, power and route the block, and the rules that the
-tile buffer and the shader must keep. The ports are specified in the interface specification, and the function and
-the derivation of every size in the specification.
+tile buffer and the shader must keep. The ports are specified in the interface specification, and the function and the reasons for each size in the
+specification.
 
 Figures that come from a run name it. The runs are listed in the project's run table.
 
@@ -275,8 +275,8 @@ so the drop of the chip's grid up to those lines is outside the block's share an
      - handoff-01, at the top's via stack positions
    * - ``pwp_slice_east``
      - 1.0%
-     - not yet measured
-     -
+     - 0.68% VDD, 0.87% VSS
+     - handoff-01, at the top's via stack positions
    * - ``pwp_top``
      - 2.0%
      - not yet measured
