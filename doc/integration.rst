@@ -39,7 +39,8 @@ whose notch carries no obstruction and no overlap shape, so you can place the ti
      - Outside the block, for the tile buffer
 
 Each slice is a hard block inside ``pwp_top``. You do not place the slices yourself, but their layouts, positions and
-orientations decide where the tile-buffer pins stand, so the table gives them as the specification's floorplan does.
+orientations decide where the tile-buffer pins stand. The table gives them as the final layout of handoff-02 has
+them, which is where the specification's floorplan puts them.
 
 .. list-table::
    :header-rows: 1
@@ -96,10 +97,12 @@ Pins
      - M5
      - ``tbuf_`` of slices 0 to 3, slice 0 at the west
 
-Each slice's 296 tile-buffer ports stand straight across the strip from the slice's own pins, within the slice's
-length of the notch edge. Each notch pin is 0.024 um wide and stands 0.072 um back from the notch edge, which is the
+The corner's west edge holds 244 pins and its south edge 583. Each slice's 296 tile-buffer ports stand straight
+across the strip from the slice's own pins, within the slice's length of the notch edge, so each notch edge holds
+1184 pins. Each notch pin is 0.024 um wide and 0.3 um deep, and ends 0.072 um inside the notch edge, which is the
 wide-metal spacing of M4 and M5, because the block's router treats the notch as an obstruction. Run the tile buffer's
-wires 0.072 um into the outline to reach the pins, on the pin's layer and track. The abstract gives every pin shape.
+wires 0.072 um into the outline to reach the pins, on the pin's layer and track. The abstract gives every pin shape,
+and these counts and sizes are those of the final layout of handoff-02.
 
 
 Port timing
@@ -142,10 +145,12 @@ minimum delay is 0 ps, so your side must also give each input enough hold margin
 In functional mode nothing samples the chain ends, and each reset input only has to reach its synchronizer within
 one ``clk`` period.
 
-The top's mean clock arrival is not yet measured on a final layout of the top. The hand-off session that writes the
-top's constraints reports it, and it will be given here. Inside the top, the tree delays the top's own registers by
-the slices' insertion delay, which is 223.5 ps for ``pwp_slice`` and 169.7 ps for ``pwp_slice_east`` at SS from the
-``clk`` pin of each layout (handoff-01), so that every core register of the block meets the 100 ps skew target.
+The mean clock arrival at the top's own registers, the reference of these budgets, was 489.8 ps at SS, 371.4 ps at TT and 304.3 ps at FF from the
+``clk`` pin, with the AXI registers within 2 ps of it (handoff-02). That layout still had router violations, so the
+figure will move with the final layout, and the hand-off constraints then carry the final one. The slices' registers
+meet the top's within the 100 ps skew target (33.8 ps over all 48,054 core registers at SS in handoff-02), because
+the top's tree delays its own registers by each slice layout's insertion delay, 223.5 ps for ``pwp_slice`` and
+169.7 ps for ``pwp_slice_east`` at SS from the slice's ``clk`` pin (handoff-01).
 
 The hand-off constraints of each mode give these delays with the reference point resolved on the final layout, so
 you can time the block, or a netlist that contains it, with them and no other file.
@@ -252,10 +257,12 @@ way to assert ``rst_n``, because a count underflow reported in ERROR needs a cor
 Power
 =====
 
-The block has one supply, ``VDD``, and its ground, ``VSS``, at 0.63 V at the SS corner. Its supply pins are the lines
-of its M8 and M9 mesh on M9, which cover the whole outline in pairs of 1.6 um lines 1.0 um apart at a pitch of
-12.96 um. Connect the chip's grid to every M9 line. The mesh reaches the slices through via stacks onto their M5
-straps, and the top's own cells through its M1 to M5 grid in the corner, the channels and the strips.
+The block has one supply, ``VDD``, and its ground, ``VSS``, at 0.63 V at the SS corner. Its supply pins are the
+vertical lines of its mesh on M9, 1.6 um wide at a pitch of 12.96 um, each ``VSS`` line 1.0 um east of a ``VDD``
+line, with the first ``VDD`` line at x = 6.54 um. There are 36 lines of each net. Those over the corner and the
+northern arm run the full height of the outline, and those over the eastern arm end at the notch. Connect the
+chip's grid to every M9 line. Below them the block's M8 lines run east and west, and via stacks take the mesh down
+to the slices' M5 straps and to the top's own M1 to M5 grid in the corner, the channels and the strips.
 
 The static IR-drop limit of the specification is 3% per rail, at the SS corner, with 1.5 mW taken for each of the 48
 register files. The block spends all of it inside, 1.0% in the slices and 2.0% in the top, counted from the M9 lines,

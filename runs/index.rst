@@ -400,6 +400,16 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - --
      - --
      - IR 0.87% and 0.87%
+   * - handoff-02
+     - 614e99d
+     - top
+     - hand-off and sign-off timing; extraction stopped, FAIL
+     - +72.3
+     - 0
+     - +11.0
+     - --
+     - 98
+     - flat +58.2 / +11.0, rules 0, 0, 0
 
 The records:
 
@@ -419,3 +429,4 @@ The records:
    eco-03-slew
    signoff-top-05
    handoff-01
+   handoff-02
