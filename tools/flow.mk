@@ -69,15 +69,19 @@ $($(1)_DIR)/synth/$(1).v: $($(1)_RTL) $($(1)_SDC) tools/synth.tcl tools/flow.mk
 endef
 
 # Layout stage $(2) of level $(1): runs $(1)_FLOW/$(2).tcl on $(3), writes $(2).odb and $(2).def
+# Every file that the stage writes then takes the database's time, because the DEF, netlist and records are
+# written before it and would otherwise look out of date to the rules that name them, at every later make.
 define layout_stage
 $($(1)_DIR)/$(2).odb: $(3) $($(1)_FLOW)/$(2).tcl $($(1)_FLOW_DEPS) $($(1)_SDC) tools/flow.mk $(LAYOUT_SETTINGS)
 	@echo "layout: $(1) $(2)"
+	@mkdir -p $($(1)_DIR) && touch $($(1)_DIR)/.$(2).started
 	@LEVEL=$(1) STAGE=$(2) RESULTS=$($(1)_DIR) INPUT=$(3) SDC_FILE=$($(1)_SDC) FLOW_DIR=$($(1)_FLOW) \
 	NETLIST=$($(1)_DIR)/synth/$(1).v LIB_FILES="$(SS_LIBS)" FAST_LIB_FILES="$(FF_LIBS)" TECH_LEF=$(TECH_LEF) \
 	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
 	CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" PYTHON=$(PYTHON) \
 	$(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $($(1)_DIR)/$(2).log $($(1)_FLOW)/$(2).tcl \
 	> /dev/null 2>&1 || (grep -h "ERROR\|Error" $($(1)_DIR)/$(2).log | tail -20; exit 1)
+	@find $($(1)_DIR) -maxdepth 1 -type f -newer $($(1)_DIR)/.$(2).started -exec touch -c -r $$@ {} +
 endef
 
 # Picture of the DEF of stage $(2) of level $(1)
@@ -102,11 +106,11 @@ $($(1)_DIR)/final.gds: $($(1)_DIR)/final.odb
 	@grep -h "ERROR" $($(1)_DIR)/gds.log && exit 1 || true
 endef
 
-# Abstract and timing views of level $(1) from its final stage, one session per corner; the Liberty files come
-# with the abstract
+# Abstract and timing views of level $(1) from its final stage, one session per corner; one recipe writes them all,
+# so that the abstract, written after the slow corner's view, does not make the views look out of date
 define layout_views
-$($(1)_DIR)/views/$(1)_SS.lib $($(1)_DIR)/views/$(1)_TT.lib $($(1)_DIR)/views/$(1)_FF.lib: $($(1)_DIR)/views/$(1).lef ;
-$($(1)_DIR)/views/$(1).lef: $($(1)_DIR)/final.odb $($(1)_FLOW)/views.tcl $($(1)_SDC) tools/flow.mk
+$($(1)_DIR)/views/$(1).lef $($(1)_DIR)/views/$(1)_SS.lib $($(1)_DIR)/views/$(1)_TT.lib $($(1)_DIR)/views/$(1)_FF.lib &: \
+  $($(1)_DIR)/final.odb $($(1)_FLOW)/views.tcl $($(1)_SDC) tools/flow.mk
 	@mkdir -p $$(@D)
 	@echo "views: $(1)"
 	@for corner in SS TT FF; do \
