@@ -145,12 +145,13 @@ minimum delay is 0 ps, so your side must also give each input enough hold margin
 In functional mode nothing samples the chain ends, and each reset input only has to reach its synchronizer within
 one ``clk`` period.
 
-The mean clock arrival at the top's own registers, the reference of these budgets, was 489.8 ps at SS, 371.4 ps at TT and 304.3 ps at FF from the
-``clk`` pin, with the AXI registers within 2 ps of it (handoff-02). That layout still had router violations, so the
-figure will move with the final layout, and the hand-off constraints then carry the final one. The slices' registers
-meet the top's within the 100 ps skew target (33.8 ps over all 48,054 core registers at SS in handoff-02), because
-the top's tree delays its own registers by each slice layout's insertion delay, 223.5 ps for ``pwp_slice`` and
-169.7 ps for ``pwp_slice_east`` at SS from the slice's ``clk`` pin (handoff-01).
+The mean clock arrival at the top's own registers, the reference of these budgets, was 489.8 ps at SS, 371.4 ps at
+TT and 304.3 ps at FF from the ``clk`` pin, with the AXI registers within 2 ps of it (handoff-02). That layout still
+had router violations, so the figure will move with the final layout, and the hand-off constraints then carry the
+final one. The slices' registers meet the top's within the 100 ps skew target (33.8 ps over all 48,054 core
+registers at SS in handoff-02), because the top's tree delays its own registers by each slice layout's insertion
+delay, 223.5 ps for ``pwp_slice`` and 169.7 ps for ``pwp_slice_east`` at SS from the slice's ``clk`` pin
+(handoff-01).
 
 The hand-off constraints of each mode give these delays with the reference point resolved on the final layout, so
 you can time the block, or a netlist that contains it, with them and no other file.
