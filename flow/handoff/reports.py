@@ -127,6 +127,7 @@ def ir_net(folder, net):
 def ir_excerpt(levels, signoff):
     out = header(signoff, "Static IR drop at SS")
     rows = []
+    partial = set()
     for level in levels:
         folder = os.path.join(signoff, level)
         report = read_json(os.path.join(folder, "report.json"))
@@ -135,6 +136,20 @@ def ir_excerpt(levels, signoff):
             raise ReportError(f"no ir check in {folder}/report.json")
         out += [f"{level}: {verdict_line(report)}", f"  ir check: {ir['status']}"]
         out += [f"  note: {note}" for note in ir.get("notes", [])]
+
+        # Say what the hardened blocks inside the level drew, since their current crosses this level's grid
+        power = report["checks"].get("power", {})
+        out += [f"  power note: {note}" for note in power.get("notes", [])]
+        instances = os.path.join(folder, "power", "instances.tsv")
+        if os.path.isfile(instances):
+            with open(instances) as handle:
+                blocks = [row for row in csv.DictReader(handle, delimiter="\t") if row["cell"] in levels]
+            if blocks:
+                total = sum(float(row["total_w"]) for row in blocks)
+                out.append(f"  hardened blocks: {len(blocks)} instances drawing {total * 1000:.2f} mW in all"
+                           + ("; the drop below leaves their current out" if total == 0 else ""))
+                if total == 0:
+                    partial.add(level)
         supply = None
         for net in ("VDD", "VSS"):
             figures, drop, pin = ir_net(folder, net)
@@ -156,17 +171,21 @@ def ir_excerpt(levels, signoff):
             f"  {'level':16s} {'rail':5s} {'drop':>8s} {'share':>7s}  verdict"]
     for level, net, percent, drop, pin in rows:
         share = IR_SHARE.get(level)
-        verdict = "--" if share is None else ("pass" if percent <= share else "FAIL")
+        if level in partial:
+            verdict = "not judged, the hardened blocks drew no current"
+        else:
+            verdict = "--" if share is None else ("pass" if percent <= share else "FAIL")
         out.append(f"  {level:16s} {net:5s} {percent:7.2f}% {share if share is not None else 0:6.1f}%  {verdict}")
     for net in ("VDD", "VSS"):
         slices = [percent for level, rail, percent, _, _ in rows if rail == net and level != "pwp_top"]
         top = [percent for level, rail, percent, _, _ in rows if rail == net and level == "pwp_top"]
-        if slices and top:
+        if slices and top and "pwp_top" not in partial:
             total = max(slices) + top[0]
             out.append(f"  {net}: worst slice {max(slices):.2f}% plus top {top[0]:.2f}% = {total:.2f}% against "
                        f"{IR_LIMIT:.1f}%, {'pass' if total <= IR_LIMIT else 'FAIL'}")
         else:
-            out.append(f"  {net}: the sum needs a slice level and the top; not formed from the levels given")
+            out.append(f"  {net}: the sum needs each slice level and a top whose drop counts the slices' current; "
+                       f"not formed from this run")
     return out
 
 
