@@ -39,7 +39,7 @@ whose notch carries no obstruction and no overlap shape, so you can place the ti
      - Outside the block, for the tile buffer
 
 Each slice is a hard block inside ``pwp_top``. You do not place the slices yourself, but their layouts, positions and
-orientations decide where the tile-buffer pins stand. The table gives them as the final layout of handoff-02 has
+orientations decide where the tile-buffer pins stand. The table gives them as the final layout of handoff-03 has
 them, which is where the specification's floorplan puts them.
 
 .. list-table::
@@ -102,7 +102,7 @@ across the strip from the slice's own pins, within the slice's length of the not
 1184 pins. Each notch pin is 0.024 um wide and 0.3 um deep, and ends 0.072 um inside the notch edge, which is the
 wide-metal spacing of M4 and M5, because the block's router treats the notch as an obstruction. Run the tile buffer's
 wires 0.072 um into the outline to reach the pins, on the pin's layer and track. The abstract gives every pin shape,
-and these counts and sizes are those of the final layout of handoff-02.
+and these counts and sizes are those of the abstract of handoff-03.
 
 
 Port timing
@@ -145,13 +145,12 @@ minimum delay is 0 ps, so your side must also give each input enough hold margin
 In functional mode nothing samples the chain ends, and each reset input only has to reach its synchronizer within
 one ``clk`` period.
 
-The mean clock arrival at the top's own registers, the reference of these budgets, was 489.8 ps at SS, 371.4 ps at
-TT and 304.3 ps at FF from the ``clk`` pin, with the AXI registers within 2 ps of it (handoff-02). That layout still
-had router violations, so the figure will move with the final layout, and the hand-off constraints then carry the
-final one. The slices' registers meet the top's within the 100 ps skew target (33.8 ps over all 48,054 core
-registers at SS in handoff-02), because the top's tree delays its own registers by each slice layout's insertion
-delay, 223.5 ps for ``pwp_slice`` and 169.7 ps for ``pwp_slice_east`` at SS from the slice's ``clk`` pin
-(handoff-01).
+The mean clock arrival at the top's own registers, the reference of these budgets, is 407.7 ps at SS from the
+``clk`` pin (handoff-03). The top's tree delays its own registers by each slice layout's insertion delay, 218.4 ps
+for ``pwp_slice`` and 190.8 ps for ``pwp_slice_east`` at SS from the slice's ``clk`` pin (handoff-03), so that every
+core register of the block meets the 100 ps skew target. Flat timing of the whole block put the core clock's arrival
+within 62.6 ps over all 49,398 core registers at SS, from 396 ps at the top's registers to 458 ps in ``u_slice7``
+(handoff-03).
 
 The hand-off constraints of each mode give these delays with the reference point resolved on the final layout, so
 you can time the block, or a netlist that contains it, with them and no other file.
@@ -271,7 +270,7 @@ so the drop of the chip's grid up to those lines is outside the block's share an
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 16 44
+   :widths: 24 16 22 38
 
    * - Level
      - Share
@@ -279,16 +278,16 @@ so the drop of the chip's grid up to those lines is outside the block's share an
      - Run
    * - ``pwp_slice``
      - 1.0%
-     - 0.81% VDD, 0.87% VSS
-     - handoff-01, at the top's via stack positions
+     - 0.85% VDD, 0.87% VSS
+     - handoff-03, fed at the top's via stack positions
    * - ``pwp_slice_east``
      - 1.0%
      - 0.68% VDD, 0.87% VSS
-     - handoff-01, at the top's via stack positions
+     - handoff-03, fed at the top's via stack positions
    * - ``pwp_top``
      - 2.0%
      - not yet measured
-     -
+     - handoff-03 left the slices' current out of the top's analysis
 
 The worst instance pins of each level are given in the IR report of the hand-off.
 

@@ -68,3 +68,6 @@ found 120 drivers without parasitics. ``make check-rules`` checked the routed da
 Both checks were run with ``EAST_SLICE_SETTINGS=flow/slice/settings.tcl``, because the default names a settings file
 that does not exist. The excerpts ``timing_pwp_top.rpt``, ``flat_timing.rpt`` and ``rules.rpt`` in ``runs/reports``
 come from this run. The top has no IR excerpt, and the IR report gives the two slice levels of handoff-01 alone.
+
+The top's flow has since named the bus repeaters without brackets, buffered ``rst_n`` in its ECO stage and closed the
+detailed route, and the checks' default now names the shared slice settings. handoff-03 follows on that flow.

@@ -410,6 +410,16 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - --
      - 98
      - flat +58.2 / +11.0, rules 0, 0, 0
+   * - handoff-03
+     - ed88451
+     - all three
+     - every hand-off view; sign-off slack, power and IR
+     - +62.5, +77.1, +36.2
+     - 0
+     - +12.5, +11.8, +9.5
+     - --
+     - 0
+     - flat +42.2 / +9.5, skew 62.6 ps, rules 0, 0, 0
 
 The records:
 
@@ -430,3 +440,4 @@ The records:
    signoff-top-05
    handoff-01
    handoff-02
+   handoff-03
