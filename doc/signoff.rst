@@ -244,10 +244,12 @@ and then runs the sign-off command on ``pwp_slice``, ``pwp_slice_east`` and ``pw
 failed. Its last lines give the verdict line of each level. From an empty build folder this is the run that signs the
 design off.
 
-Only one sign-off runs at a time, because a whole run of a level of this size can take tens of gigabytes. With
+Only one sign-off runs at a time, so that the machine holds one level's whole run at once. With
 ``SIGNOFF_SLICES_TOGETHER=1`` the two slice levels run side by side, which you should only do when the machine has
-the memory free. The top always runs after both slices, since its check of levels reads their runs. The command's
-own output for each level is in ``build/signoff/LEVEL.log`` and its reports in ``build/signoff/LEVEL/``.
+the memory free. The top always runs after both slices, since its check of levels reads their runs, and its power
+analysis takes each slice's power from them. After a partial slice run (``--only``) the top's analysis gives the
+slices no power, so its static drop then leaves their current out. The command's own output for each level is in
+``build/signoff/LEVEL.log`` and its reports in ``build/signoff/LEVEL/``.
 
 
 Hand-off views
