@@ -108,10 +108,11 @@ and these counts and sizes are those of the abstract of handoff-03.
 Port timing
 ===========
 
-The input and output delays below are the time that the chip may use outside the block. They count from the
-block's mean clock arrival, the mean latency from the ``clk`` pin to the block's own registers, and not from the
-``clk`` pin. Balance your tree so that the registers on your side of each port see ``clk`` at that mean arrival. Every
-minimum delay is 0 ps, so your side must also give each input enough hold margin against the same arrival.
+The input and output delays below are the time that the chip may use outside the block. On ``clk`` they count from
+the block's mean clock arrival, the mean latency from the ``clk`` pin to the block's own registers, and not from the
+``clk`` pin. Balance your tree so that the registers on your side of each port see ``clk`` at that mean arrival. The
+AXI4-Lite ports count from the edge of ``clk_axil_out`` at its port, which is where your master takes its clock.
+Every minimum delay is 0 ps, so your side must also give each input enough hold margin against the same reference.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +137,7 @@ minimum delay is 0 ps, so your side must also give each input enough hold margin
    * - ``axil_``
      - ``clk_axil_out``
      - 1180
-     - the same, against the forwarded clock at its port
+     - the same
    * - ``scan_in``, ``scan_out``, ``rst_n``, ``rst_axil_n`` in scan shift
      - ``clk`` at 10 ns
      - 700
@@ -179,7 +180,7 @@ paths between ``clk`` and ``clk_axil`` inside the block are ordinary synchronous
    * - ``rst_axil_n`` alone
      - Unchanged, with the same phase.
    * - Both resets asserted
-     - In the first ``clk`` cycle of the joint reset the gate stays closed, so one period lasts three ``clk``
+     - In the first ``clk`` cycle of the joint reset the gate stays closed, so one period lasts up to three ``clk``
        cycles (3528 ps). From the next cycle the divider runs as in normal operation, from a known phase. No
        period is ever shorter than two ``clk`` cycles.
    * - ``test_mode`` high
@@ -319,8 +320,8 @@ and are estimates:
 
 * every setup and hold figure of a path into or out of a register file, the scoreboard loop and the staging reads
   among them, and with them the slices' timing views at all three corners,
-* the power of the register files, which the analyses take as 1.5 mW each rather than from the view, and therefore
-  every IR-drop figure.
+* the power of the register files, to which the analyses add the specification's 1.5 mW each on top of what the
+  view gives, and therefore every power and IR-drop figure.
 
 
 Hand-off views
