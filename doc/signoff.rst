@@ -278,8 +278,8 @@ each file and its use. ``manifest.txt`` in each folder gives the commit and a ch
        views of that corner and the top's extracted parasitics, from the functional constraints without their
        driving cell. The session of the SS corner also writes the abstract with every occupied layer obstructed,
        and ``flow/handoff/block_lef.py`` then cuts the obstructions to the L outline, adds the outline as an
-       overlap shape, and opens a corridor of half the minimum width plus the minimum spacing on each side of every
-       reserved M6 and M7 track.
+       overlap shape, opens a corridor of half the minimum width plus the minimum spacing on each side of every
+       reserved M6 and M7 track, and keeps the supply pins on the M9 lines alone.
    * - SDC
      - ``flow/handoff/views.tcl`` reads each mode's constraints on the final layout with its parasitics and writes
        them out again, so that every port delay names the register clock pin that stands for the mean clock
