@@ -420,6 +420,16 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - --
      - 0
      - flat +42.2 / +9.5, skew 62.6 ps, rules 0, 0, 0
+   * - handoff-04
+     - a2983a5
+     - all three
+     - every hand-off view, no sign-off
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - top's mean clock arrival 397.7 ps at SS
 
 The records:
 
@@ -441,3 +451,4 @@ The records:
    handoff-01
    handoff-02
    handoff-03
+   handoff-04
