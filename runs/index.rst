@@ -450,6 +450,46 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - --
      - 0
      - mutants 30 of 30 and 20 of 20
+   * - handoff-01
+     - 9aadbb4
+     - both slices
+     - hand-off views; sign-off timing, power and IR, PARTIAL
+     - +71.9, +76.1
+     - 0
+     - +12.5, +12.1
+     - --
+     - --
+     - IR 0.87% and 0.87%
+   * - handoff-02
+     - 614e99d
+     - top
+     - hand-off and sign-off timing; extraction stopped, FAIL
+     - +72.3
+     - 0
+     - +11.0
+     - --
+     - 98
+     - flat +58.2 / +11.0, rules 0, 0, 0
+   * - handoff-03
+     - ed88451
+     - all three
+     - every hand-off view; sign-off slack, power and IR
+     - +62.5, +77.1, +36.2
+     - 0
+     - +12.5, +11.8, +9.5
+     - --
+     - 0
+     - flat +42.2 / +9.5, skew 62.6 ps, rules 0, 0, 0
+   * - handoff-04
+     - a2983a5
+     - all three
+     - every hand-off view, no sign-off
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - top's mean clock arrival 397.7 ps at SS
 
 The records:
 
@@ -471,3 +511,7 @@ The records:
    function-c2
    east-01
    east-02
+   handoff-01
+   handoff-02
+   handoff-03
+   handoff-04
