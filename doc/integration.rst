@@ -149,9 +149,8 @@ one ``clk`` period.
 The mean clock arrival at the top's own registers, the reference of these budgets, is 397.7 ps at SS from the
 ``clk`` pin (handoff-04). The top's tree delays its own registers by each slice layout's insertion delay, 191.7 ps
 for ``pwp_slice`` and 198.2 ps for ``pwp_slice_east`` at SS from the slice's ``clk`` pin (handoff-04), so that every
-core register of the block meets the 100 ps skew target. Flat timing of the whole block on the layouts of handoff-03
-put the core clock's arrival within 62.6 ps over all 49,398 core registers at SS, from 396 ps at the top's registers
-to 458 ps in ``u_slice7``.
+core register of the block meets the 100 ps skew target. Flat timing of the whole block on the same layouts put the
+core clock's arrival within 51.3 ps over all 49,398 core registers at SS (handoff-04).
 
 The hand-off constraints of each mode give these delays with the reference point resolved on the final layout, so
 you can time the block, or a netlist that contains it, with them and no other file.

@@ -1,5 +1,5 @@
-handoff-04: the views again on the top's latest flow
-=======================================================
+handoff-04: the views and reports on the top's latest flow
+==========================================================
 
 ``make handoff`` was run again on a2983a5, which takes the top's freed bus repeaters and the final scoreboard RTL
 (the slice at 13,776 cells, the top's own logic at 22,853). It rebuilt all three levels and wrote every view in
@@ -16,5 +16,42 @@ extraction ran on the final top:
    block abstract: supply pins on M9 only, VDD 36, VSS 36 shapes
    handoff: every view of pwp_slice pwp_slice_east pwp_top in build/handoff
 
-No sign-off command or project check was run on these layouts, so the excerpts in ``runs/reports`` stay those of
-handoff-03.
+The sign-off command then ran ``--only parasitics,slack,power,ir`` on each level as in handoff-03 (the slices side by
+side in 14.2 and 11.5 minutes, the top in 10.0), followed by the rules check and flat timing, and the excerpts in
+``runs/reports`` were written again from these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``pwp_slice``
+     - ``pwp_slice_east``
+     - ``pwp_top``
+   * - Setup at SS, ``func``
+     - +45.1 ps
+     - +50.8 ps
+     - +84.9 ps
+   * - Hold at FF, ``func``
+     - +11.9 ps
+     - +11.8 ps
+     - +11.3 ps
+   * - Static drop at SS, VDD and VSS
+     - 0.85%, 0.87%
+     - 0.68%, 0.87%
+     - 0.64%, 0.77%, slices left out
+
+.. code-block:: text
+
+   func setup at SS (WNS, TNS ps)                 44.4 0     >= 0    pass
+   core skew at SS, 49398 registers              51.3 ps   <= 100 ps  pass
+   func hold at FF (WNS, TNS ps)                -3.3 -40    >= 0    FAIL
+   shift hold at FF (WNS, TNS ps)               -3.3 -40    >= 0    FAIL
+   flat timing: FAIL (report build/checks/flat/timing.rpt)
+
+Flat timing fails hold at FF by 3.3 ps, from ``u_lane.head[42]`` to the output ``lane_quad1[7]``, where the top's
+own run gives +11.3 ps. The flat session resolves the port budgets against the mean arrival over the registers of
+all levels, and the slices' registers arrive later than the top's, so the lane port's outputs keep less hold margin
+there. The top's flow must give those outputs the margin that flat timing asks for. As in handoff-03, the top's drop
+leaves out the slices' current and is not judged. The rules check found no violation at any level, and every rules
+fault case was caught again on these layouts, the slice cases on both slice layouts.

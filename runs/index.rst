@@ -423,13 +423,13 @@ each level made with ``signoff run --record``, which writes it, and later runs a
    * - handoff-04
      - a2983a5
      - all three
-     - every hand-off view, no sign-off
-     - --
-     - --
-     - --
+     - every hand-off view; sign-off slack, power and IR
+     - +45.1, +50.8, +84.9
+     - 0
+     - +11.9, +11.8, +11.3
      - --
      - 0
-     - top's mean clock arrival 397.7 ps at SS
+     - flat +44.4 / -3.3 (FAIL), skew 51.3 ps, rules 0, 0, 0
 
 The records:
 
