@@ -50,8 +50,9 @@ side in 14.2 and 11.5 minutes, the top in 10.0), followed by the rules check and
    flat timing: FAIL (report build/checks/flat/timing.rpt)
 
 Flat timing fails hold at FF by 3.3 ps, from ``u_lane.head[42]`` to the output ``lane_quad1[7]``, where the top's
-own run gives +11.3 ps. The flat session resolves the port budgets against the mean arrival over the registers of
-all levels, and the slices' registers arrive later than the top's, so the lane port's outputs keep less hold margin
-there. The top's flow must give those outputs the margin that flat timing asks for. As in handoff-03, the top's drop
+own run gives +11.3 ps. The likely cause, not yet traced, is that the flat session resolves the port budgets against
+the mean arrival over the registers of all levels, which the slices' later registers move later, so the lane port's
+outputs keep less hold margin there than in the top's own run. The top's flow must give those outputs the margin that
+flat timing asks for. As in handoff-03, the top's drop
 leaves out the slices' current and is not judged. The rules check found no violation at any level, and every rules
 fault case was caught again on these layouts, the slice cases on both slice layouts.
