@@ -40,7 +40,7 @@ $(call layout_stage,$(1),final,$($(1)_DIR)/route.odb)
 $(call layout_image,$(1),final)
 $(call layout_gds,$(1))
 $(call layout_views,$(1))
-$($(1)_DIR)/final.def: $($(1)_DIR)/final.odb ;
+$($(1)_DIR)/final.def $($(1)_DIR)/final.v $($(1)_DIR)/final.spef: $($(1)_DIR)/final.odb ;
 $($(1)_DIR)/final.png: export IMAGE_WIRES := 1
 endef
 $(foreach level,pwp_slice pwp_slice_east,$(eval $(call slice_layout,$(level))))
