@@ -2,59 +2,96 @@
 Riohacha-PWP sign-off checks
 =============================
 
-Riohacha-PWP is signed off as two levels. The slice ``pwp_slice`` is hardened once and placed eight times, and the
-top ``pwp_top`` holds the eight copies as hard blocks beside its own logic. The sign-off command checks each level
-alone, with the slice seen from the top through its Liberty view, and it neither traces scan chains nor knows the
-yield team's rules. The project's own checks described here cover that remainder. You run them after both levels
-are routed, and the design is signed off only when the command passes at both levels and every one of these checks
-passes too.
+Riohacha-PWP is signed off as three levels. The slice logic is hardened twice, because the kit allows no rotated
+cell. ``pwp_slice`` is the northern layout, and ``pwp_slice_east`` is the same logic in the transposed outline of
+60.48 x 153.36 um. The top ``pwp_top`` holds ``u_slice0`` to ``u_slice3`` (``pwp_slice_east``) in the eastern arm and
+``u_slice4`` to ``u_slice7`` (``pwp_slice``) in the northern arm, all placed R0, as hard blocks beside its own logic.
+
+The sign-off command checks each level alone, with the slices seen from the top through their Liberty views, and it
+neither traces scan chains nor knows the yield team's rules. The project's own checks described here cover that
+remainder. You run them once the three levels are routed and have been through the sign-off command, because flat
+timing reads the command's netlists and parasitics. The design is signed off only when the command passes at all
+three levels and every one of these checks passes too.
 
 
 Project checks
 ==============
 
-Each check reads the routed databases, the final netlists and the parasitics as they stand in ``build/pwp_slice``
-and ``build/pwp_top``. It never rebuilds them, and it fails when an input is missing, a tool stops or a line of its
-input cannot be parsed. Every check prints its progress and writes a report under ``build/checks``.
+``make checks`` runs the seven checks below in turn and stops at the first that fails. Give ``-k`` to run the rest
+as well, as ``make signoff`` does. Every check prints its progress and writes its report or simulation log under
+``build/checks``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 18 62
+   :widths: 20 26 54
 
    * - Check
      - Command
      - What it holds
    * - Manufacturability rules
      - ``make check-rules``
-     - The three rules of the yield team on the routed DEF of both levels, with zero violations of each rule at
-       each level. The rules are listed below.
+     - The three rules of the yield team on the routed DEF of each level, with zero violations of each rule at
+       each level, and at the top every slice instance unrotated on the reserved tracks' phase.
    * - Targets
      - ``make check-targets``
-     - Slice utilization after routing, the channels between slices and the SLVT share of each level.
+     - The routed utilization of each slice layout, the channels between slices at the top and the SLVT share of
+       each level.
    * - Flat timing
      - ``make check-flat-timing``
-     - Setup at SS and hold at FF in the functional and the shift mode across the whole hierarchy, and the skew of
-       the core clock over the registers of all levels.
+     - Setup at SS and hold at FF in the functional and the shift mode across the whole hierarchy, the paths from
+       the three reset synchronizers, and the skew of the core clock over the registers of all levels.
    * - Four-state simulation
      - ``make check-four-state``
      - No control output of ``pwp_top`` is unknown once the resets have acted, starting from an unknown state.
    * - Scan shift
      - ``make check-scan-shift``
-     - Every scan chain of both final netlists shifts a pattern from ``scan_in`` to ``scan_out`` without a wrong
-       bit, and has the length that the chain file states.
-   * - Sustained narrow primitive
+     - Every scan chain of the final netlists of ``pwp_slice`` and ``pwp_top`` shifts a pattern from ``scan_in`` to
+       ``scan_out`` without a wrong bit, and has the length that the chain file states.
+   * - Sustained vertical primitive
      - ``make check-narrow-sustained``
-     - A two-pixel-wide vertical primitive with completions returning is accepted at 1980 quads per 1000 cycles or
-       more. This check fails today (review finding I1).
+     - A two-pixel-wide vertical primitive is accepted at 1980 quads per 1000 cycles or more, both in a burst before
+       its first completion returns and with its completions returning.
+   * - Sustained horizontal primitive
+     - ``make check-horizontal-sustained``
+     - A two-pixel-tall horizontal primitive is accepted at 1980 quads per 1000 cycles or more with its completions
+       returning, and the vertical burst as above.
 
-``make checks`` runs all six in turn. ``make check-four-state-netlist`` runs the four-state testbench on the
-synthesized netlists of both levels as well.
+Each check reads its inputs as they stand in the build folder and never rebuilds them. It fails when an input is
+missing, a tool stops or runs past ``CHECK_TIMEOUT`` (1800 s), or a line of its input cannot be parsed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Inputs
+   * - Rules, targets
+     - ``final.def`` of ``pwp_slice``, ``pwp_slice_east`` and ``pwp_top`` in ``build/LEVEL``, read with the kit's
+       LEFs and the abstract of each slice layout. Both slice layouts take their settings from
+       ``flow/slice/settings.tcl``, the top from ``flow/top/settings.tcl``.
+   * - Flat timing
+     - ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` of the sign-off runs in
+       ``build/signoff/pwp_slice``, ``build/signoff/pwp_slice_east`` and ``build/signoff/pwp_top``, the top's
+       constraints of each mode, and the kit's cell libraries and the register file's library of each corner.
+   * - Four-state simulation
+     - The RTL in ``rtl/``, the eight slices included, the kit's models of the cells that the RTL instantiates and
+       the register file's model.
+   * - Scan shift
+     - ``final.v`` and ``scan_chains.txt`` of ``pwp_slice`` and of ``pwp_top`` in ``build/LEVEL``, with the kit's
+       cell models. Nothing of ``pwp_slice_east`` is read.
+   * - Sustained rates
+     - The RTL in ``rtl/``, the kit's models of the cells that the RTL instantiates and the packer testbench
+       ``pwp_tb``.
+
+``make check-four-state-netlist`` runs the four-state testbench on the synthesized netlists of ``pwp_top`` and
+``pwp_slice``. It is not part of ``make checks``.
 
 
 Manufacturability rules
 -----------------------
 
-The rules are checked on ``final.def`` of each level, read with the kit's LEFs and the slice's abstract.
+The rules are checked on ``final.def`` of each of the three levels. The rules check and its report cover all three
+levels in one run.
 
 .. list-table::
    :header-rows: 1
@@ -69,15 +106,16 @@ The rules are checked on ``final.def`` of each level, read with the kit's LEFs a
    * - Clock layers
      - The clock tree is traced from the ``clk`` port through buffers, inverters and clock gates. A net that drives
        a register, clock gate, macro or port pin is at the leaf level, and every other net of the tree is above it.
-       Those nets must run on M4 and M5 in the slice and on M6 and M7 at the top. A wire on another layer is a pin
-       stub, and allowed, when it lies within 1.0 um of a pin of its own net. The report gives the wire length of
-       the nets above the leaf level on every layer, and the part of it that is stubs.
+       Those nets must run on M4 and M5 in both slice layouts and on M6 and M7 at the top. A wire on another layer
+       is a pin stub, and allowed, when it lies within 1.0 um of a pin of its own net. The report gives the wire
+       length of the nets above the leaf level on every layer, and the part of it that is stubs.
    * - Reserved tracks
      - Every fourth M6 and M7 track in the layer's own direction, counted from the first track of the DEF's
        ``TRACKS`` grid, is reserved over the whole outline. No wire or via shape of any net, supply nets included,
-       may overlap a reserved track, taken as the layer's minimum width about the track. At the slice the grid must
-       match ``top_track_offset`` and ``top_track_pitch`` of its settings, so that the reserved tracks line up with
-       the top's.
+       may overlap a reserved track, taken as the layer's minimum width about the track. At each slice level the grid
+       must match ``top_track_offset`` and ``top_track_pitch`` of the slice settings, so that the reserved tracks
+       line up with the top's. At the top every slice instance must be placed R0 with its origin on a whole period
+       of the reserved tracks on M6 and M7, so that the slice level's own check holds where the slice is placed.
 
 
 Targets
@@ -92,11 +130,14 @@ Targets
      - How it is measured
    * - Slice utilization, routed
      - at most 53%
-     - The area of all standard cells, taps, buffers and the six register files of ``final.def`` over the core,
-       the bounding box of the rows. Fill and decap cells are not counted.
+     - For ``pwp_slice`` and for ``pwp_slice_east`` apart, the area of the standard cells with signal pins, the
+       taps and the six register files of the layout's ``final.def`` over its core, the bounding box of the rows.
+       Fill and decap cells are not counted.
    * - Channels between slices
      - at most 12 um
-     - The gap between neighbouring slices along each arm of the top's ``final.def``.
+     - The gap between neighbouring slices along each arm of the top's ``final.def``. The check needs exactly eight
+       instances of ``pwp_slice`` and ``pwp_slice_east`` and an L outline. A slice west of the notch's corner is in
+       the northern arm, and any other in the eastern arm.
    * - SLVT share
      - at most 35%
      - SLVT cells among the cells with signal pins of each level's ``final.def``, the top's own cells for the top.
@@ -110,23 +151,26 @@ Targets
 Flat timing
 -----------
 
-Flat timing reads the final netlists and the extracted parasitics that the sign-off runs of both levels wrote,
-``layout/final.v`` and ``parasitics/SS.spef`` or ``FF.spef`` under ``build/signoff/pwp_top`` and
-``build/signoff/pwp_slice``. It links ``pwp_top`` with all eight slices from Liberty, and reads the top's SPEF and the
-slice's SPEF once for each instance ``u_slice0`` to ``u_slice7``, both of the session's corner. It runs one session
-for each mode and corner: ``func`` and ``shift`` with the top's constraints of that mode, each at SS for setup and at
-FF for hold. The register files get a further 10% derate, because their library is typical only, so figures that
-rest on them are estimates. Each session writes its worst paths, the drivers without parasitics, the clock arrival at
-every register and a summary to ``build/checks/flat/MODE_CORNER``. The functional sessions also time the paths from
-the last stage of each of the three reset synchronizers, because the synchronized resets must be timed as ordinary
-paths. The report gives their worst setup slack at SS and hold slack at FF, and a synchronizer without a timed path
-fails the check. Give ``FLAT_SIGNOFF_TOP`` and
-``FLAT_SIGNOFF_SLICE`` to read sign-off runs written elsewhere with ``--out``.
+Flat timing reads the final netlists and the extracted parasitics that the sign-off runs of the three levels wrote.
+It reads the kit's cell libraries and the register file's library of the session's corner, and links ``pwp_top``
+with the netlist of ``pwp_slice`` under ``u_slice4`` to ``u_slice7`` and that of ``pwp_slice_east`` under
+``u_slice0`` to ``u_slice3``. It stops when an instance is not of its arm's module. The top's SPEF is read first, then
+each slice layout's SPEF once for each of its instances, all of the session's corner. Give ``FLAT_SIGNOFF_TOP``,
+``FLAT_SIGNOFF_SLICE`` and ``FLAT_SIGNOFF_EAST_SLICE`` to read sign-off runs written elsewhere with ``--out``.
+
+One session runs for each mode and corner: ``func`` and ``shift`` with the top's constraints of that mode, each at
+SS for setup and at FF for hold. The register files get a further 10% derate, because their library is typical only,
+so figures that rest on them are estimates. Each session writes its worst paths, the drivers without parasitics, the
+clock arrival at every register and a summary to ``build/checks/flat/MODE_CORNER``, and the verdict is in
+``build/checks/flat/timing.rpt``. The functional sessions also time the paths from the last stage of each of the
+three reset synchronizers, because the synchronized resets must be timed as ordinary paths. The report gives their
+worst setup slack at SS and hold slack at FF, and a synchronizer without a timed path fails the check.
 
 Before the top has been through sign-off, you can time it from an earlier stage with
 ``make check-flat-timing FLAT_TOP_STAGE=global_route``, or from the routed database with ``FLAT_ESTIMATE=1``. The
-top's parasitics are then estimated from the global routes of that database, with the flow's slice netlist and SPEF,
-and the report names the file, so such figures are estimates too.
+top's netlist then comes from that stage and its parasitics are estimated from the stage's global routes, or from its
+placement where it has none. Both slices then take the netlist and ``final.spef`` of their own flow, at both corners.
+The report names the top's parasitics file, and such figures are estimates too.
 
 
 Four-state simulation
@@ -146,24 +190,44 @@ summary names each output that was unknown and the cycles in which it was.
 On the synthesized netlists the same testbench cannot get past the resets. The divider's toggle register has no
 reset, and the gates that clear it at the start of a joint reset pass an unknown value on in four states where the
 RTL's ``if`` settles it, so ``clk_axil_out`` stays unknown, and the testbench stops when it has no known rising
-edge 64 cycles into the reset. In hardware the
-register starts at 0 or 1 and either divides correctly, so the RTL run is the check, and the netlist run serves only
-to look into a failure.
+edge 64 cycles into the reset. In hardware the register starts at 0 or 1 and either divides correctly, so the RTL run
+is the check, and the netlist run serves only to look into a failure. Note that the netlist run reads no netlist of
+``pwp_slice_east``, which ``u_slice0`` to ``u_slice3`` instantiate.
 
 
 Scan shift
 ----------
 
-The testbench ``tb/pwp_scan_tb.sv`` runs each level's final netlist with the kit's cell models, clock gates
-included, with ``scan_en`` high and ``scan_mode`` (slice) or ``test_mode`` (top) high. The chain lengths come from
-``scan_chains.txt`` of each level, which ``checks/scan_chains.py`` first holds against the netlist. Every scan flop
-of the netlist must be listed exactly once, and each chain must run in the netlist as listed, from its ``scan_in``
-port through each flop's ``QN`` to the next flop's ``SI`` and on to its ``scan_out`` port, through buffers and
-pairs of inverters only. At the top a slice's chain must run from its port to the slice's pin and back. The testbench shifts a random pattern into every chain for twice the
-longest chain plus four cycles and compares every bit that leaves ``scan_out`` with the bit that entered one chain
-length earlier. Each stage's inverted output drives the next scan input, so a chain of odd length inverts the
-pattern. One cycle before the first pattern bit arrives, the output must still show the unknown start state, which
-confirms that the chain is no shorter than stated.
+The testbench ``tb/pwp_scan_tb.sv`` runs a level's final netlist with the kit's cell models, clock gates included,
+with ``scan_en`` high and ``scan_mode`` (slice) or ``test_mode`` (top) high. It runs twice, once on ``pwp_slice``
+and once on ``pwp_top`` linked with the netlist of ``pwp_slice``. The chain lengths come from ``scan_chains.txt`` of
+each level, which ``checks/scan_chains.py`` first holds against the netlist. Every scan flop of the netlist must be
+listed exactly once, and each chain must run in the netlist as listed, from its ``scan_in`` port through each flop's
+``QN`` to the next flop's ``SI`` and on to its ``scan_out`` port, through buffers and pairs of inverters only. At the
+top a slice's chain must run from its port to the slice's pin and back, and its length is taken from the chain file
+of ``pwp_slice``.
+
+The testbench shifts a random pattern into every chain for twice the longest chain plus four cycles and compares
+every bit that leaves ``scan_out`` with the bit that entered one chain length earlier. Each stage's inverted output
+drives the next scan input, so a chain of odd length inverts the pattern. One cycle before the first pattern bit
+arrives, the output must still show the unknown start state, which confirms that the chain is no shorter than stated.
+
+The check reads neither the netlist nor the chain file of ``pwp_slice_east``, although the top's ``u_slice0`` to
+``u_slice3`` are instances of it. The eastern layout's chains are therefore not simulated, at its own level or in
+the top.
+
+
+Sustained rates
+---------------
+
+Both checks run the packer testbench ``pwp_tb`` on the RTL of ``pwp_top`` with ``+test=narrow`` at the core period.
+The run first sends a two-pixel-wide vertical primitive while no completion has yet returned, then the same primitive
+with its completions returning to the same scoreboard banks, and then a two-pixel-tall horizontal primitive with its
+completions returning. The burst before the first completion must always reach 1980 quads per 1000 cycles.
+``make check-narrow-sustained`` (``+sustained_goal=vertical``) also holds the vertical primitive's sustained rate to
+1980, and ``make check-horizontal-sustained`` (``+sustained_goal=horizontal``) the horizontal one's. Each check passes
+only when the run ends with ``BENCH PASS``, so the testbench's own checks of every run must hold as well. The logs
+are in ``build/checks/narrow`` and ``build/checks/horizontal``.
 
 
 Fault runs
@@ -171,85 +235,127 @@ Fault runs
 
 Each check is seen to fail on a damaged input. ``make checks-faults`` runs every case of
 ``tests/cases/check_faults.tsv``, and ``make check-fault-NAME`` runs one. A case damages a copy of one input under
-``build/checks/faults/NAME``, runs its check on the copy and passes only when the check fails with the message that
-the case names. Run the cases one at a time, without ``-j``, because the timing and simulation cases each take all
-threads.
+``build/checks/faults/NAME`` (a DEF, a SPEF, a netlist, the top's functional constraints, or copies of ``rtl/`` and
+``tb/`` with one or more files edited), runs its check on the copy and passes only when the check fails with the
+message that the case names. Run the cases one at a time, without ``-j``, because the timing and simulation cases
+each take ``THREADS`` threads.
+
+A layout case runs its check on the damaged level alone. The slice's layout cases damage ``pwp_slice`` by default,
+and the case file has no case of its own for the eastern layout. To run them on it, give
+``ROUTED_SLICE_DEF=build/pwp_slice_east/final.def``, and the same edits are checked with the slice settings. A flat
+timing case runs the functional session at SS alone, and ``slice_clock_late`` damages the parasitics of the northern
+slices only.
+
+The table lists every case of the seven checks and the four testbench cases of the review findings on bins and
+resets. The file's other testbench cases, for the scoreboard, the completion buffer and the staging slots, are listed
+in Packer testbench, section Fault cases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 44 30
+   :widths: 24 12 36 28
 
    * - Case
+     - Check
      - Damage
      - Reported as
    * - ``padding_neighbour``
+     - rules
      - An inverter moved against the east edge of a slice flop
      - a padding violation that names both cells
    * - ``clock_trunk_on_m3``
+     - rules
      - The M5 wires of the slice's first clock net moved to M3
      - a clock wire on M3 away from its pins
    * - ``reserved_track_slice``
+     - rules
      - An M6 wire added to the slice's clock net on a reserved track
      - a wire on a reserved M6 track
    * - ``reserved_via_slice``
+     - rules
      - An M5 to M6 via added to the slice's clock net on a reserved M6 track
      - a via on a reserved M6 track
    * - ``reserved_track_top``
+     - rules
      - An M7 wire added to the top's clock net on a reserved track
      - a wire on a reserved M7 track
+   * - ``slice_off_phase``
+     - rules
+     - ``u_slice1`` moved 0.128 um east at the top
+     - ``u_slice1`` off the phase of the reserved M7 tracks by 0.128 um
    * - ``rules_without_layout``
+     - rules
      - The slice's DEF missing
      - the inputs cannot be read
    * - ``utilization_grown``
+     - targets
      - Every ``INVx1`` and ``BUFx2`` of the slice swapped for ``BUFx24``
      - slice utilization over 53%
    * - ``slvt_everywhere``
+     - targets
      - Every LVT and RVT cell of the slice swapped for its SLVT version
      - SLVT share over 35%
    * - ``channel_widened``
+     - targets
      - ``u_slice5`` moved 5.4 um north
      - a channel of 14.04 um
    * - ``slice_clock_late``
-     - The slice's clock input wire given 20 kohm in its SPEF
+     - flat timing
+     - The northern slice's clock input wire given 20 kohm in its SPEF
      - core skew over 100 ps, latest in a slice
-   * - ``scan_input_tied``
-     - The scan input of the middle flop of slice chain 2 tied low
-     - wrong bits on chain 2
    * - ``reset_path_untimed``
+     - flat timing
      - A false path from the core reset synchronizer added to a copy of the top's functional constraints
      - no timed path from ``u_reset_sync_core``
+   * - ``reset_never_asserted``
+     - four-state
+     - The reset synchronizers' output held high, so that no register is reset
+     - ``rast_ready`` unknown once the reset should have acted
+   * - ``scan_input_tied``
+     - scan shift
+     - The scan input of the middle flop of slice chain 2 tied low
+     - wrong bits on chain 2
+   * - ``narrow_bank_x4``
+     - sustained vertical
+     - The scoreboard bank taken from quad x[4] alone
+     - the vertical primitive sustains less than 1980 quads per 1000 cycles
+   * - ``horizontal_bank_y1``
+     - sustained horizontal
+     - The scoreboard bank taken from quad y[1] alone
+     - the horizontal primitive sustains less than 1980 quads per 1000 cycles
    * - ``bin_after_next_accepted``
+     - testbench
      - The top allows a third open bin (``test=bins``)
      - ``rast_ready`` high while bin N waits for its last completion
    * - ``shader_keeps_writes``
+     - testbench
      - The testbench's shader keeps its queued writes through ``rst_n`` (``test=reset_core``)
      - a completion of work delivered before the core reset
    * - ``divider_open_in_joint_reset``
+     - testbench
      - The divider's gate held open during a joint reset (``test=reset_joint``)
      - a ``clk_axil_out`` period of one core period
    * - ``reset_asserts_at_once``
+     - testbench
      - The raw reset driving each synchronizer's output (``test=reset_core``)
      - outputs changed between the reset's assertion and the next edge
-   * - ``reset_never_asserted``
-     - The reset synchronizers' output held high, so that no register is reset
-     - ``rast_ready`` unknown once the reset should have acted
 
 
 Sign-off run
 ============
 
-``make signoff`` takes every level from the checkout to GDS, the top's ECO stage included, builds the hand-off views
-and then runs the sign-off command on ``pwp_slice``, ``pwp_slice_east`` and ``pwp_top``, in that order, followed by
-``make checks``. Every part runs to its end, whatever failed before it, and the target fails afterwards if any part
-failed. Its last lines give the verdict line of each level. From an empty build folder this is the run that signs the
-design off.
+``make signoff`` first builds every level from the checkout to GDS, the top's ECO stage included, and then the
+hand-off views with ``make handoff``. It runs the sign-off command on ``pwp_slice`` and ``pwp_slice_east``, then on
+``pwp_top``, and prints one verdict line for each of the three levels. It ends with ``make -k checks``, so that every
+project check runs, and a last line that says whether every level and check passed. Every part runs to its end,
+whatever failed before it, and the target fails afterwards if any part failed. From an empty build folder this is the
+run that signs the design off.
 
 Only one sign-off runs at a time, so that the machine holds one level's whole run at once. With
 ``SIGNOFF_SLICES_TOGETHER=1`` the two slice levels run side by side, which you should only do when the machine has
 the memory free. The top always runs after both slices, since its check of levels reads their runs, and its power
 analysis takes each slice's power from them. After a partial slice run (``--only``) the top's analysis gives the
-slices no power, so its static drop then leaves their current out. The command's own output for each level is in
-``build/signoff/LEVEL.log`` and its reports in ``build/signoff/LEVEL/``.
+slices no power, so its static drop then leaves their current out. Each run takes ``THREADS`` threads. The command's
+own output for each level is in ``build/signoff/LEVEL.log`` and its reports in ``build/signoff/LEVEL/``.
 
 
 Hand-off views
@@ -257,7 +363,8 @@ Hand-off views
 
 ``make handoff`` builds every view of the three levels into ``build/handoff/LEVEL/`` and lists them. It builds
 whatever is out of date first, the layouts included, and fails when a view is missing. The integration notes give
-each file and its use. ``manifest.txt`` in each folder gives the commit and a checksum of each view.
+each file and its use. ``manifest.txt`` in each folder gives the commit, any tracked file changed since it, and a
+checksum of each view.
 
 .. list-table::
    :header-rows: 1
@@ -271,14 +378,14 @@ each file and its use. ``manifest.txt`` in each folder gives the commit and a ch
      - The flow's own extraction of the final layout, ``final.spef``, under the name of each corner. The kit has one
        set of extraction rules, so the three files are the same.
    * - Slice LEF and Liberty
-     - Copies of the views that the slice flow writes for the top, one session a corner from the functional
-       constraints without their driving cell.
+     - Copies of the views that each slice layout's flow writes for the top, one session a corner from the
+       functional constraints without their driving cell.
    * - Top LEF and Liberty
-     - ``flow/handoff/views.tcl`` writes the top's timing view in one session for each corner, with the slices'
-       views of that corner and the top's extracted parasitics, from the functional constraints without their
-       driving cell. The session of the SS corner also writes the abstract with every occupied layer obstructed,
-       and ``flow/handoff/block_lef.py`` then cuts the obstructions to the L outline, adds the outline as an
-       overlap shape, opens a corridor of half the minimum width plus the minimum spacing on each side of every
+     - ``flow/handoff/views.tcl`` writes the top's timing view in one session for each corner, with both slice
+       layouts' views of that corner and the top's extracted parasitics, from the functional constraints without
+       their driving cell. The session of the SS corner also writes the abstract with every occupied layer
+       obstructed, and ``flow/handoff/block_lef.py`` then cuts the obstructions to the L outline, adds the outline as
+       an overlap shape, opens a corridor of half the minimum width plus the minimum spacing on each side of every
        reserved M6 and M7 track, and keeps the supply pins on the M9 lines alone.
    * - SDC
      - ``flow/handoff/views.tcl`` reads each mode's constraints on the final layout with its parasitics and writes
@@ -318,9 +425,11 @@ input is missing or cannot be parsed is not written, and the target fails.
 Results
 =======
 
-The table gives the last run of the checks, on the routed slice of slice-05 and the routed top of top-16 with its hold
-ECO (38c956e), run checks-04 on 31b003b. Flat timing read the netlists and parasitics of sign-off runs signoff-top-05
-and signoff-slice-07.
+The table gives the last run of the whole of ``make checks``, checks-04 on 31b003b. It was made before the eastern
+arm had a layout of its own, when the top held eight copies of ``pwp_slice`` and turned the eastern four by 90
+degrees. It ran on the routed slice of slice-05 and the routed top of top-16 with its hold ECO (38c956e), and flat
+timing read the netlists and parasitics of sign-off runs signoff-top-05 and signoff-slice-07. The figures therefore
+do not describe the present layouts.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +491,13 @@ and signoff-slice-07.
 Flat timing found 108 drivers without parasitics. They are tie cells, the unread AXI inputs and seven repair buffers
 of the top, so no timed path rests on them.
 
-Every layout, timing and simulation case of the fault runs in ``tests/cases/check_faults.tsv`` was run on the layouts
-of 2d08d58 and caught with its message. The case ``reset_path_untimed`` and the four bench cases were run on 31b003b
-and caught. The reset case now ties the synchronizer's output select instead of its last stage, since the bypass
-select became a cell of its own at RTL freeze.
+Every layout, timing and simulation case of the fault runs in ``tests/cases/check_faults.tsv`` that existed then was
+run on the layouts of 2d08d58 and caught with its message. The case ``reset_path_untimed`` and the four testbench
+cases were run on 31b003b and caught. The reset case now ties the synchronizer's output select instead of its last
+stage, since the bypass select became a cell of its own at RTL freeze.
+
+No run of the whole of ``make checks`` has been made on the three levels yet. Later runs made some of the checks,
+and their records give the figures: both sustained checks in function-c2, and the rules check on the three routed
+levels and flat timing with both slice layouts in handoff-02 to handoff-04. In handoff-04 the rules check passed at
+every level and flat timing missed hold at FF. No run record gives the targets, four-state or scan shift check on the
+three levels.
