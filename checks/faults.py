@@ -119,6 +119,8 @@ def net_resistance(text, net, value):
 
 
 def tie_scan_input(text, chain, value, chain_file):
+    if not chain_file or not os.path.isfile(chain_file):
+        fail(f"no chain file given or found ({chain_file})")
     flops = []
     current = None
     for line in open(chain_file):
@@ -147,9 +149,11 @@ def prepare(args):
         shutil.rmtree(out)
     os.makedirs(out)
     sources = {"slice_def": args.slice_def, "top_def": args.top_def, "slice_spef": args.slice_spef,
-               "slice_netlist": args.slice_netlist, "top_sdc": args.top_sdc}
+               "slice_netlist": args.slice_netlist, "east_slice_netlist": args.east_slice_netlist,
+               "top_sdc": args.top_sdc}
     names = {"slice_def": "slice.def", "top_def": "top.def", "slice_spef": "slice.spef", "slice_netlist": "slice.v",
-             "top_sdc": "top_func.sdc"}
+             "east_slice_netlist": "slice_east.v", "top_sdc": "top_func.sdc"}
+    chain_files = {"slice_netlist": args.slice_chains, "east_slice_netlist": args.east_slice_chains}
     fields = {}
     print(f"faults: {args.case}, {case['check']} check, {case['action']} on {case['input']}")
 
@@ -174,7 +178,7 @@ def prepare(args):
         elif action == "net_res":
             text, fields = net_resistance(text, name, change)
         elif action == "tie_si":
-            text, fields = tie_scan_input(text, name, change, args.slice_chains)
+            text, fields = tie_scan_input(text, name, change, chain_files.get(case["input"]))
         else:
             fail(f"unknown action {action}")
         target = os.path.join(out, names[case["input"]])
@@ -237,6 +241,8 @@ def main():
     make.add_argument("--slice-spef")
     make.add_argument("--slice-netlist")
     make.add_argument("--slice-chains")
+    make.add_argument("--east-slice-netlist")
+    make.add_argument("--east-slice-chains")
     make.add_argument("--top-sdc", default="constraints/pwp_top_func.sdc")
     make.add_argument("--rtl", default="rtl")
     make.add_argument("--tb", default="tb")

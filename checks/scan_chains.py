@@ -120,24 +120,27 @@ def check_order(chains, netlist, path):
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the chain lengths of a level for the shift simulation.")
-    parser.add_argument("--level", choices=["slice", "top"], required=True)
+    parser.add_argument("--level", choices=["slice", "slice_east", "top"], required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--slice-chains")
-    parser.add_argument("--slice-netlist")
+    parser.add_argument("--slice", nargs=3, action="append", default=[], metavar=("MODULE", "CHAINS", "NETLIST"),
+                        help="a slice layout that top instances are made of: its module, chain file and netlist")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
         chains = read_chains(args.chains)
-        slice_chains = read_chains(args.slice_chains) if args.level == "top" else {}
+        layouts = {module: (read_chains(chain_file), chain_file, netlist) for module, chain_file, netlist in args.slice}
+        if args.level == "top" and not layouts:
+            raise ChainError("no slice layout given for the top")
 
         # Every listed flop is a scan flop of the netlist, and each is listed once
         checks = [(chains, args.chains, args.netlist)]
-        if args.level == "top":
-            checks.append((slice_chains, args.slice_chains, args.slice_netlist))
+        checks += list(layouts.values())
+        designs = {}
         for table, chain_file, netlist in checks:
             design = Netlist(netlist)
+            designs[netlist] = design
             flops = design.scan_flops()
             listed = [name for chain in table.values() if chain[0] == "flops" for name in chain[1]]
             missing = [name for name in listed if name not in flops]
@@ -151,15 +154,37 @@ def main():
             print(f"scan chains: {len(listed)} listed flops of {len(flops)} scan flops in {netlist}, "
                   f"linked in the listed order")
 
+        # Take each slice chain's length from the chain file of the layout that its instance is made of
+        top = designs[args.netlist]
         lengths = []
+        passed = {}
         for index in sorted(chains):
             chain = chains[index]
             if chain[0] == "flops":
                 lengths.append(chain[2])
-            else:
-                if chain[2] not in slice_chains:
-                    raise ChainError(f"chain {index} passes slice chain {chain[2]}, which the slice lacks")
-                lengths.append(slice_chains[chain[2]][2])
+                continue
+            instance, slice_chain = chain[1], chain[2]
+            if instance not in top.instances:
+                raise ChainError(f"chain {index} passes {instance}, which {args.netlist} lacks")
+            module = top.instances[instance][0]
+            if module not in layouts:
+                raise ChainError(f"chain {index} passes {instance}, an instance of {module}, whose chains are not given")
+            slice_chains = layouts[module][0]
+            if slice_chain not in slice_chains:
+                raise ChainError(f"chain {index} passes chain {slice_chain} of {instance}, which {module} lacks")
+            lengths.append(slice_chains[slice_chain][2])
+            passed.setdefault(instance, []).append(slice_chain)
+
+        # Every chain of every slice instance is on exactly one top chain
+        for instance, (module, _) in sorted(top.instances.items()):
+            if module in layouts and sorted(passed.get(instance, [])) != sorted(layouts[module][0]):
+                raise ChainError(f"{instance} ({module}) has chains {sorted(layouts[module][0])}, but the top passes "
+                                 f"{sorted(passed.get(instance, []))}")
+        for module in layouts:
+            instances = sorted(name for name in passed if top.instances[name][0] == module)
+            if not instances:
+                raise ChainError(f"no chain passes an instance of {module}")
+            print(f"scan chains: {', '.join(instances)} of {module}, lengths from {layouts[module][1]}")
     except (ChainError, ValueError) as error:
         print(f"scan chains: FAIL {error}")
         return 1
@@ -167,7 +192,8 @@ def main():
     # Each stage is a flop whose inverted output drives the next scan input, so odd chains invert
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "scan_chains.svh"), "w") as handle:
-        handle.write(f"// Chain lengths of {args.level}, written by checks/scan_chains.py from {args.chains}\n")
+        sources = " and ".join([args.chains] + [layout[1] for layout in layouts.values()])
+        handle.write(f"// Chain lengths of {args.level}, written by checks/scan_chains.py from {sources}\n")
         handle.write(f"localparam int CHAINS = {len(lengths)};\n")
         handle.write(f"localparam int CHAIN_LENGTH [CHAINS] = '{{{', '.join(str(n) for n in lengths)}}};\n")
     print(f"scan chains: {args.level}, {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, "

@@ -31,6 +31,15 @@ module pwp_scan_tb;
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
+`elsif SCAN_SLICE_EAST
+  pwp_slice_east dut (
+    .clk       (clk),
+    .rst_n     (1'b1),
+    .scan_en   (1'b1),
+    .scan_mode (1'b1),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
 `else
   pwp_slice dut (
     .clk       (clk),
