@@ -21,6 +21,8 @@ ROUTED_EAST_SLICE_DEF ?= $(pwp_slice_east_DIR)/final.def
 EAST_SLICE_NETLIST ?= $(pwp_slice_east_DIR)/final.v
 EAST_SLICE_SPEF ?= $(pwp_slice_east_DIR)/final.spef
 EAST_SLICE_SETTINGS ?= flow/slice/settings.tcl
+EAST_SLICE_CHAINS ?= $(pwp_slice_east_DIR)/scan_chains.txt
+TOP_NETLIST ?= $(pwp_top_DIR)/final.v
 TOP_CHAINS ?= $(pwp_top_DIR)/scan_chains.txt
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF) $(EAST_SLICE_LEF)
 SLICE_LEVEL = --level slice $(ROUTED_SLICE_DEF) flow/slice/settings.tcl
@@ -132,14 +134,23 @@ check-four-state:
 	  $(abspath tb/pwp_xcheck_tb.sv) $(FOUR_STATE_OPTIONS) > sim.log 2>&1; status=$$?; \
 	  grep -h "^xcheck\|ERROR\|FATAL" sim.log; grep -q "^xcheck: pass" sim.log && [ $$status -eq 0 ]
 
-# The same on the synthesized netlists of both levels with the kit's cell models
+# The same on the synthesized netlists of the three levels with the kit's cell models
+SLICE_SYNTH_NETLIST ?= $(pwp_slice_DIR)/synth/pwp_slice.v
+EAST_SLICE_SYNTH_NETLIST ?= $(pwp_slice_east_DIR)/synth/pwp_slice_east.v
+TOP_SYNTH_NETLIST ?= $(pwp_top_DIR)/synth/pwp_top.v
+
+# The eastern netlist carries its own copy of pwp_slice, so rename that copy, or the simulator would keep only the
+# last definition of pwp_slice for all eight slices
 check-four-state-netlist: $(CHECKS_DIR)/cells/cells.f
 	@mkdir -p $(CHECKS_DIR)/four_state/netlist
-	@echo "four-state: synthesized netlists of pwp_top and pwp_slice from the unknown state"
+	@echo "four-state: synthesized netlists of pwp_top, pwp_slice and pwp_slice_east from the unknown state"
+	@$(PYTHON) checks/rename_module.py --netlist $(EAST_SLICE_SYNTH_NETLIST) --module pwp_slice \
+	  --name pwp_slice_east_core --out $(CHECKS_DIR)/four_state/netlist/pwp_slice_east.v
 	@cd $(CHECKS_DIR)/four_state/netlist && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -f $(abspath $<) $(abspath $(MACRO_MODEL)) \
-	  $(abspath $(pwp_slice_DIR)/synth/pwp_slice.v $(pwp_top_DIR)/synth/pwp_top.v tb/pwp_xcheck_tb.sv) \
+	  $(abspath $(SLICE_SYNTH_NETLIST)) pwp_slice_east.v $(abspath $(TOP_SYNTH_NETLIST) tb/pwp_xcheck_tb.sv) \
 	  $(FOUR_STATE_OPTIONS) > sim.log 2>&1; status=$$?; \
-	  grep -h "^xcheck\|ERROR\|FATAL" sim.log; grep -q "^xcheck: pass" sim.log && [ $$status -eq 0 ]
+	  grep -h "^xcheck\|ERROR\|FATAL\|error:\|declared twice" sim.log; \
+	  grep -q "^xcheck: pass" sim.log && ! grep -q "declared twice" sim.log && [ $$status -eq 0 ]
 
 # Shift a pattern through every chain of a level's final netlist: $(1) level, $(2) netlists, $(3) chain options,
 # $(4) defines
@@ -149,14 +160,20 @@ define scan_shift
 	@$(PYTHON) checks/scan_chains.py --level $(1) $(3) --out $(CHECKS_DIR)/scan/$(1)
 	@cd $(CHECKS_DIR)/scan/$(1) && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -f $(abspath $(CHECKS_DIR)/cells/cells.f) $(abspath $(MACRO_MODEL) $(2)) \
 	  $(abspath tb/pwp_scan_tb.sv) +incdir+. $(4) --top pwp_scan_tb -nospecify --threads $(THREADS) > sim.log 2>&1; \
-	  status=$$?; grep -h "^scan shift\|ERROR" sim.log | grep -v "cycles, "; \
-	  grep -q "^scan shift: pass" sim.log && [ $$status -eq 0 ]
+	  status=$$?; grep -h "^scan shift\|ERROR\|error:\|declared twice" sim.log | grep -v "cycles, "; \
+	  grep -q "^scan shift: pass" sim.log && ! grep -q "declared twice" sim.log && [ $$status -eq 0 ]
 endef
+
+# The top links both slice netlists, and each slice chain takes its length from its instance's own layout
+SCAN_SLICE_LAYOUTS = --slice pwp_slice $(SLICE_CHAINS) $(SLICE_NETLIST) \
+  --slice pwp_slice_east $(EAST_SLICE_CHAINS) $(EAST_SLICE_NETLIST)
 
 check-scan-shift: $(CHECKS_DIR)/cells/cells.f
 	$(call scan_shift,slice,$(SLICE_NETLIST),--chains $(SLICE_CHAINS) --netlist $(SLICE_NETLIST),)
-	$(call scan_shift,top,$(SLICE_NETLIST) $(pwp_top_DIR)/final.v,--chains $(TOP_CHAINS) \
-	  --netlist $(pwp_top_DIR)/final.v --slice-chains $(SLICE_CHAINS) --slice-netlist $(SLICE_NETLIST),+define+SCAN_TOP)
+	$(call scan_shift,slice_east,$(EAST_SLICE_NETLIST),--chains $(EAST_SLICE_CHAINS) --netlist $(EAST_SLICE_NETLIST),\
+	  +define+SCAN_SLICE_EAST)
+	$(call scan_shift,top,$(SLICE_NETLIST) $(EAST_SLICE_NETLIST) $(TOP_NETLIST),--chains $(TOP_CHAINS) \
+	  --netlist $(TOP_NETLIST) $(SCAN_SLICE_LAYOUTS),+define+SCAN_TOP)
 
 # Fault runs: each damages one input as its case says, runs the check on it, and passes only when the check fails
 # with the case's message
@@ -169,7 +186,8 @@ checks-faults: $(addprefix check-fault-,$(CHECK_FAULTS))
 check-fault-%: $(CHECKS_DIR)/cells/cells.f
 	@$(PYTHON) checks/faults.py prepare --cases $(CHECK_CASES) --case $* --out $(CHECK_FAULTS_DIR)/$* \
 	  --slice-def $(ROUTED_SLICE_DEF) --top-def $(ROUTED_TOP_DEF) --slice-spef $(FLAT_SLICE_SPEF_SS) \
-	  --slice-netlist $(SLICE_NETLIST) --slice-chains $(SLICE_CHAINS) --lef $(CHECK_LEFS)
+	  --slice-netlist $(SLICE_NETLIST) --slice-chains $(SLICE_CHAINS) --east-slice-netlist $(EAST_SLICE_NETLIST) \
+	  --east-slice-chains $(EAST_SLICE_CHAINS) --lef $(CHECK_LEFS)
 	$(call fault_run_$(call fault_check,$*),$(CHECK_FAULTS_DIR)/$*)
 	@$(PYTHON) checks/faults.py judge --out $(CHECK_FAULTS_DIR)/$* --status $$(cat $(CHECK_FAULTS_DIR)/$*/status) \
 	  --log $(CHECK_FAULTS_DIR)/$*/run.log $(CHECK_FAULTS_DIR)/$*/report.rpt
@@ -193,12 +211,31 @@ define fault_run_flat
 	echo $$? > $(1)/status; grep -h "^flat timing: no \|^Error" $(1)/func_SS/session.log >> $(1)/run.log; cat $(1)/run.log
 endef
 
+# A damaged slice netlist alone at its own level (scan), or in place of its layout's netlist at the top (scan_top);
+# the chain lengths come from the undamaged files
 define fault_run_scan
 	@mkdir -p $(1)/run
-	@$(PYTHON) checks/scan_chains.py --level slice --chains $(SLICE_CHAINS) --netlist $(SLICE_NETLIST) --out $(1)/run
-	@cd $(1)/run && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -f $(abspath $(CHECKS_DIR)/cells/cells.f) $(abspath $(MACRO_MODEL)) \
-	  $$(cat ../input.txt) $(abspath tb/pwp_scan_tb.sv) +incdir+. --top pwp_scan_tb -nospecify --threads $(THREADS) \
-	  > ../run.log 2>&1; echo $$? > ../status; grep -h "^scan shift\|ERROR" ../run.log | grep -v "cycles, " | head -12
+	@damaged=$$(cat $(1)/input.txt); case $$damaged in \
+	  *slice_east.v) level="slice_east --chains $(EAST_SLICE_CHAINS) --netlist $(EAST_SLICE_NETLIST)"; \
+	    define=+define+SCAN_SLICE_EAST;; \
+	  *) level="slice --chains $(SLICE_CHAINS) --netlist $(SLICE_NETLIST)"; define=;; esac; \
+	$(PYTHON) checks/scan_chains.py --level $$level --out $(1)/run || exit 1; \
+	cd $(1)/run && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -f $(abspath $(CHECKS_DIR)/cells/cells.f) $(abspath $(MACRO_MODEL)) \
+	  $$damaged $(abspath tb/pwp_scan_tb.sv) +incdir+. $$define --top pwp_scan_tb -nospecify --threads $(THREADS) \
+	  > ../run.log 2>&1; echo $$? > ../status; grep -h "^scan shift\|ERROR\|error:" ../run.log | grep -v "cycles, " | head -12
+endef
+
+define fault_run_scan_top
+	@mkdir -p $(1)/run
+	@$(PYTHON) checks/scan_chains.py --level top --chains $(TOP_CHAINS) --netlist $(TOP_NETLIST) $(SCAN_SLICE_LAYOUTS) \
+	  --out $(1)/run
+	@damaged=$$(cat $(1)/input.txt); case $$damaged in \
+	  *slice_east.v) netlists="$(abspath $(SLICE_NETLIST)) $$damaged";; \
+	  *) netlists="$$damaged $(abspath $(EAST_SLICE_NETLIST))";; esac; \
+	cd $(1)/run && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -f $(abspath $(CHECKS_DIR)/cells/cells.f) \
+	  $(abspath $(MACRO_MODEL)) $$netlists $(abspath $(TOP_NETLIST) tb/pwp_scan_tb.sv) +incdir+. +define+SCAN_TOP \
+	  --top pwp_scan_tb -nospecify --threads $(THREADS) > ../run.log 2>&1; echo $$? > ../status; \
+	  grep -h "^scan shift\|ERROR\|error:" ../run.log | grep -v "cycles, " | grep -v " 0 wrong$$" | head -24
 endef
 
 define fault_run_xcheck
