@@ -45,8 +45,8 @@ as well, as ``make signoff`` does. Every check prints its progress and writes it
      - No control output of ``pwp_top`` is unknown once the resets have acted, starting from an unknown state.
    * - Scan shift
      - ``make check-scan-shift``
-     - Every scan chain of the final netlists of ``pwp_slice`` and ``pwp_top`` shifts a pattern from ``scan_in`` to
-       ``scan_out`` without a wrong bit, and has the length that the chain file states.
+     - Every scan chain of the final netlists of ``pwp_slice``, ``pwp_slice_east`` and ``pwp_top`` shifts a pattern
+       from ``scan_in`` to ``scan_out`` without a wrong bit, and has the length that the chain file states.
    * - Sustained vertical primitive
      - ``make check-narrow-sustained``
      - A two-pixel-wide vertical primitive is accepted at 1980 quads per 1000 cycles or more, both in a burst before
@@ -77,8 +77,8 @@ missing, a tool stops or runs past ``CHECK_TIMEOUT`` (1800 s), or a line of its 
      - The RTL in ``rtl/``, the eight slices included, the kit's models of the cells that the RTL instantiates and
        the register file's model.
    * - Scan shift
-     - ``final.v`` and ``scan_chains.txt`` of ``pwp_slice`` and of ``pwp_top`` in ``build/LEVEL``, with the kit's
-       cell models. Nothing of ``pwp_slice_east`` is read.
+     - ``final.v`` and ``scan_chains.txt`` of ``pwp_slice``, ``pwp_slice_east`` and ``pwp_top`` in
+       ``build/LEVEL``, with the kit's cell models.
    * - Sustained rates
      - The RTL in ``rtl/``, the kit's models of the cells that the RTL instantiates and the packer testbench
        ``pwp_tb``.
@@ -199,22 +199,19 @@ Scan shift
 ----------
 
 The testbench ``tb/pwp_scan_tb.sv`` runs a level's final netlist with the kit's cell models, clock gates included,
-with ``scan_en`` high and ``scan_mode`` (slice) or ``test_mode`` (top) high. It runs twice, once on ``pwp_slice``
-and once on ``pwp_top`` linked with the netlist of ``pwp_slice``. The chain lengths come from ``scan_chains.txt`` of
+with ``scan_en`` high and ``scan_mode`` (slice) or ``test_mode`` (top) high. It runs on ``pwp_slice``, on
+``pwp_slice_east``, and on ``pwp_top`` linked with the netlist of ``pwp_slice`` under ``u_slice4`` to ``u_slice7``
+and that of ``pwp_slice_east`` under ``u_slice0`` to ``u_slice3``. The chain lengths come from ``scan_chains.txt`` of
 each level, which ``checks/scan_chains.py`` first holds against the netlist. Every scan flop of the netlist must be
 listed exactly once, and each chain must run in the netlist as listed, from its ``scan_in`` port through each flop's
 ``QN`` to the next flop's ``SI`` and on to its ``scan_out`` port, through buffers and pairs of inverters only. At the
 top a slice's chain must run from its port to the slice's pin and back, and its length is taken from the chain file
-of ``pwp_slice``.
+of the layout that the instance is made of. Every chain of every slice instance must be on exactly one top chain.
 
 The testbench shifts a random pattern into every chain for twice the longest chain plus four cycles and compares
 every bit that leaves ``scan_out`` with the bit that entered one chain length earlier. Each stage's inverted output
 drives the next scan input, so a chain of odd length inverts the pattern. One cycle before the first pattern bit
 arrives, the output must still show the unknown start state, which confirms that the chain is no shorter than stated.
-
-The check reads neither the netlist nor the chain file of ``pwp_slice_east``, although the top's ``u_slice0`` to
-``u_slice3`` are instances of it. The eastern layout's chains are therefore not simulated, at its own level or in
-the top.
 
 
 Sustained rates
