@@ -35,6 +35,16 @@ foreach {master_name instances} [list pwp_slice $slices pwp_slice_east $east_sli
 }
 puts "flat timing: linked pwp_top with [llength $slices] pwp_slice and [llength $east_slices] pwp_slice_east instances, [llength [get_cells -hierarchical *]] cells"
 
+# Read the parasitics of the top, then of each slice under its instance from its own layout's extraction, ahead of the
+# constraints, as sign-off does: the port budgets' reference register is chosen from the arrivals at reading
+read_spef $::env(FLAT_TOP_SPEF)
+foreach {instances spef} [list $slices $::env(FLAT_SLICE_SPEF) $east_slices $::env(FLAT_EAST_SLICE_SPEF)] {
+    foreach slice $instances {
+        read_spef -path $slice $spef
+        puts "flat timing: parasitics of $slice read from $spef"
+    }
+}
+
 # Read the mode's constraints with the clock tree built, so that port budgets count from the registers' arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
@@ -45,15 +55,6 @@ set register_files [get_cells -hierarchical -filter "ref_name == fakeregfile_64x
 set_timing_derate -early 0.90 -cell_delay $register_files
 set_timing_derate -late 1.10 -cell_delay $register_files
 puts "flat timing: [llength $register_files] register files derated by 10%"
-
-# Read the parasitics of the top, then of each slice under its instance from its own layout's extraction
-read_spef $::env(FLAT_TOP_SPEF)
-foreach {instances spef} [list $slices $::env(FLAT_SLICE_SPEF) $east_slices $::env(FLAT_EAST_SLICE_SPEF)] {
-    foreach slice $instances {
-        read_spef -path $slice $spef
-        puts "flat timing: parasitics of $slice read from $spef"
-    }
-}
 
 # Count the drivers that the parasitics leave out, and list them
 report_parasitic_annotation -report_unannotated > $out_dir/unannotated.rpt
