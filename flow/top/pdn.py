@@ -7,8 +7,17 @@ from pathlib import Path
 # Pad sizes around a stack's vias (dbu)
 M6_PAD_REACH = 100
 M7_PAD_REACH = 120
-M8_PAD_REACH = 120
-HALF_WIDTH = {"M6": 16, "M7": 16, "M8": 20}
+HALF_WIDTH = {"M6": 16, "M7": 16}
+
+# Cuts of a slice stack: V5 across the strap along the M6 pad, V7 along the M7 pad, each pitch leaving 48 nm between
+# cuts; the pads reach past the outer cuts by more than the end enclosure (dbu)
+V5_PITCH = 72
+V5_HALF = 12
+V7_PITCH = 80
+V7_HALF = 16
+CUT_END_REACH = 30
+# Further V6 cuts stand two or more M7 tracks from each other, since neighbouring tracks leave cuts too close
+TRACK_STEPS = (2, -2, 3, -3, 4, -4)
 
 # Margin of a stack inside the line it lands on, and of a cut array inside its crossing (dbu)
 LINE_MARGIN = 150
@@ -143,22 +152,37 @@ def main():
     vias = []
     stacks = []
 
-    def full_stack(net, x, y, top_layer):
-        """Pads and vias from an M5 strap to an M8 line or an M9 column, all at one point."""
-        shapes.append((net, "M6", x - M6_PAD_REACH, y - HALF_WIDTH["M6"], x + M6_PAD_REACH, y + HALF_WIDTH["M6"]))
-        shapes.append((net, "M7", x - HALF_WIDTH["M7"], y - M7_PAD_REACH, x + HALF_WIDTH["M7"], y + M7_PAD_REACH))
-        vias.extend([(net, "VIA56", x, y), (net, "VIA67", x, y), (net, "VIA78", x, y)])
-        if top_layer == "M9":
-            shapes.append((net, "M8", x - M8_PAD_REACH, y - HALF_WIDTH["M8"], x + M8_PAD_REACH, y + HALF_WIDTH["M8"]))
-            vias.append((net, "VIA89", x, y))
-        stacks.append((top_layer, net, x, y))
+    def slice_stack(net, x, y, strap, tracks):
+        """Stack from a slice's M5 strap to an M8 row: V5 cuts across the strap, one M6 pad, and on each M7 track one
+        V6 cut, an M7 pad and V7 cuts along it."""
+        half = stack["v5_cuts"] // 2
+        v5 = [x + k * V5_PITCH for k in range(-half, stack["v5_cuts"] - half)]
+        v5 = [cx for cx in v5 if strap[0] <= cx - V5_HALF and cx + V5_HALF <= strap[1]]
+        if not v5:
+            raise SystemExit(f"pdn.py: the {net} stack at x {x / dbu} has no V5 cut on its strap")
+        low = min(x - M6_PAD_REACH, min(v5) - V5_HALF - CUT_END_REACH, min(tracks) - M6_PAD_REACH)
+        high = max(x + M6_PAD_REACH, max(v5) + V5_HALF + CUT_END_REACH, max(tracks) + M6_PAD_REACH)
+        shapes.append((net, "M6", low, y - HALF_WIDTH["M6"], high, y + HALF_WIDTH["M6"]))
+        vias.extend((net, "VIA56", cx, y) for cx in v5)
+        half = stack["v7_cuts"] // 2
+        v7 = [y + k * V7_PITCH for k in range(-half, stack["v7_cuts"] - half)]
+        reach = max(M7_PAD_REACH, max(abs(cy - y) for cy in v7) + V7_HALF + CUT_END_REACH)
+        for track in tracks:
+            shapes.append((net, "M7", track - HALF_WIDTH["M7"], y - reach, track + HALF_WIDTH["M7"], y + reach))
+            vias.append((net, "VIA67", track, y))
+            vias.extend((net, "VIA78", track, cy) for cy in v7)
+            stacks.append(("M8", net, track, y))
+        return reach
 
     # Put a stack on every point of the slice's record in each slice, turned into the top's frame; each point must
-    # land on free M6 and M7 tracks and inside a mesh line of its net
+    # land on free M6 and M7 tracks, on a strap of its net, and inside a mesh line of its net
+    stack = grid["stack"]
     for master_name, places in ((north_master, north), (east_master, east)):
         record = records[master_name]["stacks"]
         if not any(record.values()):
             raise SystemExit(f"pdn.py: the via stack record of {master_name} lists no stack positions")
+        track_count = stack["tracks"][master_name]
+        half_strap = records[master_name]["strap_width"] // 2
         for place in places:
             ox, oy = place["origin"]
             for net, points in record.items():
@@ -166,10 +190,27 @@ def main():
                     x, y = ox + sx, oy + sy
                     if not (m6.is_free(y) and m7.is_free(x)):
                         raise SystemExit(f"pdn.py: the {net} stack at ({sx / dbu}, {sy / dbu}) of {place['index']} misses a free M6 or M7 track")
-                    if not any(line_net == net and line[0] <= x <= line[2] and line[1] <= y <= line[3] for line_net, *line in m8):
+                    centers = [ox + center for center in records[master_name]["straps"][net] if abs(center - sx) <= half_strap]
+                    if not centers:
+                        raise SystemExit(f"pdn.py: the {net} stack at ({sx / dbu}, {sy / dbu}) of {master_name} lies on no strap of its net")
+                    strap = (centers[0] - half_strap, centers[0] + half_strap)
+                    tracks = [x]
+                    for step in TRACK_STEPS:
+                        if len(tracks) == track_count:
+                            break
+                        other = x + step * m7.step
+                        if m7.is_free(other) and all(abs(other - track) >= 2 * m7.step for track in tracks):
+                            tracks.append(other)
+                    if len(tracks) < track_count:
+                        raise SystemExit(f"pdn.py: no {track_count} free M7 tracks beside the {net} stack at ({sx / dbu}, {sy / dbu}) of {master_name}")
+                    reach = slice_stack(net, x, y, strap, tracks)
+                    if not any(line_net == net and line[0] <= min(tracks) and max(tracks) <= line[2]
+                               and line[1] + LINE_MARGIN // 2 <= y - reach and y + reach <= line[3] - LINE_MARGIN // 2
+                               for line_net, *line in m8):
                         raise SystemExit(f"pdn.py: the {net} stack at ({sx / dbu}, {sy / dbu}) of {place['index']} lies on no M8 row of its net")
-                    full_stack(net, x, y, "M8")
-        print(f"pdn.py: {sum(len(points) for points in record.values())} stacks in each {master_name} at the points of its record")
+        points = sum(len(points) for points in record.values())
+        print(f"pdn.py: {points} stacks in each {master_name} at the points of its record, on {track_count} M7 "
+              f"track(s) each, with {stack['v5_cuts']} V5, {track_count} V6 and {track_count * stack['v7_cuts']} V7 cuts")
     (results / "slice_feeds.json").write_text(json.dumps(
         {"dbu": dbu, "points": [{"master": name, "net": net, "x": x, "y": y} for name in (north_master, east_master)
                                 for net, points in records[name]["stacks"].items() for x, y in points]}, indent=0))

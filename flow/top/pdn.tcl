@@ -135,12 +135,21 @@ foreach {master_name stack_file} [list $slice_master $::env(SLICE_STACKS) $east_
         lappend record $net_name [json_array {*}[lmap point $points { json_array {*}[lmap value $point { expr {round($value * $dbu)} }] }]]
     }
     set rows [set ::record_${master_name}::slice_stack_rows]
+    set strap_centers {}
+    foreach net_name {VDD VSS} {
+        set centers [set ::record_${master_name}::slice_straps_[string tolower $net_name]]
+        lappend strap_centers $net_name [json_array {*}[lmap center $centers { expr {round($center * $dbu)} }]]
+    }
     lappend records $master_name [json_object stacks [json_object {*}$record] \
-        rows [json_array {*}[lmap row $rows { expr {round($row * $dbu)} }]]]
+        rows [json_array {*}[lmap row $rows { expr {round($row * $dbu)} }]] \
+        straps [json_object {*}$strap_centers] \
+        strap_width [expr {round([set ::record_${master_name}::slice_strap_width] * $dbu)}]]
 }
 set description [json_object \
     straps [json_array {*}$straps] tracks [json_object {*}$tracks] reserved_every $reserved_every \
     records [json_object {*}$records] vias [json_object {*}$vias] \
+    stack [json_object v5_cuts $stack_v5_cuts v7_cuts $stack_v7_cuts \
+        tracks [json_object $slice_master $stack_tracks_north $east_slice_master $stack_tracks_east]] \
     mesh [json_object width [expr {round($mesh_width * $dbu)}] spacing [expr {round($mesh_spacing * $dbu)}] \
         pitch [expr {round($mesh_pitch * $dbu)}] strip_width [expr {round($strip_mesh_width * $dbu)}] \
         cut [expr {round($mesh_cut * $dbu)}] cut_pitch [expr {round($mesh_cut_pitch * $dbu)}]]]

@@ -31,6 +31,14 @@ set strip_mesh_width 1.0
 set mesh_cut 0.04
 set mesh_cut_pitch 0.114
 
+# Via stacks onto the slices' M5 straps: cuts of V5 across the strap and of V7 along the M7 pad, and the M7 tracks
+# that each stack takes. A stack's single V6 cut is its largest resistance, so the eastern stacks, whose straps run
+# the arm's whole height, take three M7 tracks and three V6 cuts; the northern arm keeps its M7 tracks for the buses.
+set stack_v5_cuts 5
+set stack_v7_cuts 3
+set stack_tracks_north 1
+set stack_tracks_east 3
+
 # Scan: four chains of the top's own flops on ports 32 to 35, after the slices' four each
 set scan_chain_count 4
 set scan_first_port 32
