@@ -44,17 +44,29 @@ write_spef $::env(RESULTS)/eco.spef
 foreach corner $timing_corners {
   read_spef -corner $corner $::env(RESULTS)/eco.spef
 }
+set_max_transition $eco_slew_limit [current_design]
 set slew_loads {}
 foreach corner $timing_corners {
   with_output_to_variable report [list report_check_types -max_slew -violators -scene $corner]
   foreach line [split $report \n] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
       set iterm [$block findITerm $pin_name]
-      if {$iterm ne "NULL" && [$iterm isInputSignal] && $pin_name ni $slew_loads} { lappend slew_loads $pin_name }
+      if {$iterm eq "NULL" || ![$iterm isInputSignal] || $pin_name in $slew_loads} continue
+      if {[[$iterm getNet] isDoNotTouch] || [[$iterm getInst] isDoNotTouch]} {
+        puts "eco: $pin_name over $eco_slew_limit ps is on a held net or cell, left alone"
+        continue
+      }
+      lappend slew_loads $pin_name
     }
   }
 }
-puts "eco: [llength $slew_loads] loads over their slew limit on the routed wires"
+puts "eco: [llength $slew_loads] loads over $eco_slew_limit ps on the routed wires"
+
+# Group the loads by net, so that each net gets one repeater for all its slow loads
+set slew_nets [dict create]
+foreach pin_name $slew_loads {
+  dict lappend slew_nets [[[$block findITerm $pin_name] getNet] getName] $pin_name
+}
 
 # Insert a delay cell before each pin, beside its flop
 set index 0
@@ -104,8 +116,8 @@ foreach bterm [$block getBTerms] {
 # Drive each such load from a repeater halfway along the line from its driver, moved off any slice it would fall on
 set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] && [string match u_slice* [$inst getName]] ? [$inst getBBox] : [continue]} }]
 set index 0
-foreach pin_name $slew_loads {
-  set iterm [$block findITerm $pin_name]
+dict for {net_name pin_names} $slew_nets {
+  set iterm [$block findITerm [lindex $pin_names 0]]
   set net [$iterm getNet]
   set driver [lindex [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
   if {$driver eq ""} continue
@@ -122,11 +134,11 @@ foreach pin_name $slew_loads {
       }]] 0] distance x y
     }
   }
-  set buffer [insert_buffer -buffer_cell $slew_buffer_cell -load_pins [sta::find_pin $pin_name] \
+  set buffer [insert_buffer -buffer_cell $slew_buffer_cell -load_pins [lmap pin_name $pin_names { sta::find_pin $pin_name }] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_slew_$index \
     -net_name eco_slew_net_$index]
   lappend touched [$net getName] [[[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] getName]
-  puts "eco: [get_full_name $buffer] ($slew_buffer_cell) before $pin_name"
+  puts "eco: [get_full_name $buffer] ($slew_buffer_cell) before [join $pin_names {, }]"
   incr index
 }
 

@@ -94,6 +94,10 @@ set routed_hold_margin 5
 # it detours nets round the notch corner, and each pin it pushes over its limit costs a buffer in the crowded gcells
 set routed_slew_margin 20
 
+# Slew that the ECO treats as over the limit on the routed wires (ps): sign-off's extraction read a repair buffer's
+# input 10 to 15 ps slower than the flow's own (top-17 and top-18), so the ECO leaves that much below the 320 ps limit
+set eco_slew_limit 290
+
 # Rounds of repair after the full route, and their hold margin: just under 0 ends the padding of ends that already
 # meet hold, which otherwise adds buffers beside the strips in every round
 set closing_rounds 6
