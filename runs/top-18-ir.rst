@@ -68,6 +68,6 @@ The thirteen extra rows take 27 more M6 tracks over each eastern slice, where th
 M6. The worst setup path, from ``u_slice7``'s colour pins to the packer, lost 36 ps between top-18b and top-18c at
 sign-off and still meets the clock; why a northern path moved was not traced. The new cuts' spacing and enclosure
 follow the technology LEF (cut spacing 34 nm, end enclosure 24.25 nm), but the kit's DRC deck on the top had not
-finished when this record was written; its verdict is the release run's. The slice's own sign-off run (signoff-east-03) checked the eastern
-layout with the new stack points. Run top-18a gave no figures of the northern slices' pins, which top-17 read at 1.89%
-and 1.99%.
+finished when this record was written; its verdict is the release run's. The slice's own sign-off run (signoff-
+east-03) checked the eastern layout with the new stack points. Run top-18a gave no figures of the northern slices'
+pins, which top-17 read at 1.89% and 1.99%.
