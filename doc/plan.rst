@@ -964,10 +964,15 @@ macros' own M4 supply bars join the straps above them. The northern slice has 40
 eastern slice, 60.48 um wide, has 15 of VDD and 16 of VSS. The top has an M8 and M9 mesh with via stacks down to the
 slices' M5 straps and to its own M1 to M5 grid in the corner, the channels and the strips.
 
-Each layout fixes its stack positions in its own frame, in rows at y = 6.48 + 12.96 k um: five rows in the northern
-slice (k = 0 to 4) and twelve in the eastern slice (k = 0 to 11). On each row the top runs a pair of lines 1.6 um wide
-and 1.0 um apart, VDD below the row and VSS above it, and every M5 strap gets one stack at the centre of its own
-supply's line, 1.3 um from the row. That makes 400 stacks a northern slice and 372 an eastern slice. The power-grid
+Each layout fixes its stack positions in its own frame. The northern slice has five rows at y = 6.48 + 12.96 k um
+(k = 0 to 4). The eastern slice has 25 rows at y = 2.1 + 6.2233 k um (k = 0 to 24), from the outline's south edge to
+its north edge with one on the middle, because sign-off's drop analysis draws a hardened slice's current from the ends
+and the middle of each supply strap, and the eastern straps run the outline's whole 153.36 um (run top-18). On each
+row the top runs a pair of lines 1.6 um wide and 1.0 um apart, VDD below the row and VSS above it, and every M5 strap
+gets one stack at the centre of its own supply's line, 1.3 um from the row. That makes 400 stacks a northern slice
+and 775 an eastern slice. A stack has five V5 cuts across its strap and an M6 pad over them, and on each of its M7
+tracks one V6 cut, an M7 pad and three V7 cuts onto the M8 line. A northern stack takes one M7 track, because the
+northern buses cross the slices on M7, and an eastern stack three, two tracks apart. The power-grid
 stage writes the straps, rows and points to ``via_stacks.tcl`` for the top and to ``power_sources.toml`` for the
 slice's own IR-drop analysis. Each point lies on a free M6 and M7 track of the slice's own frame, counted from the
 same track origin as the top's (0.016 um, pitch 0.064 um), away from every fourth track. Slice origins in both arms
