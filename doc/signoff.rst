@@ -83,8 +83,8 @@ missing, a tool stops or runs past ``CHECK_TIMEOUT`` (1800 s), or a line of its 
      - The RTL in ``rtl/``, the kit's models of the cells that the RTL instantiates and the packer testbench
        ``pwp_tb``.
 
-``make check-four-state-netlist`` runs the four-state testbench on the synthesized netlists of ``pwp_top`` and
-``pwp_slice``. It is not part of ``make checks``.
+``make check-four-state-netlist`` runs the four-state testbench on the synthesized netlists of ``pwp_top``,
+``pwp_slice`` and ``pwp_slice_east``. It is not part of ``make checks``.
 
 
 Manufacturability rules
@@ -191,8 +191,9 @@ On the synthesized netlists the same testbench cannot get past the resets. The d
 reset, and the gates that clear it at the start of a joint reset pass an unknown value on in four states where the
 RTL's ``if`` settles it, so ``clk_axil_out`` stays unknown, and the testbench stops when it has no known rising
 edge 64 cycles into the reset. In hardware the register starts at 0 or 1 and either divides correctly, so the RTL run
-is the check, and the netlist run serves only to look into a failure. Note that the netlist run reads no netlist of
-``pwp_slice_east``, which ``u_slice0`` to ``u_slice3`` instantiate.
+is the check, and the netlist run serves only to look into a failure. The eastern synthesized netlist carries its own
+copy of ``pwp_slice``, which the run renames, so that the simulator does not take one definition for all eight
+slices.
 
 
 Scan shift
@@ -311,6 +312,14 @@ in Packer testbench, section Fault cases.
      - scan shift
      - The scan input of the middle flop of slice chain 2 tied low
      - wrong bits on chain 2
+   * - ``east_scan_input_tied``
+     - scan shift
+     - The scan input of flop 681 of the eastern slice's chain 1 tied low
+     - wrong bits on chain 1 of ``pwp_slice_east``
+   * - ``east_scan_input_tied_top``
+     - scan shift
+     - The eastern netlist's chain 3 tied high, run at the top
+     - wrong bits on top chains 3, 7, 11 and 15
    * - ``narrow_bank_x4``
      - sustained vertical
      - The scoreboard bank taken from quad x[4] alone
