@@ -83,7 +83,8 @@
   "model": "model/pwp_ref.py",
   "macros": [
     "fakeregfile_64x64",
-    "pwp_slice"
+    "pwp_slice",
+    "pwp_slice_east"
   ],
   "platform": "asap7",
   "flow": {
