@@ -458,7 +458,10 @@ module pwp_tb;
   longint completion_cycle [8][512];
   longint request_cycle [8][512];
   int slice_requests [8];
+  bit beat_log_on;
+  logic [7:0] beat_log [$];
   initial begin
+    beat_log_on = 0;
     for (int s = 0; s < 8; s++) begin
       slice_requests[s] = 0;
       for (int i = 0; i < 512; i++) begin
@@ -483,6 +486,9 @@ module pwp_tb;
       end
     end
     if (lane_valid === 1'b1 && lane_ready === 1'b1) begin
+      if (beat_log_on) begin
+        beat_log.push_back({lane_quad_valid, 3'(slice_of(lane_quad0)), 3'(slice_of(lane_quad1))});
+      end
       if (lane_quad_valid[0] === 1'b1) begin
         delivery_count[slice_of(lane_quad0)][index_of(lane_quad0)]++;
       end
@@ -1197,6 +1203,78 @@ module pwp_tb;
     end
   endtask
 
+  // Every slice holds 40 quads of one bin while lane_ready stays low, more than the packer and the lane stage can
+  // take. Each end-of-bin token must still leave once the slots before it are ready, so 8 quads of the next bin
+  // per slice are requested before the lane port moves. Once it moves, every slice has ready quads, so any 4
+  // consecutive beats must take quads of all 8 slices in round-robin order.
+  task automatic next_bin_under_stall();
+    int requests [8];
+    int seen [8];
+    longint start;
+    bit missing;
+    $display("cycle %0d: next bin's requests while the lane port stalls", cycle);
+    shader_ready_percent = 0;
+    for (int s = 0; s < 8; s++) begin
+      requests[s] = slice_requests[s];
+    end
+    for (int n = 0; n < 40; n += 2) begin
+      for (int s = 0; s < 8; s++) begin
+        send(0, 2'b11, slice_quad(s, n), slice_quad(s, n + 1));
+      end
+    end
+    send_eob();
+    for (int n = 40; n < 48; n += 2) begin
+      for (int s = 0; s < 8; s++) begin
+        send(0, 2'b11, slice_quad(s, n), slice_quad(s, n + 1));
+      end
+    end
+    start = cycle;
+    do begin
+      @(posedge clk);
+      missing = 0;
+      for (int s = 0; s < 8; s++) begin
+        missing |= slice_requests[s] - requests[s] < 48;
+      end
+    end while (missing && cycle - start < 800);
+    for (int s = 0; s < 8; s++) begin
+      if (slice_requests[s] - requests[s] < 48) begin
+        fail($sformatf("slice %0d sent %0d of 48 requests in 800 cycles with the lane port stalled, the next bin waits for reads of ready slots",
+                       s, slice_requests[s] - requests[s]));
+      end
+    end
+
+    // Release the lane port and check the picks after the beats that the lane stage already holds
+    beat_log.delete();
+    beat_log_on = 1;
+    shader_ready_percent = 100;
+    while (beat_log.size() < 48 && cycle - start < 2000) begin
+      @(posedge clk);
+    end
+    beat_log_on = 0;
+    if (beat_log.size() < 48) begin
+      fail($sformatf("%0d of 48 beats left the lane port after its release", beat_log.size()));
+    end
+    for (int b = 11; b < beat_log.size(); b++) begin
+      for (int s = 0; s < 8; s++) begin
+        seen[s] = 0;
+      end
+      for (int k = b - 3; k <= b; k++) begin
+        if (beat_log[k][7:6] == 2'b11) begin
+          seen[beat_log[k][5:3]]++;
+          seen[beat_log[k][2:0]]++;
+        end
+      end
+      for (int s = 0; s < 8; s++) begin
+        if (seen[s] != 1) begin
+          fail($sformatf("beats %0d to %0d after the lane port moved hold %0d quads of slice %0d, round robin over 8 ready slices takes one",
+                         b - 3, b, seen[s], s));
+          break;
+        end
+      end
+    end
+    drain();
+  endtask
+
   // Bin N+2 offered while the last quad of bin N waits for a held write back in slice 1. Slice 0 has
   // completed its bin N quad, so only the open-bin limit keeps the bin N+2 quad on its pixel out.
   task automatic bin_after_next();
@@ -1397,6 +1475,7 @@ module pwp_tb;
     int quads_before_hold;
     bin_after_next();
     run_case("bins");
+    next_bin_under_stall();
 
     // Hold bin N+2 while bin N still waits for completions
     $display("cycle %0d: bin N+2 against a slow bin N", cycle);
@@ -2231,8 +2310,48 @@ module pwp_tb;
   // Bogus completions set the sticky error bits
   task automatic test_count_error();
     run_case("count_error");
+    double_underflow_step();
     error_expected = 0;
     final_registers();
+  endtask
+
+  // Two completions of zero counts reach one scoreboard word in consecutive cycles, on every count of one word of
+  // each bank in every slice. The second decrement takes the first one's counts through the same-word bypass, and
+  // both must leave the counts at 0, so quads on those pixels then pass their check.
+  task automatic double_underflow_step();
+    int seen;
+    longint base;
+    $display("cycle %0d: two decrements of zero counts in consecutive cycles on one word of each bank", cycle);
+    reg_write(REG_IDLE_TIMEOUT, 32'd16);
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int field = 0; field < 4; field++) begin
+        seen = bogus_seen;
+        bogus_allowed = 1;
+        for (int s = 0; s < 8; s++) begin
+          shader.inject_bogus(s, quad_index(word_quad(s, bank_word(bank, 0), field, 4'hF)), 4'hF, 1'b1);
+          shader.inject_bogus(s, quad_index(word_quad(s, bank_word(bank, 0), field, 4'hF)), 4'hF, 1'b1);
+        end
+        while (bogus_seen < seen + 16) begin
+          @(posedge clk);
+        end
+        bogus_allowed = 0;
+      end
+    end
+    cycles(8);
+    reg_expect(REG_ERROR, 32'hFF);
+
+    // Take every pixel of both words again
+    base = delivered;
+    for (int s = 0; s < 8; s++) begin
+      send_bank_quads(s, 0, 0, 4);
+      send_bank_quads(s, 1, 0, 4);
+    end
+    wait_delivered(base + 64, 600, "quads on counts that two decrements of zero met in consecutive cycles");
+    drain();
+
+    // Reset the core, since the bin accounting is undefined after an underflow
+    core_reset(CORE_RESET_CYCLES, 0.5);
+    cycles(CLEAR_CYCLES + 8);
   endtask
 
   //--------------------------------------------------------------------------
@@ -2288,15 +2407,16 @@ module pwp_tb;
   endtask
 
   // Completions of one bank return one per cycle while the queue head increments the same bank, so the
-  // completion buffer fills. Every count must still come back to zero.
-  task automatic buffer_full_step(int slice, int bank);
+  // completion buffer fills. Every count must still come back to zero. With alternate set, the stream takes the
+  // two banks in turn, so a head of the full bank often follows a quad of the other bank in the check.
+  task automatic buffer_full_step(int slice, int bank, bit alternate = 0);
     longint base;
     longint released;
     longint last_request;
     int requests;
     int pause;
-    $display("cycle %0d: slice %0d bank %0d, a burst of completions against a stream of increments", cycle, slice,
-             bank);
+    $display("cycle %0d: slice %0d bank %0d, a burst of completions against a stream of increments%s", cycle, slice,
+             bank, alternate ? " of both banks in turn" : "");
 
     // Deliver 24 quads of words 0 to 5 with their writes held
     shader_hold = 1;
@@ -2306,7 +2426,14 @@ module pwp_tb;
 
     // Stream 40 quads of words 6 to 15 and release the held writes once they increment
     requests = slice_requests[slice];
-    send_bank_quads(slice, bank, 24, 64);
+    if (alternate) begin
+      for (int n = 24; n < 64; n++) begin
+        send(0, 2'b11, word_quad(slice, bank_word(bank, n / 4), n % 4, 4'hF),
+             word_quad(slice, bank_word(1 - bank, n / 4), n % 4, 4'hF));
+      end
+    end else begin
+      send_bank_quads(slice, bank, 24, 64);
+    end
     wait_requests(slice, requests + 1, 100, "stream of increments");
     shader_hold = 0;
     released = cycle;
@@ -2324,7 +2451,7 @@ module pwp_tb;
       end
     end
     $display("cycle %0d: longest pause in the requests of slice %0d during the burst: %0d cycles", cycle, slice, pause);
-    if (pause < 10) begin
+    if (!alternate && pause < 10) begin
       fail($sformatf("slice %0d requests paused at most %0d cycles in a burst of 24 completions on its bank, a full buffer of 6 must hold the increments back",
                      slice, pause));
     end
@@ -2638,6 +2765,7 @@ module pwp_tb;
     reg_write(REG_IDLE_TIMEOUT, 32'd16);
     for (int s = 0; s < 8; s++) begin
       buffer_full_step(s, s % 2);
+      buffer_full_step(s, 1 - s % 2, 1);
       for (int round = 0; round < 6; round++) begin
         buffer_partial_step(s, 0);
         buffer_partial_step(s, 1);
