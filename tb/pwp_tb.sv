@@ -1203,10 +1203,11 @@ module pwp_tb;
     end
   endtask
 
-  // Every slice holds 40 quads of one bin while lane_ready stays low, more than the packer and the lane stage can
-  // take. Each end-of-bin token must still leave once the slots before it are ready, so 8 quads of the next bin
-  // per slice are requested before the lane port moves. Once it moves, every slice has ready quads, so any 4
-  // consecutive beats must take quads of all 8 slices in round-robin order.
+  // Every slice holds 56 quads of one bin while lane_ready stays low, more than the packer and the lane stage can
+  // take, so nearly every staging slot holds a ready quad that is not read. Each end-of-bin token must still leave
+  // once the slots before it are ready, so 8 quads of the next bin per slice are requested before the lane port
+  // moves. Once it moves, every slice has ready quads, so any 4 consecutive beats must take quads of all 8 slices
+  // in round-robin order.
   task automatic next_bin_under_stall();
     int requests [8];
     int seen [8];
@@ -1217,13 +1218,13 @@ module pwp_tb;
     for (int s = 0; s < 8; s++) begin
       requests[s] = slice_requests[s];
     end
-    for (int n = 0; n < 40; n += 2) begin
+    for (int n = 0; n < 56; n += 2) begin
       for (int s = 0; s < 8; s++) begin
         send(0, 2'b11, slice_quad(s, n), slice_quad(s, n + 1));
       end
     end
     send_eob();
-    for (int n = 40; n < 48; n += 2) begin
+    for (int n = 56; n < 64; n += 2) begin
       for (int s = 0; s < 8; s++) begin
         send(0, 2'b11, slice_quad(s, n), slice_quad(s, n + 1));
       end
@@ -1233,12 +1234,12 @@ module pwp_tb;
       @(posedge clk);
       missing = 0;
       for (int s = 0; s < 8; s++) begin
-        missing |= slice_requests[s] - requests[s] < 48;
+        missing |= slice_requests[s] - requests[s] < 64;
       end
     end while (missing && cycle - start < 800);
     for (int s = 0; s < 8; s++) begin
-      if (slice_requests[s] - requests[s] < 48) begin
-        fail($sformatf("slice %0d sent %0d of 48 requests in 800 cycles with the lane port stalled, the next bin waits for reads of ready slots",
+      if (slice_requests[s] - requests[s] < 64) begin
+        fail($sformatf("slice %0d sent %0d of 64 requests in 800 cycles with the lane port stalled, the next bin waits for reads of ready slots",
                        s, slice_requests[s] - requests[s]));
       end
     end
@@ -2408,7 +2409,9 @@ module pwp_tb;
 
   // Completions of one bank return one per cycle while the queue head increments the same bank, so the
   // completion buffer fills. Every count must still come back to zero. With alternate set, the stream takes the
-  // two banks in turn, so a head of the full bank often follows a quad of the other bank in the check.
+  // two banks in turn, so a head of the full bank can follow a quad of the other bank in the check. The first
+  // batch then covers fields 0 and 1 of its words and the stream fields 2 and 3 of other words, so an increment
+  // written to the word of a buffered decrement finds zero counts there and shows as a lost count.
   task automatic buffer_full_step(int slice, int bank, bit alternate = 0);
     longint base;
     longint released;
@@ -2421,14 +2424,20 @@ module pwp_tb;
     // Deliver 24 quads of words 0 to 5 with their writes held
     shader_hold = 1;
     base = delivered;
-    send_bank_quads(slice, bank, 0, 24);
+    if (alternate) begin
+      for (int n = 0; n < 24; n += 2) begin
+        send(0, 2'b11, word_quad(slice, bank_word(bank, n / 2), 0, 4'hF), word_quad(slice, bank_word(bank, n / 2), 1, 4'hF));
+      end
+    end else begin
+      send_bank_quads(slice, bank, 0, 24);
+    end
     wait_delivered(base + 24, 600, "first batch of the completion burst");
 
     // Stream 40 quads of words 6 to 15 and release the held writes once they increment
     requests = slice_requests[slice];
     if (alternate) begin
-      for (int n = 24; n < 64; n++) begin
-        send(0, 2'b11, word_quad(slice, bank_word(bank, n / 4), n % 4, 4'hF),
+      for (int n = 0; n < 40; n++) begin
+        send(0, 2'b11, word_quad(slice, bank_word(bank, 12 + n / 2), 2 + n % 2, 4'hF),
              word_quad(slice, bank_word(1 - bank, n / 4), n % 4, 4'hF));
       end
     end else begin
@@ -2457,10 +2466,11 @@ module pwp_tb;
     end
     drain();
 
-    // Take the first batch's pixels again, which a lost decrement would block
+    // Take the first batch's pixels again, which a lost decrement would block, and with alternate set every pixel
+    // of its words
     base = delivered;
-    send_bank_quads(slice, bank, 0, 24);
-    wait_delivered(base + 24, 600, "first batch's pixels again after the burst, a decrement lost or applied to the other bank");
+    send_bank_quads(slice, bank, 0, alternate ? 48 : 24);
+    wait_delivered(base + (alternate ? 48 : 24), 600, "first batch's pixels again after the burst, a decrement lost or applied to the other bank");
     drain();
     reg_expect(REG_ERROR, 32'h0);
   endtask
