@@ -68,7 +68,8 @@
       "+test=reset_axi",
       "+test=reset_joint +seed=3",
       "+test=count_error",
-      "+test=fill"
+      "+test=fill",
+      "+test=scoreboard"
     ],
     "timescale": "1ns/1ps"
   },

@@ -20,6 +20,14 @@ sdc = ["constraints/pwp_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/pwp_slice_shift.sdc"]
 
+# The slice's own pins, which the top's bench cannot see, on the eastern module
+[[extra_bench]]
+top = "pwp_slice_tb"
+files = ["tb/fakeregfile_64x64.sv", "tb/pwp_tb_pkg.sv", "tb/pwp_slice_tb.sv"]
+plusargs = ["+test=ports"]
+timescale = "1ns/1ps"
+defines = ["SLICE_MODULE=pwp_slice_east"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/fakeregfile_64x64.sv"]

@@ -57,7 +57,12 @@ module pwp_slice_tb;
   wire [5:0]   tbuf_req_tag;
   wire         tbuf_req_parity;
 
-  pwp_slice dut (
+  // Select the layout's module, the northern one by default
+`ifndef SLICE_MODULE
+`define SLICE_MODULE pwp_slice
+`endif
+
+  `SLICE_MODULE dut (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (1'b0),
