@@ -490,6 +490,16 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - --
      - 0
      - flat +44.4 / -3.3 (FAIL), skew 51.3 ps, rules 0, 0, 0
+   * - function-mutants
+     - 286c771
+     - all three
+     - bench, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants 30 of 30 and 20 of 20 (eastern), 29 of 30 and 19 of 20 (top), 30 of 30 and 20 of 20 (northern)
 
 The records:
 
@@ -515,3 +525,4 @@ The records:
    handoff-02
    handoff-03
    handoff-04
+   function-mutants
