@@ -24,8 +24,8 @@ check-fault-NAME`` shows caught:
 * The ``bins`` run stalls the lane port while every slice takes 56 quads of one bin, its end-of-bin token and 8
   quads of the next bin. Nearly every staging slot then holds a ready quad that is not read. Each token must still
   pass, so all 64 requests of every slice must leave within 800 cycles. Once the lane port moves, any 4 consecutive
-  beats must hold exactly one quad of each slice, as the round robin over 8 ready slices gives (fault cases
-  ``token_waits_for_read``, ``slot_waits_for_read`` and ``pointer_past_first_pick``).
+  beats after the first 8 must hold exactly one quad of each slice, as the round robin over 8 ready slices gives
+  (fault cases ``token_waits_for_read``, ``slot_waits_for_read`` and ``pointer_past_first_pick``).
 * The ``count_error`` run sends two completions of zero counts to one word in consecutive cycles, on every count of
   one word of each bank. The second decrement takes the first one's counts through the same-word bypass. Both must
   leave the counts at 0, so 64 quads on those pixels must then be delivered (fault case
