@@ -490,6 +490,36 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - --
      - 0
      - flat +44.4 / -3.3 (FAIL), skew 51.3 ps, rules 0, 0, 0
+   * - top-17
+     - f4d5022
+     - top
+     - routed GDS with the unrotated eastern arm; sign-off parts
+     - +90.3
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - LVS pass; IR 4.54% VDD, 3.97% VSS (FAIL); one slew pin 0.330 ns; DRC not finished
+   * - signoff-east-03
+     - 7afcd68
+     - eastern slice
+     - full sign-off on the 25 stack rows, FAIL (record only)
+     - +50.8
+     - 0
+     - +11.8
+     - --
+     - 0
+     - IR 0.57%, fed at the new stack points
+   * - top-18
+     - 5357ac1
+     - top
+     - routed GDS; sign-off IR, slack and electrical
+     - +14.7
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - IR 1.28% VDD, 1.20% VSS at the eastern slices, 1.09% and 1.18% at the northern; no slew pin over
    * - function-mutants
      - 286c771
      - all three
@@ -525,4 +555,9 @@ The records:
    handoff-02
    handoff-03
    handoff-04
+   top-17-routing
+   top-17-slew
+   top-17-ir
+   top-17-lvs
+   top-18-ir
    function-mutants
