@@ -6,13 +6,13 @@ pwp_slice,core_area_um2,9275.21
 pwp_slice,die_area_um2,9275.21
 pwp_slice,excepted_endpoints,0
 pwp_slice,exceptions,4
-pwp_slice,hold_slack_ns,0.012512
+pwp_slice,hold_slack_ns,0.011885
 pwp_slice,period_ns,1.176
 pwp_slice,power_mw,41.0479
-pwp_slice,setup_slack_ns,0.062541
+pwp_slice,setup_slack_ns,0.045137
 pwp_slice,synth_cells,13762
 pwp_slice,timed_endpoints,25406
-pwp_slice,wire_length_um,144329
+pwp_slice,wire_length_um,147384
 pwp_slice_east,bench_cycles_per_warp_x100,400
 pwp_slice_east,bench_quads_per_kcycle,1999
 pwp_slice_east,cell_area_um2,3350.54
@@ -20,25 +20,25 @@ pwp_slice_east,core_area_um2,9275.21
 pwp_slice_east,die_area_um2,9275.21
 pwp_slice_east,excepted_endpoints,0
 pwp_slice_east,exceptions,4
-pwp_slice_east,hold_slack_ns,0.011777
+pwp_slice_east,hold_slack_ns,0.011813
 pwp_slice_east,period_ns,1.176
 pwp_slice_east,power_mw,41.1877
-pwp_slice_east,setup_slack_ns,0.077055
+pwp_slice_east,setup_slack_ns,0.050786
 pwp_slice_east,synth_cells,13762
 pwp_slice_east,timed_endpoints,25406
-pwp_slice_east,wire_length_um,143274
+pwp_slice_east,wire_length_um,149902
 pwp_top,bench_cycles_per_warp_x100,400
 pwp_top,bench_quads_per_kcycle,1999
-pwp_top,cell_area_um2,4841.73
+pwp_top,cell_area_um2,5406.91
 pwp_top,core_area_um2,219977
 pwp_top,die_area_um2,220036
 pwp_top,excepted_endpoints,6
 pwp_top,exceptions,6
-pwp_top,hold_slack_ns,0.010747
+pwp_top,hold_slack_ns,0.009578
 pwp_top,max_delays_ns,1.176
 pwp_top,period_ns,1.176
-pwp_top,power_mw,343.938
-pwp_top,setup_slack_ns,0.045099
-pwp_top,synth_cells,22800
+pwp_top,power_mw,344.057
+pwp_top,setup_slack_ns,0.014656
+pwp_top,synth_cells,22853
 pwp_top,timed_endpoints,31038
-pwp_top,wire_length_um,810736
+pwp_top,wire_length_um,960529
