@@ -31,10 +31,28 @@ add_pdn_connect -grid register_files -layers {M4 M5}
 
 pdngen
 
-# Check the grid and the straps over every register file
-check_supplies -floorplanning
+# Take out the M4 to M5 vias where a strap only partly covers the end of a register file's supply bar: with the
+# register file drawn empty, such a via's M4 is a piece of bar narrower than the strap and 0.096 um tall, an even
+# multiple of M4's width, which the DRC deck forbids (M4.W.3). The bar keeps the vias of the straps over it in full.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set partial 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] || [set via [$wire getBlockVia]] eq "NULL"} continue
+      if {[[$via getBottomLayer] getName] ne "M4"} continue
+      if {[$wire getDX] < round($m5_strap_width * $dbu)} {
+        odb::dbSBox_destroy $wire
+        incr partial
+      }
+    }
+  }
+}
+puts "grid: $partial M4 to M5 vias at the ends of register file bars taken out"
+
+# Check the grid and the straps over every register file
+check_supplies -floorplanning
 set straps {}
 foreach net_name {VDD VSS} {
   set positions {}
