@@ -1,30 +1,30 @@
 name,figure,value
 pwp_slice,bench_cycles_per_warp_x100,400
 pwp_slice,bench_quads_per_kcycle,1999
-pwp_slice,cell_area_um2,3362.37
+pwp_slice,cell_area_um2,3341.09
 pwp_slice,core_area_um2,9275.21
 pwp_slice,die_area_um2,9275.21
 pwp_slice,excepted_endpoints,0
 pwp_slice,exceptions,4
 pwp_slice,hold_slack_ns,0.011885
 pwp_slice,period_ns,1.176
-pwp_slice,power_mw,41.0479
+pwp_slice,power_mw,40.985
 pwp_slice,setup_slack_ns,0.045137
-pwp_slice,synth_cells,13762
+pwp_slice,synth_cells,13770
 pwp_slice,timed_endpoints,25406
 pwp_slice,wire_length_um,147384
 pwp_slice_east,bench_cycles_per_warp_x100,400
 pwp_slice_east,bench_quads_per_kcycle,1999
-pwp_slice_east,cell_area_um2,3350.54
+pwp_slice_east,cell_area_um2,3345.79
 pwp_slice_east,core_area_um2,9275.21
 pwp_slice_east,die_area_um2,9275.21
 pwp_slice_east,excepted_endpoints,0
 pwp_slice_east,exceptions,4
 pwp_slice_east,hold_slack_ns,0.011813
 pwp_slice_east,period_ns,1.176
-pwp_slice_east,power_mw,41.1877
+pwp_slice_east,power_mw,41.3519
 pwp_slice_east,setup_slack_ns,0.050786
-pwp_slice_east,synth_cells,13762
+pwp_slice_east,synth_cells,13770
 pwp_slice_east,timed_endpoints,25406
 pwp_slice_east,wire_length_um,149902
 pwp_top,bench_cycles_per_warp_x100,400
