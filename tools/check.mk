@@ -129,7 +129,7 @@ check-floorplan-faults: $(foreach level,$(SLICE_LAYOUTS),$($(level)_DIR)/global_
 
 # The same where it applies on the placed top, with the slice's abstract
 TOP_FLOORPLAN_STAGE ?= place
-TOP_FLOORPLAN_SLICE_LEF ?= $(SLICE_LEF)
+TOP_FLOORPLAN_SLICE_LEF ?= $(SLICE_LEF) $(EAST_SLICE_LEF)
 
 .PHONY: check-floorplan-top check-floorplan-faults-top
 check-floorplan-top: $(pwp_top_DIR)/$(TOP_FLOORPLAN_STAGE).odb
