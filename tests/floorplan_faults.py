@@ -94,7 +94,7 @@ def main():
         inputs = {"slice": {"def": args.def_file, "place": args.placed_def, "settings": list(args.settings)},
                   "east": {"def": args.east_def, "place": args.east_placed_def, "settings": east_settings},
                   "top": {"def": args.top_def, "settings": [args.top_settings]}}[level]
-        kind = target.split("_", 1)[1] if level != "slice" else target
+        kind = target.split("_", 1)[1] if level != "slice" and "_" in target else target
         kind = "def" if kind == "top" else kind
         if kind in ("def", "place"):
             source = inputs[kind]
