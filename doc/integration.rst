@@ -39,7 +39,7 @@ whose notch carries no obstruction and no overlap shape, so you can place the ti
      - Outside the block, for the tile buffer
 
 Each slice is a hard block inside ``pwp_top``. You do not place the slices yourself, but their layouts, positions and
-orientations decide where the tile-buffer pins stand. The table gives them as the final layout of handoff-03 has
+orientations decide where the tile-buffer pins stand. The table gives them as the final layout of release-1.0 has
 them, which is where the specification's floorplan puts them.
 
 .. list-table::
@@ -102,7 +102,7 @@ across the strip from the slice's own pins, within the slice's length of the not
 1184 pins. Each notch pin is 0.024 um wide and 0.3 um deep, and ends 0.072 um inside the notch edge, which is the
 wide-metal spacing of M4 and M5, because the block's router treats the notch as an obstruction. Run the tile buffer's
 wires 0.072 um into the outline to reach the pins, on the pin's layer and track. The abstract gives every pin shape,
-and these counts and sizes are those of the abstract of handoff-03.
+and these counts and sizes are those of the abstract of release-1.0.
 
 
 Port timing
@@ -146,11 +146,13 @@ Every minimum delay is 0 ps, so your side must also give each input enough hold 
 In functional mode nothing samples the chain ends, and each reset input only has to reach its synchronizer within
 one ``clk`` period.
 
-The mean clock arrival at the top's own registers, the reference of these budgets, is 397.7 ps at SS from the
-``clk`` pin (handoff-04). The top's tree delays its own registers by each slice layout's insertion delay, 191.7 ps
-for ``pwp_slice`` and 198.2 ps for ``pwp_slice_east`` at SS from the slice's ``clk`` pin (handoff-04), so that every
-core register of the block meets the 100 ps skew target. Flat timing of the whole block on the same layouts put the
-core clock's arrival within 51.3 ps over all 49,398 core registers at SS (handoff-04).
+The mean clock arrival at the top's own registers, the reference of these budgets, is 380.1 ps at SS from the
+``clk`` pin (release-1.0, flat timing). The top's tree delays its own registers by each slice layout's insertion delay
+from its timing view, 159.8 ps for ``pwp_slice`` and 177.6 ps for ``pwp_slice_east`` at SS, so that every core
+register of the block meets the 100 ps skew target. Flat timing of the whole block put the core clock's arrival
+within 53.3 ps over all 49,398 core registers at SS and 43.3 ps at FF (release-1.0). The slices' registers, 43,544 of
+them, arrive 24.7 ps later than the top's own on average at SS, so the mean over every register of the block is
+401.9 ps.
 
 The hand-off constraints of each mode give these delays with the reference point resolved on the final layout, so
 you can time the block, or a netlist that contains it, with them and no other file.
@@ -279,15 +281,15 @@ so the drop of the chip's grid up to those lines is outside the block's share an
    * - ``pwp_slice``
      - 1.0%
      - 0.85% VDD, 0.87% VSS
-     - handoff-03, fed at the top's via stack positions
+     - release-1.0, fed at the top's via stack positions
    * - ``pwp_slice_east``
      - 1.0%
-     - 0.68% VDD, 0.87% VSS
-     - handoff-03, fed at the top's via stack positions
+     - 0.41% VDD, 0.57% VSS
+     - release-1.0, fed at the top's via stack positions
    * - ``pwp_top``
      - 2.0%
-     - not yet measured
-     - handoff-03 left the slices' current out of the top's analysis
+     - 1.28% VDD, 1.20% VSS
+     - release-1.0, at the eastern slices' supply pins, each slice at the power of its own run
 
 The worst instance pins of each level are given in the IR report of the hand-off.
 

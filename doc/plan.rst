@@ -983,34 +983,49 @@ would move its stacks to another phase of the reserved tracks, because 60.48 um 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. The slice gets 1.0%
 (6.3 mV at 0.63 V) and the top 2.0% (12.6 mV), at the SS corner, taking 1.5 mW for each macro, which is 2.4 mA. The
 slice's own analysis feeds its straps only at the stack positions, so the strap between two stacks counts in the
-slice's share and the top's analysis ends at the stacks.
+slice's share.
 
-.. list-table:: Static IR drop of the slice layouts at SS
+.. list-table:: Static IR drop at SS in the release run (release-1.0)
    :header-rows: 1
-   :widths: 22 13 13 13 39
+   :widths: 22 10 13 13 13 29
 
-   * - Layout and run
+   * - Level
+     - Share
      - VDD
      - VSS
      - Cells, worst
      - Worst point
-   * - Eastern, signoff-east-02
-     - 0.68%
-     - 0.87%
+   * - ``pwp_slice_east``
+     - 1.0%
+     - 0.41%
+     - 0.57%
      - 0.36%
      - VSS at scoreboard bank 0's supply pin
-   * - Northern, signoff-north-02
+   * - ``pwp_slice``
+     - 1.0%
      - 0.85%
      - 0.87%
-     - 0.34%
+     - 0.29%
      - VSS at staging pixel 0's supply pin
+   * - ``pwp_top``
+     - 2.0%
+     - 1.28%
+     - 1.20%
+     - 0.63%
+     - at the eastern slices' supply pins (``u_slice2``)
+
+The top's analysis sets each slice to the power of its own sign-off run and draws that current from the ends and the
+middle of each of the slice's M5 straps. Its figure therefore includes the straps' run from those points to the
+nearest stack, and the two shares overlap a little; their sum stays under 3% on both rails in both arms.
 
 The plan also asked for M4 straps. They are not built, because the grid generator leaves the rails under and beside
 an M4 strap without their vias to M5, and the rails with the M5 straps meet the slice's share without them, with
-0.13 points (13% of the share) to spare on the worse rail of each layout. In both
-layouts the standard cells see at most 0.36% of drop. The worst points, 0.87%, are the macros' own supply pins,
-whose current flows through their M4 bars into the M5 straps over them. M4 straps in the rows could not reach those
-bars, which lie under the macro's obstruction, so they would not lower the worst drop.
+0.13 points (13% of the share) to spare on the worse rail (northern VSS). In both layouts the standard cells see at
+most 0.36% of drop. The worst points are the macros' own supply pins, whose current flows through their M4 bars into
+the M5 straps over them. M4 straps in the rows could not reach those bars, which lie under the macro's obstruction,
+so they would not lower the worst drop. Where a strap covers only the end of a bar, the grid stage takes its via
+out, because with the register file drawn empty that via's M4 would be a piece of bar narrower than the strap and an
+even multiple of M4's width, which the DRC deck forbids.
 
 Clock tree
 ==========

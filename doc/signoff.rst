@@ -431,79 +431,86 @@ input is missing or cannot be parsed is not written, and the target fails.
 Results
 =======
 
-The table gives the last run of the whole of ``make checks``, checks-04 on 31b003b. It was made before the eastern
-arm had a layout of its own, when the top held eight copies of ``pwp_slice`` and turned the eastern four by 90
-degrees. It ran on the routed slice of slice-05 and the routed top of top-16 with its hold ECO (38c956e), and flat
-timing read the netlists and parasitics of sign-off runs signoff-top-05 and signoff-slice-07. The figures therefore
-do not describe the present layouts.
+The table gives the run of ``make checks`` that ended the release run release-1.0 of ``make signoff`` on d49d771, on
+the layouts that the same run built from an empty build folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 16 38
+   :widths: 26 16 16 16 26
 
    * - Check
-     - Slice
-     - Top
+     - ``pwp_slice``
+     - ``pwp_slice_east``
+     - ``pwp_top``
      - Notes
    * - Padding violations
      - 0
      - 0
-     - 9,551 padded cells in the slice and 14,835 in the top
+     - 0
+     - 9,919, 9,919 and 14,850 padded cells
    * - Clock-layer violations
      - 0
      - 0
-     - Other layers only in pin stubs, 12.4 um the most on one layer at the top
+     - 0
+     - other layers only in pin stubs, 13.4 um the most on one layer at the top
    * - Reserved-track violations
      - 0
      - 0
-     - The slice has no M6 or M7 shape
+     - 0
+     - the slices have no M6 or M7 shape
    * - Utilization, routed
-     - 51.1%
+     - 51.7%
+     - 51.8%
      -
-     - Limit 53%
+     - limit 53%
+   * - SLVT share
+     - 2.7%
+     - 3.7%
+     - 2.5%
+     - limit 35%
    * - Widest channel
      -
+     -
      - 8.64 um
-     - Limit 12 um, ``u_slice4`` to ``u_slice5`` in the northern arm
-   * - SLVT share
-     - 4.9%
-     - 5.3%
-     - Limit 35%
-   * - Flat setup, SS (WNS)
-     - \-
-     - \-
-     - ``func`` +51.4 ps, ``shift`` +7793.2 ps
-   * - Flat hold, FF (WNS)
-     - \-
-     - \-
-     - ``func`` +10.8 ps, ``shift`` +10.8 ps
+     - limit 12 um, ``u_slice4`` to ``u_slice5``
+   * - Scan shift
+     - 4 chains, 0 wrong bits
+     - 4 chains, 0 wrong bits
+     - 36 chains, 0 wrong bits
+     - 1,360 to 1,480 flops a chain
+   * - Flat setup at SS (WNS)
+     -
+     -
+     - ``func`` +22.3 ps, ``shift`` +7632.2 ps
+     - both slice layouts linked under their instances
+   * - Flat hold at FF (WNS)
+     -
+     -
+     - ``func`` +10.0 ps, ``shift`` +10.0 ps
+     -
    * - Core-domain skew
-     - \-
-     - \-
-     - 46.7 ps at SS and 42.3 ps at FF over 48,054 registers, limit 100 ps
+     -
+     -
+     - 53.3 ps at SS, 43.3 ps at FF
+     - 49,398 registers, limit 100 ps
    * - Reset synchronizer paths
-     - \-
-     - \-
-     - worst setup +262.4 ps at SS (``u_reset_sync_core``), worst hold +46.6 ps at FF, all three timed
+     -
+     -
+     - worst setup +127.7 ps, worst hold +57.1 ps
+     - all three timed
    * - Four-state simulation
-     - \-
+     -
+     -
      - pass
      - 437 core and 430 AXI output checks, none unknown
-   * - Scan shift
-     - pass
-     - pass
-     - 4 chains of 1318 and 1319 flops in the slice, 36 chains of 1318 to 1480 flops at the top
+   * - Sustained rate
+     -
+     -
+     - vertical 1996, horizontal 1999
+     - quads per 1000 cycles, limit 1980
 
-Flat timing found 108 drivers without parasitics. They are tie cells, the unread AXI inputs and seven repair buffers
-of the top, so no timed path rests on them.
+Flat timing found 128 drivers without parasitics, listed in each session's ``unannotated.rpt``.
 
-Every layout, timing and simulation case of the fault runs in ``tests/cases/check_faults.tsv`` that existed then was
-run on the layouts of 2d08d58 and caught with its message. The case ``reset_path_untimed`` and the four testbench
-cases were run on 31b003b and caught. The reset case now ties the synchronizer's output select instead of its last
-stage, since the bypass select became a cell of its own at RTL freeze.
-
-No run of the whole of ``make checks`` has been made on the three levels yet. Later runs made some of the checks,
-and their records give the figures: both sustained checks in function-c2, and the rules check on the three routed
-levels and flat timing with both slice layouts in handoff-02 to handoff-04. In handoff-04 the rules check passed at
-every level and flat timing missed hold at FF. No run record gives the targets, four-state or scan shift check on the
-three levels.
+``make checks-faults`` caught all 37 cases of ``tests/cases/check_faults.tsv`` on f885683, on layouts built from the
+same flow and RTL as the release run's, in 4 minutes 20 seconds at two threads. The release run itself does not run
+the fault cases.
