@@ -365,15 +365,16 @@ These cases came from runs of the design, not from reading the plan. Each row na
        transposed slices' pins alone).
      - high
      - None within the plan. Eight identical slices with their tile-buffer pins on one edge face both notch edges
-       only by a 90-degree turn. The fix is a floorplan decision, either a second layout of the slice in the
-       transposed frame, which the sign-off levels do not name, or an eastern arm without the rotation. The misses
-       are listed in the open items.
-     - runs top-13, signoff-top-01 and signoff-top-03 (routing, DRC, LVS)
+       only by a 90-degree turn. Plan change C1 answers it with a second layout of the same logic, ``pwp_slice_east``,
+       in the transposed outline, placed in R0 (see the review of the changes below).
+     - runs top-13, signoff-top-01 and signoff-top-03 (routing, DRC, LVS); after C1, top-17 and release-1.0
    * - I6
      - The top's static drop reaches 2.15% on VDD and 2.16% on VSS at the supply pins of the four transposed slices,
        against the top's 2.0% share, while the northern slices read 1.90% and the top's own cells at most 1.00%.
        The path from the eastern arm's M9 lines through the via stacks to the slices' straps is the weaker one.
      - medium
-     - None yet. More or wider stacks in the eastern arm change the top's grid and its routing, so the fix waits for
-       the eastern arm's floorplan decision of I5. The miss is listed in the open items.
-     - run signoff-top-03 (ir)
+     - With the unrotated eastern layout the drop first rose to 4.56% (top-17), because sign-off draws each slice
+       strap's current from its ends and middle through single-cut stacks. The stacks now have five V5 and three V7
+       cuts, the eastern ones three V6 cuts on three M7 tracks, and the eastern stack rows run from edge to edge
+       with one on the middle, which gives 1.28% on VDD and 1.20% on VSS.
+     - runs signoff-top-03 (ir), top-18 and release-1.0

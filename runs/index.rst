@@ -530,6 +530,16 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - --
      - --
      - mutants 30 of 30 and 20 of 20 (eastern), 29 of 30 and 19 of 20 (top), 30 of 30 and 20 of 20 (northern)
+   * - release-1.0
+     - d49d771
+     - all three
+     - make signoff from a clean checkout, SIGNOFF PASS at every level
+     - +45.1, +50.8, +14.7
+     - 0
+     - +11.9, +11.8, +9.6
+     - 0
+     - 0
+     - every project check passes; flat +22.3 / +10.0, skew 53.3 ps; IR 1.28% top; 85 min
 
 The records:
 
@@ -561,3 +571,4 @@ The records:
    top-17-lvs
    top-18-ir
    function-mutants
+   release-1.0

@@ -3,82 +3,87 @@
 Riohacha-PWP is the pixel wave packer of a tile-based mobile GPU's shader core. It takes up to two 2x2 quads a
 cycle from the rasterizer, holds each quad until no earlier quad has a tile-buffer write pending on its pixels,
 fetches the quad's colors from the tile buffer and packs ready quads into 32-lane warps for the shader. It runs at
-850 MHz on ASAP7 as eight identical hardened slices (`pwp_slice`) under one top level (`pwp_top`), with 48 register
-files, in an L-shaped outline around the tile buffer.
+850 MHz on ASAP7 as eight slices of identical logic under one top level (`pwp_top`), with 48 register files, in an
+L-shaped outline around the tile buffer.
 
-**Status: not signed off.** The slice gives SIGNOFF PASS (signoff-slice-07). The top does not: its eastern arm holds
-transposed slices, whose rotated cells the kit's DRC deck rejects and whose pins the router cannot reach cleanly
-(review finding I5 in [doc/design_review.rst](doc/design_review.rst)). Every open item is listed in
-`signoff/pending` with its figure, and the table below gives each target with the run that measured it.
+The kit forbids rotated cells, so the slice is hardened as two layouts of one synthesized netlist: `pwp_slice` in
+the northern arm (`u_slice4` to `u_slice7`) and `pwp_slice_east`, in the transposed outline of 60.48 x 153.36 um, in
+the eastern arm (`u_slice0` to `u_slice3`). Every slice is placed in R0. This is a departure from the plan's eight
+identical layouts (review finding D4 in [doc/design_review.rst](doc/design_review.rst)); the specification and the
+integration notes give the reason and the eastern pin order.
+
+**Status: signed off.** The release run release-1.0 gives SIGNOFF PASS for `pwp_slice`, `pwp_slice_east` and
+`pwp_top`, and every one of the project's own checks passes. Nothing is left on the pending list (`signoff/pending`
+is empty). The release is tagged `v1.0`.
 
 ![Routed top level](doc/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column, listed in [runs/index.rst](runs/index.rst) with their
-commits. The layouts are slice-05 and top-16, built from a clean build folder, the top with its hold ECO of 38c956e; the sign-off runs were made again on 31b003b for the testbench's new directed steps. Register-file timing
-rests on a typical-only view with a 10% derate, so those paths are estimates.
+Every figure comes from the release run release-1.0: one `make signoff` from an empty build folder on commit
+d49d771, recorded in [runs/release-1.0.rst](runs/release-1.0.rst), with report excerpts in [runs/reports](runs/reports).
+The three columns are the levels `pwp_slice`, `pwp_slice_east` and `pwp_top`; "flat" is the project's flat timing of
+the whole block. Register-file timing rests on a typical-only view with a 10% derate, so those paths are estimates.
 
-| Target | Specification | Slice | Top | Run |
+| Target | Specification | `pwp_slice` | `pwp_slice_east` | `pwp_top` |
 |---|---|---|---|---|
-| Core clock, setup at SS | 850 MHz, slack at least 0 | +71.9 ps | +45.1 ps; flat +51.4 ps | signoff-slice-07, signoff-top-05, checks-04 |
-| Hold at FF | slack at least 0 | +12.5 ps | +10.7 ps; flat +10.8 ps | signoff-slice-07, signoff-top-05, checks-04 |
-| Scan shift, 100 MHz | slack at least 0 | +8.21 ns setup, hold met | +7.82 ns setup, +10.7 ps hold; flat +7.79 ns, +10.8 ps | signoff-slice-07, signoff-top-05, checks-04 |
-| Scan shift simulation | every bit of every chain | 4 chains, 0 wrong bits | 36 chains, 0 wrong bits | make check-scan-shift on top-16 with its ECO |
-| Uncertainty and port budgets | 35/8 ps; 530, 410, 590, 1180 ps | in the constraints, checked | in the constraints, checked | signoff-slice-07, signoff-top-05 |
-| Core-domain skew through the hierarchy | at most 100 ps | 26.3 ps within the slice | 46.7 ps at SS, 42.3 ps at FF, flat | signoff-slice-07, checks-04 |
-| SLVT share | at most 35% | 4.9% | 5.3% | make check-targets on top-16 with its ECO |
-| Slice utilization, routed | 53% | 51.1% | -- | make check-targets on top-16 |
-| Channels between slices | at most 12 um | -- | 8.64 um | make check-targets on top-16 |
-| Static IR drop | 3% per rail, 1.0% slice and 2.0% top | 0.87% | 2.15% VDD, 2.16% VSS at the eastern slices' pins | signoff-slice-07, signoff-top-05 |
-| Manufacturability rules | zero violations | 0, 0, 0 | 0, 0, 0 | make check-rules on top-16 with its ECO |
-| Router violations, DRC, LVS | none | 0, pass, pass | 36,514 markers, DRC fails on the rotated cells, 473 shorts | signoff-slice-07, signoff-top-05 |
-| Synchronized resets timed as ordinary paths | slack at least 0 | -- | +262.4 ps setup at SS, +46.6 ps hold at FF, worst of three | checks-04 (flat) |
-| Unknown control outputs after reset | none | -- | 0 of 437 core and 430 AXI checks | make check-four-state |
-| Quads accepted, hazard-free workload | at least 1980 per 1000 cycles | -- | 1999 | signoff-top-05 bench |
-| Cycles per warp x100 | at most 404 | -- | 400 | signoff-top-05 bench |
-| Narrow primitive with completions returning | two quads per cycle | -- | 1160 per 1000 cycles | make check-narrow-sustained (checks-04) |
-| Quad latency to the tile-buffer request | at most 10 cycles | -- | 6 cycles | bench, all runs |
-| Coverage | 90% of lines and branches | 100% lines, 98.2% branches | pass | signoff-slice-07, signoff-top-05 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff-slice-07, signoff-top-05 |
-| Cells at synthesis | plan 22,000 and 15,000 | 13,134 | 22,800 | signoff-slice-07, signoff-top-05 |
+| Core clock, setup at SS | 850 MHz, slack at least 0 | +45.1 ps | +50.8 ps | +14.7 ps; flat +22.3 ps |
+| Hold at FF | slack at least 0 | +11.9 ps | +11.8 ps | +9.6 ps; flat +10.0 ps |
+| Scan shift, 100 MHz, setup at SS and hold at FF | slack at least 0 | +8.52 ns, +11.9 ps | +8.53 ns, +11.8 ps | +8.18 ns, +9.6 ps; flat +7.63 ns, +10.0 ps |
+| Scan shift simulation | every bit of every chain | 4 chains, 0 wrong bits | 4 chains, 0 wrong bits | 36 chains, 0 wrong bits |
+| Core-domain skew through the hierarchy | at most 100 ps | -- | -- | flat 53.3 ps at SS, 43.3 ps at FF |
+| Static IR drop at SS, VDD and VSS | 1.0% slice, 2.0% top, 3% in all | 0.85%, 0.87% | 0.41%, 0.57% | 1.28%, 1.20% |
+| SLVT share | at most 35% | 2.7% | 3.7% | 2.5% |
+| Slice utilization, routed | 53% | 51.7% | 51.8% | -- |
+| Channels between slices | at most 12 um | -- | -- | 8.64 um |
+| Manufacturability rules (padding, clock layers, reserved tracks) | zero violations | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| Equivalence of the final netlist to the RTL | proved | pass | pass | pass |
+| Synchronized resets timed as ordinary paths | slack at least 0 | -- | -- | flat +127.7 ps setup, +57.1 ps hold |
+| Unknown control outputs after reset | none | -- | -- | 0 of 437 core and 430 AXI checks |
+| Quads accepted, hazard-free workload | at least 1980 per 1000 cycles | 1999 | 1999 | 1999 |
+| Cycles per warp x100 | at most 404 | 400 | 400 | 400 |
+| Narrow vertical and horizontal primitives with completions returning | at least 1980 per 1000 cycles | -- | -- | 1996 and 1999 |
+| Quad latency to the tile-buffer request | at most 10 cycles | -- | -- | 6 cycles, worst in every bench run |
+| Coverage, lines and branches | 90% | 100%, 98.6% | 100%, 98.6% | 99.6%, 98.2% |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Cells at synthesis | at most 26,200 a slice | 13,770 | 13,770 | 22,853 |
 
-The slice comes out at about 13,100 cells and the top's own logic at about 22,800, against the plan's 22,000 and
-15,000: the queue depth is at the end of its range (48), and the design was not padded. The whole block is about
-128,000 cells at synthesis, not 191,000.
+The slices' mutant figures count the project's own bench alone, which is what binds at a release. The top's two
+survivors are equivalent at its ports (counts are only 0 or 1, and the end-of-bin parity is read only with its
+token), as [runs/function-mutants.rst](runs/function-mutants.rst) argues from the RTL; the eastern level's control
+survivor is caught by the slice port testbench, which does not count at a release.
 
-The slice's one surviving mutant holds the dispatch's head-valid flag at 1. With the queue empty it only starts a
-scoreboard read whose result nothing uses, so no pin of the slice changes, and no test can catch it. The argument is
-in [runs/signoff-slice-06.rst](runs/signoff-slice-06.rst). The top's four survivors are equivalent at its ports in the
-same way, as [runs/signoff-top-02.rst](runs/signoff-top-02.rst) explains.
+## RTL freeze and the change after it
 
-## RTL freeze
-
-The RTL is frozen at 66de1b9 with the outlines of both levels, as the specification's section "RTL freeze" gives
-them: the slice is a rectangle of 153.36 x 60.48 um, and the top an L in a square of 469.08 um with a notch of
-310.32 um at its northeast corner. An RTL change now needs a reason from a report, a review finding or a failing
-test, and none has been made since.
+The RTL was frozen at 66de1b9 with the outlines of all levels. One change was made after freeze, with its reason
+from a failing check: the scoreboard bank hash and completion buffer of review finding I1 (plan change C2), because
+`make check-narrow-sustained` read 1160 quads per 1000 cycles against 1980. The specification's section "RTL freeze"
+gives the change, and [runs/function-c2.rst](runs/function-c2.rst) its verification.
 
 ## Using the repository
 
-You need the tools installed on this machine: the sign-off command `signoff`, the synthesis, layout, simulation and
-equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures and the GDS merge,
-Verilator, and Rumur for the protocol models. The build folder `build/` may be a link to a cache folder.
+You need the tools installed on this machine: the sign-off command `signoff`, which is the project's sign-off and
+is not part of this repository, the synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures and the GDS merge, and Rumur for the protocol
+models. The build folder `build/` may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: runs `.ci/run`, the continuous-integration run of about 20 minutes |
-| `make place` | Both levels through placement, with pictures |
-| `make handoff` | Both levels to GDS, with LEF, Liberty, netlists, SPEF and SDC in `build/handoff` |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command at each level and the project's own checks |
-| `make checks` | The project's own checks on the routed levels (see [doc/signoff.rst](doc/signoff.rst)) |
+| `make ci` | The test command: runs `.ci/run`, the continuous-integration run |
+| `make place` | Both slice layouts routed, and the top through placement, with pictures |
+| `make handoff` | All three levels to GDS, with LEF, Liberty, netlists, SPEF and SDC in `build/handoff` |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
+| `make checks` | The project's own checks on the routed levels and the sign-off runs (see [doc/signoff.rst](doc/signoff.rst)) |
+| `make reports RUN=NAME` | Report excerpts from the last sign-off runs into `runs/reports` |
+| `make picture` | The layout picture above, from the routed top |
 | `make model` | The protocol models, outside CI |
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with its floorplan and clocking
+- [doc/plan.rst](doc/plan.rst): the specification, with its floorplan, grid and clocking
 - [doc/interface.rst](doc/interface.rst): ports and registers
-- [doc/integration.rst](doc/integration.rst): integration notes
+- [doc/integration.rst](doc/integration.rst): integration notes and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): the review record
 - [doc/signoff.rst](doc/signoff.rst): the project's own checks
 - [runs/index.rst](runs/index.rst): the run table and the records of the runs that decided something
