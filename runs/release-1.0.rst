@@ -64,6 +64,11 @@ The rules, targets, flat timing, four-state, scan shift and sustained-rate check
 figures are in the sign-off checks guide, section Results, and in ``runs/reports``. The fault cases of the checks are
 not part of the run; ``make checks-faults`` caught all 37 on f885683, on layouts of the same flow and RTL.
 
+The tag ``v1.0`` stands on the commit that adds this record. Since d49d771 it changes documents, run records and
+report excerpts, and two files of the floorplan check that CI runs and ``make signoff`` does not (the eastern slice's
+abstract in the top's floorplan check, and the runner of its fault cases); nothing that the release run built or
+judged changed.
+
 Layouts
 -------
 
