@@ -32,6 +32,7 @@ ir_drop_pct = 1.0
 
 [power]
 corner = "SS"
+workload = "test=workload"
 macro_mw.fakeregfile_64x64 = 1.5
 
 [routing]
@@ -42,3 +43,8 @@ top_supply_layer = "M5"
 [[goal]]
 figure = "die_area_um2"
 max = 9275.22
+
+# power on the hazard-free workload at SS, one slice with its six register files (release 1.1)
+[[goal]]
+figure = "power_mw"
+max = 25.0

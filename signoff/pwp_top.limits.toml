@@ -63,6 +63,7 @@ ir_drop_pct = 2.0
 
 [power]
 corner = "SS"
+workload = "test=workload"
 
 [routing]
 top_layer = "M7"
@@ -82,3 +83,8 @@ max = 404
 [[goal]]
 figure = "die_area_um2"
 max = 220036.05
+
+# power on the hazard-free workload at SS, the whole block, each slice counted with its own run (release 1.1)
+[[goal]]
+figure = "power_mw"
+max = 215.0
