@@ -2,6 +2,7 @@
   "top": "pwp_slice",
   "files": [
     "rtl/pwp_pkg.sv",
+    "rtl/pwp_clock_gate.sv",
     "rtl/pwp_sram_64x64.sv",
     "rtl/pwp_slice_inputs.sv",
     "rtl/pwp_slice_control.sv",
@@ -30,7 +31,6 @@
     "top": "pwp_tb",
     "files": [
       "rtl/pwp_slice_east.sv",
-      "rtl/pwp_clock_gate.sv",
       "rtl/pwp_clock_divider.sv",
       "rtl/pwp_reset_sync.sv",
       "rtl/pwp_top_input.sv",

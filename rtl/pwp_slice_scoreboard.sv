@@ -6,6 +6,7 @@ module pwp_slice_scoreboard
   input  logic                       clk,
   input  logic                       reset,
   input  logic                       active,
+  input  logic                       scan_enable,
   input  logic                       clearing,
   input  logic [5:0]                 clear_address,
 
@@ -71,6 +72,7 @@ module pwp_slice_scoreboard
     logic [5:0] read_address;
     logic [5:0] modify_address;
     logic       read_hit;
+    logic       read_clock_enable;
 
     pwp_slice_completion_buffer u_buffer (
       .clk          (clk),
@@ -106,24 +108,31 @@ module pwp_slice_scoreboard
     assign read_address = advance ? head_read_address : held_read_address;
     assign read_hit = advance ? head_read_address == modify_address : held_read_address == modify_address;
 
+    // Open the read clock for a head or held request on this bank, or a buffered decrement
+    // The exact enable waits for the decrement-first choice and the advance, so the gate takes their inputs.
+    assign read_clock_enable = (head_request && head_bank == 1'(b)) || (held_request && check_bank == 1'(b))
+      || buffer_valid;
+
     pwp_slice_scoreboard_bank u_bank (
-      .clk              (clk),
-      .reset            (reset),
-      .clearing         (clearing),
-      .clear_address    (clear_address),
-      .read_enable      (increment_here || decrement_here),
-      .read_address     (read_address),
-      .read_hit         (read_hit),
-      .modify_address   (modify_address),
-      .decrement_read   (decrement_here),
-      .decrement_field  (buffer_field),
-      .decrement_mask   (buffer_mask),
-      .increment_valid  (check_read && check_bank == 1'(b)),
-      .increment_field  (check_field),
-      .increment_mask   (check_mask),
-      .increment_commit (commit && check_bank == 1'(b)),
-      .hazard           (bank_hazard[b]),
-      .underflow        (bank_underflow[b])
+      .clk               (clk),
+      .reset             (reset),
+      .scan_enable       (scan_enable),
+      .clearing          (clearing),
+      .clear_address     (clear_address),
+      .read_clock_enable (read_clock_enable),
+      .read_enable       (increment_here || decrement_here),
+      .read_address      (read_address),
+      .read_hit          (read_hit),
+      .modify_address    (modify_address),
+      .decrement_read    (decrement_here),
+      .decrement_field   (buffer_field),
+      .decrement_mask    (buffer_mask),
+      .increment_valid   (check_read && check_bank == 1'(b)),
+      .increment_field   (check_field),
+      .increment_mask    (check_mask),
+      .increment_commit  (commit && check_bank == 1'(b)),
+      .hazard            (bank_hazard[b]),
+      .underflow         (bank_underflow[b])
     );
   end
 

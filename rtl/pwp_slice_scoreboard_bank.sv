@@ -3,10 +3,12 @@
 module pwp_slice_scoreboard_bank (
   input  logic       clk,
   input  logic       reset,
+  input  logic       scan_enable,
   input  logic       clearing,
   input  logic [5:0] clear_address,
 
   // Read stage
+  input  logic       read_clock_enable,
   input  logic       read_enable,
   input  logic [5:0] read_address,
   input  logic       read_hit,
@@ -39,6 +41,7 @@ module pwp_slice_scoreboard_bank (
   logic [15:0] decrement_fields;
   logic [15:0] write_fields;
   logic [63:0] update_data;
+  logic        write_clock_enable;
   logic        write_enable;
   logic [5:0]  write_address;
   logic [63:0] write_data;
@@ -114,6 +117,11 @@ module pwp_slice_scoreboard_bank (
     end
   end
 
+  // Open the write clock for the clear, a registered decrement or a check on this bank
+  // The exact enable follows the read data and the commit too late for the gate, so the gate takes every cycle that
+  // can write.
+  assign write_clock_enable = clearing || decrement_valid_q || increment_valid;
+
   // Keep the last write for the bypass
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -128,14 +136,17 @@ module pwp_slice_scoreboard_bank (
   end
 
   pwp_sram_64x64 u_sram (
-    .clk           (clk),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
-    .read_data     (read_data),
-    .write_enable  (write_enable),
-    .write_address (write_address),
-    .write_data    (write_data),
-    .write_mask    (write_mask)
+    .clk                (clk),
+    .scan_enable        (scan_enable),
+    .read_clock_enable  (read_clock_enable),
+    .read_enable        (read_enable),
+    .read_address       (read_address),
+    .read_data          (read_data),
+    .write_clock_enable (write_clock_enable),
+    .write_enable       (write_enable),
+    .write_address      (write_address),
+    .write_data         (write_data),
+    .write_mask         (write_mask)
   );
 
 endmodule

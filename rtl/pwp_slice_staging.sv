@@ -6,6 +6,7 @@ module pwp_slice_staging
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   active,
+  input  logic                   scan_enable,
 
   // Allocation
   input  logic                   commit,
@@ -160,14 +161,17 @@ module pwp_slice_staging
   // Stage the colors, one SRAM per pixel
   for (genvar p = 0; p < 4; p++) begin : g_pixel
     pwp_sram_64x64 u_sram (
-      .clk           (clk),
-      .read_enable   (read),
-      .read_address  (read_slot),
-      .read_data     (read_data[64*p +: 64]),
-      .write_enable  (response),
-      .write_address (rsp_tag),
-      .write_data    (rsp_data[64*p +: 64]),
-      .write_mask    ('1)
+      .clk                (clk),
+      .scan_enable        (scan_enable),
+      .read_clock_enable  (read),
+      .read_enable        (read),
+      .read_address       (read_slot),
+      .read_data          (read_data[64*p +: 64]),
+      .write_clock_enable (response),
+      .write_enable       (response),
+      .write_address      (rsp_tag),
+      .write_data         (rsp_data[64*p +: 64]),
+      .write_mask         ('1)
     );
   end
 

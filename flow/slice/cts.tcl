@@ -17,26 +17,43 @@ apply_tool_settings
 pad_masters $padding_least_signal_pins $padding_sites
 estimate_parasitics -placement
 
-# Take the register files' clock pins off the clock, so that the tree builder gives them no macro tree of their own
+# Take the register files' port clock gates off the clock, so that the tree builder leaves them to the step below
 set block [ord::get_db_block]
-set macro_clocks {}
+set port_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
+  set gates {}
   foreach pin_name $macro_clock_pins {
-    set iterm [$inst findITerm $pin_name]
-    dict set macro_clocks $iterm [$iterm getNet]
-    $iterm disconnect
+    set gate NULL
+    foreach iterm [[[$inst findITerm $pin_name] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match $port_gate_master [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "NULL"} {
+      error "cts: [$inst getName]/$pin_name is not driven by a port clock gate"
+    }
+    lappend gates $gate
+  }
+  dict set port_gates $inst $gates
+}
+set clock_net NULL
+dict for {inst gates} $port_gates {
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    $clock_pin disconnect
   }
 }
-puts "cts: [dict size $macro_clocks] register file clock pins taken off the clock"
+puts "cts: [expr {2 * [dict size $port_gates]}] register file port clock gates taken off the clock"
 
 # Build the tree of buffers alone, with the router's own options where the tool settings give some
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}$::tool_cts_options
 
-# Give each register file a clock buffer of its own beside its pins, fed from the first net above the leaf level over
-# the leaf nearest to it, so that the register file sits at the registers' latency; its two clock pins (25 fF each)
-# load a leaf buffer too much
+# Hang each register file's two port gates on the first net above the leaf level over the leaf nearest to its clock
+# pins, and place them beside those pins
+# The gate then stands where a leaf buffer would, so the gated clock reaches the macro at the registers' latency.
 proc leaf_nets {net} {
   set leaves {}
   set registers 0
@@ -66,16 +83,14 @@ proc driver_of {net} {
   return NULL
 }
 set dbu [$block getDbUnitsPerMicron]
-set macro_index 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $macro_master} continue
-  set pins [lmap pin_name $macro_clock_pins {$inst findITerm $pin_name}]
-  set pin_box [[lindex $pins 0] getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+dict for {inst gates} $port_gates {
+  set pin_box [[$inst findITerm [lindex $macro_clock_pins 0]] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best NULL
   set best_distance 0
-  foreach leaf [lsort -unique [leaf_nets [dict get $macro_clocks [lindex $pins 0]]]] {
+  foreach leaf [lsort -unique [leaf_nets $clock_net]] {
     set driver [driver_of $leaf]
     if {$driver eq "NULL" || ![string match {clkbuf*} [$driver getName]]} continue
     lassign [$driver getLocation] driver_x driver_y
@@ -89,20 +104,16 @@ foreach inst [$block getInsts] {
   while {[llength [lsearch -all [leaf_nets $parent] $parent]] && [string match {clkbuf*} [[driver_of $parent] getName]]} {
     set parent [[[driver_of $parent] findITerm A] getNet]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "clkbuf_regfile_$macro_index"]
-  set net [odb::dbNet_create $block "clknet_regfile_$macro_index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    $pin connect $net
-  }
   set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-  $buffer setLocation [expr {$x + $side * round(($tap_halo + 0.5) * $dbu)}] $y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by %s from %s, %.1f um from the leaf driver" [$inst getName] [$buffer getName] \
-    [$parent getName] [expr {$best_distance / double($dbu)}]]
-  incr macro_index
+  set gate_index 0
+  foreach gate $gates {
+    [$gate findITerm CLK] connect $parent
+    $gate setLocation [expr {$x + $side * round(($tap_halo + 0.5) * $dbu)}] [expr {$y + $gate_index * $row_height}]
+    $gate setPlacementStatus PLACED
+    incr gate_index
+  }
+  puts [format "cts: %s gated by %s from %s, %.1f um from the leaf driver" [$inst getName] \
+    [join [lmap gate $gates {$gate getName}] " and "] [$parent getName] [expr {$best_distance / double($dbu)}]]
 }
 global_connect
 detailed_placement
