@@ -29,7 +29,7 @@ quoted_libs = $(subst $(space),$(comma)$(space),$(foreach lib,$(SS_LIBS),'$(lib)
 # $(3) is a sed edit of the netlist copy, empty for the real check, and $(5) a line that the edit leaves
 define equivalence_job
 	@rm -rf $(4) && mkdir -p $(4)/in
-	@$(SYNTHESIS) ref --top $(1) --lib $(MACRO_LIBS) $(foreach port,$($(1)_EQ_REMOVED),--remove-port $(port)) \
+	@$(SYNTHESIS) ref --top $(1) $(foreach lib,$(SS_LIBS),--lib $(lib)) $(foreach port,$($(1)_EQ_REMOVED),--remove-port $(port)) \
 	  -o $(4)/in/reference.v --findings $(4)/in/findings.txt $($(1)_RTL) > $(4)/reference.log 2>&1 \
 	  || (tail -20 $(4)/reference.log; exit 1)
 	@$(PYTHON) tools/remove_ports.py $(2) $(4)/in/netlist.v $($(1)_EQ_REMOVED)

@@ -2,7 +2,7 @@
 
 pwp_slice_DIR ?= $(BUILD)/pwp_slice
 pwp_slice_east_DIR ?= $(BUILD)/pwp_slice_east
-pwp_slice_RTL ?= rtl/pwp_pkg.sv rtl/pwp_sram_64x64.sv $(filter-out rtl/pwp_slice_east.sv,$(wildcard rtl/pwp_slice*.sv))
+pwp_slice_RTL ?= rtl/pwp_pkg.sv rtl/pwp_clock_gate.sv rtl/pwp_sram_64x64.sv $(filter-out rtl/pwp_slice_east.sv,$(wildcard rtl/pwp_slice*.sv))
 pwp_slice_east_RTL ?= $(pwp_slice_RTL) rtl/pwp_slice_east.sv
 pwp_slice_SDC ?= constraints/pwp_slice_func.sdc
 pwp_slice_east_SDC ?= $(pwp_slice_SDC)
