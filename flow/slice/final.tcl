@@ -27,6 +27,18 @@ foreach corner $timing_corners {
 }
 report_stage_timing final $timing_corners clk
 
+# Report each register file port gate's enable check, setup at the slow corner and hold at the fast one
+set gate_report [open $reports/port_gates.rpt w]
+puts $gate_report [format "%-62s %10s %10s" "port clock gate enable" "setup ps" "hold ps"]
+foreach pin [get_pins -hierarchical $port_gate_enable_pattern] {
+  set setup [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
+  set hold [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0]
+  puts $gate_report [format "%-62s %10.1f %10.1f" [get_full_name $pin] [get_property $setup slack] \
+    [get_property $hold slack]]
+}
+close $gate_report
+puts [exec cat $reports/port_gates.rpt]
+
 # Utilization of the routed slice: cells, taps and macros over the core, without fill
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
