@@ -29,11 +29,11 @@ report_stage_timing final $timing_corners clk
 
 # Report each register file port gate's enable check, setup at the slow corner and hold at the fast one
 set gate_report [open $reports/port_gates.rpt w]
-puts $gate_report [format "%-62s %10s %10s" "port clock gate enable" "setup ps" "hold ps"]
+puts $gate_report [format "%-70s %10s %10s" "port clock gate enable" "setup ps" "hold ps"]
 foreach pin [get_pins -hierarchical $port_gate_enable_pattern] {
   set setup [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
   set hold [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0]
-  puts $gate_report [format "%-62s %10.1f %10.1f" [get_full_name $pin] [get_property $setup slack] \
+  puts $gate_report [format "%-70s %10.1f %10.1f" [get_full_name $pin] [get_property $setup slack] \
     [get_property $hold slack]]
 }
 close $gate_report
