@@ -53,7 +53,8 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 
 # Hang each register file's two port gates on the first net above the leaf level over the leaf nearest to its clock
 # pins, and place them beside those pins
-# The gate then stands where a leaf buffer would, so the gated clock reaches the macro at the registers' latency.
+# The gate then stands where a leaf buffer would, so the gated clock reaches the macro at the registers' latency. A
+# gate of leaf buffer strength drives the macro's clock pin (25 fF) within the slew limit, which the smallest does not.
 proc leaf_nets {net} {
   set leaves {}
   set registers 0
@@ -108,6 +109,7 @@ dict for {inst gates} $port_gates {
   set gate_index 0
   foreach gate $gates {
     [$gate findITerm CLK] connect $parent
+    $gate swapMaster [[ord::get_db] findMaster $port_gate_cell]
     $gate setLocation [expr {$x + $side * round(($tap_halo + 0.5) * $dbu)}] [expr {$y + $gate_index * $row_height}]
     $gate setPlacementStatus PLACED
     incr gate_index

@@ -63,6 +63,7 @@ set macro_clock_pins {rclk wclk}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set port_gate_master ICG*
+set port_gate_cell ICGx4_ASAP7_75t_L
 set port_gate_enable_pattern {*u_*_gate.u_cell/ENA}
 set cts_cluster_size 24
 set cts_cluster_diameter 20
