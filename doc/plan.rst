@@ -470,6 +470,39 @@ synchronous resets see a rising edge at least every three core cycles during the
 touches the divider, so a reset of one domain neither stops ``clk_axil`` nor moves its phase. Only ``test_mode``
 holds the gate open, and ``clk_axil`` then equals ``clk``.
 
+Register-file port clocks
+-------------------------
+
+Inside each slice the read clock and the write clock of every register file (``rclk`` and ``wclk``) are ``clk``
+through a gate of their own, a ``pwp_clock_gate`` in the SRAM wrapper, so a slice has 12 port gates. They define no
+clock of their own. ``clk`` propagates through them, and each gate's enable is timed against its clock pin like a
+register's data input. Each gate takes an enable from registers that is high in every cycle in which its port's
+enable is high. A staging gate opens exactly when its port is used, and a scoreboard gate in a few more cycles, so a
+macro sees no clock edge in most cycles in which its port neither reads nor writes.
+
+.. list-table:: Port gate enables
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Register file
+     - Read gate open
+     - Write gate open
+   * - Staging, pixel p
+     - The packer's read of a slot, which is also the macro's read enable.
+     - The registered response valid, which is also the macro's write enable.
+   * - Scoreboard bank b
+     - A queue head or a held quad requests bank b, or bank b's part of the completion buffer is not empty.
+     - The scoreboard clear, a registered decrement of bank b, or a registered check of a quad on bank b.
+
+The scoreboard's exact enables are decided after the read data, the same-word bypass select and the commit of the
+same cycle, too late for a gate's setup (review finding E1). Its gates therefore take the registered inputs of those
+decisions, which open the clock in some cycles in which the macro is not enabled. The macro pins keep the exact
+enables. The wrapper asserts at every clock edge that no macro enable is high while its gate holds the edge back
+(``read_gate_covers_enable`` and ``write_gate_covers_enable``), unknown values before reset excepted, and every
+testbench run checks it. Three fault cases of ``make checks-faults`` (``read_gate_misses_decrement``,
+``write_gate_misses_decrement`` and ``staging_write_gate_narrowed``) narrow a gate's enable and must see the assertion
+fire.
+
 
 Resets
 ======
@@ -548,6 +581,10 @@ Scan and test
 flop but the synchronizer flops. Clock gates are the kit's ICG with ``test_mode`` on the test pin of the divider's
 gate and ``scan_en`` on that of every other gate.
 
+The register files' port gates follow the same rule. The SRAM wrapper takes the slice's ``scan_en`` on a scan-enable
+input of its own, through the staging unit and the scoreboard, and puts it on the test pin of both its gates (review
+finding E2). Both ports of every macro therefore see every clock edge in scan shift.
+
 Each slice has four chains and the top has four, so the top has 36 chain inputs and outputs. Chain c of slice s is
 ``scan_in[4s + c]`` and ``scan_out[4s + c]``, and the top's chains are bits 35 to 32. The RTL ties the scan outputs
 to 0, and the flow inserts and stitches the chains after a first placement.
@@ -583,7 +620,9 @@ Memories
 The block holds 48 macros, six ``fakeregfile_64x64`` (64 words of 64 bits, one read and one write port, bit write
 mask, 8.36 x 28.00 um) in each slice and none in the top. Each slice uses two as scoreboard banks and four as staging
 files. Every macro sits behind the wrapper ``pwp_sram_64x64``. The read port gives data in the cycle after the address,
-and a read and a write of one word in one cycle return the old word.
+and a read and a write of one word in one cycle return the old word. The wrapper gates each port's clock with its own
+clock gate, which takes a clock enable for each port beside the macro's own enable, and a scan enable. The Clocks
+section gives the gates and their enables.
 
 The kit ships no simulation model with the macro's pins, so the project keeps its own. The Liberty view is a
 typical-only view with a 218 ps clock-to-data delay and 50 ps of setup and hold, and timing adds a 10% derate on the
@@ -613,11 +652,11 @@ from a report, a review finding or a failing test.
        the notch of 310.32 x 310.32 at the northeast corner
      - 123 737.54 um\ :sup:`2`, in a bounding box of 220 036.05 um\ :sup:`2`
 
-One change was made to the RTL after the freeze, for review finding I1. A two-pixel-wide vertical primitive
-sustained 1160 quads per 1000 cycles once its completions returned, against the 1980 that the specification asks for,
-and ``make check-narrow-sustained`` failed. With the bank chosen by x[4] alone, all of that primitive's quads in a slice
-used one bank, which had to serve an increment and a decrement for every quad. The bank is now x[4] XOR y[1], and
-completions wait in the completion buffer until their bank is free, as the Scoreboard and Completion buffer sections
+Two changes were made to the RTL after the freeze. The first answers review finding I1. A two-pixel-wide vertical
+primitive sustained 1160 quads per 1000 cycles once its completions returned, against the 1980 that the specification
+asks for, and ``make check-narrow-sustained`` failed. With the bank chosen by x[4] alone, all of that primitive's quads
+in a slice used one bank, which had to serve an increment and a decrement for every quad. The bank is now x[4] XOR y[1],
+and completions wait in the completion buffer until their bank is free, as the Scoreboard and Completion buffer sections
 give. The change adds cells to the slice but does not touch its outline, pins or macros, and the slice size section
 gives its figures.
 
@@ -654,6 +693,42 @@ gives its figures.
      - equivalent
 
 The quad latency stays at 6 cycles, because the candidate's read is chosen in the same cycle as before.
+
+The second change, P1 of release 1.1, gates the register files' port clocks. In the power run of release 1.0
+(release-1.0, hazard-free workload at SS) a northern slice drew 41.0 mW, and the six register files' clock pins drew
+27.5 mW of it. The register file's view charges every edge of ``rclk`` and ``wclk`` whatever the enables, and both
+clocks ran in every cycle, while a port is enabled in only about a fifth of the cycles. The SRAM wrapper now gates each
+port's clock, as the Memories and Clocks sections give, and the Power section derives the budget. The slice's ports,
+the macro's pins and the enables at those pins do not change, so the testbench and the scan chains stay as they are.
+The wrapper, the staging unit, the scoreboard and its banks gain a scan-enable input, driven from the slice's
+``scan_en`` (review finding E2). Both slice layouts are built from the same netlist, so the gating is the same in both.
+
+.. list-table:: Figures before and after the port clock gates
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Figure
+     - release-1.0
+     - trial runs
+   * - Power on the workload at SS, ``pwp_slice``, mW
+     - 40.99
+     - 20.03
+   * - Power on the workload at SS, ``pwp_slice_east``, mW
+     - 41.35
+     - 21.81
+   * - Register files' clock pins in ``pwp_slice``, mW
+     - 27.50
+     - 6.42
+   * - Worst setup slack of a port gate's enable at SS, ps
+     - no gates
+     - +143.1
+   * - Worst hold slack of a port gate's enable at FF, ps
+     - no gates
+     - +103.0
+
+The trial runs are sign-off's power run and the slice flow's final stage on the release 1.1 slice layouts, before the
+release run. Both worst gate slacks are in the eastern slice (setup at scoreboard bank 1's read gate, hold at bank 0's
+write gate), and the northern slice's worst setup slack is +148.8 ps, at the same gate.
 
 Both sign-off configurations hold the die area, which sign-off measures on the bounding box, to these figures as a
 goal, so that a grown outline fails. The top's
@@ -1037,6 +1112,13 @@ slices' insertion delay, so that every core-domain register meets the 100 ps ske
 ``clk_axil`` gate sits at the root of the top's tree, and its subtree is balanced with the core tree because the
 AXI paths to and from the core are timed as ordinary paths.
 
+The slice's flow takes the 12 register-file port gates off the clock before it builds the tree, and the tree
+builder sees only the registers and the other clock gates. After the tree is built,
+each macro's two gates are connected to the first net above the leaf level over the leaf buffer nearest the macro's
+clock pins, and placed beside those pins. A gate then stands where a leaf buffer would, so the gated clock reaches the
+macro at the latency of the registers that launch and capture its pins. The final stage writes
+``reports/port_gates.rpt`` with the setup slack at SS and the hold slack at FF of each gate's enable.
+
 
 Protocol models
 ===============
@@ -1079,6 +1161,147 @@ merged update sees the counts before the decrement.
        its quad issues.
 
 
+Power
+=====
+
+The block's power is judged on sign-off's power run of the hazard-free workload (``test=workload``) at SS. Each slice
+level is analysed in its own run, and the top's run counts each slice at the power of that slice's run. Every
+register file is counted with the 1.5 mW that the IR-drop target assigns to it, on top of what its view gives. The
+goals are 25.0 mW for each slice level (``pwp_slice`` and ``pwp_slice_east``) and 215.0 mW for ``pwp_top``, the
+whole block.
+
+Register files
+--------------
+
+The register file's view charges 1.345 pJ on every rising and every falling edge of ``rclk`` and of ``wclk``,
+whatever the enables. An ungated macro therefore draws 4 x 1.345 pJ x 850 MHz = 4.57 mW at its clock pins, and the
+six of a slice drew 27.50 mW in release-1.0 (4.58 mW each with their other inputs). Behind the port gates each
+clock draws 2 x 1.345 pJ x 850 MHz = 2.29 mW times the share of cycles in which its gate is open. The trial runs
+are sign-off's power runs on the release 1.1 slice layouts, before the release run. In the northern slice's trial run
+each staging port is enabled in 21% of the cycles, and each scoreboard bank reads in 21% and writes in 23%. The
+scoreboard's read gate is open in more cycles, 30%, because it opens for every queue head and held quad on its bank
+and for every buffered decrement, as the Clocks section gives. That gives:
+
+.. list-table:: Clock power of one register file behind its gates
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Register file
+     - Read gate open
+     - Write gate open
+     - Clock pins
+   * - Staging
+     - 21%
+     - 21%
+     - 2.29 x 0.42 = 0.96 mW
+   * - Scoreboard bank
+     - 30%
+     - 23%
+     - 2.29 x 0.53 = 1.21 mW
+
+A register file's leakage is 0.13 mW. With the cells of the slice as they were in release-1.0 the budget of a slice
+is:
+
+.. list-table:: Power budget of a slice on the workload at SS
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Item
+     - mW
+     - Derivation
+   * - Register files' clock pins
+     - 6.3
+     - 4 x 0.96 + 2 x 1.21, about 1.0 to 1.3 mW a macro
+   * - Register files, assigned
+     - 9.0
+     - 6 x 1.5
+   * - Register files' leakage and outputs
+     - 0.8
+     - 6 x 0.13
+   * - Slice cells
+     - 3.7
+     - clock tree and gates 2.2, registers 0.9, logic 0.6 (release-1.0)
+   * - Slice
+     - 19.8
+     - against the goal of 25.0
+
+A busier workload run raises only the first row. The eastern slice's trial run keeps its ports busier than the
+northern one's (staging enabled in 27% of the cycles against 21%), and its register files' clock pins draw 7.96 mW
+against 6.42 mW, so the two layouts come to about 20 to 22 mW. The trial runs give these groups:
+
+.. list-table:: Slice power by group on the workload at SS, mW
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - ``pwp_slice``, release-1.0
+     - ``pwp_slice``, trial run
+     - ``pwp_slice_east``, trial run
+   * - Register files' clock pins
+     - 27.50
+     - 6.42
+     - 7.96
+   * - Register files, assigned
+     - 9.00
+     - 9.00
+     - 9.00
+   * - Register files' leakage and outputs
+     - 0.79
+     - 0.79
+     - 0.81
+   * - Clock buffers
+     - 1.56
+     - 1.48
+     - 1.57
+   * - Clock gates
+     - 0.66
+     - 0.74
+     - 0.62
+   * - Registers
+     - 0.91
+     - 0.91
+     - 0.99
+   * - Buffers and inverters
+     - 0.38
+     - 0.50
+     - 0.64
+   * - Other logic
+     - 0.18
+     - 0.19
+     - 0.22
+   * - Slice
+     - 40.99
+     - 20.03
+     - 21.81
+
+``flow/handoff/power_groups.py`` forms these groups from sign-off's power run. The clock gates group holds the
+slice's other clock gates as well as the 12 port gates.
+
+Top and block
+-------------
+
+In release-1.0 the top's own cells drew 14.6 mW of the block's 344 mW (344 less 4 x 40.99 and 4 x 41.35). Its 5,918
+registers had one clock gate, the AXI divider's. The reset ports' timing exception in the top's functional
+constraints named every register's data pin, so every enable lay on an excepted path, and synthesis kept a
+recirculation multiplexer on every register with an enable instead of gating its clock. Change P2 of release 1.1
+bounds the raw resets to the synchronizers' first stage, so that synthesis can gate the top's registers as it gates
+the slices'.
+
+Eight slices at about 21 mW draw about 168 mW. The top's own cells add at most their release-1.0 figure and less
+after P2, so the block is expected at about 175 mW. With the trial runs' slices and the top's cells at their
+release-1.0 figure it comes to 4 x 20.03 + 4 x 21.81 + 14.6 = 182 mW, against the goal of 215 mW.
+
+Assumed register-file power
+---------------------------
+
+Two inputs of this budget describe no real macro. The 1.5 mW a register file is the specification's assumption for
+IR drop, and it makes 9.0 mW of each slice and 72 mW of the block. The clock-pin energy comes from the register
+file's typical-only view, which the analyses use at every corner. Together with its leakage the register files make
+about 16 to 18 mW of each slice, most of its power. Every power figure of the block therefore rests on these
+assumptions and is an estimate. A real macro's figures change the result, not the design, and the margin of about
+3 mW a slice covers, for example, 0.5 mW more for each of its six register files.
+
+
 Targets
 =======
 
@@ -1110,6 +1333,9 @@ Every target holds at the SS corner (0.63 V, 100 C) with OCV. Hold also closes a
      - at most 12 um wide
    * - Static IR drop
      - 3% per rail in all, 1.0% slice and 2.0% top, 1.5 mW per macro
+   * - Power, hazard-free workload at SS
+     - at most 25.0 mW for each slice level (``pwp_slice``, ``pwp_slice_east``) and 215.0 mW for ``pwp_top``, each
+       slice counted with its own run, 1.5 mW per macro
    * - Modes
      - functional and scan shift, full scan, clock gating
    * - Throughput, hazard-free workload
