@@ -293,6 +293,43 @@ so the drop of the chip's grid up to those lines is outside the block's share an
 
 The worst instance pins of each level are given in the IR report of the hand-off.
 
+The block's power is given on the hazard-free workload at SS, as sign-off measures it, with each slice counted at the
+power of its own layout's run. Each register file's read and write clocks are gated inside the slice, so its clock
+pins see an edge only in cycles in which the port may be used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 14 38
+
+   * - Level
+     - Power
+     - Goal
+     - Run
+   * - ``pwp_slice``, each of ``u_slice4`` to ``u_slice7``
+     - 20.03 mW
+     - 25.0 mW
+     - trial run
+   * - ``pwp_slice_east``, each of ``u_slice0`` to ``u_slice3``
+     - 21.81 mW
+     - 25.0 mW
+     - trial run
+   * - The top's own cells
+     - 14.6 mW
+     - none
+     - release-1.0, before the top's registers had clock gates
+   * - ``pwp_top``, the whole block
+     - 182 mW
+     - 215.0 mW
+     - sum of the rows above, 4 x 20.03 + 4 x 21.81 + 14.6
+
+The trial runs are sign-off's power runs on the release 1.1 slice layouts, before the release run.
+
+Most of this power rests on the register file's assumed figures. Each of the 48 register files is counted with the
+1.5 mW that the specification assigns to it, 72 mW in all, and with the clock-pin power of its typical-only view,
+about 57 mW in all behind the gates (6.42 mW a northern slice and 7.96 mW an eastern slice in the trial runs). When
+you budget the chip, replace both with the real macro's figures for the same activity: on this workload each port is
+enabled in 21% to 29% of the cycles.
+
 
 Routing over the block
 ======================
