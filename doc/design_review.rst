@@ -5,7 +5,7 @@ Riohacha-PWP design review
 The plan was reviewed before design work, with only the statement of work and the plan as input. Each finding below
 was shown with a concrete failing case, and each fix is in the specification. No fix eases a requirement. A later
 change of the bin and reset rules was reviewed in the same way (R9 to R12), and the protocol models added their own
-findings.
+findings. The changes of release 1.1 were reviewed in the same way (E1 and E2).
 
 Bench runs are named by their plusarg, so ``test=bins`` is the testbench run with ``+test=bins``.
 
@@ -378,3 +378,108 @@ These cases came from runs of the design, not from reading the plan. Each row na
        cuts, the eastern ones three V6 cuts on three M7 tracks, and the eastern stack rows run from edge to edge
        with one on the middle, which gives 1.28% on VDD and 1.20% on VSS.
      - runs signoff-top-03 (ir), top-18 and release-1.0
+
+
+Release review
+==============
+
+These cases were found in release 1.0 as handed off: its reports, its README and its sign-off power run. Each row
+names the run or report that shows it. F2 and F3 led to the changes of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 33 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The IR report excerpt of release-1.0 read the hardened slices' power from the top's table of instance power,
+       where a hardened block has none. It printed the eight slices at 0.00 mW, left the top's share "not judged" and
+       formed no sum of the levels' drops, although sign-off's top run had counted each slice at the power of its own
+       run (344 mW in all).
+     - medium
+     - The report takes each hardened block's power from its own run, and forms for each rail the sum of the worst
+       slice's drop and the top's against the 3% limit. A fault run on a top whose slices draw nothing must fail.
+     - IR report excerpt of release-1.1, the report's fault run
+   * - F2
+     - The top's 5,918 registers had one clock gate, the AXI divider's (release-1.0). The reset ports' timing
+       exception in the top's functional constraints named every register's data pin, so every enable lay on an
+       excepted path, and synthesis kept a recirculation multiplexer on every register with an enable.
+     - medium
+     - Change P2. The exception bounds the raw resets to the synchronizers' first stage, so that synthesis can gate
+       the top's registers that share an enable.
+     - ``pwp_top`` power goal in release-1.1 and power-1.1, top scan shift simulation (``make check-scan-shift``)
+   * - F3
+     - Sign-off's power run on the hazard-free workload at SS gave 40.99 mW for a northern slice and 41.35 mW for an
+       eastern one, against 25.0 mW, and 344 mW for the block, against 215.0 mW (release-1.0). The register files'
+       clock pins drew 27.50 mW of a northern slice, because their view charges every edge of ``rclk`` and ``wclk``
+       whatever the enables, and both clocks ran in every cycle.
+     - high
+     - Change P1. The SRAM wrapper gates each port's clock with its own clock gate, with the review findings E1 and
+       E2 below.
+     - power goals of the three levels in release-1.1 and power-1.1
+   * - F4
+     - The README named release 1.0 by a tag, ``v1.0``, which the repository does not hold, and the run record put
+       that tag on the record's own commit rather than on d49d771, the commit that the release run built and judged.
+     - low
+     - The README names each release by its commits: the one that the release run built and the one that adds its
+       record.
+     - README and the run record of release-1.1
+   * - F5
+     - The top's worst setup path at SS (+14.7 ps, release-1.0) runs from ``pack_rsp_data[17]`` of ``u_slice7`` over
+       the northern arm and through the 8-to-2 color select into the packer's beat register
+       (``u_packer.beat_data0[17]``), and ends in the recirculation multiplexer of that register's enable.
+     - low
+     - None yet. P2 takes the multiplexer off every register that synthesis gates, so the path is read again on the
+       top built after P2.
+     - top timing in release-1.1
+
+
+Review of the release 1.1 changes
+=================================
+
+Release 1.0 signs off, but its power run shows that the register files' clock pins draw most of a slice's power (F3)
+and that the top's registers have no clock gates (F2). The plan was changed in three places (P1 the register files'
+port clocks gated in the SRAM wrapper, P2 the top's clock gates, P3 the power budget and goals), and the changed plan
+was reviewed again with only the statement of work and the plan as input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 33 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The scoreboard's read and write enables follow the read data (about 240 ps into the cycle at SS), the
+       same-word bypass select, the zero check and the commit, and the loop has no slack left after the macro's
+       setup. A gate fed the exact enable misses setup at SS on both ports. With both scoreboard macros left
+       ungated a slice draws about 26.6 mW (northern) or 27.0 mW (eastern) and the block about 229 mW, over both
+       goals (estimated from release-1.0's power run with the staging files gated at about 1.0 mW).
+     - high
+     - Each scoreboard gate takes a registered superset of its port's enable. Write: the clear, a registered
+       decrement or a registered check on its bank. Read: a head or held request on its bank, or a non-empty part
+       of the completion buffer. The macro pins keep the exact enables. An assertion in the SRAM wrapper states
+       that no macro enable is high at an edge that its gate holds back.
+     - enable timing of every gate in ``reports/port_gates.rpt`` of both slice runs; the assertions
+       ``read_gate_covers_enable`` and ``write_gate_covers_enable`` in every bench run, with the fault cases
+       ``read_gate_misses_decrement``, ``write_gate_misses_decrement`` and ``staging_write_gate_narrowed``
+       (``make checks-faults``); the power goals in release-1.1 and power-1.1
+   * - E2
+     - ``pwp_sram_64x64``, the staging unit and the scoreboard had only clock, enable, address, data and mask ports,
+       so a gate's test pin would be tied off and the gate would ignore scan shift.
+     - low
+     - A scan-enable input on the wrapper, the staging unit, the scoreboard and its banks, driven from the slice's
+       ``scan_en`` and put on the test pin of both gates. The slice's ports do not change.
+     - scan shift simulation (``make check-scan-shift``), sign-off's structure check in the slice runs
+
+The review also worked the change through ordinary operation (every use of read data follows an enabled read a cycle
+earlier), reset and the scoreboard clear (the write gate is open while clearing), scan shift, hold at FF and IR drop,
+and found no further fault. In the trial runs on the release 1.1 slice layouts, before the release run, every gate's
+enable met setup at SS with at least +143.1 ps and hold at FF with at least +103.0 ps, and the wider read enables
+cost about 0.4 to 0.5 mW a slice.
