@@ -477,8 +477,8 @@ Inside each slice the read clock and the write clock of every register file (``r
 through a gate of their own, a ``pwp_clock_gate`` in the SRAM wrapper, so a slice has 12 port gates. They define no
 clock of their own. ``clk`` propagates through them, and each gate's enable is timed against its clock pin like a
 register's data input. Each gate takes an enable from registers that is high in every cycle in which its port's
-enable is high. A staging gate opens exactly when its port is used, and a scoreboard gate in a few more cycles, so a
-macro sees no clock edge in most cycles in which its port neither reads nor writes.
+enable is high. A staging gate opens exactly when its port is used, and a scoreboard gate also in some cycles
+without an access, so a macro sees no clock edge in most cycles in which its port neither reads nor writes.
 
 .. list-table:: Port gate enables
    :header-rows: 1
