@@ -64,11 +64,14 @@ set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets into their synchronizers
-# Bound the wire to the registers to one core period, and drop hold, because the input has no clock.
-# The zero input delay only gives the timer a start for the bound.
-set_input_delay 0 -clock clk [get_ports {rst_n rst_axil_n}]
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n rst_axil_n}] -to [all_registers -data_pins]
-set_false_path -hold -from [get_ports {rst_n rst_axil_n}]
+# Bound the wire to each synchronizer's first stage to one core period, and drop hold there, because the input has
+# no clock. The zero input delay only gives the timer a start for the bound. Both exceptions end at the first
+# stages alone, which are the only registers that a raw reset reaches while test_mode is low.
+set reset_ports [get_ports {rst_n rst_axil_n}]
+set reset_first_stages [get_pins {u_reset_sync_*.stage[0]*/D}]
+set_input_delay 0 -clock clk $reset_ports
+set_max_delay 1176 -ignore_clock_latency -from $reset_ports -to $reset_first_stages
+set_false_path -hold -from $reset_ports -to $reset_first_stages
 
 # The raw resets reach the outputs only through the synchronizers' test bypass, a cell of its own whose
 # test_mode input the case analysis above holds at 0, so no path from them to an output needs an exception here.
