@@ -19,6 +19,7 @@ set_dont_use $dont_use_cells
 source $::env(FLOW_DIR)/scan.tcl
 source flow/common/chains.tcl
 set scan_flops [lsort -dictionary [swap_scan_flops $scan_port_enable $scan_exclude_patterns]]
+connect_gate_test_enables $scan_port_enable
 set share [expr {int(ceil([llength $scan_flops] / double($scan_chain_count)))}]
 set chains {}
 for {set c 0} {$c < $scan_chain_count} {incr c} {

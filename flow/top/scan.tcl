@@ -33,6 +33,41 @@ proc swap_scan_flops {enable_port exclude_patterns} {
   return $swapped
 }
 
+# Put the test enable of every clock gate that synthesis inferred, whose test pin it tied low, on the scan enable, so
+# that shift clocks every gated register; a gate that the source instantiates keeps its own test connection
+proc connect_gate_test_enables {enable_port} {
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm $enable_port] getNet]
+  set moved 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set tie [$test_enable getNet]
+    set tied 0
+    if {$tie ne "NULL"} {
+      foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      lappend kept "[$inst getName] ([expr {$tie eq "NULL" ? "open" : [$tie getName]}])"
+      continue
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {[llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
+      odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
+      odb::dbNet_destroy $tie
+    }
+    incr moved
+  }
+  puts "scan: $moved clock gates on $enable_port, [llength $kept] kept: [join $kept {, }]"
+  return $moved
+}
+
 # The net that feeds a chain from its input port, past the port's buffer once there is one
 proc chain_head_net {port} {
   set block [ord::get_db_block]
