@@ -64,14 +64,16 @@ set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets into their synchronizers
-# Bound the wire to each synchronizer's first stage to one core period, and drop hold there, because the input has
-# no clock. The zero input delay only gives the timer a start for the bound. Both exceptions end at the first
-# stages alone, which are the only registers that a raw reset reaches while test_mode is low.
+# Bound the wire to each synchronizer's first stage to one core period. The bound names the first stages alone,
+# because a setup exception that ends at every register keeps synthesis from turning any enable into a clock gate.
+# The zero input delay only gives the timer a start for the bound.
 set reset_ports [get_ports {rst_n rst_axil_n}]
-set reset_first_stages [get_pins {u_reset_sync_*.stage[0]*/D}]
 set_input_delay 0 -clock clk $reset_ports
-set_max_delay 1176 -ignore_clock_latency -from $reset_ports -to $reset_first_stages
-set_false_path -hold -from $reset_ports -to $reset_first_stages
+set_max_delay 1176 -ignore_clock_latency -from $reset_ports -to [get_pins {u_reset_sync_*.stage[0]*/D}]
+
+# Drop hold from the raw resets, because the input has no clock. With test_mode held low this leaves the first
+# stages only, and it keeps the test bypass out of hold repair where the layout flow frees the test controls.
+set_false_path -hold -from $reset_ports
 
 # The raw resets reach the outputs only through the synchronizers' test bypass, a cell of its own whose
 # test_mode input the case analysis above holds at 0, so no path from them to an output needs an exception here.
