@@ -24,8 +24,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Clock gates from register enables
-set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+# Clock gates from register enables, at most 96 bits a gate
+# The tree builder buffers the branch behind every gate, and the top holds each clock net above the leaf level to
+# M6 and M7, where the arm buses run. Left to itself synthesis split the sets into 734 gates of about six bits, whose
+# 894 upper nets crowded the arms' mouths until detailed routing stopped with 3,427 violations.
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -max_bits 96
 
 # Design with the hardened blocks left as instances
 set box_options [concat {*}[lmap block $::env(SYNTH_BLACKBOXES) { list -blackbox $block }]]
