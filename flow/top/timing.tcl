@@ -31,4 +31,24 @@ set_mode func
 read_spef $::env(RESULTS)/final.spef
 
 report_stage_timing final_$corner [list $corner shift_$corner] clk
+
+# Report the clock gates' enable checks in both modes, since a late enable shows only at the gate
+set gates [get_cells -filter "ref_name =~ ICG*"]
+set enables [get_pins -of_objects $gates -filter "name == ENA"]
+set gate_report $::env(RESULTS)/reports/final_${corner}_gates.rpt
+file delete $gate_report
+foreach scene [list $corner shift_$corner] {
+    foreach check {max min} {
+        set paths [find_timing_paths -corner $scene -path_delay $check -to $enables -group_path_count 1 -sort_by_slack]
+        if {[llength $paths] == 0} {
+            error "timing: no $check path to a clock gate enable in $scene"
+        }
+        set path [lindex $paths 0]
+        puts [format "timing: %s %s worst clock gate enable slack %.1f ps at %s, over %d gates" $scene \
+            [expr {$check eq "max" ? "setup" : "hold"}] [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]] [llength $gates]]
+        report_checks -corner $scene -path_delay $check -to $enables -group_path_count 3 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1 >> $gate_report
+    }
+}
 puts "timing: $corner done in [expr {[clock seconds] - $started}] s"
