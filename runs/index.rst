@@ -540,6 +540,26 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - 0
      - 0
      - every project check passes; flat +22.3 / +10.0, skew 53.3 ps; IR 1.28% top; 85 min
+   * - top-19a
+     - 4f0dcb1
+     - top
+     - detailed route stopped after 976 s, 734 clock gates
+     - +39.8 (global route)
+     - 0
+     - +7.9 (global route)
+     - 0
+     - 3,427
+     - 894 clock nets above the leaf level on M6 and M7; violations in the arm mouths
+   * - top-19b
+     - 1265c26
+     - top
+     - routed GDS, 54 clock gates; sign-off slack, clocks, electrical, equiv, power
+     - +69.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - flat +44.4 / +8.0, skew 50.6 ps; gate enable +142.8 ps; top's own power 11.76 mW (14.71 in release 1.0)
 
 The records:
 
@@ -572,3 +592,4 @@ The records:
    top-18-ir
    function-mutants
    release-1.0
+   top-19-gates
