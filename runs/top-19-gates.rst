@@ -99,9 +99,14 @@ Hold at FF, ``shift`` (sign-off)                   +9.6 ps                 +8.0 
 Flat setup at SS / hold at FF, ``func``            +22.3 / +10.0 ps        +44.4 / +8.0 ps
 Flat setup at SS, ``shift``                        +7,632.2 ps             +7,640.4 ps
 Core skew, 49,398 registers, SS / FF               53.3 / 43.3 ps          50.6 / 36.7 ps
+Sign-off clocks: top's own skew, port skew, SS     not recorded            30.9 ps, 12.5 ps
+Sign-off clock latency and slew                    not recorded            420.5 ps, 27.5 ps
 Worst clock gate enable, setup at SS               --                      +142.8 ps
 Top's own power (sign-off, workload, SS)           14.71 mW                11.76 mW
 =================================================  ======================  ======================
+
+The sign-off checks slack, clocks (16 of 16 items, 1,708 s), electrical, equiv and power pass. The release's
+records keep no sign-off clock skew of the top, so that row has no 1.0 figure.
 
 The release-1.0 shift setup is that of the release's timing excerpt; the release record's table gives +8.18 ns.
 Hold at FF is 1.6 ps lower in both modes. Its worst path, in sign-off and flat timing alike, is a scan hop from
