@@ -85,7 +85,7 @@ Figure                                             release 1.0             top-1
 Clock gates inferred (bits)                        0                       54 (4,381)
 AO32 cells in the routed top                       5,123                   1,010
 Cells at synthesis                                 22,853                  15,189
-Top's cells, routed, and SLVT share                42,613, 2.5%            36,949, 0.6%
+Top's cells, routed, and SLVT share                42,605, 2.5%            36,941, 0.6%
 Design area, utilization                           79,928 um2, 36%         79,444 um2, 36%
 Setup at placement (estimate)                      +115.4 ps               +119.9 ps
 Global route: setup SS, hold FF, overflow          +32.3, +3.9 ps, 0       +42.6, +7.2 ps, 0
@@ -105,7 +105,10 @@ Worst clock gate enable, setup at SS               --                      +142.
 Top's own power (sign-off, workload, SS)           14.71 mW                11.76 mW
 =================================================  ======================  ======================
 
-The sign-off checks slack, clocks (16 of 16 items, 1,708 s), electrical, equiv and power pass. The release's
+The sign-off checks slack, clocks (16 of 16 items, 1,708 s), electrical, equiv, gatesim and power pass. ``make
+check-rules`` and ``make check-targets`` pass on the three routed levels: the top's 183 clock nets above the leaf
+level keep to M6 and M7 (26.2 um of M5 and less below, all pin stubs), and the top's SLVT share is 0.6% of 36,941
+cells. The release's
 records keep no sign-off clock skew of the top, so that row has no 1.0 figure.
 
 The release-1.0 shift setup is that of the release's timing excerpt; the release record's table gives +8.18 ns.
@@ -174,9 +177,10 @@ source, and no RTL was changed here.
 Not run or left open
 --------------------
 
-- No whole sign-off run; gatesim, bench and the power run's IR and levels checks were not run on top-19b. The RTL did
-  not change.
-- The hand-off views and the rules check were not rebuilt on top-19b.
+- No whole sign-off run. Of the checks that the gates touch, gatesim (24 of 24 runs on the synthesized and the
+  final netlist) and equiv pass; bench, coverage, mutants, crossings, IR, DRC and LVS were not run on top-19b. The RTL
+  did not change.
+- The hand-off views were not rebuilt on top-19b.
 - 120 of the 185 bits whose enable found no gate were not traced.
 - The release-1.0 figures of the power table come from the rebuild's power run, which gives the same 14.71 mW as the
   release.
