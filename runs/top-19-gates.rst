@@ -2,13 +2,10 @@ top-19: clock gates at the top
 ==============================
 
 Release 1.0 synthesized the top with one clock gate, the divider's, which the source instantiates. The synthesis log
-of that build read::
-
-    Note: [SEQ-011] module pwp_top: no clock gates: no enable can be taken
-
-and a recirculation multiplexer (AO32) stood on every register with an enable, 5,123 of them in the routed netlist,
-the last cell of the top's worst setup path (``u_packer.beat_data0[17]``, +14.7 ps at SS) among them. The slices,
-built by the same synthesis, get their gates.
+of that build reported that no enable could be taken for a clock gate at the top, and a recirculation multiplexer
+(AO32) stood on every register with an enable, 5,123 of them in the routed netlist, the last cell of the top's worst
+setup path (``u_packer.beat_data0[17]``, +14.7 ps at SS) among them. The slices, built by the same synthesis, get
+their gates.
 
 Cause
 -----
@@ -35,9 +32,9 @@ holds every clock net above the leaf level to M6 and M7, where the arm buses run
 release 1.0. Detailed routing of top-19a stopped after 976 s with 3,427 violations (549 shorts on M6, 342 cut spacing
 on V6, 236 shorts on M7), 3,363 of them in the two arm mouths, on data and bus-repeater nets. With at most 96 bits
 behind a gate (1265c26) synthesis gives 54 gates for the same bits, 183 nets stay above the leaf level, and run
-top-19b routed with no violation in 48 s. The register sets and their enables are the same in both runs. ``signoff run --early`` passes on the synthesized
-netlist of each (lock, sdc, constrained and exceptions in both modes; 6 excepted endpoints, the three first stages in
-each mode).
+top-19b routed with no violation in 48 s. The register sets and their enables are the same in both runs.
+``signoff run --early`` passes on the synthesized netlist of each (lock, sdc, constrained and exceptions in both
+modes; 6 excepted endpoints, the three first stages in each mode).
 
 The placement stage puts every inferred gate's test pin on ``scan_en`` in place of the tie that synthesis gives it
 (cd6ffb4)::
@@ -62,14 +59,10 @@ status                      0          74 counters, none with an enable
 distributor, input, credits 0          741, of which 86 have an enable
 ==========================  =========  ==============================================================
 
-Synthesis names 65 of the 185 bits whose enable found no gate as small sets, and reports no late or untimed enable::
-
-    Note: [SEQ-011] module pwp_top: 54 clock gates for 4381 bits, of which 0 keep a multiplexer; no gate for 65 bits
-    in small sets and 0 with a late or untimed enable
-
-The other 120 (the input stage's quad registers, the packer's idle counters and masks, the AXI slave's state) were
-not traced further. The capture and status registers have no enable in the source, so they cannot get a gate without
-an RTL change.
+The synthesis log counts 54 gates for 4,381 bits, none of them keeping a multiplexer. Of the 185 bits whose enable
+found no gate it names 65 as small sets, and it reports no late or untimed enable. The other 120 (the input stage's
+quad registers, the packer's idle counters and masks, the AXI slave's state) were not traced further. The capture and
+status registers have no enable in the source, so they cannot get a gate without an RTL change.
 
 Results
 -------
@@ -137,8 +130,8 @@ Total                               14.709 mW    11.758 mW
 ==================================  ===========  ===========
 
 Sign-off's own split is clock 2.41 and 1.84 mW, sequential 5.64 and 3.94 mW, combinational 6.66 and 5.98 mW, and
-leakage 0.176 and 0.137 mW. The gates of the lane stage's entries are open in 16% of the cycles of the workload. The packer's
-``beat_data0`` gates are open in 96.5%, because the packer sends a beat in nearly every cycle of it.
+leakage 0.176 and 0.137 mW. The gates of the lane stage's entries are open in 16% of the cycles of the workload. The
+packer's ``beat_data0`` gates are open in 96.5%, because the packer sends a beat in nearly every cycle of it.
 
 Worst path (F5)
 ---------------
