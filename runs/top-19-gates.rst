@@ -2,13 +2,10 @@ top-19: clock gates at the top
 ==============================
 
 Release 1.0 synthesized the top with one clock gate, the divider's, which the source instantiates. The synthesis log
-of that build read::
-
-    Note: [SEQ-011] module pwp_top: no clock gates: no enable can be taken
-
-and a recirculation multiplexer (AO32) stood on every register with an enable, 5,123 of them in the routed netlist,
-the last cell of the top's worst setup path (``u_packer.beat_data0[17]``, +14.7 ps at SS) among them. The slices,
-built by the same synthesis, get their gates.
+of that build reported that no enable could be taken for a clock gate at the top, and a recirculation multiplexer
+(AO32) stood on every register with an enable, 5,123 of them in the routed netlist, the last cell of the top's worst
+setup path (``u_packer.beat_data0[17]``, +14.7 ps at SS) among them. The slices, built by the same synthesis, get
+their gates.
 
 Cause
 -----
@@ -35,9 +32,9 @@ holds every clock net above the leaf level to M6 and M7, where the arm buses run
 release 1.0. Detailed routing of top-19a stopped after 976 s with 3,427 violations (549 shorts on M6, 342 cut spacing
 on V6, 236 shorts on M7), 3,363 of them in the two arm mouths, on data and bus-repeater nets. With at most 96 bits
 behind a gate (1265c26) synthesis gives 54 gates for the same bits, 183 nets stay above the leaf level, and run
-top-19b routed with no violation in 48 s. The register sets and their enables are the same in both runs. ``signoff run --early`` passes on the synthesized
-netlist of each (lock, sdc, constrained and exceptions in both modes; 6 excepted endpoints, the three first stages in
-each mode).
+top-19b routed with no violation in 48 s. The register sets and their enables are the same in both runs.
+``signoff run --early`` passes on the synthesized netlist of each (lock, sdc, constrained and exceptions in both
+modes; 6 excepted endpoints, the three first stages in each mode).
 
 The placement stage puts every inferred gate's test pin on ``scan_en`` in place of the tie that synthesis gives it
 (cd6ffb4)::
@@ -62,14 +59,10 @@ status                      0          74 counters, none with an enable
 distributor, input, credits 0          741, of which 86 have an enable
 ==========================  =========  ==============================================================
 
-Synthesis names 65 of the 185 bits whose enable found no gate as small sets, and reports no late or untimed enable::
-
-    Note: [SEQ-011] module pwp_top: 54 clock gates for 4381 bits, of which 0 keep a multiplexer; no gate for 65 bits
-    in small sets and 0 with a late or untimed enable
-
-The other 120 (the input stage's quad registers, the packer's idle counters and masks, the AXI slave's state) were
-not traced further. The capture and status registers have no enable in the source, so they cannot get a gate without
-an RTL change.
+The synthesis log counts 54 gates for 4,381 bits, none of them keeping a multiplexer. Of the 185 bits whose enable
+found no gate it names 65 as small sets, and it reports no late or untimed enable. The other 120 (the input stage's
+quad registers, the packer's idle counters and masks, the AXI slave's state) were not traced further. The capture and
+status registers have no enable in the source, so they cannot get a gate without an RTL change.
 
 Results
 -------
@@ -85,7 +78,7 @@ Figure                                             release 1.0             top-1
 Clock gates inferred (bits)                        0                       54 (4,381)
 AO32 cells in the routed top                       5,123                   1,010
 Cells at synthesis                                 22,853                  15,189
-Top's cells, routed, and SLVT share                42,613, 2.5%            36,949, 0.6%
+Top's cells, routed, and SLVT share                42,605, 2.5%            36,941, 0.6%
 Design area, utilization                           79,928 um2, 36%         79,444 um2, 36%
 Setup at placement (estimate)                      +115.4 ps               +119.9 ps
 Global route: setup SS, hold FF, overflow          +32.3, +3.9 ps, 0       +42.6, +7.2 ps, 0
@@ -105,7 +98,10 @@ Worst clock gate enable, setup at SS               --                      +142.
 Top's own power (sign-off, workload, SS)           14.71 mW                11.76 mW
 =================================================  ======================  ======================
 
-The sign-off checks slack, clocks (16 of 16 items, 1,708 s), electrical, equiv and power pass. The release's
+The sign-off checks slack, clocks (16 of 16 items, 1,708 s), electrical, equiv, gatesim and power pass. ``make
+check-rules`` and ``make check-targets`` pass on the three routed levels: the top's 183 clock nets above the leaf
+level keep to M6 and M7 (26.2 um of M5 and less below, all pin stubs), and the top's SLVT share is 0.6% of 36,941
+cells. The release's
 records keep no sign-off clock skew of the top, so that row has no 1.0 figure.
 
 The release-1.0 shift setup is that of the release's timing excerpt; the release record's table gives +8.18 ns.
@@ -134,8 +130,8 @@ Total                               14.709 mW    11.758 mW
 ==================================  ===========  ===========
 
 Sign-off's own split is clock 2.41 and 1.84 mW, sequential 5.64 and 3.94 mW, combinational 6.66 and 5.98 mW, and
-leakage 0.176 and 0.137 mW. The gates of the lane stage's entries are open in 16% of the cycles of the workload. The packer's
-``beat_data0`` gates are open in 96.5%, because the packer sends a beat in nearly every cycle of it.
+leakage 0.176 and 0.137 mW. The gates of the lane stage's entries are open in 16% of the cycles of the workload. The
+packer's ``beat_data0`` gates are open in 96.5%, because the packer sends a beat in nearly every cycle of it.
 
 Worst path (F5)
 ---------------
@@ -174,9 +170,10 @@ source, and no RTL was changed here.
 Not run or left open
 --------------------
 
-- No whole sign-off run; gatesim, bench and the power run's IR and levels checks were not run on top-19b. The RTL did
-  not change.
-- The hand-off views and the rules check were not rebuilt on top-19b.
+- No whole sign-off run. Of the checks that the gates touch, gatesim (24 of 24 runs on the synthesized and the
+  final netlist) and equiv pass; bench, coverage, mutants, crossings, IR, DRC and LVS were not run on top-19b. The RTL
+  did not change.
+- The hand-off views were not rebuilt on top-19b.
 - 120 of the 185 bits whose enable found no gate were not traced.
 - The release-1.0 figures of the power table come from the rebuild's power run, which gives the same 14.71 mW as the
   release.
