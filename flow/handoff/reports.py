@@ -93,6 +93,17 @@ def flat_excerpt(folder):
     return out
 
 
+# A figure of the solver's summary, with half a unit of its last printed digit as its resolution
+def solver_figure(text, key, log):
+    match = re.search(rf"^{key}\s*:\s*([-+]?\d+)(?:\.(\d*))?(?:[eE]([-+]?\d+))?", text, re.M)
+    if not match:
+        raise ReportError(f"no '{key}' in {log}")
+    digits = match.group(2) or ""
+    exponent = int(match.group(3) or 0)
+    value = float(f"{match.group(1)}.{digits or '0'}e{exponent}")
+    return value, 0.5 * 10 ** (exponent - len(digits))
+
+
 # Static drop of one supply net: the solver's summary and the instance pin farthest from the supply
 def ir_net(folder, net):
     log = os.path.join(folder, "ir", f"{net}.log")
@@ -101,11 +112,9 @@ def ir_net(folder, net):
         raise ReportError(f"no {log} or {voltages}")
     text = open(log).read()
     figures = {}
+    resolution = {}
     for key in ("Total power", "Supply voltage", "Worstcase voltage", "Worstcase IR drop", "Percentage drop"):
-        match = re.search(rf"^{key}\s*:\s*([-+0-9.eE]+)", text, re.M)
-        if not match:
-            raise ReportError(f"no '{key}' in {log}")
-        figures[key] = float(match.group(1))
+        figures[key], resolution[key] = solver_figure(text, key, log)
     supply = figures["Supply voltage"]
     ground = net.upper().startswith("VSS") or net.upper().startswith("GND")
     worst = None
@@ -121,13 +130,101 @@ def ir_net(folder, net):
     instance = row["Instance"].replace("\\", "")
     pin = (f"{instance}/{row['Terminal']} on {row['Layer']} at ({float(row['X location']):.3f}, "
            f"{float(row['Y location']):.3f})")
-    return figures, drop, pin
+    return figures, resolution["Total power"], drop, pin
+
+
+def power_figure(report, path):
+    power = report["checks"].get("power")
+    if power is None:
+        raise ReportError(f"no power check in {path}")
+    value = power.get("figures", {}).get("power_mw", {}).get("value")
+    if not isinstance(value, (int, float)):
+        raise ReportError(f"no power_mw figure in the power check of {path}")
+    return power, value
+
+
+# Power of one level as sign-off counts it. power/instances.tsv lists a hardened block at 0 W, and sign-off adds the
+# block's power beside the instances: its own run's by default, as a power note then says, or power.macro_mw.
+BLOCK_NOTE = re.compile(r"^each (\S+) counts with the ([-+0-9.eE]+) mW of its own run$")
+
+
+def level_power(level, signoff, report):
+    folder = os.path.join(signoff, level)
+    power, figure_mw = power_figure(report, os.path.join(folder, "report.json"))
+    notes = {}
+    for note in power.get("notes", []):
+        match = BLOCK_NOTE.match(note)
+        if match:
+            notes[match.group(1)] = float(match.group(2))
+
+    # Sum the instances, the hardened blocks apart
+    instances = os.path.join(folder, "power", "instances.tsv")
+    if not os.path.isfile(instances):
+        raise ReportError(f"no {instances}")
+    hardened = (set(IR_SHARE) | set(notes)) - {level}
+    cells_mw = 0.0
+    blocks = {}
+    with open(instances) as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows:
+        raise ReportError(f"no instance in {instances}")
+    for row in rows:
+        watts = float(row["total_w"])
+        if row["cell"] in hardened:
+            count, listed = blocks.get(row["cell"], (0, 0.0))
+            blocks[row["cell"]] = (count + 1, listed + watts * 1000)
+        else:
+            cells_mw += watts * 1000
+    for cell in notes:
+        if cell not in blocks:
+            raise ReportError(f"{level}: a power note counts {cell}, but {instances} has no instance of it")
+    return {"level": level, "figure_mw": figure_mw, "cells_mw": cells_mw, "blocks": blocks, "notes": notes,
+            "instances": instances, "rows": len(rows), "count": sum(count for count, _ in blocks.values())}
+
+
+# Each hardened block's power from its own run, which a power note must match where sign-off gives one
+def block_power(power, signoff):
+    lines = []
+    total_mw = 0.0
+    for cell, (count, listed_mw) in sorted(power["blocks"].items()):
+        own_path = os.path.join(signoff, cell, "report.json")
+        _, own_mw = power_figure(read_json(own_path), own_path)
+        note_mw = power["notes"].get(cell)
+        if note_mw is not None and abs(note_mw - own_mw) > 0.005 + 1e-9:
+            raise ReportError(f"{power['level']}: each {cell} counts with {note_mw} mW, but its own run "
+                              f"{own_path} gives {own_mw:.3f} mW")
+        total_mw += count * own_mw + listed_mw
+        lines.append(f"  hardened blocks: {count} {cell}, {own_mw:.2f} mW each in its own run"
+                     + (f", {listed_mw:.2f} mW in all in power/instances.tsv" if listed_mw else ""))
+    return lines, total_mw
+
+
+# A level with hardened blocks is judged only where the solver drew their current
+def check_blocks_drawn(power, net, total_mw, resolution_mw):
+    if power["count"] and total_mw - power["cells_mw"] <= resolution_mw:
+        raise ReportError(f"{power['level']} not judged: its {power['count']} hardened blocks drew no current in the "
+                          f"{net} drop, total power {total_mw:.2f} mW against {power['cells_mw']:.2f} mW of its other "
+                          f"instances")
+
+
+# The solver's total on one rail must be sign-off's figure of the level, and what sign-off adds beside the instances
+# must be the hardened blocks' own runs. A level with both blocks and other macros under power.macro_mw fails here,
+# since the report cannot part the two.
+def check_total(power, net, total_mw, resolution_mw, blocks_mw):
+    level = power["level"]
+    if abs(total_mw - power["figure_mw"]) > resolution_mw + 1e-9:
+        raise ReportError(f"{level}: total power {total_mw:.2f} mW in the {net} drop, but sign-off's power is "
+                          f"{power['figure_mw']:.2f} mW")
+    added_mw = power["figure_mw"] - power["cells_mw"]
+    if power["count"] and abs(added_mw - blocks_mw) > 0.005 * power["count"] + 1e-9:
+        raise ReportError(f"{level}: sign-off adds {added_mw:.2f} mW beside the instances of {power['instances']}, "
+                          f"and the own runs of its {power['count']} hardened blocks give {blocks_mw:.2f} mW")
 
 
 def ir_excerpt(levels, signoff):
     out = header(signoff, "Static IR drop at SS")
     rows = []
-    partial = set()
+    top_blocks = set()
     for level in levels:
         folder = os.path.join(signoff, level)
         report = read_json(os.path.join(folder, "report.json"))
@@ -137,22 +234,23 @@ def ir_excerpt(levels, signoff):
         out += [f"{level}: {verdict_line(report)}", f"  ir check: {ir['status']}"]
         out += [f"  note: {note}" for note in ir.get("notes", [])]
 
-        # Say what the hardened blocks inside the level drew, since their current crosses this level's grid
-        power = report["checks"].get("power", {})
-        out += [f"  power note: {note}" for note in power.get("notes", [])]
-        instances = os.path.join(folder, "power", "instances.tsv")
-        if os.path.isfile(instances):
-            with open(instances) as handle:
-                blocks = [row for row in csv.DictReader(handle, delimiter="\t") if row["cell"] in levels]
-            if blocks:
-                total = sum(float(row["total_w"]) for row in blocks)
-                out.append(f"  hardened blocks: {len(blocks)} instances drawing {total * 1000:.2f} mW in all"
-                           + ("; the drop below leaves their current out" if total == 0 else ""))
-                if total == 0:
-                    partial.add(level)
+        # Count the current that crosses this level's grid, the hardened blocks' included
+        power = level_power(level, signoff, report)
+        if level == "pwp_top":
+            top_blocks = set(power["blocks"])
+        nets = [(net, *ir_net(folder, net)) for net in ("VDD", "VSS")]
+        for net, figures, resolution, _, _ in nets:
+            check_blocks_drawn(power, net, figures["Total power"] * 1000, resolution * 1000)
+        out += [f"  power note: {note}" for note in report["checks"]["power"].get("notes", [])]
+        block_lines, blocks_mw = block_power(power, signoff)
+        out += block_lines
+        out.append(f"  power: {power['figure_mw']:.2f} mW by sign-off, {power['cells_mw']:.2f} mW over the "
+                   f"{power['rows'] - power['count']} other instances of power/instances.tsv and "
+                   f"{power['figure_mw'] - power['cells_mw']:.2f} mW added beside them"
+                   + (f", against {blocks_mw:.2f} mW of the hardened blocks' own runs" if power["count"] else ""))
         supply = None
-        for net in ("VDD", "VSS"):
-            figures, drop, pin = ir_net(folder, net)
+        for net, figures, resolution, drop, pin in nets:
+            check_total(power, net, figures["Total power"] * 1000, resolution * 1000, blocks_mw)
 
             # Give the ground net's drop against the supply, as its own log gives 0 V
             supply = supply or figures["Supply voltage"]
@@ -166,26 +264,27 @@ def ir_excerpt(levels, signoff):
             out.append(f"  {net}: worst instance pin {pin}, {drop * 1000:.2f} mV ({percent:.2f}%)")
         out.append("")
 
-    # Share of the 3% per rail: the slice levels' 1.0% and the top's 2.0% add along every path from the M9 lines
+    # Judge each level against its share, then the worst slice level and the top together against the limit, since
+    # their drops add along every path from the M9 lines
     out += ["Share of the limit per rail", "",
             f"  {'level':16s} {'rail':5s} {'drop':>8s} {'share':>7s}  verdict"]
     for level, net, percent, drop, pin in rows:
         share = IR_SHARE.get(level)
-        if level in partial:
-            verdict = "not judged, the hardened blocks drew no current"
-        else:
-            verdict = "--" if share is None else ("pass" if percent <= share else "FAIL")
-        out.append(f"  {level:16s} {net:5s} {percent:7.2f}% {share if share is not None else 0:6.1f}%  {verdict}")
+        if share is None:
+            raise ReportError(f"no share of the IR limit for {level}")
+        out.append(f"  {level:16s} {net:5s} {percent:7.2f}% {share:6.1f}%  {'pass' if percent <= share else 'FAIL'}")
+    out += ["", "Sum of the levels per rail", ""]
     for net in ("VDD", "VSS"):
-        slices = [percent for level, rail, percent, _, _ in rows if rail == net and level != "pwp_top"]
+        slices = [(percent, level) for level, rail, percent, _, _ in rows if rail == net and level != "pwp_top"]
         top = [percent for level, rail, percent, _, _ in rows if rail == net and level == "pwp_top"]
-        if slices and top and "pwp_top" not in partial:
-            total = max(slices) + top[0]
-            out.append(f"  {net}: worst slice {max(slices):.2f}% plus top {top[0]:.2f}% = {total:.2f}% against "
-                       f"{IR_LIMIT:.1f}%, {'pass' if total <= IR_LIMIT else 'FAIL'}")
-        else:
-            out.append(f"  {net}: the sum needs each slice level and a top whose drop counts the slices' current; "
-                       f"not formed from this run")
+        missing = sorted(top_blocks - {level for _, level in slices})
+        if not slices or not top or missing:
+            raise ReportError(f"the {net} sum needs pwp_top and each slice level inside it, and "
+                              f"{', '.join(missing) or 'pwp_top'} is not among the levels given")
+        worst, level = max(slices)
+        total = worst + top[0]
+        out.append(f"  {net}: worst slice level {level} {worst:.2f}% plus pwp_top {top[0]:.2f}% = {total:.2f}% "
+                   f"against {IR_LIMIT:.1f}%, {'pass' if total <= IR_LIMIT else 'FAIL'}")
     return out
 
 
