@@ -89,6 +89,18 @@ reports:
 	$(PYTHON) flow/handoff/reports.py --run $(RUN) --levels $(SIGNOFF_LEVELS) --signoff $(SIGNOFF_LOGS) \
 	  --checks $(CHECKS_DIR) --out runs/reports
 
+# Fault case of the IR excerpt: the top's power and IR drop from the damaged configuration, read beside the slice
+# levels' own runs in $(SIGNOFF_LOGS). The case gives each slice 1 nW, since sign-off refuses a macro_mw of zero.
+define fault_run_ir
+	@rm -rf $(1)/signoff && mkdir -p $(1)/signoff
+	@for level in $(filter-out pwp_top,$(SIGNOFF_LEVELS)); do ln -s $(abspath $(SIGNOFF_LOGS))/$$level $(1)/signoff/$$level; done
+	@echo "faults: sign-off power and IR drop of pwp_top from $$(cat $(1)/input.txt)"
+	@$(SIGNOFF) run $$(cat $(1)/input.txt) --only power,ir -D build=$(BUILD) -j $(THREADS) --out $(1)/signoff/pwp_top \
+	  > $(1)/signoff.log 2>&1; tail -1 $(1)/signoff.log
+	@$(PYTHON) flow/handoff/reports.py --run $(notdir $(1)) --levels $(SIGNOFF_LEVELS) --signoff $(1)/signoff \
+	  --checks $(CHECKS_DIR) --out $(1)/reports --only ir > $(1)/run.log 2>&1; echo $$? > $(1)/status; cat $(1)/run.log
+endef
+
 # The README's picture, drawn from the routed top with its power mesh dimmed
 .PHONY: picture
 picture: $(pwp_top_DIR)/final_routed.png

@@ -139,6 +139,16 @@ def tie_scan_input(text, chain, value, chain_file):
     return text[:instance.start(2)] + value + text[instance.end(2):], {}
 
 
+# A sign-off configuration of the top that includes the project's own and adds a table of settings
+
+def top_config(config, table, names, value):
+    lines = [f'include = "{config}"', "", f"[{table}]"]
+    for name in names.split():
+        lines.append(f"{name} = {value}")
+        print(f"faults: {table}.{name} set to {value} in a configuration that includes {config}")
+    return "\n".join(lines) + "\n"
+
+
 def prepare(args):
     cases = read_cases(args.cases)
     if args.case not in cases:
@@ -159,6 +169,16 @@ def prepare(args):
 
     if case["input"] == "missing_def":
         target = os.path.join(out, "missing.def")
+    elif case["input"] == "top_config":
+        if not os.path.isfile(args.top_config):
+            fail(f"no top configuration {args.top_config}")
+        if not case["target"].split():
+            fail("the case names no setting")
+
+        # Keep the file's name, since sign-off names the level's run after it
+        target = os.path.join(out, os.path.basename(args.top_config))
+        with open(target, "w") as handle:
+            handle.write(top_config(args.top_config, case["action"], case["target"], case["change"]))
     elif case["input"] in sources:
         source = sources[case["input"]]
         if not source or not os.path.isfile(source):
@@ -244,6 +264,7 @@ def main():
     make.add_argument("--east-slice-netlist")
     make.add_argument("--east-slice-chains")
     make.add_argument("--top-sdc", default="constraints/pwp_top_func.sdc")
+    make.add_argument("--top-config", default="signoff/pwp_top.toml")
     make.add_argument("--rtl", default="rtl")
     make.add_argument("--tb", default="tb")
     make.add_argument("--lef", nargs="*", default=[])
