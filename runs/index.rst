@@ -540,6 +540,46 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - 0
      - 0
      - every project check passes; flat +22.3 / +10.0, skew 53.3 ps; IR 1.28% top; 85 min
+   * - ir-01
+     - 6113ce9
+     - top
+     - sign-off power and IR on release 1.0's layouts, slices not counted
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 14.71 mW, IR 0.59% VDD, 0.41% VSS; IR excerpt refuses the top
+   * - ir-02
+     - 6113ce9
+     - top
+     - sign-off power and IR, each slice at its own run's power
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 344.06 mW, IR 1.28% VDD, 1.20% VSS; with the worst slice 2.13% and 2.08%
+   * - ir-03
+     - 6113ce9
+     - top
+     - sign-off power and IR, slices at 0 mW, ERROR
+     - --
+     - --
+     - --
+     - --
+     - --
+     - sign-off refuses a macro power of zero
+   * - ir-04
+     - 6113ce9
+     - top
+     - sign-off power and IR, slices at 1 nW
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 14.71 mW; fault case slices_unpowered caught
 
 The records:
 
@@ -572,3 +612,4 @@ The records:
    top-18-ir
    function-mutants
    release-1.0
+   ir-excerpt
