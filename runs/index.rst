@@ -560,6 +560,46 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - 0
      - 0
      - flat +44.4 / +8.0, skew 50.6 ps; gate enable +142.8 ps; top's own power 11.76 mW (14.71 in release 1.0)
+   * - ir-01
+     - 6113ce9
+     - top
+     - sign-off power and IR on release 1.0's layouts, slices not counted
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 14.71 mW, IR 0.59% VDD, 0.41% VSS; IR excerpt refuses the top
+   * - ir-02
+     - 6113ce9
+     - top
+     - sign-off power and IR, each slice at its own run's power
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 344.06 mW, IR 1.28% VDD, 1.20% VSS; with the worst slice 2.13% and 2.08%
+   * - ir-03
+     - 6113ce9
+     - top
+     - sign-off power and IR, slices at 0 mW, ERROR
+     - --
+     - --
+     - --
+     - --
+     - --
+     - sign-off refuses a macro power of zero
+   * - ir-04
+     - 6113ce9
+     - top
+     - sign-off power and IR, slices at 1 nW
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 14.71 mW; fault case slices_unpowered caught
 
 The records:
 
@@ -593,3 +633,4 @@ The records:
    function-mutants
    release-1.0
    top-19-gates
+   ir-excerpt
