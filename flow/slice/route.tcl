@@ -20,6 +20,53 @@ file mkdir $reports
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $reports/route_drc.rpt -verbose 1
+
+# Route again any net whose wire beside an edge pin shuts a side of the pin's window in the abstract, where the top's
+# router would meet the obstruction; the edge band on the pin layers is closed to it while it is routed again
+write_def $::env(RESULTS)/route_first.def
+set shutting [exec $::env(PYTHON) flow/slice/edge_wires.py $::env(RESULTS)/route_first.def]
+if {[llength $shutting]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set band [expr {round($pin_edge_band * $dbu)}]
+  set obstructions {}
+  global_route -start_incremental
+  foreach name $shutting {
+    set net [$block findNet $name]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} continue
+      set layer [$shape getTechLayer]
+      if {[$layer getName] ni [list $pin_layer_vertical_edge $pin_layer_horizontal_edge]} continue
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      if {$y0 < [$die yMin] + $band || $y1 > [$die yMax] - $band || $x0 < [$die xMin] + $band || $x1 > [$die xMax] - $band} {
+        lappend obstructions [odb::dbObstruction_create $block $layer [expr {max($x0, [$die xMin])}] \
+          [expr {max($y0, [$die yMin])}] [expr {min($x1, [$die xMax])}] [expr {min($y1, [$die yMax])}]]
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  puts "route: [join $shutting {, }] routed again off the edge pins' sides, [llength $obstructions] spots closed"
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports/route_drc.rpt -verbose 1
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  write_def $::env(RESULTS)/route_first.def
+  set still [exec $::env(PYTHON) flow/slice/edge_wires.py $::env(RESULTS)/route_first.def]
+  if {[llength $still]} {
+    error "route: [join $still {, }] still shut the side of an edge pin"
+  }
+}
+file delete $::env(RESULTS)/route_first.def
+
 set report [open $reports/route_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $report]]
 close $report
