@@ -36,6 +36,7 @@ $(call layout_image,$(1),place)
 $(call layout_stage,$(1),cts,$($(1)_DIR)/place.odb)
 $(call layout_stage,$(1),global_route,$($(1)_DIR)/cts.odb)
 $(call layout_stage,$(1),route,$($(1)_DIR)/global_route.odb)
+$($(1)_DIR)/route.odb: flow/slice/edge_wires.py flow/top/slice_abstract.py
 $(call layout_stage,$(1),final,$($(1)_DIR)/route.odb)
 $(call layout_image,$(1),final)
 $(call layout_gds,$(1))
