@@ -306,23 +306,24 @@ pins see an edge only in cycles in which the port may be used.
      - Goal
      - Run
    * - ``pwp_slice``, each of ``u_slice4`` to ``u_slice7``
-     - 20.03 mW
+     - 19.94 mW
      - 25.0 mW
      - trial run
    * - ``pwp_slice_east``, each of ``u_slice0`` to ``u_slice3``
-     - 21.81 mW
+     - 21.68 mW
      - 25.0 mW
      - trial run
    * - The top's own cells
-     - 14.6 mW
+     - 11.8 mW
      - none
-     - release-1.0, before the top's registers had clock gates
+     - top-19b, with the top's 54 clock gates, on the release 1.0 slices
    * - ``pwp_top``, the whole block
-     - 182 mW
+     - 178 mW
      - 215.0 mW
-     - sum of the rows above, 4 x 20.03 + 4 x 21.81 + 14.6
+     - sum of the rows above, 4 x 19.94 + 4 x 21.68 + 11.8
 
-The trial runs are sign-off's power runs on the release 1.1 slice layouts, before the release run.
+The trial runs are sign-off's power runs on the release 1.1 slice layouts of 81adf9b, before any release run of 1.1
+(``runs/power-1.1.rst``). The block's figure is a sum, not sign-off's own run of the top.
 
 Most of this power rests on the register file's assumed figures. Each of the 48 register files is counted with the
 1.5 mW that the specification assigns to it, 72 mW in all, and with the clock-pin power of its typical-only view,

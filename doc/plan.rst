@@ -712,23 +712,24 @@ The wrapper, the staging unit, the scoreboard and its banks gain a scan-enable i
      - trial runs
    * - Power on the workload at SS, ``pwp_slice``, mW
      - 40.99
-     - 20.03
+     - 19.94
    * - Power on the workload at SS, ``pwp_slice_east``, mW
      - 41.35
-     - 21.81
+     - 21.68
    * - Register files' clock pins in ``pwp_slice``, mW
      - 27.50
      - 6.42
    * - Worst setup slack of a port gate's enable at SS, ps
      - no gates
-     - +143.1
+     - +172.4
    * - Worst hold slack of a port gate's enable at FF, ps
      - no gates
-     - +103.0
+     - +105.4
 
 The trial runs are sign-off's power run and the slice flow's final stage on the release 1.1 slice layouts, before the
-release run. Both worst gate slacks are in the eastern slice (setup at scoreboard bank 1's read gate, hold at bank 0's
-write gate), and the northern slice's worst setup slack is +148.8 ps, at the same gate.
+release run, as ``runs/power-1.1.rst`` names them. Both worst gate slacks are in the eastern slice (setup at
+scoreboard bank 1's read gate, hold at bank 0's write gate), and the northern slice's worst setup slack is +173.3 ps,
+at the same gate.
 
 Both sign-off configurations hold the die area, which sign-off measures on the bounding box, to these figures as a
 goal, so that a grown outline fails. The top's
@@ -1251,28 +1252,28 @@ against 6.42 mW, so the two layouts come to about 20 to 22 mW. The trial runs gi
      - 0.81
    * - Clock buffers
      - 1.56
-     - 1.48
+     - 1.47
      - 1.57
    * - Clock gates
      - 0.66
      - 0.74
-     - 0.62
+     - 0.63
    * - Registers
      - 0.91
      - 0.91
      - 0.99
    * - Buffers and inverters
      - 0.38
+     - 0.41
      - 0.50
-     - 0.64
    * - Other logic
      - 0.18
      - 0.19
      - 0.22
    * - Slice
      - 40.99
-     - 20.03
-     - 21.81
+     - 19.94
+     - 21.68
 
 ``flow/handoff/power_groups.py`` forms these groups from sign-off's power run. The clock gates group holds the
 slice's other clock gates as well as the 12 port gates.
@@ -1288,8 +1289,8 @@ bounds the raw resets to the synchronizers' first stage, so that synthesis can g
 the slices'.
 
 Eight slices at about 21 mW draw about 168 mW. The top's own cells add at most their release-1.0 figure and less
-after P2, so the block is expected at about 175 mW. With the trial runs' slices and the top's cells at their
-release-1.0 figure it comes to 4 x 20.03 + 4 x 21.81 + 14.6 = 182 mW, against the goal of 215 mW.
+after P2, so the block is expected at about 175 mW. With the trial runs' slices and the top's own cells at 11.76 mW
+(run top-19b, with 54 clock gates) it comes to 4 x 19.94 + 4 x 21.68 + 11.8 = 178 mW, against the goal of 215 mW.
 
 Assumed register-file power
 ---------------------------

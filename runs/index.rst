@@ -600,6 +600,56 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - --
      - --
      - 14.71 mW; fault case slices_unpowered caught
+   * - r10
+     - 6113ce9
+     - all
+     - release 1.0 rebuilt, sign-off power and IR
+     - --
+     - --
+     - --
+     - --
+     - --
+     - slices 40.99 and 41.35 mW, top's own cells 14.71 mW (runs/power-1.1.rst)
+   * - slice-p1
+     - 2445c04
+     - slices
+     - routed, port gates of the smallest size; sign-off power
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 20.03 and 21.81 mW; clock slew at the macro pins 0.399 ns against 0.32 ns
+   * - slice-p2
+     - 3889fc3
+     - slices
+     - routed, port gates at leaf strength; sign-off timing
+     - +40.9, +74.3
+     - 0
+     - +12.1, +8.1
+     - --
+     - 0
+     - every timing check passes; worst gate enable +172.4 ps setup, +105.4 ps hold
+   * - slice-p3
+     - 81adf9b
+     - slices
+     - routed with the edge-pin fix; sign-off power and IR
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 19.94 and 21.68 mW, IR 0.39% and 0.29%
+   * - top-20
+     - 81adf9b
+     - top
+     - detailed route stopped at 1200 s
+     - +38.2 (global route)
+     - 0
+     - +8.0 (global route)
+     - 0
+     - 160
+     - northern arm mouth at 120% of what detailed routing can fill
 
 The records:
 
@@ -634,3 +684,4 @@ The records:
    release-1.0
    top-19-gates
    ir-excerpt
+   power-1.1

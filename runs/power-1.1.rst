@@ -1,0 +1,140 @@
+power-1.1: power recovery of release 1.1
+========================================
+
+Release 1.0 drew 41.0 mW in each northern slice, 41.4 mW in each eastern one and 344 mW for the whole block on
+sign-off's power run of the hazard-free workload at SS. The goals of release 1.1 are 25.0 mW for each slice level and
+215.0 mW for the block. This record gives the figures before the changes, the cause of each saving, the trial runs
+of the changed layouts, and what was tried and did not help. No release run of 1.1 has been made yet (see the last
+section), so every 1.1 figure here is from a trial run named in its row.
+
+Figures before the changes
+--------------------------
+
+Run r10 rebuilt the three layouts of release 1.0 from a clean checkout of 6113ce9 and ran ``signoff run --only
+power,ir`` on each level. The slices gave the release's figures. The top's run counted only its own cells, because
+sign-off counts a slice's power at the top only from a whole, passing run of that slice, which an ``--only`` run is
+not. The block's 344 mW is therefore the release run's. The groups come from ``flow/handoff/power_groups.py``, which
+sums sign-off's ``power/instances.tsv`` and adds each register file's assigned 1.5 mW.
+
+====================================  ==========  ==============  ===============
+Group, mW (run r10)                   pwp_slice   pwp_slice_east  pwp_top, own
+====================================  ==========  ==============  ===============
+Register files, clock pins            27.50       27.51           --
+Register files, assigned              9.00        9.00            --
+Register files, leakage and outputs   0.79        0.81            --
+Clock buffers                         1.56        1.68            2.39
+Clock gates                           0.66        0.67            0.00
+Registers                             0.91        1.00            5.64
+Buffers and inverters                 0.38        0.48            5.14
+Other logic                           0.18        0.21            1.54
+Total                                 40.99       41.35           14.71
+====================================  ==========  ==============  ===============
+
+Register-file port clocks (P1)
+------------------------------
+
+The register file's timing view charges 1.345 pJ on every edge of ``rclk`` and ``wclk`` whatever its enables, and
+both clocks ran in every cycle, 4.58 mW a macro. The SRAM wrapper now gates each port's clock with its own clock
+gate (2445c04). The staging gates take the port's own registered enables, and the scoreboard gates take registered
+supersets, because the exact enables follow the read data and the commit too late for a gate's setup (review finding
+E1). The scan enable reaches each gate's test pin through a new input of the wrapper and the units above it (E2). An
+assertion in the wrapper fails a bench run at any edge where a macro enable is high and its gate is shut, and three
+fault cases see it fire.
+
+The slice flow takes the 12 gates off the clock before the tree is built and hangs each macro's pair on the net
+above the leaf level nearest the macro's clock pins. The first layout used the gate cell that synthesis gives, and
+sign-off's electrical check failed the clock slew at the macro pins (0.399 ns against 0.32 ns at SS, 12 pins in each
+slice). The gates are now sized to leaf buffer strength (3889fc3), and the slew check passes.
+
+======================================================  ===============  ===============
+Figure (trial runs on 3889fc3)                          pwp_slice        pwp_slice_east
+======================================================  ===============  ===============
+Setup at SS, ``func``, sign-off (1.0: +45.1, +50.8)     +40.9 ps         +74.3 ps
+Hold at FF, ``func``, sign-off (1.0: +11.9, +11.8)      +12.1 ps         +8.1 ps
+Worst port gate enable, setup at SS / hold at FF        +173.3 / +113.1  +172.4 / +105.4
+Slew, clocks, sdc, corners, parasitics                  pass             pass
+Scan shift, ``make check-scan-shift``                   0 wrong bits     0 wrong bits
+Equivalence of the final netlist (81adf9b)              pass             pass
+Mutants, all / control, own bench                       27/30, 20/20     28/30, 18/20
+Lines / branches                                        100% / 98.6%     100% / 98.6%
+======================================================  ===============  ===============
+
+The eastern slice's hold at FF fell by 3.7 ps. Its worst hold path is the port path from ``tbuf_cpl_mask[2]`` into
+its input register, judged against the port budget's minimum input delay of 0. It still meets the target, and the
+top's flat timing decides what it leaves at the block's own ports; that check has not been run on the 1.1 layouts.
+
+The survivors on the new logic are four mutants that leave the function unchanged. Two hold a gate's enable or one of
+its terms at 1 (``write_clock_enable`` stuck at 1 in the northern draw, ``head_request`` stuck at 1 in the eastern
+read gate's enable), which opens the gate more often than needed. Two hold a wrapper gate's test pin at 0, which only
+matters while ``scan_en`` is high and the macros are not tested. An extra edge changes nothing in a macro whose enable
+is low: its model neither writes nor changes its read data then, and the gate's enable covers the macro's enable as a
+function of the registers, as the assertion checks in every run. Sign-off's replacement proof leaves instances out,
+so it cannot show this, and the mutants stay listed here.
+
+Top clock gates (P2)
+--------------------
+
+``runs/top-19-gates.rst`` gives the cause and the fix. The reset ports' bound named every register's data pin, so every
+enable lay on an excepted path and synthesis kept a recirculation multiplexer on each. With the bound on the
+synchronizers' first stages and at most 96 bits behind a gate, synthesis gives 54 gates for 4,381 bits. The top's own
+power fell from 14.71 to 11.76 mW (run top-19b, on the 1.0 slices).
+
+Further savings
+---------------
+
+The colour return's buses change only with a response in this workload (0.121 toggles a bit per cycle, half the valid
+rate), so holding them while no response is valid saves nothing. The largest clock load left without a gate is the
+distributor's quad words, 0.46 mW, which have no enable in the source. No further change was made.
+
+What was tried and did not help
+-------------------------------
+
+- Port gates of the smallest size: the clock slew at the macro pins failed, as above.
+- 734 small gates at the top (run top-19a): detailed routing stopped with 3,427 violations in the arm mouths.
+- A narrowed hold false path from the reset ports: the same netlist, and hold buffers on the test bypass in layout.
+- An edge band closed to the slice's own wires on the pin layers during the whole detailed route: 371 to 3,285
+  violations in the slice, because the slice reaches its edge pins along the edge. The slice now closes only the spots
+  where one of its own nets shuts a pin's window (746c55b).
+- Routing the top's one clock net that jogged on M5 again first in the ECO stage: the jog stayed, because an M7 power
+  strap lies over the only vertical way across the reserved M6 track.
+
+Power of the current layouts
+----------------------------
+
+Runs p3 ran ``signoff run --only power,ir`` on the slice layouts of 81adf9b. The top's own cells are those of run
+top-19b, whose top has the 54 clock gates and the release 1.0 slices; the block is the sum, since sign-off counts a
+slice at the top only from a whole run.
+
+====================================  ==========  ==============  ===============
+Group, mW (runs p3, top-19b)          pwp_slice   pwp_slice_east  pwp_top, own
+====================================  ==========  ==============  ===============
+Register files, clock pins            6.42        7.96            --
+Register files, assigned              9.00        9.00            --
+Register files, leakage and outputs   0.79        0.81            --
+Clock buffers                         1.47        1.57            1.79
+Clock gates                           0.74        0.63            0.04
+Registers                             0.91        0.99            3.94
+Buffers and inverters                 0.41        0.50            --
+Other logic                           0.19        0.22            5.98
+Total                                 19.94       21.68           11.76
+Goal                                  25.0        25.0            215.0 (block)
+====================================  ==========  ==============  ===============
+
+The top's clock buffers and gates are top-19b's grouping, its registers and other logic sign-off's own sequential and
+combinational split, which top-19b records; its buffers are among the combinational cells. The block comes to 4 x 19.94 + 4 x 21.68 + 11.76 = 178.2 mW against 215.0 mW, and
+344 mW in release 1.0. The slices' own static drop in runs p3 is 0.39% and 0.29% at worst, against 1.0%.
+
+The saving in each slice is the register files' clock pins, 27.5 to 6.4 mW (northern) and 8.0 mW (eastern). The
+eastern level's workload run keeps its ports busier (staging enabled in 27% of the cycles against 21%). The top's
+saving is its lane stage's registers and the clock tree behind the new gates.
+
+Open
+----
+
+- The top on the 1.1 slice layouts of 81adf9b routes with 160 violations in the northern arm's mouth (tightest area at
+  (156.2, 171.0) um, 120% of what detailed routing can fill) when detailed routing stops at its 1,200 s limit; the
+  router's count was still falling. Before the slice edge fix (746c55b) the same top left 24 violations at the
+  northern slices' ``pack_rsp_quad[22]`` and ``[23]`` pins and one clock-layer violation, a 0.256 um jog of
+  ``clknet_0__08376_`` on M5.
+- No release run of 1.1, so no sign-off verdict, IR sum, DRC, LVS or flat timing on the 1.1 layouts, and the block's
+  power is the sum 4 x slice + 4 x eastern slice + the top's own cells, not sign-off's own figure.

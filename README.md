@@ -12,15 +12,29 @@ the eastern arm (`u_slice0` to `u_slice3`). Every slice is placed in R0. This is
 identical layouts (review finding D4 in [doc/design_review.rst](doc/design_review.rst)); the specification and the
 integration notes give the reason and the eastern pin order.
 
-**Status: signed off.** The release run release-1.0 gives SIGNOFF PASS for `pwp_slice`, `pwp_slice_east` and
-`pwp_top`, and every one of the project's own checks passes. Nothing is left on the pending list (`signoff/pending`
-is empty). The release is tagged `v1.0`.
+**Status.** Release 1.0 is signed off: its release run gives SIGNOFF PASS for `pwp_slice`, `pwp_slice_east` and
+`pwp_top`, and every one of the project's own checks passes. Release 1.1, the power recovery, is not yet released.
+Its register-file port clock gates and the top's clock gates are in, and trial runs give 19.9 mW for a northern slice
+and 21.7 mW for an eastern one against the goal of 25.0 mW. The top's detailed route on the 1.1 slice layouts still
+stops with violations at the northern arm's mouth, so no release run of 1.1 has been made. `signoff/pending` lists
+what is open.
+
+## Releases
+
+Each release is named by the commit that its release run built and the commit that recorded the run. To build one,
+check out the run's commit into an empty folder, give it the sign-off command's lock folder beside it if you run
+`signoff lock`, and run `make signoff`.
+
+| Release | Run's commit | Record's commit | Record | Result |
+|---|---|---|---|---|
+| 1.0 | d49d771 | 6113ce9 | [runs/release-1.0.rst](runs/release-1.0.rst) | SIGNOFF PASS at all three levels, all project checks pass |
+| 1.1 | not made | -- | [runs/power-1.1.rst](runs/power-1.1.rst) (trial runs) | open: the top's detailed route, then the release run |
 
 ![Routed top level](doc/layout.png)
 
 ## Targets and results
 
-Every figure comes from the release run release-1.0: one `make signoff` from an empty build folder on commit
+Every figure but the last row comes from the release run release-1.0: one `make signoff` from an empty build folder on commit
 d49d771, recorded in [runs/release-1.0.rst](runs/release-1.0.rst), with report excerpts in [runs/reports](runs/reports).
 The three columns are the levels `pwp_slice`, `pwp_slice_east` and `pwp_top`; "flat" is the project's flat timing of
 the whole block. Register-file timing rests on a typical-only view with a 10% derate, so those paths are estimates.
@@ -48,18 +62,23 @@ the whole block. Register-file timing rests on a typical-only view with a 10% de
 | Coverage, lines and branches | 90% | 100%, 98.6% | 100%, 98.6% | 99.6%, 98.2% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 | Cells at synthesis | at most 26,200 a slice | 13,770 | 13,770 | 22,853 |
+| Power on the workload at SS, release 1.0 | 25.0 mW a slice level, 215.0 mW the block (goals of 1.1) | 41.0 mW | 41.4 mW | 344 mW |
+| Power on the workload at SS, 1.1 trial runs | 25.0 mW a slice level, 215.0 mW the block | 19.94 mW | 21.68 mW | 178 mW as the sum of the slices and the top's own 11.76 mW, not a sign-off run |
 
 The slices' mutant figures count the project's own bench alone, which is what binds at a release. The top's two
 survivors are equivalent at its ports (counts are only 0 or 1, and the end-of-bin parity is read only with its
 token), as [runs/function-mutants.rst](runs/function-mutants.rst) argues from the RTL; the eastern level's control
 survivor is caught by the slice port testbench, which does not count at a release.
 
-## RTL freeze and the change after it
+## RTL freeze and the changes after it
 
-The RTL was frozen at 66de1b9 with the outlines of all levels. One change was made after freeze, with its reason
-from a failing check: the scoreboard bank hash and completion buffer of review finding I1 (plan change C2), because
-`make check-narrow-sustained` read 1160 quads per 1000 cycles against 1980. The specification's section "RTL freeze"
-gives the change, and [runs/function-c2.rst](runs/function-c2.rst) its verification.
+The RTL was frozen at 66de1b9 with the outlines of all levels. Two changes were made after freeze, each with its
+reason from a report or a failing check. The first is the scoreboard bank hash and completion buffer of review
+finding I1 (plan change C2), because `make check-narrow-sustained` read 1160 quads per 1000 cycles against 1980, and
+[runs/function-c2.rst](runs/function-c2.rst) gives its verification. The second gates each register-file port clock
+in the SRAM wrapper (release 1.1, change P1), because the power run of release 1.0 showed the register files' clock
+pins drawing 27.5 of a slice's 41.0 mW. The specification's section "RTL freeze" gives both, and
+[runs/power-1.1.rst](runs/power-1.1.rst) the second one's runs.
 
 ## Using the repository
 
