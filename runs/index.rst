@@ -650,6 +650,16 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - 0
      - 160
      - northern arm mouth at 120% of what detailed routing can fill
+   * - top-21
+     - 81adf9b
+     - top
+     - routed GDS, route limit 3000 s
+     - +68.8 (flow)
+     - 0
+     - +7.1 (flow)
+     - 0
+     - 0
+     - route closed in 1850 s; make check-rules passes at all three levels
 
 The records:
 

@@ -128,13 +128,22 @@ The saving in each slice is the register files' clock pins, 27.5 to 6.4 mW (nort
 eastern level's workload run keeps its ports busier (staging enabled in 27% of the cycles against 21%). The top's
 saving is its lane stage's registers and the clock tree behind the new gates.
 
+Top routing on the 1.1 slices
+-----------------------------
+
+The top on the 1.1 slice layouts of 81adf9b left 160 violations in the northern arm's mouth (tightest area at
+(156.2, 171.0) um, 120% of what detailed routing can fill) when detailed routing stopped at its 1,200 s limit, and
+the router reported its count still falling (run top-20). Before the slice edge-pin fix (746c55b) the same top left
+24 violations at the northern slices' ``pack_rsp_quad[22]`` and ``[23]`` pins and one clock-layer violation, a
+0.256 um jog of ``clknet_0__08376_`` on M5. Run top-21, the same layout with the limit at 3,000 s, closed in 1,850 s
+with no violation, and the ECO stage left none. ``make check-rules`` passes at all three levels on it, the clock
+layers included. The flow's final timing reads +68.8 ps setup at SS and +7.1 ps hold at FF.
+
 Open
 ----
 
-- The top on the 1.1 slice layouts of 81adf9b routes with 160 violations in the northern arm's mouth (tightest area at
-  (156.2, 171.0) um, 120% of what detailed routing can fill) when detailed routing stops at its 1,200 s limit; the
-  router's count was still falling. Before the slice edge fix (746c55b) the same top left 24 violations at the
-  northern slices' ``pack_rsp_quad[22]`` and ``[23]`` pins and one clock-layer violation, a 0.256 um jog of
-  ``clknet_0__08376_`` on M5.
-- No release run of 1.1, so no sign-off verdict, IR sum, DRC, LVS or flat timing on the 1.1 layouts, and the block's
-  power is the sum 4 x slice + 4 x eastern slice + the top's own cells, not sign-off's own figure.
+- No release run of 1.1, so no sign-off verdict, IR sum, DRC, LVS, flat timing or hand-off on the 1.1 layouts, and
+  the block's power is the sum 4 x slice + 4 x eastern slice + the top's own cells of top-19b, not sign-off's own
+  figure. The top of top-21 has had no sign-off run.
+- The eastern slice's hold at FF is 3.7 ps below release 1.0's, as above.
+- Four survivors on the new logic are listed above without a proof.

@@ -111,4 +111,4 @@ set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DEC
 set mesh_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Detailed routing: wall time after which a route that does not close stops with its violations left
-set route_time_limit 1200
+set route_time_limit 3000

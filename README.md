@@ -15,9 +15,8 @@ integration notes give the reason and the eastern pin order.
 **Status.** Release 1.0 is signed off: its release run gives SIGNOFF PASS for `pwp_slice`, `pwp_slice_east` and
 `pwp_top`, and every one of the project's own checks passes. Release 1.1, the power recovery, is not yet released.
 Its register-file port clock gates and the top's clock gates are in, and trial runs give 19.9 mW for a northern slice
-and 21.7 mW for an eastern one against the goal of 25.0 mW. The top's detailed route on the 1.1 slice layouts still
-stops with violations at the northern arm's mouth, so no release run of 1.1 has been made. `signoff/pending` lists
-what is open.
+and 21.7 mW for an eastern one against the goal of 25.0 mW. The top on the 1.1 slice layouts needed a longer detailed
+route (run top-21 routes clean), and no release run of 1.1 has been made yet. `signoff/pending` lists what is open.
 
 ## Releases
 
@@ -28,7 +27,7 @@ check out the run's commit into an empty folder, give it the sign-off command's 
 | Release | Run's commit | Record's commit | Record | Result |
 |---|---|---|---|---|
 | 1.0 | d49d771 | 6113ce9 | [runs/release-1.0.rst](runs/release-1.0.rst) | SIGNOFF PASS at all three levels, all project checks pass |
-| 1.1 | not made | -- | [runs/power-1.1.rst](runs/power-1.1.rst) (trial runs) | open: the top's detailed route, then the release run |
+| 1.1 | not made | -- | [runs/power-1.1.rst](runs/power-1.1.rst) (trial runs) | open: the release run |
 
 ![Routed top level](doc/layout.png)
 
