@@ -660,6 +660,16 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - 0
      - 0
      - route closed in 1850 s; make check-rules passes at all three levels
+   * - top-21s
+     - 95928e7
+     - top
+     - sign-off slack, electrical and routing on top-21
+     - +37.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - routing passes; electrical fails, three slew repeater inputs over 0.32 ns (worst 0.341 ns)
 
 The records:
 

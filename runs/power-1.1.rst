@@ -137,13 +137,24 @@ the router reported its count still falling (run top-20). Before the slice edge-
 24 violations at the northern slices' ``pack_rsp_quad[22]`` and ``[23]`` pins and one clock-layer violation, a
 0.256 um jog of ``clknet_0__08376_`` on M5. Run top-21, the same layout with the limit at 3,000 s, closed in 1,850 s
 with no violation, and the ECO stage left none. ``make check-rules`` passes at all three levels on it, the clock
-layers included. The flow's final timing reads +68.8 ps setup at SS and +7.1 ps hold at FF.
+layers included. The flow's final timing reads +68.8 ps setup at SS and +7.1 ps hold at FF. A sign-off run of
+slack, electrical and routing on it (run top-21s) gives::
+
+    FAIL  electrical   11 of 13 items passed, 378 s
+            fail slew/func/SS: 3 pins over; worst eco_slew_124339/A 0.3414 ns (at most 0.32), eco_slew_024338/A 0.3281 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 379 s
+    PASS  routing      6 of 6 items passed, 768 s
+    figures: wire_length_um=9.8408e+05 period_ns=1.176 setup_slack_ns=0.037761 hold_slack_ns=0.008666
+
+Setup at SS is +37.8 ps (release 1.0: +14.7 ps) and hold at FF +8.7 ps (release 1.0: +9.6 ps). Three inputs of the
+ECO stage's slew repeaters are still over the slew limit, on the long nets that the stage buffers; the stage puts one
+repeater on a net, and these nets need the slew at its input mended as well.
 
 Open
 ----
 
 - No release run of 1.1, so no sign-off verdict, IR sum, DRC, LVS, flat timing or hand-off on the 1.1 layouts, and
   the block's power is the sum 4 x slice + 4 x eastern slice + the top's own cells of top-19b, not sign-off's own
-  figure. The top of top-21 has had no sign-off run.
+  figure. The top of top-21 has had only the sign-off run above, whose slew check fails at three pins.
 - The eastern slice's hold at FF is 3.7 ps below release 1.0's, as above.
 - Four survivors on the new logic are listed above without a proof.

@@ -16,7 +16,8 @@ integration notes give the reason and the eastern pin order.
 `pwp_top`, and every one of the project's own checks passes. Release 1.1, the power recovery, is not yet released.
 Its register-file port clock gates and the top's clock gates are in, and trial runs give 19.9 mW for a northern slice
 and 21.7 mW for an eastern one against the goal of 25.0 mW. The top on the 1.1 slice layouts needed a longer detailed
-route (run top-21 routes clean), and no release run of 1.1 has been made yet. `signoff/pending` lists what is open.
+route (run top-21 routes clean and meets setup and hold in sign-off, but three slew repeater inputs are still over the
+limit), and no release run of 1.1 has been made yet. `signoff/pending` lists what is open.
 
 ## Releases
 
