@@ -134,6 +134,23 @@ dict for {net_name pin_names} $slew_nets {
       }]] 0] distance x y
     }
   }
+  # A weak driver (one of drive 1 or less) is also made twice as strong, since the wire up to the repeater can take a
+  # long way round the arms' mouth: the repeaters' inputs on two such nets were over the limit at SS (run top-21s)
+  set driver_inst [$driver getInst]
+  set driver_master [[$driver_inst getMaster] getName]
+  if {[regexp {^([A-Z0-9]+)x(1|p[0-9]+)_(ASAP7_75t_[A-Z]+)$} $driver_master -> family drive flavour] &&
+      ![$driver_inst isDoNotTouch]} {
+    set stronger ${family}x2_$flavour
+    if {[[ord::get_db] findMaster $stronger] ne "NULL" && [replace_cell [$driver_inst getName] $stronger]} {
+      $driver_inst setPlacementStatus PLACED
+      foreach other [$driver_inst getITerms] {
+        if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] ni {POWER GROUND}} {
+          lappend touched [[$other getNet] getName]
+        }
+      }
+      puts "eco: [$driver_inst getName] $driver_master to $stronger, driving $net_name"
+    }
+  }
   set buffer [insert_buffer -buffer_cell $slew_buffer_cell -load_pins [lmap pin_name $pin_names { sta::find_pin $pin_name }] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_slew_$index \
     -net_name eco_slew_net_$index]
@@ -175,6 +192,24 @@ if {[file exists $reports/eco_drc.rpt]} {
   close $channel
 }
 puts "eco: $markers violations after detailed routing"
+
+# Read the repaired wires again and list the loads still over the stage's slew limit, for the record; sign-off judges
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS)/eco_after.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $::env(RESULTS)/eco_after.spef
+}
+set left 0
+foreach corner $timing_corners {
+  with_output_to_variable report [list report_check_types -max_slew -violators -scene $corner]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name limit slew]} {
+      puts "eco: after the repair $pin_name at $slew over $limit ($corner)"
+      incr left
+    }
+  }
+}
+puts "eco: $left pins over $eco_slew_limit ps after the repair"
 
 # Fill the rows again and join the supply pins
 filler_placement $fill_cells
