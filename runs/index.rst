@@ -670,6 +670,16 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - 0
      - 0
      - routing passes; electrical fails, three slew repeater inputs over 0.32 ns (worst 0.341 ns)
+   * - top-22
+     - ad437cc
+     - top
+     - ECO that also doubles a weak driver of each slew net; sign-off slack, electrical and routing
+     - +37.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - electrical, slack and routing pass; the ECO stage's own check leaves no pin over 290 ps
 
 The records:
 

@@ -150,11 +150,23 @@ Setup at SS is +37.8 ps (release 1.0: +14.7 ps) and hold at FF +8.7 ps (release 
 ECO stage's slew repeaters are still over the slew limit, on the long nets that the stage buffers; the stage puts one
 repeater on a net, and these nets need the slew at its input mended as well.
 
+The two nets were select lines of the colour return, driven by an INVx1 that timing repair had put just east of the
+fifth slice (u_slice4). Their wires ran 132 um and 96 um, against 40 um and 18 um from driver to loads, since the
+route goes round the arms' mouth over the slice; the repeater, moved 17 um by legalization to beside its loads, left
+nearly all that wire on the weak driver. The ECO stage now also doubles the drive of a driver of drive 1 or less on
+each net that it buffers (four inverters, INVx1 to INVx2), and reads the repaired wires again, listing any pin still over
+its 290 ps limit (none). Run top-22, the same route with the ECO of ad437cc, then gives::
+
+    PASS  electrical   13 of 13 items passed, 254 s
+    PASS  slack        36 of 36 items passed, 254 s
+    PASS  routing      6 of 6 items passed, 760 s
+    figures: wire_length_um=9.8407e+05 period_ns=1.176 setup_slack_ns=0.037756 hold_slack_ns=0.008666
+
 Open
 ----
 
 - No release run of 1.1, so no sign-off verdict, IR sum, DRC, LVS, flat timing or hand-off on the 1.1 layouts, and
   the block's power is the sum 4 x slice + 4 x eastern slice + the top's own cells of top-19b, not sign-off's own
-  figure. The top of top-21 has had only the sign-off run above, whose slew check fails at three pins.
+  figure. The top of top-22 has had only the sign-off runs of slack, electrical and routing above.
 - The eastern slice's hold at FF is 3.7 ps below release 1.0's, as above.
 - Four survivors on the new logic are listed above without a proof.
