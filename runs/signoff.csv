@@ -1,44 +1,44 @@
 name,figure,value
 pwp_slice,bench_cycles_per_warp_x100,400
 pwp_slice,bench_quads_per_kcycle,1999
-pwp_slice,cell_area_um2,3341.09
+pwp_slice,cell_area_um2,3374.69
 pwp_slice,core_area_um2,9275.21
 pwp_slice,die_area_um2,9275.21
 pwp_slice,excepted_endpoints,0
 pwp_slice,exceptions,4
-pwp_slice,hold_slack_ns,0.011885
+pwp_slice,hold_slack_ns,0.012084
 pwp_slice,period_ns,1.176
-pwp_slice,power_mw,40.985
-pwp_slice,setup_slack_ns,0.045137
-pwp_slice,synth_cells,13770
-pwp_slice,timed_endpoints,25406
-pwp_slice,wire_length_um,147384
+pwp_slice,power_mw,19.9402
+pwp_slice,setup_slack_ns,0.040914
+pwp_slice,synth_cells,13776
+pwp_slice,timed_endpoints,25430
+pwp_slice,wire_length_um,150276
 pwp_slice_east,bench_cycles_per_warp_x100,400
 pwp_slice_east,bench_quads_per_kcycle,1999
-pwp_slice_east,cell_area_um2,3345.79
+pwp_slice_east,cell_area_um2,3384.82
 pwp_slice_east,core_area_um2,9275.21
 pwp_slice_east,die_area_um2,9275.21
 pwp_slice_east,excepted_endpoints,0
 pwp_slice_east,exceptions,4
-pwp_slice_east,hold_slack_ns,0.011813
+pwp_slice_east,hold_slack_ns,0.008131
 pwp_slice_east,period_ns,1.176
-pwp_slice_east,power_mw,41.3519
-pwp_slice_east,setup_slack_ns,0.050786
-pwp_slice_east,synth_cells,13770
-pwp_slice_east,timed_endpoints,25406
-pwp_slice_east,wire_length_um,149902
+pwp_slice_east,power_mw,21.6768
+pwp_slice_east,setup_slack_ns,0.07406
+pwp_slice_east,synth_cells,13776
+pwp_slice_east,timed_endpoints,25430
+pwp_slice_east,wire_length_um,148896
 pwp_top,bench_cycles_per_warp_x100,400
 pwp_top,bench_quads_per_kcycle,1999
-pwp_top,cell_area_um2,5406.91
+pwp_top,cell_area_um2,4777.65
 pwp_top,core_area_um2,219977
 pwp_top,die_area_um2,220036
 pwp_top,excepted_endpoints,6
 pwp_top,exceptions,6
-pwp_top,hold_slack_ns,0.009578
+pwp_top,hold_slack_ns,0.008666
 pwp_top,max_delays_ns,1.176
 pwp_top,period_ns,1.176
-pwp_top,power_mw,344.057
-pwp_top,setup_slack_ns,0.014656
-pwp_top,synth_cells,22853
-pwp_top,timed_endpoints,31038
-pwp_top,wire_length_um,960529
+pwp_top,power_mw,178.341
+pwp_top,setup_slack_ns,0.037756
+pwp_top,synth_cells,15183
+pwp_top,timed_endpoints,31146
+pwp_top,wire_length_um,984070
