@@ -709,7 +709,7 @@ The wrapper, the staging unit, the scoreboard and its banks gain a scan-enable i
 
    * - Figure
      - release-1.0
-     - trial runs
+     - release 1.1 layouts
    * - Power on the workload at SS, ``pwp_slice``, mW
      - 40.99
      - 19.94
@@ -726,8 +726,8 @@ The wrapper, the staging unit, the scoreboard and its banks gain a scan-enable i
      - no gates
      - +105.4
 
-The trial runs are sign-off's power run and the slice flow's final stage on the release 1.1 slice layouts, before the
-release run, as ``runs/power-1.1.rst`` names them. Both worst gate slacks are in the eastern slice (setup at
+The power figures are run signoff-1.1, sign-off's whole runs of the release 1.1 layouts (``runs/signoff-1.1.rst``),
+and the gate slacks come from the slice flow's final stage of the same layouts (``runs/power-1.1.rst``). Both worst gate slacks are in the eastern slice (setup at
 scoreboard bank 1's read gate, hold at bank 0's write gate), and the northern slice's worst setup slack is +173.3 ps,
 at the same gate.
 
@@ -1177,9 +1177,9 @@ Register files
 The register file's view charges 1.345 pJ on every rising and every falling edge of ``rclk`` and of ``wclk``,
 whatever the enables. An ungated macro therefore draws 4 x 1.345 pJ x 850 MHz = 4.57 mW at its clock pins, and the
 six of a slice drew 27.50 mW in release-1.0 (4.58 mW each with their other inputs). Behind the port gates each
-clock draws 2 x 1.345 pJ x 850 MHz = 2.29 mW times the share of cycles in which its gate is open. The trial runs
-are sign-off's power runs on the release 1.1 slice layouts, before the release run. In the northern slice's trial run
-each staging port is enabled in 21% of the cycles, and each scoreboard bank reads in 21% and writes in 23%. The
+clock draws 2 x 1.345 pJ x 850 MHz = 2.29 mW times the share of cycles in which its gate is open. Run
+signoff-1.1 is sign-off's whole run of the release 1.1 layouts, whose DEF the trial runs of ``runs/power-1.1.rst`` had
+too. In the northern slice's run each staging port is enabled in 21% of the cycles, and each scoreboard bank reads in 21% and writes in 23%. The
 scoreboard's read gate is open in more cycles, 30%, because it opens for every queue head and held quad on its bank
 and for every buffered decrement, as the Clocks section gives. That gives:
 
@@ -1226,9 +1226,9 @@ is:
      - 19.8
      - against the goal of 25.0
 
-A busier workload run raises only the first row. The eastern slice's trial run keeps its ports busier than the
+A busier workload run raises only the first row. The eastern slice's run keeps its ports busier than the
 northern one's (staging enabled in 27% of the cycles against 21%), and its register files' clock pins draw 7.96 mW
-against 6.42 mW, so the two layouts come to about 20 to 22 mW. The trial runs give these groups:
+against 6.42 mW, so the two layouts come to about 20 to 22 mW. Run signoff-1.1 gives these groups:
 
 .. list-table:: Slice power by group on the workload at SS, mW
    :header-rows: 1
@@ -1236,8 +1236,8 @@ against 6.42 mW, so the two layouts come to about 20 to 22 mW. The trial runs gi
 
    * - Group
      - ``pwp_slice``, release-1.0
-     - ``pwp_slice``, trial run
-     - ``pwp_slice_east``, trial run
+     - ``pwp_slice``, signoff-1.1
+     - ``pwp_slice_east``, signoff-1.1
    * - Register files' clock pins
      - 27.50
      - 6.42
@@ -1289,8 +1289,8 @@ bounds the raw resets to the synchronizers' first stage, so that synthesis can g
 the slices'.
 
 Eight slices at about 21 mW draw about 168 mW. The top's own cells add at most their release-1.0 figure and less
-after P2, so the block is expected at about 175 mW. With the trial runs' slices and the top's own cells at 11.76 mW
-(run top-19b, with 54 clock gates) it comes to 4 x 19.94 + 4 x 21.68 + 11.8 = 178 mW, against the goal of 215 mW.
+after P2, so the block is expected at about 175 mW. Run signoff-1.1 gives 178.3 mW for the block, each slice
+counted with its own run and the top's own cells, with 54 clock gates, at 11.87 mW, against the goal of 215 mW.
 
 Assumed register-file power
 ---------------------------

@@ -680,6 +680,26 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - 0
      - 0
      - electrical, slack and routing pass; the ECO stage's own check leaves no pin over 290 ps
+   * - r11a
+     - 7cf1a3c
+     - all
+     - make signoff from a clean clone, stopped at the top's sign-off
+     - +40.9, +74.1
+     - 0
+     - +12.1, +8.1
+     - 0
+     - pass
+     - both slices SIGNOFF FAIL on record only (power_mw recorded as release 1.0's); runs/signoff-1.1.rst
+   * - signoff-1.1
+     - 7cf1a3c
+     - all
+     - whole sign-off of r11a's build, with --record
+     - +40.9, +74.1, +37.8
+     - 0
+     - +12.1, +8.1, +8.7
+     - 0
+     - pass
+     - SIGNOFF PASS at all three levels; 19.94, 21.68 and 178.3 mW; runs/signoff-1.1.rst
 
 The records:
 
@@ -715,3 +735,4 @@ The records:
    top-19-gates
    ir-excerpt
    power-1.1
+   signoff-1.1

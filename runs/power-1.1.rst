@@ -4,8 +4,10 @@ power-1.1: power recovery of release 1.1
 Release 1.0 drew 41.0 mW in each northern slice, 41.4 mW in each eastern one and 344 mW for the whole block on
 sign-off's power run of the hazard-free workload at SS. The goals of release 1.1 are 25.0 mW for each slice level and
 215.0 mW for the block. This record gives the figures before the changes, the cause of each saving, the trial runs
-of the changed layouts, and what was tried and did not help. No release run of 1.1 has been made yet (see the last
-section), so every 1.1 figure here is from a trial run named in its row.
+of the changed layouts, and what was tried and did not help. The 1.1 figures of the sections before the last two are
+from trial runs named in their rows. Run signoff-1.1 (``runs/signoff-1.1.rst``) then judged the same layouts with
+whole sign-off runs at all three levels; its section below gives the block's power as sign-off's own figure. No
+release run of 1.1 has been made yet.
 
 Figures before the changes
 --------------------------
@@ -162,11 +164,39 @@ its 290 ps limit (none). Run top-22, the same route with the ECO of ad437cc, the
     PASS  routing      6 of 6 items passed, 760 s
     figures: wire_length_um=9.8407e+05 period_ns=1.176 setup_slack_ns=0.037756 hold_slack_ns=0.008666
 
+Whole sign-off runs (signoff-1.1)
+---------------------------------
+
+A clean clone of 7cf1a3c built every layout into an empty build folder with ``make signoff``; the slices' DEF and the
+top's are byte for byte those of runs p3 and top-22. Whole sign-off runs of the three levels on that build gave
+SIGNOFF PASS at each (``runs/signoff-1.1.rst``). The slices' figures are the trial runs', 19.94 and 21.68 mW. The
+top's run counts each slice with its own run and gives the block:
+
+::
+
+    group                                        pwp_slice  pwp_slice_east         pwp_top
+    register files, clock pins                        6.42            7.96            0.00
+    register files, assigned                          9.00            9.00            0.00
+    register files, leakage and outputs               0.79            0.81            0.00
+    clock buffers                                     1.47            1.57            1.83
+    clock gates                                       0.74            0.63            0.04
+    registers                                         0.91            0.99            3.98
+    buffers and inverters                             0.41            0.50            4.87
+    other logic                                       0.19            0.22            1.15
+    hardened blocks                                   0.00            0.00          166.48
+    total                                            19.94           21.68          178.34
+    of which leakage                                  0.97            0.92            0.17
+    sign-off clock figure                             2.22            2.20            1.89
+  
+
+The table is ``flow/handoff/power_groups.py`` on the three runs. The top's hardened blocks are 4 x 19.94 + 4 x
+21.68 mW of the slices' own runs; its own cells draw 11.87 mW (top-19b on the 1.0 slices: 11.76 mW).
+
 Open
 ----
 
-- No release run of 1.1, so no sign-off verdict, IR sum, DRC, LVS, flat timing or hand-off on the 1.1 layouts, and
-  the block's power is the sum 4 x slice + 4 x eastern slice + the top's own cells of top-19b, not sign-off's own
-  figure. The top of top-22 has had only the sign-off runs of slack, electrical and routing above.
+- No release run of 1.1: run signoff-1.1 passes at every level, but it renewed the recorded figures with
+  ``--record`` after the build, so a ``make signoff`` from a clean checkout of the commit that holds them is still to
+  be made.
 - The eastern slice's hold at FF is 3.7 ps below release 1.0's, as above.
 - Four survivors on the new logic are listed above without a proof.

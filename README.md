@@ -14,10 +14,11 @@ integration notes give the reason and the eastern pin order.
 
 **Status.** Release 1.0 is signed off: its release run gives SIGNOFF PASS for `pwp_slice`, `pwp_slice_east` and
 `pwp_top`, and every one of the project's own checks passes. Release 1.1, the power recovery, is not yet released.
-Its register-file port clock gates and the top's clock gates are in, and trial runs give 19.9 mW for a northern slice
-and 21.7 mW for an eastern one against the goal of 25.0 mW. The top on the 1.1 slice layouts needed a longer detailed
-route (run top-21 routes clean and meets setup and hold in sign-off, but three slew repeater inputs are still over the
-limit), and no release run of 1.1 has been made yet. `signoff/pending` lists what is open.
+Its register-file port clock gates and the top's clock gates are in, and whole sign-off runs of its layouts (run
+signoff-1.1, [runs/signoff-1.1.rst](runs/signoff-1.1.rst)) give SIGNOFF PASS at all three levels, with 19.94 mW for a
+northern slice, 21.68 mW for an eastern one and 178.3 mW for the block against the goals of 25.0 and 215.0 mW.
+Those runs renewed the recorded figures by hand after the build; the release run, one `make signoff` from a clean
+checkout of the commit that holds them, has not been made. `signoff/pending` lists it.
 
 ## Releases
 
@@ -28,7 +29,7 @@ check out the run's commit into an empty folder, give it the sign-off command's 
 | Release | Run's commit | Record's commit | Record | Result |
 |---|---|---|---|---|
 | 1.0 | d49d771 | 6113ce9 | [runs/release-1.0.rst](runs/release-1.0.rst) | SIGNOFF PASS at all three levels, all project checks pass |
-| 1.1 | not made | -- | [runs/power-1.1.rst](runs/power-1.1.rst) (trial runs) | open: the release run |
+| 1.1 | not made | -- | [runs/signoff-1.1.rst](runs/signoff-1.1.rst), [runs/power-1.1.rst](runs/power-1.1.rst) | open: the release run; whole sign-off runs of the 1.1 layouts pass at all three levels |
 
 ![Routed top level](doc/layout.png)
 
@@ -63,7 +64,7 @@ the whole block. Register-file timing rests on a typical-only view with a 10% de
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 | Cells at synthesis | at most 26,200 a slice | 13,770 | 13,770 | 22,853 |
 | Power on the workload at SS, release 1.0 | 25.0 mW a slice level, 215.0 mW the block (goals of 1.1) | 41.0 mW | 41.4 mW | 344 mW |
-| Power on the workload at SS, 1.1 trial runs | 25.0 mW a slice level, 215.0 mW the block | 19.94 mW | 21.68 mW | 178 mW as the sum of the slices and the top's own 11.76 mW, not a sign-off run |
+| Power on the workload at SS, 1.1 (run signoff-1.1, not a release run) | 25.0 mW a slice level, 215.0 mW the block | 19.94 mW | 21.68 mW | 178.3 mW, of which the top's own cells 11.87 mW |
 
 The slices' mutant figures count the project's own bench alone, which is what binds at a release. The top's two
 survivors are equivalent at its ports (counts are only 0 or 1, and the end-of-bin parity is read only with its
