@@ -518,5 +518,5 @@ the fault cases.
 Release 1.1 adds four cases. ``read_gate_misses_decrement``, ``write_gate_misses_decrement`` and
 ``staging_write_gate_narrowed`` narrow a register-file port gate's enable and are caught by the wrapper's assertion
 (each run alone on 2445c04). ``slices_unpowered`` gives the top's power run slices that draw nothing and is caught by
-the IR excerpt (run ir-04, ``runs/ir-excerpt.rst``). The whole list has not been run again on the release 1.1
-layouts, because the top of those layouts is not yet routed clean.
+the IR excerpt (run ir-04, ``runs/ir-excerpt.rst``). ``make checks-faults`` caught all 41 cases on the
+release 1.1 layouts of run signoff-1.1 (``runs/signoff-1.1.rst``).

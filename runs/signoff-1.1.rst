@@ -126,6 +126,5 @@ What this run is not
 - Runs made from a root whose build folder lies outside it (``-D build=...``) do not record the layouts' digests, so
   the top's check ``levels`` cannot match them to its GDS. Two such tries of the top (its power with the slices
   counted) failed ``levels`` and counted only its own 11.87 mW; they are not used here.
-- ``make checks-faults`` ran on this build beside the top's sign-off: 40 of the 41 cases were caught and none was
-  missed by the time this record was written; the last, ``slices_unpowered``, had not ended, so the list is not
-  counted as run in full.
+- ``make checks-faults`` ran on this build beside the top's sign-off at 3 threads and caught all 41 cases of
+  ``tests/cases/check_faults.tsv`` (exit 0), ``slices_unpowered`` last; it is not part of a release run.
