@@ -73,6 +73,21 @@ is low: its model neither writes nor changes its read data then, and the gate's 
 function of the registers, as the assertion checks in every run. Sign-off's replacement proof leaves instances out,
 so it cannot show this, and the mutants stay listed here.
 
+The whole sign-off runs (``runs/signoff-1.1.rst``) drew three more survivors. Each is argued here by reading the RTL;
+none has a formal proof.
+
+* Eastern 8 holds ``increment_request`` at 1 in ``check_read_q <= increment_request && increment_granted``. The
+  register then differs only after a cycle without a request. In such a cycle the dispatch either loads no entry
+  (``check_valid_q`` falls), loads or keeps a token, or is not active; ``active`` rises once when the clear ends and
+  only reset clears it, and ``dequeue`` needs it, so no quad is held while it is low. In the next cycle ``commit`` and
+  ``pack_blocked_q`` need a held quad that is not a token, so neither changes. In the bank, ``check_read`` feeds the
+  hazard, which only those two read, and the write gate's enable, which it widens by a cycle; a write needs
+  ``increment_commit``. Only power changes.
+* Top 12 holds a wrapper gate's test pin at 1 (the write gate of scoreboard bank 1 in slice 1), so that gate passes
+  every edge, as an enable held at 1 does (northern 30 above).
+* Top 24 holds bit 1 of count 12 at 0 in a bank's non-zero test. It is the same fault as release 1.0's survivor 24,
+  which ``runs/function-mutants.rst`` (section Survivors) argues equivalent: every count is 0 or 1.
+
 Top clock gates (P2)
 --------------------
 

@@ -62,8 +62,8 @@ held at 0 (survivor 11) and ``write_clock_enable`` held at 1 (30); in the easter
 1 in the check-read condition (8), a test pin held at 0 (9) and the control survivor ``head_request`` held at 1 in
 a read gate's enable (95); at the top a test pin held at 1 (12), a
 ``counts`` bit held at 0 in the bank's non-zero reduction (24), and the control survivor ``token_pass`` held at 1 (101),
-which ``runs/function-mutants.rst`` argues equivalent. Survivors 8, 12 and 24 are not argued in a record yet and are
-listed as open weaknesses.
+which ``runs/function-mutants.rst`` argues equivalent. Survivors 8, 12 and 24 are argued in ``runs/power-1.1.rst``
+(section Register-file port clocks (P1)), by reading the RTL and without a formal proof.
 
 Power by group
 --------------
