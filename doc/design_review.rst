@@ -403,7 +403,7 @@ names the run or report that shows it. F2 and F3 led to the changes of release 1
      - medium
      - The report takes each hardened block's power from its own run, and forms for each rail the sum of the worst
        slice's drop and the top's against the 3% limit. A fault run on a top whose slices draw nothing must fail.
-     - runs ir-02 and ir-04 (``runs/ir-excerpt.rst``), the fault case ``slices_unpowered``, and ``runs/reports/ir.rpt`` regenerated from run signoff-1.1 (``runs/signoff-1.1.rst``)
+     - runs ir-02 and ir-04 (``runs/ir-excerpt.rst``), the fault case ``slices_unpowered``, and ``runs/reports/ir.rpt`` regenerated from the release run release-1.1 (``runs/release-1.1.rst``): sums 1.09% and 1.00% against 3%
    * - F2
      - The top's 5,918 registers had one clock gate, the AXI divider's (release-1.0). The reset ports' timing
        exception in the top's functional constraints named every register's data pin, so every enable lay on an
@@ -411,7 +411,7 @@ names the run or report that shows it. F2 and F3 led to the changes of release 1
      - medium
      - Change P2. The exception bounds the raw resets to the synchronizers' first stage, so that synthesis can gate
        the top's registers that share an enable.
-     - run top-19b (``runs/top-19-gates.rst``): 54 gates, top's own power 14.71 to 11.76 mW, top scan shift simulation (``make check-scan-shift``); the block's power in run signoff-1.1, 178.3 mW against 215.0 mW, with the top's own cells at 11.87 mW (``runs/signoff-1.1.rst``; no release run of 1.1 yet)
+     - run top-19b (``runs/top-19-gates.rst``): 54 gates, top's own power 14.71 to 11.76 mW, top scan shift simulation (``make check-scan-shift``); the block's power in the release run release-1.1, 178.3 mW against 215.0 mW, with the top's own cells at 11.87 mW (``runs/release-1.1.rst``)
    * - F3
      - Sign-off's power run on the hazard-free workload at SS gave 40.99 mW for a northern slice and 41.35 mW for an
        eastern one, against 25.0 mW, and 344 mW for the block, against 215.0 mW (release-1.0). The register files'
@@ -420,14 +420,14 @@ names the run or report that shows it. F2 and F3 led to the changes of release 1
      - high
      - Change P1. The SRAM wrapper gates each port's clock with its own clock gate, with the review findings E1 and
        E2 below.
-     - run signoff-1.1 (``runs/signoff-1.1.rst``, whole sign-off runs): 19.94 and 21.68 mW against 25.0 mW; no release run of 1.1 yet
+     - the release run release-1.1 (``runs/release-1.1.rst``): 19.94 and 21.68 mW against 25.0 mW, SIGNOFF PASS at all three levels
    * - F4
      - The README named release 1.0 by a tag, ``v1.0``, which the repository does not hold, and the run record put
        that tag on the record's own commit rather than on d49d771, the commit that the release run built and judged.
      - low
      - The README names each release by its commits: the one that the release run built and the one that adds its
        record.
-     - the README's release table (1.0: d49d771 and 6113ce9)
+     - the README's release table (1.0: d49d771 and 6113ce9; 1.1: 774e7b5 and the commit that adds ``runs/release-1.1.rst``)
    * - F5
      - The top's worst setup path at SS (+14.7 ps, release-1.0) runs from ``pack_rsp_data[17]`` of ``u_slice7`` over
        the northern arm and through the 8-to-2 color select into the packer's beat register
@@ -469,7 +469,7 @@ was reviewed again with only the statement of work and the plan as input.
      - enable timing of every gate in ``reports/port_gates.rpt`` of both slice runs; the assertions
        ``read_gate_covers_enable`` and ``write_gate_covers_enable`` in every bench run, with the fault cases
        ``read_gate_misses_decrement``, ``write_gate_misses_decrement`` and ``staging_write_gate_narrowed``
-       (``make checks-faults``); the power goals in run signoff-1.1 (``runs/signoff-1.1.rst``)
+       (``make checks-faults``); the power goals in the release run release-1.1 (``runs/release-1.1.rst``)
    * - E2
      - ``pwp_sram_64x64``, the staging unit and the scoreboard had only clock, enable, address, data and mask ports,
        so a gate's test pin would be tied off and the gate would ignore scan shift.

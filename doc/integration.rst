@@ -308,26 +308,26 @@ pins see an edge only in cycles in which the port may be used.
    * - ``pwp_slice``, each of ``u_slice4`` to ``u_slice7``
      - 19.94 mW
      - 25.0 mW
-     - signoff-1.1
+     - release-1.1
    * - ``pwp_slice_east``, each of ``u_slice0`` to ``u_slice3``
      - 21.68 mW
      - 25.0 mW
-     - signoff-1.1
+     - release-1.1
    * - The top's own cells
      - 11.87 mW
      - none
-     - signoff-1.1, with the top's 54 clock gates
+     - release-1.1, with the top's 54 clock gates
    * - ``pwp_top``, the whole block
      - 178.3 mW
      - 215.0 mW
-     - signoff-1.1, sign-off's own figure, each slice counted with its own run
+     - release-1.1, sign-off's own figure, each slice counted with its own run
 
-Run signoff-1.1 is the whole sign-off of the release 1.1 layouts at all three levels (``runs/signoff-1.1.rst``). It
-is not yet the release run of 1.1, which has not been made.
+Run release-1.1 is the release run of 1.1, one ``make signoff`` from a clean checkout of 774e7b5
+(``runs/release-1.1.rst``); it gives SIGNOFF PASS at all three levels with these power goals met.
 
 Most of this power rests on the register file's assumed figures. Each of the 48 register files is counted with the
 1.5 mW that the specification assigns to it, 72 mW in all, and with the clock-pin power of its typical-only view,
-about 57 mW in all behind the gates (6.42 mW a northern slice and 7.96 mW an eastern slice in run signoff-1.1). When
+about 57 mW in all behind the gates (6.42 mW a northern slice and 7.96 mW an eastern slice in run release-1.1). When
 you budget the chip, replace both with the real macro's figures for the same activity: on this workload each port is
 enabled in 21% to 29% of the cycles.
 

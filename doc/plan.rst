@@ -726,7 +726,7 @@ The wrapper, the staging unit, the scoreboard and its banks gain a scan-enable i
      - no gates
      - +105.4
 
-The power figures are run signoff-1.1, sign-off's whole runs of the release 1.1 layouts (``runs/signoff-1.1.rst``),
+The power figures are the release run release-1.1 (``runs/release-1.1.rst``), equal to those of run signoff-1.1 on the same layouts,
 and the gate slacks come from the slice flow's final stage of the same layouts (``runs/power-1.1.rst``). Both worst gate slacks are in the eastern slice (setup at
 scoreboard bank 1's read gate, hold at bank 0's write gate), and the northern slice's worst setup slack is +173.3 ps,
 at the same gate.
@@ -1179,7 +1179,7 @@ whatever the enables. An ungated macro therefore draws 4 x 1.345 pJ x 850 MHz = 
 six of a slice drew 27.50 mW in release-1.0 (4.58 mW each with their other inputs). Behind the port gates each
 clock draws 2 x 1.345 pJ x 850 MHz = 2.29 mW times the share of cycles in which its gate is open. Run
 signoff-1.1 is sign-off's whole run of the release 1.1 layouts, whose DEF the trial runs of ``runs/power-1.1.rst`` had
-too. In the northern slice's run each staging port is enabled in 21% of the cycles, and each scoreboard bank reads in 21% and writes in 23%. The
+too and the release run release-1.1 rebuilt byte for byte, with the same figures. In the northern slice's run each staging port is enabled in 21% of the cycles, and each scoreboard bank reads in 21% and writes in 23%. The
 scoreboard's read gate is open in more cycles, 30%, because it opens for every queue head and held quad on its bank
 and for every buffered decrement, as the Clocks section gives. That gives:
 
@@ -1289,7 +1289,7 @@ bounds the raw resets to the synchronizers' first stage, so that synthesis can g
 the slices'.
 
 Eight slices at about 21 mW draw about 168 mW. The top's own cells add at most their release-1.0 figure and less
-after P2, so the block is expected at about 175 mW. Run signoff-1.1 gives 178.3 mW for the block, each slice
+after P2, so the block is expected at about 175 mW. The release run release-1.1 (``runs/release-1.1.rst``) gives 178.3 mW for the block, each slice
 counted with its own run and the top's own cells, with 54 clock gates, at 11.87 mW, against the goal of 215 mW.
 
 Assumed register-file power

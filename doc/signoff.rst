@@ -519,4 +519,5 @@ Release 1.1 adds four cases. ``read_gate_misses_decrement``, ``write_gate_misses
 ``staging_write_gate_narrowed`` narrow a register-file port gate's enable and are caught by the wrapper's assertion
 (each run alone on 2445c04). ``slices_unpowered`` gives the top's power run slices that draw nothing and is caught by
 the IR excerpt (run ir-04, ``runs/ir-excerpt.rst``). ``make checks-faults`` caught all 41 cases on the
-release 1.1 layouts of run signoff-1.1 (``runs/signoff-1.1.rst``).
+release 1.1 layouts of run signoff-1.1 (``runs/signoff-1.1.rst``), whose DEF the release run release-1.1 rebuilt byte
+for byte (``runs/release-1.1.rst``).

@@ -700,6 +700,16 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - 0
      - pass
      - SIGNOFF PASS at all three levels; 19.94, 21.68 and 178.3 mW; runs/signoff-1.1.rst
+   * - release-1.1
+     - 774e7b5
+     - all
+     - make -j3 signoff THREADS=8 SIGNOFF_SLICES_TOGETHER=1 from a clean clone, empty build folder, 3 h 5 min
+     - +40.9, +74.1, +37.8
+     - 0
+     - +12.1, +8.1, +8.7
+     - 0
+     - pass
+     - release run of 1.1: SIGNOFF PASS at all three levels, power goals met, every project check passes; runs/release-1.1.rst
 
 The records:
 
@@ -736,3 +746,4 @@ The records:
    ir-excerpt
    power-1.1
    signoff-1.1
+   release-1.1

@@ -6,8 +6,9 @@ sign-off's power run of the hazard-free workload at SS. The goals of release 1.1
 215.0 mW for the block. This record gives the figures before the changes, the cause of each saving, the trial runs
 of the changed layouts, and what was tried and did not help. The 1.1 figures of the sections before the last two are
 from trial runs named in their rows. Run signoff-1.1 (``runs/signoff-1.1.rst``) then judged the same layouts with
-whole sign-off runs at all three levels; its section below gives the block's power as sign-off's own figure. No
-release run of 1.1 has been made yet.
+whole sign-off runs at all three levels; its section below gives the block's power as sign-off's own figure. The
+release run of 1.1 (``runs/release-1.1.rst``), one ``make signoff`` from a clean checkout of 774e7b5, rebuilt the same
+layouts and gave the same figures.
 
 Figures before the changes
 --------------------------
@@ -207,11 +208,18 @@ top's run counts each slice with its own run and gives the block:
 The table is ``flow/handoff/power_groups.py`` on the three runs. The top's hardened blocks are 4 x 19.94 + 4 x
 21.68 mW of the slices' own runs; its own cells draw 11.87 mW (top-19b on the 1.0 slices: 11.76 mW).
 
+Release run (release-1.1)
+-------------------------
+
+``make -j3 signoff THREADS=8 SIGNOFF_SLICES_TOGETHER=1`` from a clean clone of 774e7b5 into an empty build folder gave
+SIGNOFF PASS at all three levels, the ``goals`` check included, and every project check passed, in 3 h 5 min
+(``runs/release-1.1.rst``). Its DEF are byte for byte those of signoff-1.1, and ``flow/handoff/power_groups.py`` gives
+the table above unchanged: 19.94 mW a northern slice, 21.68 mW an eastern slice and 178.34 mW the block, against
+25.0, 25.0 and 215.0 mW (release 1.0: 40.99, 41.35 and 344 mW).
+
 Open
 ----
 
-- No release run of 1.1: run signoff-1.1 passes at every level, but it renewed the recorded figures with
-  ``--record`` after the build, so a ``make signoff`` from a clean checkout of the commit that holds them is still to
-  be made.
 - The eastern slice's hold at FF is 3.7 ps below release 1.0's, as above.
-- Four survivors on the new logic are listed above without a proof.
+- The survivors on the new logic (four of the trial runs, 8 and 12 of the whole runs) are argued from the RTL above
+  without a formal proof.

@@ -12,13 +12,11 @@ the eastern arm (`u_slice0` to `u_slice3`). Every slice is placed in R0. This is
 identical layouts (review finding D4 in [doc/design_review.rst](doc/design_review.rst)); the specification and the
 integration notes give the reason and the eastern pin order.
 
-**Status.** Release 1.0 is signed off: its release run gives SIGNOFF PASS for `pwp_slice`, `pwp_slice_east` and
-`pwp_top`, and every one of the project's own checks passes. Release 1.1, the power recovery, is not yet released.
-Its register-file port clock gates and the top's clock gates are in, and whole sign-off runs of its layouts (run
-signoff-1.1, [runs/signoff-1.1.rst](runs/signoff-1.1.rst)) give SIGNOFF PASS at all three levels, with 19.94 mW for a
-northern slice, 21.68 mW for an eastern one and 178.3 mW for the block against the goals of 25.0 and 215.0 mW.
-Those runs renewed the recorded figures by hand after the build; the release run, one `make signoff` from a clean
-checkout of the commit that holds them, has not been made. `signoff/pending` lists it.
+**Status.** Releases 1.0 and 1.1 are signed off. The release run of 1.1, the power recovery, is one `make signoff`
+from a clean checkout of 774e7b5 into an empty build folder ([runs/release-1.1.rst](runs/release-1.1.rst)): SIGNOFF
+PASS for `pwp_slice`, `pwp_slice_east` and `pwp_top`, the power goals included, and every one of the project's own
+checks passes. A northern slice draws 19.94 mW, an eastern slice 21.68 mW and the block 178.3 mW on the workload,
+against the goals of 25.0 and 215.0 mW (release 1.0: 41.0, 41.4 and 344 mW). `signoff/pending` is empty.
 
 ## Releases
 
@@ -29,47 +27,51 @@ check out the run's commit into an empty folder, give it the sign-off command's 
 | Release | Run's commit | Record's commit | Record | Result |
 |---|---|---|---|---|
 | 1.0 | d49d771 | 6113ce9 | [runs/release-1.0.rst](runs/release-1.0.rst) | SIGNOFF PASS at all three levels, all project checks pass |
-| 1.1 | not made | -- | [runs/signoff-1.1.rst](runs/signoff-1.1.rst), [runs/power-1.1.rst](runs/power-1.1.rst) | open: the release run; whole sign-off runs of the 1.1 layouts pass at all three levels |
+| 1.1 | 774e7b5 | the commit that adds runs/release-1.1.rst | [runs/release-1.1.rst](runs/release-1.1.rst), [runs/power-1.1.rst](runs/power-1.1.rst) | SIGNOFF PASS at all three levels with the power goals met, all project checks pass |
 
 ![Routed top level](doc/layout.png)
 
 ## Targets and results
 
-Every figure but the last row comes from the release run release-1.0: one `make signoff` from an empty build folder on commit
-d49d771, recorded in [runs/release-1.0.rst](runs/release-1.0.rst), with report excerpts in [runs/reports](runs/reports).
-The three columns are the levels `pwp_slice`, `pwp_slice_east` and `pwp_top`; "flat" is the project's flat timing of
-the whole block. Register-file timing rests on a typical-only view with a 10% derate, so those paths are estimates.
+Every figure comes from the release run release-1.1: one `make signoff` from an empty build folder on commit 774e7b5,
+recorded in [runs/release-1.1.rst](runs/release-1.1.rst), with report excerpts in [runs/reports](runs/reports); the
+row of release 1.0's power is that release's run. The three columns are the levels `pwp_slice`, `pwp_slice_east` and
+`pwp_top`; "flat" is the project's flat timing of the whole block. Register-file timing rests on a typical-only view
+with a 10% derate, so those paths are estimates.
 
 | Target | Specification | `pwp_slice` | `pwp_slice_east` | `pwp_top` |
 |---|---|---|---|---|
-| Core clock, setup at SS | 850 MHz, slack at least 0 | +45.1 ps | +50.8 ps | +14.7 ps; flat +22.3 ps |
-| Hold at FF | slack at least 0 | +11.9 ps | +11.8 ps | +9.6 ps; flat +10.0 ps |
-| Scan shift, 100 MHz, setup at SS and hold at FF | slack at least 0 | +8.52 ns, +11.9 ps | +8.53 ns, +11.8 ps | +8.18 ns, +9.6 ps; flat +7.63 ns, +10.0 ps |
+| Core clock, setup at SS | 850 MHz, slack at least 0 | +40.9 ps | +74.1 ps | +37.8 ps; flat +34.2 ps |
+| Hold at FF | slack at least 0 | +12.1 ps | +8.1 ps | +8.7 ps; flat +3.6 ps |
+| Scan shift, 100 MHz, setup at SS and hold at FF | slack at least 0 | +8.26 ns, +12.1 ps | +8.26 ns, +8.1 ps | +7.83 ns, +8.7 ps; flat +7.75 ns, +3.6 ps |
 | Scan shift simulation | every bit of every chain | 4 chains, 0 wrong bits | 4 chains, 0 wrong bits | 36 chains, 0 wrong bits |
-| Core-domain skew through the hierarchy | at most 100 ps | -- | -- | flat 53.3 ps at SS, 43.3 ps at FF |
-| Static IR drop at SS, VDD and VSS | 1.0% slice, 2.0% top, 3% in all | 0.85%, 0.87% | 0.41%, 0.57% | 1.28%, 1.20% |
-| SLVT share | at most 35% | 2.7% | 3.7% | 2.5% |
-| Slice utilization, routed | 53% | 51.7% | 51.8% | -- |
+| Core-domain skew through the hierarchy | at most 100 ps | -- | -- | flat 54.6 ps at SS, 31.6 ps at FF |
+| Static IR drop at SS, VDD and VSS | 1.0% slice, 2.0% top, 3% in all | 0.39%, 0.37% | 0.19%, 0.29% | 0.70%, 0.63%; with the worst slice 1.09%, 1.00% |
+| SLVT share | at most 35% | 4.0% | 3.6% | 1.9% |
+| Slice utilization, routed | 53% | 52.1% | 52.2% | -- |
 | Channels between slices | at most 12 um | -- | -- | 8.64 um |
 | Manufacturability rules (padding, clock layers, reserved tracks) | zero violations | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | Equivalence of the final netlist to the RTL | proved | pass | pass | pass |
-| Synchronized resets timed as ordinary paths | slack at least 0 | -- | -- | flat +127.7 ps setup, +57.1 ps hold |
+| Synchronized resets timed as ordinary paths | slack at least 0 | -- | -- | flat +90.9 ps setup, +58.1 ps hold |
 | Unknown control outputs after reset | none | -- | -- | 0 of 437 core and 430 AXI checks |
 | Quads accepted, hazard-free workload | at least 1980 per 1000 cycles | 1999 | 1999 | 1999 |
 | Cycles per warp x100 | at most 404 | 400 | 400 | 400 |
 | Narrow vertical and horizontal primitives with completions returning | at least 1980 per 1000 cycles | -- | -- | 1996 and 1999 |
 | Quad latency to the tile-buffer request | at most 10 cycles | -- | -- | 6 cycles, worst in every bench run |
 | Coverage, lines and branches | 90% | 100%, 98.6% | 100%, 98.6% | 99.6%, 98.2% |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Cells at synthesis | at most 26,200 a slice | 13,770 | 13,770 | 22,853 |
-| Power on the workload at SS, release 1.0 | 25.0 mW a slice level, 215.0 mW the block (goals of 1.1) | 41.0 mW | 41.4 mW | 344 mW |
-| Power on the workload at SS, 1.1 (run signoff-1.1, not a release run) | 25.0 mW a slice level, 215.0 mW the block | 19.94 mW | 21.68 mW | 178.3 mW, of which the top's own cells 11.87 mW |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| Cells at synthesis | at most 26,200 a slice | 13,776 | 13,776 | 15,183 |
+| Power on the workload at SS, release 1.0 (run release-1.0) | -- | 41.0 mW | 41.4 mW | 344 mW |
+| Power on the workload at SS, release 1.1 | at most 25.0 mW a slice level, 215.0 mW the block | 19.94 mW | 21.68 mW | 178.3 mW, of which the top's own cells 11.87 mW |
 
-The slices' mutant figures count the project's own bench alone, which is what binds at a release. The top's two
-survivors are equivalent at its ports (counts are only 0 or 1, and the end-of-bin parity is read only with its
-token), as [runs/function-mutants.rst](runs/function-mutants.rst) argues from the RTL; the eastern level's control
-survivor is caught by the slice port testbench, which does not count at a release.
+The slices' mutant figures count the project's own bench alone, which is what binds at a release. Every survivor
+is argued equivalent from the RTL, without a formal proof: a wrapper clock gate's test pin held at 0 or 1, or an
+enable or one of its terms held at 1, which only opens a gate more often (northern 11 and 30, eastern 8 and 9, top
+12; [runs/power-1.1.rst](runs/power-1.1.rst)); a count bit that is never set, since counts are only 0 or 1 (top 24);
+the end-of-bin parity loaded without its token, which is read only with the token (top 101,
+[runs/function-mutants.rst](runs/function-mutants.rst)). The eastern control survivor 95 is caught by the slice port
+testbench, which does not count at a release.
 
 ## RTL freeze and the changes after it
 
