@@ -427,7 +427,7 @@ names the run or report that shows it. F2 and F3 led to the changes of release 1
      - low
      - The README names each release by its commits: the one that the release run built and the one that adds its
        record.
-     - the README's release table (1.0: d49d771 and 6113ce9; 1.1: 774e7b5 and the commit that adds ``runs/release-1.1.rst``)
+     - the README's release table (1.0: d49d771 and 6113ce9; 1.1: 774e7b5 and c7e403a)
    * - F5
      - The top's worst setup path at SS (+14.7 ps, release-1.0) runs from ``pack_rsp_data[17]`` of ``u_slice7`` over
        the northern arm and through the 8-to-2 color select into the packer's beat register

@@ -27,7 +27,7 @@ check out the run's commit into an empty folder, give it the sign-off command's 
 | Release | Run's commit | Record's commit | Record | Result |
 |---|---|---|---|---|
 | 1.0 | d49d771 | 6113ce9 | [runs/release-1.0.rst](runs/release-1.0.rst) | SIGNOFF PASS at all three levels, all project checks pass |
-| 1.1 | 774e7b5 | the commit that adds runs/release-1.1.rst | [runs/release-1.1.rst](runs/release-1.1.rst), [runs/power-1.1.rst](runs/power-1.1.rst) | SIGNOFF PASS at all three levels with the power goals met, all project checks pass |
+| 1.1 | 774e7b5 | c7e403a | [runs/release-1.1.rst](runs/release-1.1.rst), [runs/power-1.1.rst](runs/power-1.1.rst) | SIGNOFF PASS at all three levels with the power goals met, all project checks pass |
 
 ![Routed top level](doc/layout.png)
 
