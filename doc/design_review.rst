@@ -435,7 +435,7 @@ names the run or report that shows it. F2 and F3 led to the changes of release 1
      - low
      - None yet. P2 takes the multiplexer off every register that synthesis gates, so the path is read again on the
        top built after P2.
-     - run top-19b (``runs/top-19-gates.rst``, section on the worst path)
+     - run top-19b (``runs/top-19-gates.rst``, section on the worst path); the release run's worst top path in ``runs/release-1.1.rst`` (section The top's worst path (F5))
 
 
 Review of the release 1.1 changes

@@ -85,6 +85,17 @@ excerpts in ``runs/reports`` were regenerated from this run with ``flow/handoff/
 The fault cases of the checks are not part of the run; ``make checks-faults`` caught all 41 on the build of run
 signoff-1.1, whose layouts are the same (below).
 
+The top's worst path (F5)
+-------------------------
+
+The top's worst setup path at SS (+37.8 ps, ``runs/reports/timing_pwp_top.rpt``) is no longer the colour return that
+review finding F5 names. It enters at ``rast_eob``, whose 530 ps budget counts from the block's latest register clock
+arrival (455.6 ps, at ``u_lane.head[413]`` behind a top clock gate), runs through the input stage's enable logic (an
+OA211, a buffer to 23 loads and an inverter to 22) and an AO32 into ``u_input.quad1_reg[25]``, and passes seven hold
+buffers (181 ps) in front of that register's D pin, which is clocked at 392.8 ps. The colour return's worst path,
+read on top-19b, is in ``runs/top-19-gates.rst`` (section Worst path (F5)). Why the hold repair put seven buffers on
+this input path was not traced.
+
 Layouts
 -------
 
