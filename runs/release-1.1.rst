@@ -41,15 +41,18 @@ Router violations          0               0               0
 DRC                        pass            pass            pass
 LVS                        pass            pass            pass
 Mutants, all / control     28/30, 20/20    28/30, 19/20    28/30, 19/20
+Own bench alone            27/30, 20/20    28/30, 18/20    28/30, 19/20
 Lines / branches           100% / 98.6%    100% / 98.6%    99.6% / 98.2%
 Cells at synthesis         13,776          13,776          15,183
 Utilization, routed        52.1%           52.2%           --
 =========================  ==============  ==============  ==============
 
-The mutant figures are sign-off's own percentages in each run's report (93.3% of 30; 100% or 95% of 20). The
-survivors are the eight of run signoff-1.1, argued in ``runs/power-1.1.rst`` (section Register-file port clocks
-(P1)) and ``runs/function-mutants.rst`` (section Survivors). The record of signoff-1.1 had given the slices' mutant
-figures of the earlier trial runs (27/30 and 28/30, 18/20); its table now gives that run's own, which equal these.
+The first mutant row is sign-off's figure in each run's report, with the slices' port testbench (an extra bench)
+counted. The second counts the project's own bench alone, as the release bars do: it comes from the runs with
+``--release`` below, on the same draw. The port testbench catches two mutants that the own bench lets through:
+northern 4 (``active`` held at 1 in the completion push) and eastern 96 (the staging read-pending flag held at 1).
+The other survivors are those of run signoff-1.1, argued in ``runs/power-1.1.rst`` (section Register-file port
+clocks (P1)) and ``runs/function-mutants.rst`` (section Survivors).
 The IR sums, worst slice level plus the top, are 1.09% on VDD and 1.00% on VSS
 against 3% (``runs/reports/ir.rpt``). The top's 178.34 mW is 4 x 19.94 + 4 x 21.68 mW of the slices' runs and
 11.87 mW of its own cells; its power by group is the table of ``runs/signoff-1.1.rst``, which
@@ -103,11 +106,27 @@ The routed DEF of each level is byte for byte the one of the build that run sign
 7cf1a3c; the commits between change only documents and ``runs/signoff.csv``), and every figure above equals that
 run's. The GDS differ only in the header's date.
 
+Release bars
+------------
+
+After the release run, ``signoff run signoff/LEVEL.toml --release -D build=build --out build/signoff-release/LEVEL``
+ran on the same build from a checkout of cfc88ee, which differs from 774e7b5 only in documents and the emptied
+``signoff/pending``. The release bars count no extra bench and let no item stay open:
+
+::
+
+    SIGNOFF PASS pwp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pwp_slice_east: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    pwp_top: running at this commit (started at 6 threads after the slices' runs; every check before DRC passed)
+
+The slices' figures equal the release run's but for the mutants, which the own bench alone gives as 27 of 30 and 20
+of 20 (northern) and 28 of 30 and 18 of 20 (eastern), against bars of 26 of 30 and 14 of 20. The slices ran at 8
+threads side by side and the top at 6, beside a local CI run for part of the time.
 What was not run
 ----------------
 
 - The sign-off command's release bars (``signoff run --release``) are not part of ``make signoff``, as in release
-  1.0. A run of each level with ``--release`` on this build is recorded below if it was made.
+  1.0; they were applied afterwards by hand (section Release bars).
 - The protocol models (``make model``) and gate-level simulation beyond sign-off's own were not run for the release.
 - The slices' port testbench, which catches the eastern level's control survivor 95, does not count at a release.
 

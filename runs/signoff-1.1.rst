@@ -3,8 +3,9 @@ signoff-1.1: sign-off of the release 1.1 layouts, before the release run
 
 This record gives the first whole sign-off runs of the release 1.1 layouts at all three levels. It is not the release
 run of 1.1: that is one ``make signoff`` from a clean checkout of the commit that holds the figures recorded here,
-made afterwards from 774e7b5 and recorded in ``runs/release-1.1.rst``. Its mutant row gives this run's own figures
-since the release run; it first gave the slices' figures of the trial runs.
+made afterwards from 774e7b5 and recorded in ``runs/release-1.1.rst``. Its mutant rows give this run's figures with
+the slices' port testbench counted and, as the release bars count, with the own bench alone; the second row was the
+only one at first.
 
 The first release attempt
 -------------------------
@@ -49,6 +50,7 @@ IR drop, VDD / VSS         0.39% / 0.37%   0.19% / 0.29%   0.70% / 0.63%
 Router violations          0               0               0
 DRC, LVS                   pass, pass      pass, pass      pass, pass
 Mutants, all / control     28/30, 20/20    28/30, 19/20    28/30, 19/20
+Own bench alone            27/30, 20/20    28/30, 18/20    28/30, 19/20
 Lines / branches           100% / 98.6%    100% / 98.6%    pass
 Cells at synthesis         13,776          13,776          15,183
 =========================  ==============  ==============  ==============

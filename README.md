@@ -34,8 +34,9 @@ check out the run's commit into an empty folder, give it the sign-off command's 
 ## Targets and results
 
 Every figure comes from the release run release-1.1: one `make signoff` from an empty build folder on commit 774e7b5,
-recorded in [runs/release-1.1.rst](runs/release-1.1.rst), with report excerpts in [runs/reports](runs/reports); the
-row of release 1.0's power is that release's run. The three columns are the levels `pwp_slice`, `pwp_slice_east` and
+recorded in [runs/release-1.1.rst](runs/release-1.1.rst), with report excerpts in [runs/reports](runs/reports). The
+row of release 1.0's power is that release's run, and the mutant row counts the own bench alone, from sign-off's runs
+with `--release` on the release build. The three columns are the levels `pwp_slice`, `pwp_slice_east` and
 `pwp_top`; "flat" is the project's flat timing of the whole block. Register-file timing rests on a typical-only view
 with a 10% derate, so those paths are estimates.
 
@@ -60,18 +61,21 @@ with a 10% derate, so those paths are estimates.
 | Narrow vertical and horizontal primitives with completions returning | at least 1980 per 1000 cycles | -- | -- | 1996 and 1999 |
 | Quad latency to the tile-buffer request | at most 10 cycles | -- | -- | 6 cycles, worst in every bench run |
 | Coverage, lines and branches | 90% | 100%, 98.6% | 100%, 98.6% | 99.6%, 98.2% |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 |
 | Cells at synthesis | at most 26,200 a slice | 13,776 | 13,776 | 15,183 |
 | Power on the workload at SS, release 1.0 (run release-1.0) | -- | 41.0 mW | 41.4 mW | 344 mW |
 | Power on the workload at SS, release 1.1 | at most 25.0 mW a slice level, 215.0 mW the block | 19.94 mW | 21.68 mW | 178.3 mW, of which the top's own cells 11.87 mW |
 
-The slices' mutant figures count the project's own bench alone, which is what binds at a release. Every survivor
-is argued equivalent from the RTL, without a formal proof: a wrapper clock gate's test pin held at 0 or 1, or an
-enable or one of its terms held at 1, which only opens a gate more often (northern 11 and 30, eastern 8 and 9, top
-12; [runs/power-1.1.rst](runs/power-1.1.rst)); a count bit that is never set, since counts are only 0 or 1 (top 24);
-the end-of-bin parity loaded without its token, which is read only with the token (top 101,
-[runs/function-mutants.rst](runs/function-mutants.rst)). The eastern control survivor 95 is caught by the slice port
-testbench, which does not count at a release.
+The mutant figures count the project's own bench alone, which is what binds at a release; they come from sign-off's
+runs with `--release` on the release build (section Release bars of the release record), on the same draw as the
+release run, which also counts the slices' port testbench (28 of 30 and 20 of 20, 28 of 30 and 19 of 20). Two
+survivors of the own bench are caught by the port testbench: northern 4 (`active` held at 1 in the completion push)
+and eastern 96 (the staging read-pending flag held at 1). The others are argued equivalent from the RTL, without a
+formal proof: a wrapper clock gate's test pin held at 0 or 1, or an enable or one of its terms held at 1, which only
+opens a gate more often (northern 11 and 30, eastern 8, 9 and 95, top 12;
+[runs/power-1.1.rst](runs/power-1.1.rst)); a count bit that is never set, since counts are only 0 or 1 (top 24); the
+end-of-bin parity loaded without its token, which is read only with the token (top 101,
+[runs/function-mutants.rst](runs/function-mutants.rst)).
 
 ## RTL freeze and the changes after it
 
