@@ -117,11 +117,12 @@ ran on the same build from a checkout of cfc88ee, which differs from 774e7b5 onl
 
     SIGNOFF PASS pwp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS pwp_slice_east: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    pwp_top: running at this commit (started at 6 threads after the slices' runs; every check before DRC passed)
+    SIGNOFF PASS pwp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The slices' figures equal the release run's but for the mutants, which the own bench alone gives as 27 of 30 and 20
 of 20 (northern) and 28 of 30 and 18 of 20 (eastern), against bars of 26 of 30 and 14 of 20. The slices ran at 8
-threads side by side and the top at 6, beside a local CI run for part of the time.
+threads side by side and the top at 6, beside a local CI run for part of the time. The top's run took 2 h 27 min and gives 28 of 30
+and 19 of 20, as the release run (the top has no extra bench).
 What was not run
 ----------------
 
