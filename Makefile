@@ -60,7 +60,8 @@ handoff:
 SIGNOFF_LEVELS := pwp_slice pwp_slice_east pwp_top
 SIGNOFF_SLICES_TOGETHER ?= 0
 SIGNOFF_LOGS := $(BUILD)/signoff
-signoff_run = $(SIGNOFF) run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS) > $(SIGNOFF_LOGS)/$(1).log 2>&1
+SIGNOFF_FLAGS ?=
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
 .PHONY: signoff
 signoff:
@@ -81,6 +82,13 @@ signoff:
 	$(MAKE) -k checks || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: every level and check passed"; else echo "signoff: FAIL"; fi; \
 	exit $$status
+
+# A release: every level built and signed off as above with the release bars, under which an open item fails and
+# only the project's own bench counts toward the mutant bars; then the project's own checks
+.PHONY: release
+release:
+	@$(MAKE) signoff SIGNOFF_FLAGS=--release && echo "release: every level passed the release bars and every check passed" \
+	  || (echo "release: FAIL"; exit 1)
 
 # Report excerpts for runs/reports from the last sign-off runs and checks; RUN names the run in their headers
 RUN ?= $(error name the run, for example make reports RUN=signoff-05)

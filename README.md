@@ -100,6 +100,7 @@ models. The build folder `build/` may be a link to a cache folder.
 | `make place` | Both slice layouts routed, and the top through placement, with pictures |
 | `make handoff` | All three levels to GDS, with LEF, Liberty, netlists, SPEF and SDC in `build/handoff` |
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
+| `make release` | As `make signoff`, with the sign-off command's release bars at each level (an open item fails, and only the project's own bench counts toward the mutant bars) |
 | `make checks` | The project's own checks on the routed levels and the sign-off runs (see [doc/signoff.rst](doc/signoff.rst)) |
 | `make reports RUN=NAME` | Report excerpts from the last sign-off runs into `runs/reports` |
 | `make picture` | The layout picture above, from the routed top |
