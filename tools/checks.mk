@@ -111,6 +111,25 @@ check-flat-timing:
 	$(call flat_session,shift,FF,$(FF_LIBS),$(FLAT_DIR)/shift_FF)
 	@$(PYTHON) checks/targets.py timing --flat $(FLAT_DIR) --report $(FLAT_DIR)/timing.rpt
 
+# Hold at the output ports in flat timing, functional mode at FF: the flat check's own session, then the output
+# ports' slack split into clock spread, on-chip variation and data path. FLAT_PROBE_PORT names a port; the worst
+# output port by default.
+FLAT_PROBE_DIR ?= $(CHECKS_DIR)/flat_hold
+FLAT_PROBE_SDC ?= constraints/pwp_top_func.sdc
+.PHONY: flat-hold-probe
+flat-hold-probe:
+	@mkdir -p $(FLAT_PROBE_DIR)
+	@echo "flat hold probe: top $(FLAT_TOP_NETLIST) with $(FLAT_TOP_SPEF_FF), constraints $(FLAT_PROBE_SDC)"
+	@FLAT_MODE=func FLAT_CORNER=FF FLAT_OUT=$(FLAT_PROBE_DIR) FLAT_SLICES="$(FLAT_SLICES)" FLAT_MACROS=fakeregfile_64x64 \
+	FLAT_EAST_SLICES="$(FLAT_EAST_SLICES)" FLAT_EAST_SLICE_NETLIST=$(FLAT_EAST_SLICE_NETLIST) \
+	FLAT_EAST_SLICE_SPEF=$(FLAT_EAST_SLICE_SPEF_FF) FLAT_LIBS="$(FF_LIBS)" FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SDC=$(FLAT_PROBE_SDC) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_FF) \
+	FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_FF) $(if $(FLAT_PROBE_PORT),FLAT_PROBE_PORT='$(FLAT_PROBE_PORT)') \
+	timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(FLAT_PROBE_DIR)/session.log \
+	  checks/flat_hold_probe.tcl > /dev/null 2>&1; status=$$?; grep -h "^flat hold probe:" $(FLAT_PROBE_DIR)/session.log; \
+	  if [ $$status -ne 0 ]; then grep -h "Error\|ERROR\|no file" $(FLAT_PROBE_DIR)/session.log | tail -3; \
+	  echo "flat hold probe: did not finish (exit $$status)"; exit 1; fi
+
 # Parasitics estimated from the global routes of an earlier top database, while the routed one is missing
 define estimate_top_spef
 	@mkdir -p $(FLAT_DIR)
