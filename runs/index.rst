@@ -747,3 +747,4 @@ The records:
    power-1.1
    signoff-1.1
    release-1.1
+   flat-hold-1.2
