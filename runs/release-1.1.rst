@@ -92,8 +92,9 @@ The top's worst path (F5)
 -------------------------
 
 The top's worst setup path at SS (+37.8 ps, ``runs/reports/timing_pwp_top.rpt``) is no longer the colour return that
-review finding F5 names. It enters at ``rast_eob``, whose 530 ps budget counts from the block's latest register clock
-arrival (455.6 ps, at ``u_lane.head[413]`` behind a top clock gate), runs through the input stage's enable logic (an
+review finding F5 names. It enters at ``rast_eob``, whose 530 ps budget counts from the late clock arrival of the
+reference register nearest the top's mean clock (455.6 ps, at ``u_lane.head[413]`` behind a top clock gate; this
+record first called it the latest register clock, corrected in ``runs/ports-1.2.rst``), runs through the input stage's enable logic (an
 OA211, a buffer to 23 loads and an inverter to 22) and an AO32 into ``u_input.quad1_reg[25]``, and passes seven hold
 buffers (181 ps) in front of that register's D pin, which is clocked at 392.8 ps. The colour return's worst path,
 read on top-19b, is in ``runs/top-19-gates.rst`` (section Worst path (F5)). Why the hold repair put seven buffers on
@@ -132,6 +133,7 @@ What was not run
 - The slices' port testbench, which catches the eastern level's control survivor 95, does not count at a release.
 
 Weaknesses listed, unchanged from run signoff-1.1: flat hold fell from +10.0 to +3.6 ps, its worst path an output
-port judged against the block's latest register clock (``runs/signoff-1.1.rst``), not traced to a cause; the eastern
+port judged against the reference register nearest the block's mean clock (first called the latest register
+clock; traced in ``runs/flat-hold-1.2.rst``); the eastern
 slice's hold is 3.7 ps below 1.0's; the survivors on the new logic are argued from the RTL without a formal proof;
 register-file timing rests on a typical-only view with a 10% derate.

@@ -114,8 +114,9 @@ at FF (release 1.0: +22.3 and +10.0 ps), ``shift`` setup +7752.4 ps and hold +3.
 SS and 31.6 ps at FF over 49,398 registers (limit 100 ps). The reset synchronizers' paths meet setup by +90.9 ps at
 least and hold by +58.1 ps at least. The flat hold margin fell by 6.4 ps. Its worst path is the lane output
 ``lane_data[154]`` from ``u_lane.head[222]``, launched at a clock arrival of 232.1 ps and judged, as the check judges
-every output port, against the block's latest register clock arrival, 281.4 ps in ``u_slice4``. Why that spread
-leaves less than in release 1.0 was not traced; the path was read, and the loss is listed as a weakness.
+every output port, against the late clock arrival of the reference register nearest the block's mean, 281.4 ps in
+``u_slice4`` (first written here as the block's latest register clock). Why that spread leaves less than in release 1.0
+is traced in ``runs/flat-hold-1.2.rst``.
 
 The targets report gives SLVT shares of 4.0%, 3.6% and 1.9% (limit 35%), routed utilization of 52.1% and 52.2%
 (limit 53%) and a widest channel of 8.64 um (limit 12 um). The rules report has no violation at any level.
