@@ -114,7 +114,7 @@ puts [report_corner_slack {shift_slow shift_fast}]
 
 # Repair setup at the slow corner and hold at both, in both modes, with no crosstalk buffering
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $hold_setup_reserve
 detailed_placement
 optimize_mirroring
 global_connect

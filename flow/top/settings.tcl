@@ -81,6 +81,10 @@ set slice_clock_delay_least 15
 set setup_margin 0
 set hold_margin 10
 
+# Setup slack that hold repair's first pass leaves at every pin (ps), so that it puts no delay on a setup-critical
+# segment where the hold path has a branch of its own
+set hold_setup_reserve 100
+
 # Hold margin at the slices' clock pins on top of the margins below (ps): the estimated tree puts the top's registers,
 # and with them the ports' reference, about 7 ps later against the slices' clock pins than extraction does at the
 # fast corner, so ports and registers into slice pins met hold in the flow and missed at sign-off
