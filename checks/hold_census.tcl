@@ -15,14 +15,14 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
-# Kind of a path's start or end: a port, a slice pin or a register
+# Kind of a path's start or end: a port, a slice pin, a register-file pin or a register
 proc pin_kind {pin} {
   if {[$pin is_top_level_port]} {
     return port
   }
   set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
   if {[$master isBlock]} {
-    return slice
+    return [expr {[string match pwp_slice* [$master getName]] ? "slice" : "macro"}]
   }
   return register
 }
@@ -32,6 +32,9 @@ proc path_class {start end} {
   set to [pin_kind $end]
   if {$from eq "slice" || $to eq "slice"} {
     return "to or from slice pins"
+  }
+  if {$from eq "macro" || $to eq "macro"} {
+    return "to or from register files"
   }
   set names {port input register register}
   set to_names {port output register register}
