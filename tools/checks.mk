@@ -276,3 +276,27 @@ define sustained_run
 	  --top pwp_tb --threads $(THREADS) +test=narrow +sustained_goal=$(1) +period_ns=1.176 > sim.log 2>&1; status=$$?; \
 	  grep -h "^narrow\|^horizontal\|ERROR\|BENCH" sim.log; grep -q "^BENCH PASS" sim.log && [ $$status -eq 0 ]
 endef
+
+# Hold buffers of each routed level by path class, from its final database and parasitics at SS; a report with no
+# bar. The second session classes, in the shift mode, the buffers that the functional mode does not time.
+HOLD_CENSUS_DIR ?= $(CHECKS_DIR)/hold
+define hold_census
+	@mkdir -p $(HOLD_CENSUS_DIR)
+	@echo "hold census: $(1)"
+	@LEVEL=$(1) MODE=func CORNER=SS LIB_FILES="$(4)" ODB=$(2)/final.odb SPEF=$(2)/final.spef SDC_FILE=$(3) \
+	  REPORT=$(HOLD_CENSUS_DIR)/$(1)_func.rpt timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash \
+	  -threads $(THREADS) -log $(HOLD_CENSUS_DIR)/$(1)_func.log checks/hold_census.tcl > /dev/null 2>&1 \
+	  || (grep -h "Error\|ERROR" $(HOLD_CENSUS_DIR)/$(1)_func.log | tail -5; exit 1)
+	@LEVEL=$(1) MODE=shift CORNER=SS LIB_FILES="$(4)" ODB=$(2)/final.odb SPEF=$(2)/final.spef \
+	  SDC_FILE=$(subst _func.sdc,_shift.sdc,$(3)) FUNC_ROWS=$(HOLD_CENSUS_DIR)/$(1)_func.rpt.tsv \
+	  REPORT=$(HOLD_CENSUS_DIR)/$(1).rpt timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash \
+	  -threads $(THREADS) -log $(HOLD_CENSUS_DIR)/$(1).log checks/hold_census.tcl > /dev/null 2>&1 \
+	  || (grep -h "Error\|ERROR" $(HOLD_CENSUS_DIR)/$(1).log | tail -5; exit 1)
+	@cat $(HOLD_CENSUS_DIR)/$(1).rpt
+endef
+
+.PHONY: hold-census
+hold-census:
+	$(call hold_census,pwp_slice,$(pwp_slice_DIR),$(pwp_slice_SDC),$(SS_LIBS))
+	$(call hold_census,pwp_slice_east,$(pwp_slice_east_DIR),$(pwp_slice_east_SDC),$(SS_LIBS))
+	$(call hold_census,pwp_top,$(pwp_top_DIR),$(pwp_top_SDC),$(SS_LIBS) $(TOP_SLICE_LIBS_SLOW))
