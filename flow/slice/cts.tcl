@@ -130,7 +130,7 @@ report_stage_timing cts_built $timing_corners clk
 
 # Repair setup at the slow corner and hold at both, with a margin for the flat timing at the top
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin $hold_setup_reserve
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

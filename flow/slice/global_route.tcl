@@ -29,7 +29,7 @@ estimate_parasitics -global_routing
 report_stage_timing global_route_built $timing_corners clk
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $routed_hold_margin $hold_setup_reserve
+repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -74,10 +74,6 @@ set setup_margin 0
 set hold_margin 15
 set routed_hold_margin 12
 
-# Setup slack that hold repair's first pass leaves at every pin (ps), so that it puts no delay on a setup-critical
-# segment where the hold path has a branch of its own
-set hold_setup_reserve 100
-
 # Routing and fill
 set pin_edge_band 0.3
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_*
