@@ -193,11 +193,3 @@ proc report_stage_timing {stage corners clock} {
   report_design_area >> $reports/${stage}_summary.rpt
   puts [exec cat $reports/${stage}_summary.rpt]
 }
-
-# Repair hold in two passes. The first leaves every pin the setup slack of the reserve, so that a hold path gets its
-# delay on its own branch rather than on a segment that it shares with a setup-critical path (a sibling input of the
-# same gate, say); the second, with no reserve, mends the ends that the first could not reach.
-proc repair_hold {hold_margin setup_reserve} {
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_reserve
-  repair_timing -hold -hold_margin $hold_margin
-}

@@ -114,7 +114,11 @@ puts [report_corner_slack {shift_slow shift_fast}]
 
 # Repair setup at the slow corner and hold at both, in both modes, with no crosstalk buffering
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin $hold_setup_reserve
+
+# Repair hold first where setup has room, so that a hold path gets its delay on its own branch and not on a segment
+# that it shares with a setup-critical path (a sibling input of the same gate); then mend the ends left over
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_reserve
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 global_connect

@@ -105,7 +105,9 @@ puts "global route: $freed bus repeater wires freed for repair"
 global_route -start_incremental
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $routed_hold_margin $hold_setup_reserve
+
+# Hold only where setup keeps its reserve; the closing rounds below mend any end that still misses
+repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $hold_setup_reserve
 detailed_placement
 global_connect
 global_route -end_incremental
@@ -129,7 +131,7 @@ for {set round 1} {$round <= $closing_rounds} {incr round} {
     if {1e12 * [sta::worst_slack_scene [sta::find_corner slow] max] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin
     }
-    repair_hold $closing_hold_margin $hold_setup_reserve
+    repair_timing -hold -hold_margin $closing_hold_margin
     detailed_placement
     global_connect
     global_route -end_incremental

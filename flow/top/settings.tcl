@@ -81,7 +81,7 @@ set slice_clock_delay_least 15
 set setup_margin 0
 set hold_margin 10
 
-# Setup slack that hold repair's first pass leaves at every pin (ps), so that it puts no delay on a setup-critical
+# Setup slack that hold repair leaves at every pin where it can (ps), so that it puts no delay on a setup-critical
 # segment where the hold path has a branch of its own
 set hold_setup_reserve 100
 
