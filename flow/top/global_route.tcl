@@ -105,9 +105,7 @@ puts "global route: $freed bus repeater wires freed for repair"
 global_route -start_incremental
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
 repair_timing -setup -setup_margin $setup_margin
-
-# Hold only where setup keeps its reserve; the closing rounds below mend any end that still misses
-repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $hold_setup_reserve
+repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental
