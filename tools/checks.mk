@@ -300,3 +300,23 @@ hold-census:
 	$(call hold_census,pwp_slice,$(pwp_slice_DIR),$(pwp_slice_SDC),$(SS_LIBS))
 	$(call hold_census,pwp_slice_east,$(pwp_slice_east_DIR),$(pwp_slice_east_SDC),$(SS_LIBS))
 	$(call hold_census,pwp_top,$(pwp_top_DIR),$(pwp_top_SDC),$(SS_LIBS) $(TOP_SLICE_LIBS_SLOW))
+
+# Hold repair probe: the top's clock-tree stage replayed on its placed database, with the hold paths into
+# PROBE_PIN reported in every scene before and after each repair (PROBE_ONE_PASS=1 repairs hold as release 1.1 did)
+PROBE_DIR ?= $(CHECKS_DIR)/hold_repair_probe
+PROBE_PIN ?= u_input.quad1_reg[25]$$_DFFE_PP_/D
+PROBE_ONE_PASS ?= 0
+.PHONY: hold-repair-probe
+hold-repair-probe:
+	@mkdir -p $(PROBE_DIR)
+	@echo "hold repair probe: $(PROBE_PIN) on $(pwp_top_DIR)/place.odb into $(PROBE_DIR)"
+	@LEVEL=pwp_top STAGE=cts RESULTS=$(PROBE_DIR) INPUT=$(pwp_top_DIR)/place.odb SDC_FILE=$(pwp_top_SDC) \
+	  SHIFT_SDC_FILE=$(pwp_top_SHIFT_SDC) FLOW_DIR=$(pwp_top_FLOW) PROBE_PIN='$(PROBE_PIN)' PROBE_ONE_PASS=$(PROBE_ONE_PASS) \
+	  LIB_FILES="$(SS_LIBS) $(TOP_SLICE_LIBS_SLOW)" FAST_LIB_FILES="$(FF_LIBS) $(TOP_SLICE_LIBS_FAST)" \
+	  SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST) \
+	  EAST_SLICE_LIB_SLOW=$(EAST_SLICE_LIB_SLOW) EAST_SLICE_LIB_FAST=$(EAST_SLICE_LIB_FAST) \
+	  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(TOP_SLICE_LEFS)" \
+	  LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash \
+	  -threads $(THREADS) -log $(PROBE_DIR)/probe.log checks/hold_repair_probe.tcl > /dev/null 2>&1 \
+	  || (grep -h "Error\|ERROR" $(PROBE_DIR)/probe.log | tail -5; exit 1)
+	@grep -h "^hold repair probe:" $(PROBE_DIR)/probe.log
