@@ -320,3 +320,15 @@ hold-repair-probe:
 	  -threads $(THREADS) -log $(PROBE_DIR)/probe.log checks/hold_repair_probe.tcl > /dev/null 2>&1 \
 	  || (grep -h "Error\|ERROR" $(PROBE_DIR)/probe.log | tail -5; exit 1)
 	@grep -h "^hold repair probe:" $(PROBE_DIR)/probe.log
+
+# Sign-off path probe: the hold and setup paths between two pins on a sign-off run's own timing inputs, read by the
+# open timer (SIGNOFF_STA names the run's sta.tcl, for example build/signoff/pwp_top/timing/func/FF/sta.tcl)
+SIGNOFF_STA ?= $(BUILD)/signoff/pwp_top/timing/func/FF/sta.tcl
+PROBE_SDC ?= $(pwp_top_SDC)
+PROBE_FROM ?= rast_quad1[25]
+.PHONY: signoff-path-probe
+signoff-path-probe:
+	@mkdir -p $(PROBE_DIR)
+	@SIGNOFF_STA=$(SIGNOFF_STA) SDC_FILE=$(PROBE_SDC) PROBE_FROM='$(PROBE_FROM)' PROBE_TO='$(PROBE_PIN)' \
+	  timeout $(CHECK_TIMEOUT) $(VIEWER) -no_splash -no_init -threads $(THREADS) -exit checks/signoff_path_probe.tcl \
+	  > $(PROBE_DIR)/signoff_path.log 2>&1; status=$$?; grep -v "STA-1212" $(PROBE_DIR)/signoff_path.log; exit $$status
