@@ -134,14 +134,23 @@ dict for {net_name pin_names} $slew_nets {
       }]] 0] distance x y
     }
   }
-  # A weak driver (one of drive 1 or less) is also made twice as strong, since the wire up to the repeater can take a
-  # long way round the arms' mouth: the repeaters' inputs on two such nets were over the limit at SS (run top-21s)
+  # A driver weaker than drive 4 is also made stronger, up to drive 4 where its family has one, since the wire up to
+  # the repeater can take a long way round the arms' mouth: the repeaters' inputs on two such nets were over the limit
+  # at SS after a drive-1 driver was doubled (run top-21s), and one after an INVx2 was kept (trial t8s, 0.427 ns)
   set driver_inst [$driver getInst]
   set driver_master [[$driver_inst getMaster] getName]
-  if {[regexp {^([A-Z0-9]+)x(1|p[0-9]+)_(ASAP7_75t_[A-Z]+)$} $driver_master -> family drive flavour] &&
-      ![$driver_inst isDoNotTouch]} {
-    set stronger ${family}x2_$flavour
-    if {[[ord::get_db] findMaster $stronger] ne "NULL" && [replace_cell [$driver_inst getName] $stronger]} {
+  set stronger NULL
+  if {[regexp {^([A-Z0-9]+)x([0-9]+|p[0-9]+)_(ASAP7_75t_[A-Z]+)$} $driver_master -> family drive flavour] &&
+      ([string match p* $drive] || $drive < 4) && ![$driver_inst isDoNotTouch]} {
+    foreach size {4 3 2} {
+      if {([string match p* $drive] || $size > $drive) && [[ord::get_db] findMaster ${family}x${size}_$flavour] ne "NULL"} {
+        set stronger ${family}x${size}_$flavour
+        break
+      }
+    }
+  }
+  if {$stronger ne "NULL"} {
+    if {[replace_cell [$driver_inst getName] $stronger]} {
       $driver_inst setPlacementStatus PLACED
       foreach other [$driver_inst getITerms] {
         if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] ni {POWER GROUND}} {
