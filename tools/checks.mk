@@ -295,3 +295,59 @@ define sustained_run
 	  --top pwp_tb --threads $(THREADS) +test=narrow +sustained_goal=$(1) +period_ns=1.176 > sim.log 2>&1; status=$$?; \
 	  grep -h "^narrow\|^horizontal\|ERROR\|BENCH" sim.log; grep -q "^BENCH PASS" sim.log && [ $$status -eq 0 ]
 endef
+
+# Hold buffers of each routed level by path class, from its final database and parasitics at SS; a report with no
+# bar. The second session classes, in the shift mode, the buffers that the functional mode does not time.
+HOLD_CENSUS_DIR ?= $(CHECKS_DIR)/hold
+define hold_census
+	@mkdir -p $(HOLD_CENSUS_DIR)
+	@echo "hold census: $(1)"
+	@LEVEL=$(1) MODE=func CORNER=SS LIB_FILES="$(4)" ODB=$(2)/final.odb SPEF=$(2)/final.spef SDC_FILE=$(3) \
+	  REPORT=$(HOLD_CENSUS_DIR)/$(1)_func.rpt timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash \
+	  -threads $(THREADS) -log $(HOLD_CENSUS_DIR)/$(1)_func.log checks/hold_census.tcl > /dev/null 2>&1 \
+	  || (grep -h "Error\|ERROR" $(HOLD_CENSUS_DIR)/$(1)_func.log | tail -5; exit 1)
+	@LEVEL=$(1) MODE=shift CORNER=SS LIB_FILES="$(4)" ODB=$(2)/final.odb SPEF=$(2)/final.spef \
+	  SDC_FILE=$(subst _func.sdc,_shift.sdc,$(3)) FUNC_ROWS=$(HOLD_CENSUS_DIR)/$(1)_func.rpt.tsv \
+	  REPORT=$(HOLD_CENSUS_DIR)/$(1).rpt timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash \
+	  -threads $(THREADS) -log $(HOLD_CENSUS_DIR)/$(1).log checks/hold_census.tcl > /dev/null 2>&1 \
+	  || (grep -h "Error\|ERROR" $(HOLD_CENSUS_DIR)/$(1).log | tail -5; exit 1)
+	@cat $(HOLD_CENSUS_DIR)/$(1).rpt
+endef
+
+.PHONY: hold-census
+hold-census:
+	$(call hold_census,pwp_slice,$(pwp_slice_DIR),$(pwp_slice_SDC),$(SS_LIBS))
+	$(call hold_census,pwp_slice_east,$(pwp_slice_east_DIR),$(pwp_slice_east_SDC),$(SS_LIBS))
+	$(call hold_census,pwp_top,$(pwp_top_DIR),$(pwp_top_SDC),$(SS_LIBS) $(TOP_SLICE_LIBS_SLOW))
+
+# Hold repair probe: the top's clock-tree stage replayed on its placed database, with the hold paths into
+# PROBE_PIN reported in every scene before and after each repair (PROBE_ONE_PASS=1 repairs hold as release 1.1 did)
+PROBE_DIR ?= $(CHECKS_DIR)/hold_repair_probe
+PROBE_PIN ?= u_input.quad1_reg[25]$$_DFFE_PP_/D
+PROBE_ONE_PASS ?= 0
+.PHONY: hold-repair-probe
+hold-repair-probe:
+	@mkdir -p $(PROBE_DIR)
+	@echo "hold repair probe: $(PROBE_PIN) on $(pwp_top_DIR)/place.odb into $(PROBE_DIR)"
+	@LEVEL=pwp_top STAGE=cts RESULTS=$(PROBE_DIR) INPUT=$(pwp_top_DIR)/place.odb SDC_FILE=$(pwp_top_SDC) \
+	  SHIFT_SDC_FILE=$(pwp_top_SHIFT_SDC) FLOW_DIR=$(pwp_top_FLOW) PROBE_PIN='$(PROBE_PIN)' PROBE_ONE_PASS=$(PROBE_ONE_PASS) \
+	  LIB_FILES="$(SS_LIBS) $(TOP_SLICE_LIBS_SLOW)" FAST_LIB_FILES="$(FF_LIBS) $(TOP_SLICE_LIBS_FAST)" \
+	  SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST) \
+	  EAST_SLICE_LIB_SLOW=$(EAST_SLICE_LIB_SLOW) EAST_SLICE_LIB_FAST=$(EAST_SLICE_LIB_FAST) \
+	  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(TOP_SLICE_LEFS)" \
+	  LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash \
+	  -threads $(THREADS) -log $(PROBE_DIR)/probe.log checks/hold_repair_probe.tcl > /dev/null 2>&1 \
+	  || (grep -h "Error\|ERROR" $(PROBE_DIR)/probe.log | tail -5; exit 1)
+	@grep -h "^hold repair probe:" $(PROBE_DIR)/probe.log
+
+# Sign-off path probe: the hold and setup paths between two pins on a sign-off run's own timing inputs, read by the
+# open timer (SIGNOFF_STA names the run's sta.tcl, for example build/signoff/pwp_top/timing/func/FF/sta.tcl)
+SIGNOFF_STA ?= $(BUILD)/signoff/pwp_top/timing/func/FF/sta.tcl
+PROBE_SDC ?= $(pwp_top_SDC)
+PROBE_FROM ?= rast_quad1[25]
+.PHONY: signoff-path-probe
+signoff-path-probe:
+	@mkdir -p $(PROBE_DIR)
+	@SIGNOFF_STA=$(SIGNOFF_STA) SDC_FILE=$(PROBE_SDC) PROBE_FROM='$(PROBE_FROM)' PROBE_TO='$(PROBE_PIN)' \
+	  timeout $(CHECK_TIMEOUT) $(VIEWER) -no_splash -no_init -threads $(THREADS) -exit checks/signoff_path_probe.tcl \
+	  > $(PROBE_DIR)/signoff_path.log 2>&1; status=$$?; grep -v "STA-1212" $(PROBE_DIR)/signoff_path.log; exit $$status
