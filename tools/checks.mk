@@ -250,14 +250,16 @@ NARROW_BENCH = tb/fakeregfile_64x64.sv tb/pwp_tb_pkg.sv tb/pwp_tb_raster.sv tb/p
   tb/pwp_tb_axil.sv tb/pwp_tb_check.sv tb/pwp_tb.sv
 
 # The top's testbench on the damaged copies of rtl/ and tb/, run from a folder that holds the generated cases; the run
-# passes only with BENCH PASS
+# passes only with BENCH PASS and exit 0, because an assertion in the RTL that fails does not end the run or change
+# the bench's verdict, and only the simulator's exit status reports it
 define fault_run_bench
 	@mkdir -p $(1)/run/tests && rm -rf $(1)/run/tests/cases && cp -r tests/cases $(1)/run/tests/cases
 	@rtl=$$(cat $(1)/input.txt); copy=$$(dirname $$rtl); \
 	  cd $(1)/run && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim $(abspath $(SEQ_MODEL)) $$rtl/pwp_pkg.sv \
 	  $$(ls $$rtl/*.sv | grep -v pwp_pkg.sv) $$(for file in $(NARROW_BENCH); do echo $$copy/$$file; done) \
-	  --top pwp_tb --threads $(THREADS) +period_ns=1.176 $$(cat ../plusargs.txt) > ../run.log 2>&1; \
-	  grep -q "^BENCH PASS" ../run.log; echo $$? > ../status; grep -h "^ERROR\|^BENCH" ../run.log | head -12
+	  --top pwp_tb --threads $(THREADS) +period_ns=1.176 $$(cat ../plusargs.txt) > ../run.log 2>&1; simulator=$$?; \
+	  grep -q "^BENCH PASS" ../run.log && [ $$simulator -eq 0 ]; echo $$? > ../status; \
+	  grep -h "^ERROR\|^BENCH" ../run.log | head -12
 endef
 
 .PHONY: check-narrow-sustained check-horizontal-sustained
