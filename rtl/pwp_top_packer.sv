@@ -531,6 +531,11 @@ module pwp_top_packer
     if (check_enable) begin
       assert (!command[SLICE_PACK_LATENCY].take0 || pack_rsp_valid[command[SLICE_PACK_LATENCY].slice0]);
       assert (!command[SLICE_PACK_LATENCY].take1 || pack_rsp_valid[command[SLICE_PACK_LATENCY].slice1]);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        response_follows_request: assert (!pack_rsp_valid[s]
+          || (command[SLICE_PACK_LATENCY].take0 && command[SLICE_PACK_LATENCY].slice0 == 3'(s))
+          || (command[SLICE_PACK_LATENCY].take1 && command[SLICE_PACK_LATENCY].slice1 == 3'(s)));
+      end
       assert (!(close && (half_open || beat_index != 2'd0) && !commit));
       assert (!(half_open && ready_pool[serve_parity] == TOTAL_BITS'(pending[serve_parity])));
       assert (bin_done == &serve_seen);
