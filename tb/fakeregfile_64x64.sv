@@ -1,5 +1,11 @@
 // Register-file macro model
 
+// Port clock edges of every register file, which the testbench compares with the port gate rules
+package fakeregfile_activity;
+  longint read_edges = 0;
+  longint write_edges = 0;
+endpackage
+
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -26,6 +32,15 @@ module fakeregfile_64x64 (
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
+  end
+
+  // Count the port clock edges
+  always @(posedge rclk) begin
+    fakeregfile_activity::read_edges++;
+  end
+
+  always @(posedge wclk) begin
+    fakeregfile_activity::write_edges++;
   end
 
 endmodule

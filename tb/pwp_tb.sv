@@ -786,17 +786,38 @@ module pwp_tb;
     cycles(4);
   endtask
 
-  // Counters, status and errors after clean traffic
+  // Port clock edges of all register files so far, sampled away from the clock edges
+  task automatic port_edges(output longint read_edges, output longint write_edges);
+    @(negedge clk);
+    read_edges = fakeregfile_activity::read_edges;
+    write_edges = fakeregfile_activity::write_edges;
+  endtask
+
+  // Counters, status and errors after clean traffic. The register reads after the ERROR read see an idle core,
+  // in which no port gate may open: no quad is queued or held, every completion has been taken and the clear is
+  // over, so no register file may see a clock edge.
   task automatic final_registers();
     logic [31:0] data;
+    longint read_start;
+    longint write_start;
+    longint read_end;
+    longint write_end;
+    longint idle_start;
     drain();
     reg_expect(REG_ERROR, error_expected);
+    port_edges(read_start, write_start);
+    idle_start = cycle;
     reg_expect(REG_QUAD_COUNT, 32'(accepted - accepted_base));
     reg_expect(REG_WARP_COUNT, 32'(warps - warps_base));
     reg_read(REG_STATUS, data);
     if (data !== {20'h0, 2'(bin_now_quads > 0 ? 1 : 0), 1'(bin_now & 1), 9'h000}) begin
       fail($sformatf("STATUS reads %h after drain, expected no blocked head, no clear, oldest parity %0d, %0d open bins",
                      data, bin_now & 1, bin_now_quads > 0 ? 1 : 0));
+    end
+    port_edges(read_end, write_end);
+    if (read_end != read_start || write_end != write_start) begin
+      fail($sformatf("register files clocked in an idle core: %0d read and %0d write port edges in %0d cycles",
+                     read_end - read_start, write_end - write_start, cycle - idle_start));
     end
   endtask
 
@@ -2312,6 +2333,7 @@ module pwp_tb;
   task automatic test_count_error();
     run_case("count_error");
     double_underflow_step();
+    clear_completion_step();
     error_expected = 0;
     final_registers();
   endtask
@@ -2353,6 +2375,70 @@ module pwp_tb;
     // Reset the core, since the bin accounting is undefined after an underflow
     core_reset(CORE_RESET_CYCLES, 0.5);
     cycles(CLEAR_CYCLES + 8);
+  endtask
+
+  // Completions that reach the pins during the scoreboard clear are dropped, so they neither lower a count nor
+  // enter the completion buffer. Each slice gets one completion on every count of one word of each bank at four
+  // points of the clear, and ERROR must read 0 after it. In the middle of the clear both scoreboard write gates of
+  // every slice are open in every cycle and every read gate is shut, and after it every gate is shut again.
+  task automatic clear_completion_step();
+    int seen;
+    longint release_cycle;
+    longint read_start;
+    longint write_start;
+    longint read_end;
+    longint write_end;
+    longint base;
+    int offsets [4] = '{0, 18, 36, 54};
+    $display("cycle %0d: completions during the scoreboard clear", cycle);
+    core_reset(CORE_RESET_CYCLES, 0.5);
+    release_cycle = cycle;
+    seen = bogus_seen;
+    bogus_allowed = 1;
+    fork
+      begin
+        for (int step = 0; step < 4; step++) begin
+          while (cycle < release_cycle + offsets[step]) begin
+            @(posedge clk);
+          end
+          for (int s = 0; s < 8; s++) begin
+            shader.inject_bogus(s, quad_index(word_quad(s, bank_word(step % 2, 0), step, 4'hF)), 4'hF, 1'(step / 2));
+          end
+        end
+      end
+      begin
+        // Count port edges over cycles r+8 to r+55, all inside the clear of cycles r+2 to r+65
+        while (cycle < release_cycle + 7) begin
+          @(posedge clk);
+        end
+        port_edges(read_start, write_start);
+        repeat (48) @(posedge clk);
+        port_edges(read_end, write_end);
+      end
+    join
+    while (bogus_seen < seen + 32) begin
+      @(posedge clk);
+      if (cycle > release_cycle + CLEAR_CYCLES) begin
+        fail($sformatf("%0d of 32 completions reached the pins by cycle r+%0d, the end of the clear's input window",
+                       bogus_seen - seen, CLEAR_CYCLES));
+        break;
+      end
+    end
+    bogus_allowed = 0;
+    if (read_end != read_start || write_end - write_start != 48 * 16) begin
+      fail($sformatf("scoreboard clear, cycles r+8 to r+55: %0d read and %0d write port edges, expected 0 and %0d",
+                     read_end - read_start, write_end - write_start, 48 * 16));
+    end
+    cycles(CLEAR_CYCLES + 8);
+    reg_expect(REG_ERROR, 32'h0);
+
+    // Take every pixel of both words
+    base = delivered;
+    for (int s = 0; s < 8; s++) begin
+      send_bank_quads(s, 0, 0, 4);
+      send_bank_quads(s, 1, 0, 4);
+    end
+    wait_delivered(base + 64, 600, "quads on counts that completions during the clear met");
   endtask
 
   //--------------------------------------------------------------------------
