@@ -795,17 +795,18 @@ module pwp_tb;
 
   // Counters, status and errors after clean traffic. The register reads after the ERROR read see an idle core,
   // in which no port gate may open: no quad is queued or held, every completion has been taken and the clear is
-  // over, so no register file may see a clock edge.
+  // over, so no register file may see a clock edge. The counts are read without waiting for a clock phase, so that
+  // the register reads keep their timing, and an edge of a damaged gate at the sampling instant moves a nonzero
+  // count by one at most.
   task automatic final_registers();
     logic [31:0] data;
     longint read_start;
     longint write_start;
-    longint read_end;
-    longint write_end;
     longint idle_start;
     drain();
     reg_expect(REG_ERROR, error_expected);
-    port_edges(read_start, write_start);
+    read_start = fakeregfile_activity::read_edges;
+    write_start = fakeregfile_activity::write_edges;
     idle_start = cycle;
     reg_expect(REG_QUAD_COUNT, 32'(accepted - accepted_base));
     reg_expect(REG_WARP_COUNT, 32'(warps - warps_base));
@@ -814,10 +815,10 @@ module pwp_tb;
       fail($sformatf("STATUS reads %h after drain, expected no blocked head, no clear, oldest parity %0d, %0d open bins",
                      data, bin_now & 1, bin_now_quads > 0 ? 1 : 0));
     end
-    port_edges(read_end, write_end);
-    if (read_end != read_start || write_end != write_start) begin
+    if (fakeregfile_activity::read_edges != read_start || fakeregfile_activity::write_edges != write_start) begin
       fail($sformatf("register files clocked in an idle core: %0d read and %0d write port edges in %0d cycles",
-                     read_end - read_start, write_end - write_start, cycle - idle_start));
+                     fakeregfile_activity::read_edges - read_start, fakeregfile_activity::write_edges - write_start,
+                     cycle - idle_start));
     end
   endtask
 
