@@ -501,7 +501,9 @@ enables. The wrapper asserts at every clock edge that no macro enable is high wh
 (``read_gate_covers_enable`` and ``write_gate_covers_enable``), unknown values before reset excepted, and every
 testbench run checks it. Three fault cases of ``make checks-faults`` (``read_gate_misses_decrement``,
 ``write_gate_misses_decrement`` and ``staging_write_gate_narrowed``) narrow a gate's enable and must see the assertion
-fire.
+fire. The testbench also counts the clock edges at the macros' port pins. After every run's traffic has drained, the
+core is idle and the table opens no gate, so no macro may see an edge. In the middle of the scoreboard clear both
+scoreboard write gates of every slice must pass every edge, and every other port gate none.
 
 
 Resets
