@@ -710,6 +710,16 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - 0
      - pass
      - release run of 1.1: SIGNOFF PASS at all three levels, power goals met, every project check passes; runs/release-1.1.rst
+   * - function-own-bench
+     - ec94965
+     - all three
+     - bench, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - own bench alone: mutants 29 of 30 and 20 of 20 (northern), 29 of 30 and 20 of 20 (eastern), 29 of 30 and 19 of 20 (top)
 
 The records:
 
@@ -747,3 +757,4 @@ The records:
    power-1.1
    signoff-1.1
    release-1.1
+   function-own-bench
