@@ -72,5 +72,9 @@ Northern 11 and eastern 9 hold a port gate's test pin at 0. The specification st
 port gate (section Scan and test), but the own bench runs in functional mode, and sign-off runs the same bench on the
 netlists, where a high ``scan_en`` would shift every scan flop. Their argument in ``runs/power-1.1.rst`` stands. Top
 24 and 101 keep theirs in ``runs/function-mutants.rst``. The runs counted the port testbench beside the own bench,
-so the release bars themselves were not applied, and no gate-level run of the new bench has been made on these
-commits.
+so the release bars themselves were not applied.
+
+The new bench also passes sign-off's gate-level runs of the northern slice on the release 1.1 netlists (``--only
+gatesim -j 4 --out build/so-slice-gatesim``, 24 of 24 items, every run ``BENCH PASS`` from three random starts and
+from all ones), and the design check of the northern slice and the top and the macro check of the northern slice
+pass with the counting model. The gate-level runs of the eastern slice and the top were not made.
