@@ -81,8 +81,8 @@ set slice_clock_delay_least 15
 set setup_margin 0
 set hold_margin 10
 
-# Setup slack that hold repair leaves at every pin where it can (ps), so that it puts no delay on a setup-critical
-# segment where the hold path has a branch of its own
+# Setup slack that the hold repair after the tree leaves at every pin where it can (ps), so that it puts no delay on a
+# setup-critical segment where the hold path has a branch of its own
 set hold_setup_reserve 100
 
 # Hold margin at the slices' clock pins on top of the margins below (ps): the estimated tree puts the top's registers,
