@@ -5,7 +5,7 @@ Riohacha-PWP design review
 The plan was reviewed before design work, with only the statement of work and the plan as input. Each finding below
 was shown with a concrete failing case, and each fix is in the specification. No fix eases a requirement. A later
 change of the bin and reset rules was reviewed in the same way (R9 to R12), and the protocol models added their own
-findings. The changes of release 1.1 were reviewed in the same way (E1 and E2).
+findings. The changes of release 1.1 were reviewed in the same way (E1 and E2), and release 1.1 as handed off gave G1 to G4.
 
 Bench runs are named by their plusarg, so ``test=bins`` is the testbench run with ``+test=bins``.
 
@@ -483,3 +483,56 @@ earlier), reset and the scoreboard clear (the write gate is open while clearing)
 and found no further fault. In the trial runs on the release 1.1 slice layouts, before the release run, every gate's
 enable met setup at SS with at least +172.4 ps and hold at FF with at least +105.4 ps, and the wider read enables
 cost about 0.4 to 0.5 mW a slice.
+
+
+Release 1.1 review
+==================
+
+These cases were found in release 1.1 as handed off, from its timing reports, run records and testbench figures. They
+led to release 1.2, which changes no target and no architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 33 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The top's worst setup path (+37.8 ps at SS) entered at ``rast_eob`` and reached ``u_input.quad1_reg[25]``
+       through nine hold buffers, about 280 ps at SS, where its own logic takes about 210 ps and its own hold needs
+       no delay. Seven of them sat on the net into the D pin, which it shares with ``rast_quad1[25]``, whose path
+       misses hold at FF without them. The hold repair buffered the first net back from the failing end that kept
+       any setup slack.
+     - high
+     - After the tree, the top's hold repair first keeps a setup reserve of 100 ps at every pin, so a hold path takes
+       its delay on its own branch, and then mends the ends left over without it. The ECO stage also raises a slew
+       net's weak driver to drive 4.
+     - run record ports-1.2 (``runs/ports-1.2.rst``): the hold repair probe on release 1.1's placement, the hold
+       census of every level before and after, and the top's sign-off timing on the new layout (+73.9 ps at SS, no
+       hold buffer on the worst path)
+   * - G2
+     - The block's flat hold at FF fell from +10.0 to +3.6 ps, at ``lane_data[154]``, and the records called its
+       reference the block's latest register clock.
+     - low
+     - None needed: the margin follows from the constraints (a minimum output delay of 0 from the register nearest
+       the block's mean clock), the top's clock gates and a faster launch register, and is no defect of the tree or
+       the repair. The records now name the reference correctly.
+     - run record flat-hold-1.2 (``runs/flat-hold-1.2.rst``), with ``make flat-hold-probe`` on the 1.0 and 1.1 builds
+   * - G3
+     - At a release only the own bench counts, and it let through northern mutant 4 and eastern mutant 96, which only
+       the slices' port testbench caught. Six survivors on the register-file port gates were argued from the RTL
+       alone.
+     - medium
+     - The bench sends completions into the scoreboard clear, the register-file model counts its port clock edges
+       (none in an idle core, only the scoreboard write gates in the clear), and the packer asserts that a response
+       follows its own request. Eight fault cases damage the design as the mutants do.
+     - run record function-own-bench (``runs/function-own-bench.rst``): own bench 29/30 20/20, 29/30 20/20 and 29/30
+       19/20; ``make checks-faults``; northern 11 and eastern 9 stay argued
+   * - G4
+     - The release bars ran by hand after ``make signoff``, on a second full run of each level.
+     - low
+     - ``make release`` builds and signs off every level with the release bars, then runs the project's checks.
+     - the README's commands table; the release run release-1.2

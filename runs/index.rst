@@ -720,6 +720,46 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - --
      - --
      - own bench alone: mutants 29 of 30 and 20 of 20 (northern), 29 of 30 and 20 of 20 (eastern), 29 of 30 and 19 of 20 (top)
+   * - t1
+     - 6609139
+     - top
+     - routed, release 1.1's slices, 4 threads
+     - +58.5 (global route)
+     - 0
+     - +9.8 (global route)
+     - 0
+     - --
+     - hold reserve in the tree stage and on the global routes: 5,309 hold buffers; detailed route stopped at 1,471 violations; runs/ports-1.2.rst
+   * - t8
+     - 6609139
+     - top
+     - routed, release 1.1's slices, 8 threads
+     - +57.5 (global route)
+     - 0
+     - +8.1 (global route)
+     - 0
+     - --
+     - reserve in the global routes' first round only: 4,628 hold buffers; detailed route stopped at 1,471 violations; runs/ports-1.2.rst
+   * - t8s
+     - 20cfc6a
+     - top
+     - GDS, release 1.1's slices, 8 threads
+     - +73.9
+     - 0
+     - +8.3
+     - 0
+     - --
+     - reserve in the tree stage only, ECO driver upsizing: 4,627 hold buffers, route and ECO closed with no violation; runs/ports-1.2.rst
+   * - record-1.2
+     - 473e83c
+     - top
+     - sign-off bench, size, placement, routing, power and timing on t8s, with --record
+     - +73.9
+     - 0
+     - +8.3
+     - 0
+     - --
+     - every check passed; runs/signoff.csv renewed for pwp_top; runs/ports-1.2.rst
 
 The records:
 
@@ -759,3 +799,4 @@ The records:
    release-1.1
    flat-hold-1.2
    function-own-bench
+   ports-1.2
