@@ -29,16 +29,16 @@ pwp_slice_east,timed_endpoints,25430
 pwp_slice_east,wire_length_um,148896
 pwp_top,bench_cycles_per_warp_x100,400
 pwp_top,bench_quads_per_kcycle,1999
-pwp_top,cell_area_um2,4777.65
+pwp_top,cell_area_um2,4791.8
 pwp_top,core_area_um2,219977
 pwp_top,die_area_um2,220036
 pwp_top,excepted_endpoints,6
 pwp_top,exceptions,6
-pwp_top,hold_slack_ns,0.008666
+pwp_top,hold_slack_ns,0.008343
 pwp_top,max_delays_ns,1.176
 pwp_top,period_ns,1.176
-pwp_top,power_mw,178.341
-pwp_top,setup_slack_ns,0.037756
+pwp_top,power_mw,178.36
+pwp_top,setup_slack_ns,0.073919
 pwp_top,synth_cells,15183
 pwp_top,timed_endpoints,31146
-pwp_top,wire_length_um,984070
+pwp_top,wire_length_um,988164
