@@ -356,6 +356,11 @@ project check runs, and a last line that says whether every level and check pass
 whatever failed before it, and the target fails afterwards if any part failed. From an empty build folder this is the
 run that signs the design off.
 
+``make release`` is the same run with the sign-off command's release bars at every level (``--release``). Under them
+an item listed in ``signoff/pending`` fails, and only the project's own bench counts toward the mutant bars, not the
+slices' port testbench. A release is one ``make release`` from a clean checkout of its commit into an empty build
+folder.
+
 Only one sign-off runs at a time, so that the machine holds one level's whole run at once. With
 ``SIGNOFF_SLICES_TOGETHER=1`` the two slice levels run side by side, which you should only do when the machine has
 the memory free. The top always runs after both slices, since its check of levels reads their runs, and its power
@@ -521,3 +526,30 @@ Release 1.1 adds four cases. ``read_gate_misses_decrement``, ``write_gate_misses
 the IR excerpt (run ir-04, ``runs/ir-excerpt.rst``). ``make checks-faults`` caught all 41 cases on the
 release 1.1 layouts of run signoff-1.1 (``runs/signoff-1.1.rst``), whose DEF the release run release-1.1 rebuilt byte
 for byte (``runs/release-1.1.rst``).
+
+
+Reports without a bar
+=====================
+
+These targets read a built layout and report, and none of them passes or fails the design. Each stops with an error
+when its inputs are missing or name nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Command
+     - What it reports
+   * - ``make hold-census``
+     - Every hold buffer of each routed level, classed by the worst hold path through it (input to register, register
+       to output, register to register, to or from slice pins or register files), with its delay at SS, in
+       ``build/checks/hold``. Buffers that only the shift mode times are classed in a second session.
+   * - ``make hold-repair-probe``
+     - The top's tree stage replayed on its placed database, with the hold paths into ``PROBE_PIN`` in every scene
+       before and after each repair. ``PROBE_ONE_PASS=1`` repairs hold as release 1.1 did.
+   * - ``make signoff-path-probe``
+     - The hold and setup paths from ``PROBE_FROM`` to ``PROBE_PIN`` on a sign-off run's own database and
+       parasitics (``SIGNOFF_STA`` names the run's ``sta.tcl``).
+   * - ``make flat-hold-probe``
+     - One output port's flat hold slack at FF split into clock arrivals, derates, common-path credit and data path,
+       with every output port's slack and every register's clock arrival.
