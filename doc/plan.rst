@@ -738,6 +738,10 @@ goal, so that a grown outline fails. The top's
 outline follows from the slice's outline and does not depend on how the eastern arm's slices are laid out (review
 finding I5), because the eastern layout's transposed outline takes the same place as the first plan's turned slice.
 
+Release 1.2 adds one assertion to the packer, ``response_follows_request`` (review finding G3): a slice may raise
+``pack_rsp_valid`` only three cycles after the packer's own request to it. It is a check for the testbench, beside the
+packer's other assertions, and synthesis drops it, so the top's synthesized netlist is byte for byte release 1.1's.
+
 Floorplan
 =========
 

@@ -85,7 +85,8 @@ finding I1 (plan change C2), because `make check-narrow-sustained` read 1160 qua
 [runs/function-c2.rst](runs/function-c2.rst) gives its verification. The second gates each register-file port clock
 in the SRAM wrapper (release 1.1, change P1), because the power run of release 1.0 showed the register files' clock
 pins drawing 27.5 of a slice's 41.0 mW. The specification's section "RTL freeze" gives both, and
-[runs/power-1.1.rst](runs/power-1.1.rst) the second one's runs.
+[runs/power-1.1.rst](runs/power-1.1.rst) the second one's runs. Release 1.2 adds one assertion to the packer for the
+testbench (review finding G3), which synthesis drops: the top's synthesized netlist is byte for byte release 1.1's.
 
 ## Using the repository
 
