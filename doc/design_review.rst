@@ -512,7 +512,7 @@ led to release 1.2, which changes no target and no architecture.
        net's weak driver to drive 4.
      - run record ports-1.2 (``runs/ports-1.2.rst``): the hold repair probe on release 1.1's placement, the hold
        census of every level before and after, and the top's sign-off timing on the new layout (+73.9 ps at SS, no
-       hold buffer on the worst path)
+       hold buffer on the worst path); the release run release-1.2 (``runs/release-1.2.rst``)
    * - G2
      - The block's flat hold at FF fell from +10.0 to +3.6 ps, at ``lane_data[154]``, and the records called its
        reference the block's latest register clock.
@@ -520,7 +520,8 @@ led to release 1.2, which changes no target and no architecture.
      - None needed: the margin follows from the constraints (a minimum output delay of 0 from the register nearest
        the block's mean clock), the top's clock gates and a faster launch register, and is no defect of the tree or
        the repair. The records now name the reference correctly.
-     - run record flat-hold-1.2 (``runs/flat-hold-1.2.rst``), with ``make flat-hold-probe`` on the 1.0 and 1.1 builds
+     - run record flat-hold-1.2 (``runs/flat-hold-1.2.rst``), with ``make flat-hold-probe`` on the 1.0 and 1.1 builds;
+       the release run release-1.2 gives the same path at +2.4 ps, its launch clock 1.4 ps earlier
    * - G3
      - At a release only the own bench counts, and it let through northern mutant 4 and eastern mutant 96, which only
        the slices' port testbench caught. Six survivors on the register-file port gates were argued from the RTL
@@ -530,7 +531,8 @@ led to release 1.2, which changes no target and no architecture.
        (none in an idle core, only the scoreboard write gates in the clear), and the packer asserts that a response
        follows its own request. Eight fault cases damage the design as the mutants do.
      - run record function-own-bench (``runs/function-own-bench.rst``): own bench 29/30 20/20, 29/30 20/20 and 29/30
-       19/20; ``make checks-faults``; northern 11 and eastern 9 stay argued
+       19/20, and the same in the release run release-1.2 under the release bars; the eight fault cases with ``make
+       check-fault-NAME``; northern 11 and eastern 9 stay argued
    * - G4
      - The release bars ran by hand after ``make signoff``, on a second full run of each level.
      - low

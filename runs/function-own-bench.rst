@@ -77,4 +77,6 @@ so the release bars themselves were not applied.
 The new bench also passes sign-off's gate-level runs of the northern slice on the release 1.1 netlists (``--only
 gatesim -j 4 --out build/so-slice-gatesim``, 24 of 24 items, every run ``BENCH PASS`` from three random starts and
 from all ones), and the design check of the northern slice and the top and the macro check of the northern slice
-pass with the counting model. The gate-level runs of the eastern slice and the top were not made.
+pass with the counting model. The gate-level runs of the eastern slice and the top were not made here. The release
+run release-1.2 made them with this bench, at all three levels, and each passed 24 of 24 items
+(``runs/release-1.2.rst``).

@@ -760,6 +760,16 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - 0
      - --
      - every check passed; runs/signoff.csv renewed for pwp_top; runs/ports-1.2.rst
+   * - release-1.2
+     - 5beb0e2
+     - all
+     - make -j3 release THREADS=8 SIGNOFF_SLICES_TOGETHER=1 from a clean clone, empty build folder, 3 h 5 min
+     - +40.9, +74.1, +73.9
+     - 0
+     - +12.1, +8.1, +8.3
+     - 0
+     - pass
+     - release run of 1.2 with the release bars: SIGNOFF PASS at all three levels, every project check passes; runs/release-1.2.rst
 
 The records:
 
@@ -800,3 +810,4 @@ The records:
    flat-hold-1.2
    function-own-bench
    ports-1.2
+   release-1.2

@@ -23,7 +23,8 @@ out each view that could have been at fault:
 
 The ``rast_eob`` path itself needs no hold delay. After the setup repair it meets hold by +29.6 ps at the fast corner
 with none, against a repair margin of 10 ps. The D pin has another start, though. ``rast_quad1[25]`` reaches the same
-AO32 through its input buffer alone, and misses hold by 35.5 ps at the fast corner (before the setup repair: -34.8 ps)::
+AO32 through its input buffer alone, and misses hold by 35.5 ps at the fast corner, before the setup repair as after
+it::
 
     hold repair probe: after the setup repair, scene fast          (release 1.1's placement, PROBE_ONE_PASS=1)
     u_input.quad1_reg[25]$_DFFE_PP_/D  319.66  284.21  -35.45 (VIOLATED)    from rast_quad1[25]
@@ -45,7 +46,8 @@ whose loads keep some setup slack, and with a setup margin of 0 that is the net 
 ``rast_eob`` path shares. The five buffers ``hold17984`` to ``hold17988`` went there in the tree stage, and two more
 (``hold22622``, ``hold23541``) in the repair on the global routes. The ``rast_quad1[25]`` branch, between its input
 buffer and the AO32, had hundreds of ps of setup slack and took none. The two buffers ahead of ``input37`` serve the
-``rast_eob`` ends ``u_input.in_eob`` and ``u_distributor.bin_started``, which missed hold by 9.8 and 3.6 ps at FF.
+``rast_eob`` ends ``u_input.in_eob`` and ``u_distributor.bin_started``, which miss hold by 10.5 and 4.3 ps at FF
+after the setup repair (the same probe with ``PROBE_PIN`` at their D pins).
 
 Fix
 ---
@@ -107,7 +109,8 @@ Top shift setup                     +7.83 ns                                    
 Top hold buffers                    4,652, 173.2 ns at SS                       4,627, 173.6 ns at SS
 ==================================  ==========================================  ==========================================
 
-The setup margin that returns at the top is 36.1 ps, all of it at the rasterizer ports: the ``rast_eob`` paths into
+The release run release-1.2 rebuilt this top byte for byte from a clean checkout and gave the same figures
+(``runs/release-1.2.rst``). The setup margin that returns at the top is 36.1 ps, all of it at the rasterizer ports: the ``rast_eob`` paths into
 ``u_input.quad1_reg`` no longer carry the D-pin buffers, and the limit passes to the lane port's ready input, whose
 path holds no hold buffer. The slice layouts, and so their figures, are those of release 1.1.
 
