@@ -57,6 +57,11 @@ module pwp_slice_dispatch
   logic                        check_parity;
   logic                        credit_any;
   logic                        token_pass;
+  logic                        eob_now;
+  logic                        eob_late;
+  logic                        eob_report;
+  logic                        eob_waiting_q;
+  logic                        eob_waiting_parity_q;
   logic [QUAD_INDEX_BITS-1:0]  check_index;
   logic                        increment_request;
 
@@ -76,8 +81,13 @@ module pwp_slice_dispatch
   // Commit a hazard-free quad that has a slot and a credit
   assign commit = active && check_valid_q && !check_token && check_read_q && !hazard && slot_free_any && credit_any;
 
-  // Pass a token once every earlier slot of its bin has its response
-  assign token_pass = active && check_valid_q && check_token && !slots_waiting[check_parity];
+  // Pass a token at once unless an earlier bin end still waits for its responses
+  // The bin end is reported only once every slot of its bin has its response, and the next bin's quads check and
+  // issue meanwhile. Their slots have the other parity, and staging keeps ready slots in order per parity.
+  assign token_pass = active && check_valid_q && check_token && !eob_waiting_q;
+  assign eob_now = token_pass && !slots_waiting[check_parity];
+  assign eob_late = active && eob_waiting_q && !slots_waiting[eob_waiting_parity_q];
+  assign eob_report = eob_now || eob_late;
 
   // Load the next entry when the held one leaves
   assign advance = !check_valid_q || commit || token_pass;
@@ -136,20 +146,37 @@ module pwp_slice_dispatch
     end
   end
 
+  // Hold a passed bin end until its slots have their responses
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      eob_waiting_q <= 1'b0;
+    end else if (token_pass) begin
+      eob_waiting_q <= slots_waiting[check_parity];
+    end else if (eob_late) begin
+      eob_waiting_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (token_pass) begin
+      eob_waiting_parity_q <= check_parity;
+    end
+  end
+
   // Register the end of bin and the blocked head
   always_ff @(posedge clk) begin
     if (reset) begin
       pack_eob_q <= 1'b0;
       pack_blocked_q <= 1'b0;
     end else begin
-      pack_eob_q <= token_pass;
+      pack_eob_q <= eob_report;
       pack_blocked_q <= check_valid_q && !check_token && (check_read_q ? hazard : pack_blocked_q);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (token_pass) begin
-      pack_eob_parity_q <= check_parity;
+    if (eob_report) begin
+      pack_eob_parity_q <= eob_waiting_q ? eob_waiting_parity_q : check_parity;
     end
   end
 

@@ -37,25 +37,26 @@ module pwp_slice_staging
   logic [SLOTS-1:0]     free_q;
   logic [SLOTS-1:0]     ready_q;
   logic [QUAD_BITS-1:0] slot_word_q [SLOTS];
-  logic [SLOT_BITS:0]   ready_order_q [SLOTS];
-  logic [SLOT_BITS:0]   order_read_q;
-  logic [SLOT_BITS:0]   order_write_q;
-  logic                 oldest_valid_q;
-  logic [SLOT_BITS-1:0] oldest_slot_q;
-  logic                 oldest_parity_q;
+  logic [SLOT_BITS-1:0] ready_order_q [2][SLOTS];
+  logic [SLOT_BITS:0]   order_read_q [2];
+  logic [SLOT_BITS:0]   order_write_q [2];
+  logic [1:0]           oldest_valid_q;
+  logic [SLOT_BITS-1:0] oldest_slot_q [2];
   logic                 read_pending_q;
   logic [SLOT_BITS-1:0] read_slot_q;
 
   logic [SLOTS-1:0]     slot_parity;
   logic [SLOTS-1:0]     waiting;
   logic                 response;
+  logic                 response_parity;
   logic                 request;
   logic                 read;
   logic [SLOT_BITS-1:0] read_slot;
-  logic                 oldest_load;
-  logic                 order_empty;
-  logic [SLOT_BITS:0]   order_entry;
-  logic                 order_push;
+  logic [1:0]           arrival;
+  logic [1:0]           taken;
+  logic [1:0]           oldest_load;
+  logic [1:0]           order_empty;
+  logic [1:0]           order_push;
   logic [255:0]         read_data;
 
   // Collect slot parities
@@ -74,57 +75,58 @@ module pwp_slice_staging
   assign slots_waiting[0] = |(waiting & ~slot_parity);
   assign slots_waiting[1] = |(waiting & slot_parity);
 
-  // Keep ready slots in response order, the oldest in a register of its own. A token passes only when
-  // every earlier slot of its bin is ready and the next bin's quads issue after it, so the oldest ready
-  // slot is always of the oldest bin.
+  // Keep ready slots in response order per parity, the oldest of each in a register of its own
   assign response = active && rsp_valid;
+  assign response_parity = slot_parity[rsp_tag];
   assign request = active && pack_req;
-  assign read_slot = oldest_slot_q;
-  assign read = request && oldest_valid_q && oldest_parity_q == pack_req_parity;
-  assign oldest_load = !oldest_valid_q || read;
-  assign order_empty = order_read_q == order_write_q;
-  assign order_entry = ready_order_q[order_read_q[SLOT_BITS-1:0]];
-  assign order_push = response && !(oldest_load && order_empty);
+  assign read_slot = oldest_slot_q[pack_req_parity];
+  assign read = request && oldest_valid_q[pack_req_parity];
 
-  // Refill the oldest slot from the order, or straight from a response
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      oldest_valid_q <= 1'b0;
-    end else if (oldest_load) begin
-      oldest_valid_q <= !order_empty || response;
+  for (genvar p = 0; p < 2; p++) begin : g_order
+    logic [SLOT_BITS-1:0] order_entry;
+
+    assign arrival[p] = response && response_parity == 1'(p);
+    assign taken[p] = read && pack_req_parity == 1'(p);
+    assign oldest_load[p] = !oldest_valid_q[p] || taken[p];
+    assign order_empty[p] = order_read_q[p] == order_write_q[p];
+    assign order_entry = ready_order_q[p][order_read_q[p][SLOT_BITS-1:0]];
+    assign order_push[p] = arrival[p] && !(oldest_load[p] && order_empty[p]);
+
+    // Refill the oldest slot from the order, or straight from a response
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        oldest_valid_q[p] <= 1'b0;
+      end else if (oldest_load[p]) begin
+        oldest_valid_q[p] <= !order_empty[p] || arrival[p];
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (oldest_load) begin
-      if (order_empty) begin
-        oldest_slot_q <= rsp_tag;
-        oldest_parity_q <= slot_parity[rsp_tag];
+    always_ff @(posedge clk) begin
+      if (oldest_load[p]) begin
+        oldest_slot_q[p] <= order_empty[p] ? rsp_tag : order_entry;
+      end
+    end
+
+    // Queue the other responses; the pointers carry a wrap bit
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        order_read_q[p] <= '0;
+        order_write_q[p] <= '0;
       end else begin
-        oldest_slot_q <= order_entry[SLOT_BITS-1:0];
-        oldest_parity_q <= order_entry[SLOT_BITS];
+        if (order_push[p]) begin
+          order_write_q[p] <= order_write_q[p] + (SLOT_BITS + 1)'(1);
+        end
+        if (oldest_load[p] && !order_empty[p]) begin
+          order_read_q[p] <= order_read_q[p] + (SLOT_BITS + 1)'(1);
+        end
       end
     end
-  end
 
-  // Queue the other responses with their parity; the pointers carry a wrap bit
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      order_read_q <= '0;
-      order_write_q <= '0;
-    end else begin
-      if (order_push) begin
-        order_write_q <= order_write_q + (SLOT_BITS + 1)'(1);
+    // Write every response into both orders at their free place, which only the push of its own parity fills
+    always_ff @(posedge clk) begin
+      if (response) begin
+        ready_order_q[p][order_write_q[p][SLOT_BITS-1:0]] <= rsp_tag;
       end
-      if (oldest_load && !order_empty) begin
-        order_read_q <= order_read_q + (SLOT_BITS + 1)'(1);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (response) begin
-      ready_order_q[order_write_q[SLOT_BITS-1:0]] <= {slot_parity[rsp_tag], rsp_tag};
     end
   end
 

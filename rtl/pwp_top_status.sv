@@ -26,6 +26,7 @@ module pwp_top_status
   output logic [31:0]           warp_count
 );
 
+  logic [7:0]  error_bits;
   logic clear_toggle_seen;
   logic clear;
   logic warp_issued_reg;
@@ -47,9 +48,9 @@ module pwp_top_status
   // Keep errors sticky, a new error wins over a clear in the same cycle
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      error <= '0;
+      error_bits <= '0;
     end else begin
-      error <= (error & ~(clear ? clear_mask : 8'h00)) | underflow;
+      error_bits <= (error_bits & ~(clear ? clear_mask : 8'h00)) | underflow;
     end
   end
 
@@ -77,9 +78,12 @@ module pwp_top_status
     end
   end
 
-  assign quad_count = {quad_high, quad_low};
-  assign warp_count = {warp_high, warp_low};
-
-  assign status = {open_bins, oldest_parity, !reset_n || clearing, blocked};
+  // Read every core value as its reset value from the first cycle of the synchronized reset
+  // The registers take their reset values one edge later, so without this a read in that cycle would mix old fields
+  // with bit 8.
+  assign error = reset_n ? error_bits : 8'h00;
+  assign quad_count = reset_n ? {quad_high, quad_low} : 32'h0;
+  assign warp_count = reset_n ? {warp_high, warp_low} : 32'h0;
+  assign status = reset_n ? {open_bins, oldest_parity, clearing, blocked} : 12'h100;
 
 endmodule
