@@ -22,29 +22,53 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $reports/route_drc.rpt -verbose 1
 
 # Route again any net whose wire beside an edge pin shuts a side of the pin's window in the abstract, where the top's
-# router would meet the obstruction; the edge band on the pin layers is closed to it while it is routed again
+# router would meet the obstruction. Its wires in the edge band on the pin layers are closed to it while it is routed
+# again, except where they join its own pin, and the spots stay closed over later rounds.
 write_def $::env(RESULTS)/route_first.def
 set shutting [exec $::env(PYTHON) flow/slice/edge_wires.py $::env(RESULTS)/route_first.def]
-if {[llength $shutting]} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set band [expr {round($pin_edge_band * $dbu)}]
-  set obstructions {}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set band [expr {round($pin_edge_band * $dbu)}]
+set obstructions {}
+set round 0
+while {[llength $shutting] && $round < $edge_reroute_rounds} {
+  incr round
+  set closed [llength $obstructions]
   global_route -start_incremental
   foreach name $shutting {
     set net [$block findNet $name]
+
+    # Collect the net's own pin shapes
+    set own {}
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend own [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+
     set iterator [odb::dbWireShapeItr]
     $iterator begin [$net getWire]
     set shape [odb::dbShape]
     while {[$iterator next $shape]} {
       if {[$shape isVia]} continue
       set layer [$shape getTechLayer]
-      if {[$layer getName] ni [list $pin_layer_vertical_edge $pin_layer_horizontal_edge]} continue
+      set layer_name [$layer getName]
+      if {$layer_name ni [list $pin_layer_vertical_edge $pin_layer_horizontal_edge]} continue
       set x0 [$shape xMin]
       set y0 [$shape yMin]
       set x1 [$shape xMax]
       set y1 [$shape yMax]
+      set joins_pin 0
+      foreach pin $own {
+        lassign $pin pin_layer px0 py0 px1 py1
+        if {$pin_layer eq $layer_name && $x0 <= $px1 && $x1 >= $px0 && $y0 <= $py1 && $y1 >= $py0} {
+          set joins_pin 1
+        }
+      }
+      if {$joins_pin} continue
       if {$y0 < [$die yMin] + $band || $y1 > [$die yMax] - $band || $x0 < [$die xMin] + $band || $x1 > [$die xMax] - $band} {
         lappend obstructions [odb::dbObstruction_create $block $layer [expr {max($x0, [$die xMin])}] \
           [expr {max($y0, [$die yMin])}] [expr {min($x1, [$die xMax])}] [expr {min($y1, [$die yMax])}]]
@@ -53,17 +77,18 @@ if {[llength $shutting]} {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental
-  puts "route: [join $shutting {, }] routed again off the edge pins' sides, [llength $obstructions] spots closed"
+  puts "route: round $round: [join $shutting {, }] routed again off the edge pins' sides,\
+    [expr {[llength $obstructions] - $closed}] more spots closed"
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $reports/route_drc.rpt -verbose 1
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
   write_def $::env(RESULTS)/route_first.def
-  set still [exec $::env(PYTHON) flow/slice/edge_wires.py $::env(RESULTS)/route_first.def]
-  if {[llength $still]} {
-    error "route: [join $still {, }] still shut the side of an edge pin"
-  }
+  set shutting [exec $::env(PYTHON) flow/slice/edge_wires.py $::env(RESULTS)/route_first.def]
+}
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+if {[llength $shutting]} {
+  error "route: [join $shutting {, }] still shut the side of an edge pin after $round rounds"
 }
 file delete $::env(RESULTS)/route_first.def
 

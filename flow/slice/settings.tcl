@@ -76,6 +76,7 @@ set routed_hold_margin 12
 
 # Routing and fill
 set pin_edge_band 0.3
+set edge_reroute_rounds 3
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_*
   DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
 
