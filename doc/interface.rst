@@ -406,7 +406,8 @@ a read-only bit, is ignored and returns OKAY. Unused bits read 0.
      - 31:0
      - Warps issued on the lane port, counted one cycle after the accepted beat with ``lane_last``, wrapping.
 
-Core-domain registers read as their reset values while the core is in reset. Writing 1 to an ERROR bit clears it,
+Core-domain registers read as their reset values while the core is in reset, from cycle e+1 of the table "Reset at
+the ports" on. Writing 1 to an ERROR bit clears it,
 and writing 0, or a byte with strobe 0, leaves it. The clear reaches the core two ``clk`` cycles after the write
 handshake at most, and an error reported in the same cycle as the clear stays set. A core value is sampled in the
 cycle of ``axil_arready``.
@@ -486,13 +487,12 @@ reset asserts.
      - in
      - 1, 1
      - The packer requests one ready quad of that parity. The top never requests more quads of a parity than the
-       ready pulses it has counted. A request returns nothing when the oldest ready slot has the other parity or
-       no slot is ready.
+       ready pulses it has counted. A request returns nothing when no slot of that parity is ready.
    * - ``pack_rsp_valid``
      - out
      - 1
-     - Pulse, 3 cycles after the ``pack_req`` pulse at the pins. The quad is the slice's oldest ready slot in the
-       order of response arrival.
+     - Pulse, 3 cycles after the ``pack_req`` pulse at the pins. The quad is the slice's oldest ready slot of the
+       requested parity, in the order of response arrival.
    * - ``pack_rsp_quad``, ``pack_rsp_data``
      - out
      - 33, 256
@@ -582,6 +582,8 @@ high again at edge r. ``rst_axil_n`` is first sampled low at ``clk_axil`` edge a
    * - Event
      - Cycle
    * - ``rast_ready`` and ``lane_valid`` low, a waiting beat discarded
+     - e+1
+   * - ERROR, STATUS, QUAD_COUNT and WARP_COUNT read their reset values (STATUS 0x100)
      - e+1
    * - ``tbuf_req_valid`` low, slices in reset
      - e+2

@@ -340,12 +340,11 @@ files. A slot is free, waiting for its response, or ready. The lowest free slot 
 and a slot is freed in the cycle in which the packer's read of it is issued to the files. The earliest new response to
 that slot arrives several cycles after the read has left, so a response and a read never meet on one slot.
 
-Each slice reports every slot that becomes ready with one ``pack_ready`` pulse and its parity, and keeps its ready
-slots in the order in which their responses arrived. When the packer requests a quad of a parity, the slice returns
-its oldest ready slot, 3 cycles after the request at its pins, provided that slot has the requested parity. A token
-passes only once every earlier slot of its bin is ready, and the next bin's quads issue after it, so the oldest ready
-slot always belongs to the oldest bin that the slice still holds. Two quads of one slice that share a pixel are never
-in staging together, because the second waits for the first one's completion.
+Each slice reports every slot that becomes ready with one ``pack_ready`` pulse and its parity, and keeps the ready
+slots of each parity in the order in which their responses arrived. When the packer requests a quad of a parity, the
+slice returns its oldest ready slot of that parity, 3 cycles after the request at its pins. The slots of the two open
+bins can therefore become ready in any order. Two quads of one slice that share a pixel are never in staging
+together, because the second waits for the first one's completion.
 
 Packer
 ------
@@ -390,7 +389,9 @@ Bins
 The end-of-bin marker on the rasterizer port ends the bin after the lanes of the same transfer, and may come with no
 valid lane. The distributor then writes a token with the bin's parity into all eight slice queues, behind the bin's
 last quads, at one queue credit each. A slice reports the token with ``pack_eob`` once the token has left the queue
-head and every slot of that parity allocated before it has become ready.
+head and every slot of that parity allocated before it has become ready. The token spends one cycle in the check
+register, and the next bin's quads are checked and issued while its report waits. A second token
+waits in the check register until the first has been reported.
 
 A slice port never takes a token and a quad in the same cycle. When the marker comes with lanes, the tokens follow
 the lanes one cycle later, and ``rast_ready`` is low for that one cycle.
@@ -424,8 +425,8 @@ sustain at least 1980 quads per 1000 cycles. ``make check-narrow-sustained`` mea
 project's own checks are described in `Riohacha-PWP sign-off checks`_.
 
 The vertical primitive leaves each bank no spare update, so every cycle in which the candidate reads no increment is
-lost for good. An end-of-bin token costs at least one such cycle in each slice, and a token waits at the head until
-every earlier slot of its bin has its response. A bank that rule 1 holds for decrements costs one too. The quad queues
+lost for good. An end-of-bin token costs one such cycle in each slice, and a bank that rule 1 holds for decrements
+costs one too. The quad queues
 hide these losses until a queue fills, and the margin of 1% below two quads per cycle allows about one lost cycle in a
 hundred.
 
