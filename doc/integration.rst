@@ -182,10 +182,16 @@ paths between ``clk`` and ``clk_axil`` inside the block are ordinary synchronous
      - Unchanged, with the same phase.
    * - Both resets asserted
      - In the first ``clk`` cycle of the joint reset the gate stays closed, so one period lasts up to three ``clk``
-       cycles (3528 ps). From the next cycle the divider runs as in normal operation, from a known phase. No
-       period is ever shorter than two ``clk`` cycles.
+       cycles (3528 ps). From the next cycle the divider runs as in normal operation, from a known phase. This
+       holds for a joint reset that follows a rising edge of ``clk`` at which ``rst_n`` or ``rst_axil_n`` was
+       high. After resets asserted from power-up the phase is free. No period is ever shorter than two ``clk``
+       cycles.
    * - ``test_mode`` high
      - The gate is held open, and ``clk_axil_out`` equals ``clk``.
+
+Every path between ``clk`` and ``clk_axil`` is timed for either phase, so a free phase needs no care in hardware. A
+four-state simulation of the block's netlist, however, sees a known ``clk_axil_out`` only after such a joint reset, so
+hold ``rst_n`` or ``rst_axil_n`` high for at least one rising edge of ``clk`` before you assert both.
 
 In scan shift (``test_mode`` and ``scan_en`` high) every flop, the AXI domain's included, shifts on ``clk`` at
 100 MHz. The block has 36 chains, four for each slice on ``scan_in[4s + c]`` and four of the top's own on bits 35 to
@@ -221,7 +227,8 @@ block synchronizes each for assertion and release, so you may drive them from an
        running, with the reset values of the configuration registers from then on.
    * - Both
      - Both of the above
-     - Both of the above, and the divider restarts from a known phase.
+     - Both of the above. The divider restarts from a known phase, except after resets asserted from power-up,
+       when its phase is free.
      - As in the table of ``clk_axil_out``.
 
 The interface specification gives every cycle of these sequences. Reset the AXI4-Lite master with ``rst_axil_n``, or

@@ -111,7 +111,8 @@ top sees any of these, and only then:
 
 While no hazard and no lane-port back-pressure occurs, ``rast_ready`` stays high but for the last case, and the block
 accepts two quads per cycle. A two-pixel-wide vertical or two-pixel-tall horizontal primitive keeps at least 1980
-quads per 1000 cycles once its completions return, as the specification's section Throughput states.
+quads per 1000 cycles once its completions return, over any number of bins of at least 1024 quads, with each read
+answered within 9 cycles of its request, as the specification's section Throughput states.
 
 Tile-buffer port
 ----------------
@@ -236,8 +237,9 @@ must cancel every warp that it has accepted from the block, with its queued tile
 of that work reaches the block after the reset. The integration notes give the time allowed.
 
 A warp ends early, with ``lane_last`` on a beat before the fourth or on a beat with one quad, only when all eight
-slices have reported the end of its bin, when a slice reports a blocked head, or when the idle timeout has expired. A
-beat other than the last of its warp holds two quads.
+slices have reported the end of its bin, when a slice reports a blocked head, or when the idle timeout has expired.
+The packer judges them in the cycle in which it plans the warp's last beat, at least 6 cycles before that beat's
+``lane_valid``. A beat other than the last of its warp holds two quads.
 
 AXI4-Lite port
 --------------
@@ -247,9 +249,10 @@ ignored. The slave serves one transfer at a time. When it is idle and ``axil_arv
 ``axil_arready`` in the next cycle and ``axil_rvalid`` in the cycle after, holding the read data until
 ``axil_rready``. When it is idle, ``axil_arvalid`` is low and both ``axil_awvalid`` and ``axil_wvalid`` are high, it
 raises ``axil_awready`` and ``axil_wready`` together in the next cycle and ``axil_bvalid`` in the cycle after,
-holding the response until ``axil_bready``. Address and data may arrive in either order, and the slave waits for
-both. A read that is waiting when the slave becomes idle goes ahead of a waiting write. The read data is sampled in
-the cycle of ``axil_arready``, so you must hold ``axil_araddr`` until then, as AXI4-Lite requires.
+holding the response until ``axil_bready``. It is idle again in the cycle after the R or B handshake. Address and
+data may arrive in either order, and the slave waits for both. A read that is waiting when the slave becomes idle
+goes ahead of a waiting write. The read data is sampled in the cycle of ``axil_arready``, so you must hold
+``axil_araddr`` until then, as AXI4-Lite requires.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +312,8 @@ the cycle of ``axil_arready``, so you must hold ``axil_araddr`` until then, as A
      - OKAY for a mapped address, SLVERR for an unmapped one.
 
 ``axil_bresp``, ``axil_rresp`` and ``axil_rdata`` keep the values of their last response while their valid is low.
-After an AXI reset both responses read OKAY until the first response.
+After an AXI reset both responses read OKAY, each until its first response, from the cycle that the section Reset at
+the ports gives. ``axil_rdata`` is free from an AXI reset until the first read response.
 
 
 Registers
@@ -401,15 +405,17 @@ a read-only bit, is ignored and returns OKAY. Unused bits read 0.
        one once a quad of the next bin has been accepted.
    * - QUAD_COUNT
      - 31:0
-     - Quads accepted from the rasterizer, wrapping.
+     - Quads accepted from the rasterizer, wrapping. A quad is counted from the second cycle after its rasterizer
+       handshake.
    * - WARP_COUNT
      - 31:0
-     - Warps issued on the lane port, counted one cycle after the accepted beat with ``lane_last``, wrapping.
+     - Warps issued on the lane port, wrapping. A warp is counted from the second cycle after the handshake of its
+       beat with ``lane_last``.
 
 Core-domain registers read as their reset values while the core is in reset. Writing 1 to an ERROR bit clears it,
 and writing 0, or a byte with strobe 0, leaves it. The clear reaches the core two ``clk`` cycles after the write
 handshake at most, and an error reported in the same cycle as the clear stays set. A core value is sampled in the
-cycle of ``axil_arready``.
+cycle of ``axil_arready``, at the ``clk_axil`` edge that ends it, so the value is that of its second ``clk`` cycle.
 
 
 Slice ports
@@ -597,6 +603,8 @@ high again at edge r. ``rst_axil_n`` is first sampled low at ``clk_axil`` edge a
      - r+68
    * - ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``, ``axil_rvalid`` low
      - ``clk_axil`` a+1
+   * - ``axil_bresp`` and ``axil_rresp`` read OKAY, each until its first response
+     - ``clk_axil`` a+2
    * - Slave idle and sampling requests
      - ``clk_axil`` b+1
 
@@ -718,8 +726,8 @@ delay. The AXI4-Lite ports are timed against ``clk_axil_out`` at its port, the c
      - 4 fF on every output
    * - ``scan_in``, ``scan_out``, functional mode
      - ``clk``
-     - 0
-     - 1141
+     - 100
+     - 1041
      - BUFx2_ASAP7_75t_R
      - 4 fF on every output
    * - ``scan_in``, ``scan_out``, ``rst_n``, ``rst_axil_n``, shift mode
@@ -736,7 +744,7 @@ path to or from those ports must fit in 441 ps. ``lane_ready`` enables only the 
 stage, 580 flops, and steps its read pointer. The stored entries never shift, so its buffer tree stays small within
 its 551 ps.
 
-Nothing samples the chain ends while ``scan_en`` is low, so in functional mode they get the whole period and no
-delay. In shift mode they and the raw reset inputs have the tester's 700 ps. In functional mode the path from each
+Nothing samples the chain ends while ``scan_en`` is low, so in functional mode they get the period less 100 ps. In
+shift mode they and the raw reset inputs have the tester's 700 ps. In functional mode the path from each
 reset port to its synchronizer is bounded to one ``clk`` period and has no hold check, because the reset is
 asynchronous.

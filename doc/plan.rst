@@ -111,7 +111,7 @@ quad index is idx = {y[5:1], x[5:2]}, so each slice holds 512 quads or 2048 pixe
    * - Scoreboard word w
      - idx[8:2], 7 bits, four quads of 16 bits per word
    * - Scoreboard bank
-     - w[0]
+     - w[0] XOR w[2]
    * - Register-file address in the bank
      - w[6:1]
    * - Field of the quad in the word
@@ -143,8 +143,10 @@ that still has a write pending from the last bin.
 
 The table follows one hazard-free quad without contention. Cycle 0 is the cycle in which ``rast_valid`` and
 ``rast_ready`` are both high. The tile-buffer request must reach the ``tbuf_`` port no later than cycle 10. The path
-cannot be deepened past that limit to ease timing, and the testbench asserts it on every quad that meets no hazard,
-no full queue and no missing credit.
+cannot be deepened past that limit to ease timing. The limit holds for every quad that finds no earlier entry of its
+slice in the queue or the check register, no hazard, a free staging slot, a request credit and its bank's part of the
+completion buffer not full. The testbench asserts it on every quad that it can tell from the ports meets these
+conditions.
 
 .. list-table:: Hazard-free quad, rasterizer handshake to tile-buffer request
    :header-rows: 1
@@ -396,10 +398,10 @@ A slice port never takes a token and a quad in the same cycle. When the marker c
 the lanes one cycle later, and ``rast_ready`` is low for that one cycle.
 
 The packer closes the bin when the bin is done and its last ready quad has been planned into a beat, and then serves
-the other parity. A bin is retired when it is closed and every completion of its quads has returned. The top counts a
-completion as owed from the cycle in which the packer requests the quad from its slice, and keeps one owed count per
-parity. Counting only at the lane-port handshake would miss a last warp that waits on a low ``lane_ready``, and
-would retire its bin too early.
+the other parity. A bin is retired when it is closed, every completion of its quads has returned, and the bin before
+it has retired. The top counts a completion as owed from the cycle in which the packer requests the quad from its
+slice, and keeps one owed count per parity. Counting only at the lane-port handshake would miss a last warp that
+waits on a low ``lane_ready``, and would retire its bin too early.
 
 One parity bit can tell bin N from bin N+1 but not from bin N+2, so at most two bins are open. The top counts the bins
 whose end-of-bin marker it has accepted and that are not yet retired. When that count reaches two, the next transfer
@@ -420,7 +422,8 @@ slices, one quad per cycle each. In each slice its quads alternate banks, so onc
 serves one increment and one decrement in every two cycles, which is exactly its rate. A two-pixel-tall horizontal
 primitive reaches four slices at one quad in two cycles each, and its quads change bank every fourth quad, so each bank
 runs at half its rate. With completions returning at random latency within a spread of 16 cycles, both primitives must
-sustain at least 1980 quads per 1000 cycles. ``make check-narrow-sustained`` measures the vertical case, and the
+sustain at least 1980 quads per 1000 cycles over any number of bins of at least 1024 quads, with each read answered
+within 9 cycles of its request. ``make check-narrow-sustained`` measures the vertical case, and the
 project's own checks are described in `Riohacha-PWP sign-off checks`_.
 
 The vertical primitive leaves each bank no spare update, so every cycle in which the candidate reads no increment is
@@ -463,9 +466,15 @@ sees exactly one clear per write.
 
 The divider has one rule for reset. A joint reset is a cycle in which the core's synchronized reset and a copy of the
 AXI reset synchronized on ``clk`` are both asserted. In the first cycle of a joint reset the enable flop is cleared,
-so the gate stays closed for that cycle, and from the next cycle the enable toggles again. The divider thus starts
-from a known phase, which a four-state simulation also sees, and one period of ``clk_axil`` stretches to three
-``clk`` cycles at most. No period is ever shorter than two ``clk`` cycles in functional mode, so the AXI flops'
+so the gate stays closed for that cycle, and from the next cycle the enable toggles again. A joint reset entered
+after a cycle in which the two synchronized resets were not both asserted thus restarts the divider from a known
+phase, and one period of ``clk_axil`` stretches to three ``clk`` cycles at most. After resets asserted from power-up
+the phase is free, because the synchronizers can start asserted and the flop that detects the first cycle of a joint
+reset can start high, so that no first cycle is seen. No circuit is needed to fix it, since every path between
+``clk`` and ``clk_axil`` is timed for either phase. In a four-state simulation of the netlist that flop starts
+unknown, so ``clk_axil_out`` is known only after a joint reset that follows a rising edge of ``clk`` at which
+``rst_n`` or ``rst_axil_n`` was high. The RTL's ``if`` statement settles the unknown start, so an RTL simulation
+does not show this. No period is ever shorter than two ``clk`` cycles in functional mode, so the AXI flops'
 synchronous resets see a rising edge at least every three core cycles during the joint reset. Neither reset alone
 touches the divider, so a reset of one domain neither stops ``clk_axil`` nor moves its phase. Only ``test_mode``
 holds the gate open, and ``clk_axil`` then equals ``clk``.
@@ -612,8 +621,8 @@ The top's figure is dominated by the lane-port stage and the color-select regist
 4 640 flops. A full load at 100 MHz takes about 1 470 x 10 ns = 14.7 us.
 
 The chain ends need no functional timing. Nothing samples ``scan_in`` or ``scan_out`` while ``scan_en`` is low, so
-in functional mode they get the whole period. In shift mode the tester's budget of 700 ps applies to the chain ends
-and to the raw reset inputs, as the interface specification gives under Port timing.
+in functional mode they get the period less 100 ps. In shift mode the tester's budget of 700 ps applies to the chain
+ends and to the raw reset inputs, as the interface specification gives under Port timing.
 
 
 Memories

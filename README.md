@@ -61,7 +61,7 @@ with a 10% derate, so those paths are estimates.
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | Equivalence of the final netlist to the RTL | proved | pass | pass | pass |
 | Synchronized resets timed as ordinary paths | slack at least 0 | -- | -- | flat +109.5 ps setup, +58.0 ps hold |
-| Unknown control outputs after reset | none | -- | -- | 0 of 437 core and 430 AXI checks |
+| Unknown control outputs after reset, four-state simulation of the RTL | none | -- | -- | 0 of 437 core and 430 AXI checks |
 | Quads accepted, hazard-free workload | at least 1980 per 1000 cycles | 1999 | 1999 | 1999 |
 | Cycles per warp x100 | at most 404 | 400 | 400 | 400 |
 | Narrow vertical and horizontal primitives with completions returning | at least 1980 per 1000 cycles | -- | -- | 1996 and 1999 |
