@@ -412,11 +412,11 @@ a read-only bit, is ignored and returns OKAY. Unused bits read 0.
      - Warps issued on the lane port, wrapping. A warp is counted from the second cycle after the handshake of its
        beat with ``lane_last``.
 
-Core-domain registers read as their reset values while the core is in reset, from cycle e+1 of the table "Reset at
-the ports" on. Writing 1 to an ERROR bit clears it,
-and writing 0, or a byte with strobe 0, leaves it. The clear reaches the core two ``clk`` cycles after the write
-handshake at most, and an error reported in the same cycle as the clear stays set. A core value is sampled in the
-cycle of ``axil_arready``, at the ``clk_axil`` edge that ends it, so the value is that of its second ``clk`` cycle.
+Core-domain registers read as their reset values while the core is in reset, from the cycle that the section Reset at
+the ports gives. Writing 1 to an ERROR bit clears it, and writing 0, or a byte with strobe 0, leaves it. The clear
+reaches the core two ``clk`` cycles after the write handshake at most, and an error reported in the same cycle as the
+clear stays set. A core value is sampled in the cycle of ``axil_arready``, at the ``clk_axil`` edge that ends it, so
+the value is that of its second ``clk`` cycle.
 
 
 Slice ports

@@ -392,8 +392,8 @@ The end-of-bin marker on the rasterizer port ends the bin after the lanes of the
 valid lane. The distributor then writes a token with the bin's parity into all eight slice queues, behind the bin's
 last quads, at one queue credit each. A slice reports the token with ``pack_eob`` once the token has left the queue
 head and every slot of that parity allocated before it has become ready. The token spends one cycle in the check
-register, and the next bin's quads are checked and issued while its report waits. A second token
-waits in the check register until the first has been reported.
+register, and the next bin's quads are checked and issued while its report waits. A second token waits in the check
+register until the first has been reported.
 
 A slice port never takes a token and a quad in the same cycle. When the marker comes with lanes, the tokens follow
 the lanes one cycle later, and ``rast_ready`` is low for that one cycle.
@@ -429,9 +429,8 @@ project's own checks are described in `Riohacha-PWP sign-off checks`_.
 
 The vertical primitive leaves each bank no spare update, so every cycle in which the candidate reads no increment is
 lost for good. An end-of-bin token costs one such cycle in each slice, and a bank that rule 1 holds for decrements
-costs one too. The quad queues
-hide these losses until a queue fills, and the margin of 1% below two quads per cycle allows about one lost cycle in a
-hundred.
+costs one too. The quad queues hide these losses until a queue fills, and the margin of 1% below two quads per cycle
+allows about one lost cycle in a hundred.
 
 .. _Riohacha-PWP sign-off checks: signoff.html
 
