@@ -132,6 +132,8 @@ module pwp_slice_tb;
   typedef struct {
     longint       due;
     logic [5:0]   tag;
+    logic [8:0]   index;
+    bit           held;
     logic [255:0] data;
   } response_t;
 
@@ -142,12 +144,15 @@ module pwp_slice_tb;
     logic       parity;
   } completion_t;
 
-  logic [32:0] raster_queue [$];
+  // Rasterizer entries: bit 33 marks an end-of-bin token, whose parity is bit 32
+  logic [33:0] raster_queue [$];
   longint credit_due [$];
   int credits_held;
   response_t responses [$];
   completion_t completions [$];
   logic ready_parities [$];
+  logic pack_orders [$];
+  bit hold_quads [logic [8:0]];
   bit auto_credit;
   bit auto_pack;
   bit pack_now;
@@ -195,6 +200,7 @@ module pwp_slice_tb;
     // Cancel the work of the bank and the top on the core reset, as the integration rule asks
     if (rst_n !== 1'b1) begin
       raster_queue.delete();
+      pack_orders.delete();
       credit_due.delete();
       credits_held = 0;
       responses.delete();
@@ -212,6 +218,8 @@ module pwp_slice_tb;
       end
       response.due = cycle + 3 + (response_serial % 4);
       response.tag = tbuf_req_tag;
+      response.index = tbuf_req_quad;
+      response.held = hold_quads.exists(tbuf_req_quad);
       response.data = bank_colors(tbuf_req_quad, tbuf_req_parity, response_serial);
       responses.push_back(response);
       response_serial++;
@@ -227,12 +235,18 @@ module pwp_slice_tb;
       tbuf_req_credit = 1;
       void'(credit_due.pop_front());
     end
+    // Return the oldest response that is not held, once it is due
     tbuf_rsp_valid = 0;
-    if (responses.size() > 0 && responses[0].due <= cycle) begin
-      tbuf_rsp_valid = 1;
-      tbuf_rsp_tag = responses[0].tag;
-      tbuf_rsp_data = responses[0].data;
-      void'(responses.pop_front());
+    for (int i = 0; i < responses.size(); i++) begin
+      if (!responses[i].held) begin
+        if (responses[i].due <= cycle) begin
+          tbuf_rsp_valid = 1;
+          tbuf_rsp_tag = responses[i].tag;
+          tbuf_rsp_data = responses[i].data;
+          responses.delete(i);
+        end
+        break;
+      end
     end
 
     // Shader: one completion for every quad returned
@@ -253,10 +267,21 @@ module pwp_slice_tb;
       void'(completions.pop_front());
     end
 
-    // Packer: request one quad for each ready pulse counted in an earlier cycle, oldest parity first. A reset
-    // asked for with the request starts in the same cycle.
+    // Packer: request one quad for each ready pulse counted in an earlier cycle, oldest parity first, or the parity
+    // that the sequence orders once a pulse of it is counted. A reset asked for with the request starts in the same
+    // cycle.
     pack_req = 0;
-    if (rst_n === 1'b1 && pack_clearing === 1'b0 && ready_parities.size() > 0 && (auto_pack || pack_now)) begin
+    if (rst_n === 1'b1 && pack_clearing === 1'b0 && pack_orders.size() > 0) begin
+      for (int i = 0; i < ready_parities.size(); i++) begin
+        if (ready_parities[i] == pack_orders[0]) begin
+          pack_req = 1;
+          pack_req_parity = pack_orders.pop_front();
+          pack_sent_cycle = cycle;
+          ready_parities.delete(i);
+          break;
+        end
+      end
+    end else if (rst_n === 1'b1 && pack_clearing === 1'b0 && ready_parities.size() > 0 && (auto_pack || pack_now)) begin
       pack_req = 1;
       pack_req_parity = ready_parities.pop_front();
       pack_sent_cycle = cycle;
@@ -270,22 +295,38 @@ module pwp_slice_tb;
       ready_parities.push_back(pack_ready_parity);
     end
 
-    // Rasterizer side: one quad per cycle on lane 0 once the slice has left its clear
+    // Rasterizer side: one quad or token per cycle, quads on lane 0, once the slice has left its clear
     quad_valid = 2'b00;
+    quad_eob = 0;
     if (rst_n === 1'b1 && pack_clearing === 1'b0 && raster_queue.size() > 0) begin
-      quad_valid = 2'b01;
-      quad_word0 = raster_queue.pop_front();
+      logic [33:0] entry;
+      entry = raster_queue.pop_front();
+      if (entry[33]) begin
+        quad_eob = 1;
+        quad_eob_parity = entry[32];
+      end else begin
+        quad_valid = 2'b01;
+        quad_word0 = entry[32:0];
+      end
     end
   end
 
   //--------------------------------------------------------------------------
   // Checker, from the pins alone, late in each cycle
 
+  // Quads and tokens are numbered in the order in which they reach the pins
   typedef struct {
     logic [32:0] word;
+    longint      position;
     longint      pin_cycle;
     bit          quiet;
   } waiting_t;
+
+  typedef struct {
+    logic   parity;
+    longint position;
+    longint pin_cycle;
+  } token_t;
 
   typedef struct {
     longint       due;
@@ -296,6 +337,7 @@ module pwp_slice_tb;
   typedef struct {
     longint due;
     logic   parity;
+    longint position;
   } pulse_t;
 
   localparam int SLOT_FREE = 0;
@@ -312,6 +354,10 @@ module pwp_slice_tb;
   logic [32:0] slot_word [64];
   logic [255:0] slot_data [64];
   int ready_order [$];
+  longint slot_position [64];
+  longint entries_seen;
+  token_t tokens [$];
+  logic unready [longint];
   int credits;
   int queue_credits_due;
   pulse_t ready_due [$];
@@ -324,6 +370,9 @@ module pwp_slice_tb;
   int reads_seen;
   int completions_seen;
   int dropped_seen;
+  int eob_seen [2];
+  int requests_past_bin_end [2];
+  int reads_past_other_parity [2];
 
   initial begin
     errors = 0;
@@ -338,6 +387,10 @@ module pwp_slice_tb;
     reads_seen = 0;
     completions_seen = 0;
     dropped_seen = 0;
+    entries_seen = 0;
+    eob_seen = '{0, 0};
+    requests_past_bin_end = '{0, 0};
+    reads_past_other_parity = '{0, 0};
     forget_all();
   end
 
@@ -349,6 +402,8 @@ module pwp_slice_tb;
       slot_freed[s] = -100;
     end
     ready_order.delete();
+    tokens.delete();
+    unready.delete();
     credits = 0;
     queue_credits_due = 0;
     ready_due.delete();
@@ -406,6 +461,42 @@ module pwp_slice_tb;
                      valids, in_reset ? "of reset" : $sformatf("r+%0d, inside the scoreboard clear", cycle - release_cycle)));
     end
 
+    // End of bin: the oldest unreported token, once every earlier quad of its parity had its pack_ready pulse in an
+    // earlier cycle. Checked ahead of this cycle's ready pulse.
+    if (pack_eob === 1'b1) begin
+      int found;
+      found = -1;
+      foreach (tokens[i]) begin
+        if (found < 0 && tokens[i].parity == pack_eob_parity) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("pack_eob parity %b with no end-of-bin token of that parity waiting for its report",
+                       pack_eob_parity));
+      end else begin
+        int missing;
+        if (found > 0) begin
+          fail($sformatf("pack_eob parity %b before the report of the earlier token of parity %b", pack_eob_parity,
+                         tokens[0].parity));
+        end
+        missing = 0;
+        foreach (unready[position]) begin
+          if (position < tokens[found].position && unready[position] == pack_eob_parity) begin
+            missing++;
+          end
+        end
+        if (missing > 0) begin
+          fail($sformatf("pack_eob parity %b, but %0d quads sent ahead of its token had no pack_ready before it",
+                         pack_eob_parity, missing));
+        end
+        $display("cycle %0d: pack_eob parity %b, token sent in cycle %0d", cycle, pack_eob_parity,
+                 tokens[found].pin_cycle);
+        tokens.delete(found);
+        eob_seen[pack_eob_parity]++;
+      end
+    end
+
     // Pulses whose cause lies earlier
     while (ready_due.size() > 0 && ready_due[0].due < cycle) begin
       fail("pack_ready missing 2 cycles after an accepted response");
@@ -418,6 +509,7 @@ module pwp_slice_tb;
         if (pack_ready_parity !== ready_due[0].parity) begin
           fail($sformatf("pack_ready_parity %b, the slot's quad has parity %b", pack_ready_parity, ready_due[0].parity));
         end
+        unready.delete(ready_due[0].position);
         void'(ready_due.pop_front());
       end
     end
@@ -430,8 +522,8 @@ module pwp_slice_tb;
         fail($sformatf("pack_rsp_valid with no pack_req 3 cycles before (quad %h)", pack_rsp_quad));
       end else begin
         if (pack_rsp_quad !== reads_due[0].word || pack_rsp_data !== reads_due[0].data) begin
-          fail($sformatf("pack response quad %h, expected the oldest ready slot's quad %h with its colors",
-                         pack_rsp_quad, reads_due[0].word));
+          fail($sformatf("pack response quad %h, expected quad %h with its colors, the oldest ready slot of parity %b",
+                         pack_rsp_quad, reads_due[0].word, reads_due[0].word[32]));
         end
         void'(reads_due.pop_front());
         reads_seen++;
@@ -460,10 +552,7 @@ module pwp_slice_tb;
       end
     end
 
-    // No token, no hazard and no completion of an undelivered quad is sent
-    if (pack_eob === 1'b1) begin
-      fail("pack_eob with no end-of-bin token in the queue");
-    end
+    // No hazard and no completion of an undelivered quad is sent
     if (pack_blocked === 1'b1) begin
       fail("pack_blocked with no quad waiting on a pending write");
     end
@@ -508,8 +597,22 @@ module pwp_slice_tb;
         if (slot_state[tag] != SLOT_FREE) begin
           fail($sformatf("request takes slot %0d, which is not free", tag));
         end
+        foreach (tokens[i]) begin
+          if (tokens[i].position < head.position && tokens[i].parity == head.word[32]) begin
+            fail($sformatf("request for quad %0d parity %b before the report of an earlier token of that parity",
+                           tbuf_req_quad, tbuf_req_parity));
+            break;
+          end
+        end
+        foreach (slot_state[s]) begin
+          if (slot_state[s] == SLOT_WAITING && slot_word[s][32] != head.word[32]) begin
+            requests_past_bin_end[head.word[32]]++;
+            break;
+          end
+        end
         slot_state[tag] = SLOT_WAITING;
         slot_word[tag] = head.word;
+        slot_position[tag] = head.position;
       end
       credits--;
       last_request_cycle = cycle;
@@ -540,6 +643,7 @@ module pwp_slice_tb;
         ready_order.push_back(tag);
         ready.due = cycle + READY_LATENCY;
         ready.parity = slot_word[tag][32];
+        ready.position = slot_position[tag];
         ready_due.push_back(ready);
       end
     end
@@ -557,11 +661,23 @@ module pwp_slice_tb;
         dropped_seen++;
       end
     end
+    // A pack request takes the oldest ready slot of its parity
     if (pack_req === 1'b1 && accepting) begin
-      if (ready_order.size() > 0 && slot_word[ready_order[0]][32] == pack_req_parity) begin
+      int found;
+      found = -1;
+      foreach (ready_order[i]) begin
+        if (found < 0 && slot_word[ready_order[i]][32] == pack_req_parity) begin
+          found = i;
+        end
+      end
+      if (found >= 0) begin
         read_t read;
         int slot;
-        slot = ready_order.pop_front();
+        if (found > 0) begin
+          reads_past_other_parity[pack_req_parity]++;
+        end
+        slot = ready_order[found];
+        ready_order.delete(found);
         read.due = cycle + PACK_LATENCY;
         read.word = slot_word[slot];
         read.data = slot_data[slot];
@@ -570,13 +686,24 @@ module pwp_slice_tb;
         slot_freed[slot] = cycle;
       end
     end
+    // A token ahead of a quad holds it back only while an earlier token waits for its report
     if (quad_valid[0] === 1'b1 && accepting) begin
       waiting_t quad;
       quad.word = quad_word0;
+      quad.position = entries_seen++;
       quad.pin_cycle = cycle;
-      quad.quiet = waiting.size() == 0 && credits > 0 && lowest_free(cycle - PACK_LATENCY) >= 0
+      quad.quiet = waiting.size() == 0 && tokens.size() <= 1 && credits > 0 && lowest_free(cycle - PACK_LATENCY) >= 0
                    && cycle - last_completion > 3;
       waiting.push_back(quad);
+      unready[quad.position] = quad_word0[32];
+      queue_credits_due++;
+    end
+    if (quad_eob === 1'b1 && accepting) begin
+      token_t token;
+      token.parity = quad_eob_parity;
+      token.position = entries_seen++;
+      token.pin_cycle = cycle;
+      tokens.push_back(token);
       queue_credits_due++;
     end
 
@@ -602,14 +729,40 @@ module pwp_slice_tb;
     end
   endtask
 
-  // A quad of its own pixels in bin 0, the only bin after reset while no end-of-bin token is sent
-  function automatic logic [32:0] next_quad();
+  // A quad of its own pixels, of bin parity 0 unless told
+  function automatic logic [32:0] next_quad(logic parity = 1'b0);
     logic [8:0] index;
     logic [3:0] mask;
     quad_serial++;
     index = 9'(quad_serial * 37);
     mask = 4'(quad_serial % 15 + 1);
-    return {1'b0, 16'(quad_serial), mask, index[8:4], 1'b0, index[3:0], 2'b00};
+    return {parity, 16'(quad_serial), mask, index[8:4], 1'b0, index[3:0], 2'b00};
+  endfunction
+
+  // A rasterizer entry that carries the end-of-bin token of a parity
+  function automatic logic [33:0] end_of_bin(logic parity);
+    return {1'b1, parity, 32'd0};
+  endfunction
+
+  // Ready pulses of a parity that the packer has counted and not yet requested
+  function automatic int counted(logic parity);
+    int count;
+    count = 0;
+    foreach (ready_parities[i]) begin
+      count += int'(ready_parities[i] == parity);
+    end
+    return count;
+  endfunction
+
+  // Let the bank return a held response now
+  function automatic void release_response(logic [32:0] word);
+    hold_quads.delete(index_of(word));
+    foreach (responses[i]) begin
+      if (responses[i].held && responses[i].index == index_of(word)) begin
+        responses[i].held = 0;
+        responses[i].due = cycle;
+      end
+    end
   endfunction
 
   // Hold rst_n low for its minimum length
@@ -637,14 +790,15 @@ module pwp_slice_tb;
     longint start;
     start = cycle;
     while ((raster_queue.size() > 0 || waiting.size() > 0 || responses.size() > 0 || reads_due.size() > 0
-            || ready_order.size() > 0 || completions.size() > 0 || completions_due.size() > 0 || credit_due.size() > 0)
+            || ready_order.size() > 0 || completions.size() > 0 || completions_due.size() > 0 || credit_due.size() > 0
+            || tokens.size() > 0 || pack_orders.size() > 0)
            && cycle - start < 2000) begin
       step();
     end
     step(8);
     if (cycle - start >= 2000) begin
-      fail($sformatf("no drain in 2000 cycles: %0d quads before their request, %0d ready, %0d reads due",
-                     waiting.size(), ready_order.size(), reads_due.size()));
+      fail($sformatf("no drain in 2000 cycles: %0d quads before their request, %0d ready, %0d reads due, %0d tokens",
+                     waiting.size(), ready_order.size(), reads_due.size(), tokens.size()));
     end
     if (queue_credits_due != 0) begin
       fail($sformatf("%0d quad credits never returned", queue_credits_due));
@@ -727,6 +881,104 @@ module pwp_slice_tb;
     end
   endtask
 
+  // Two bin ends. The bank holds the responses of bin N's last two quads while bin N+1's quads issue and return, and
+  // the packer reads each parity past ready slots of the other.
+  task automatic phase_bin_end();
+    logic [32:0] bin_quads [4];
+    int requests_before;
+    int past_end_before;
+    int past_other_before [2];
+    int past_other [2];
+    int eob_before [2];
+    longint start;
+
+    $display("cycle %0d: bins N and N+1 of 4 quads with their tokens, bin N's last 2 responses held, then bin N+2",
+             cycle);
+    drain();
+    auto_pack = 0;
+    requests_before = requests_seen;
+    past_end_before = requests_past_bin_end[1];
+    past_other_before = reads_past_other_parity;
+    eob_before = eob_seen;
+
+    // Send bin N and its token, and let its requests leave
+    for (int i = 0; i < 4; i++) begin
+      bin_quads[i] = next_quad(1'b0);
+      raster_queue.push_back({1'b0, bin_quads[i]});
+    end
+    hold_quads[index_of(bin_quads[2])] = 1;
+    hold_quads[index_of(bin_quads[3])] = 1;
+    raster_queue.push_back(end_of_bin(1'b0));
+    start = cycle;
+    while (requests_seen - requests_before < 4 && cycle - start < 40) begin
+      step();
+    end
+
+    // Send bin N+1, its token and bin N+2; the first quad of bin N+1 must be requested 4 cycles after it arrives
+    for (int i = 0; i < 4; i++) begin
+      raster_queue.push_back({1'b0, next_quad(1'b1)});
+    end
+    raster_queue.push_back(end_of_bin(1'b1));
+    raster_queue.push_back({1'b0, next_quad(1'b0)});
+    raster_queue.push_back({1'b0, next_quad(1'b0)});
+
+    // Wait for bin N+1's responses while bin N's stay held, and 8 cycles more, in which an early report would show
+    start = cycle;
+    while (counted(1'b1) < 4 && cycle - start < 60) begin
+      step();
+    end
+    if (requests_past_bin_end[1] - past_end_before != 4) begin
+      fail($sformatf("%0d of bin N+1's 4 requests issued while bin N's responses were held, expected all 4",
+                     requests_past_bin_end[1] - past_end_before));
+    end
+    if (counted(1'b1) < 4) begin
+      fail("bin N+1's ready pulses did not come while bin N's responses were held");
+    end
+    step(8);
+    $display("cycle %0d: bin N+1 ready, %0d end-of-bin reports so far", cycle,
+             eob_seen[0] + eob_seen[1] - eob_before[0] - eob_before[1]);
+
+    // Read bin N+1's oldest while bin N's first slot is the oldest ready one
+    pack_orders.push_back(1'b1);
+    step(6);
+
+    // Release bin N's held responses, the last quad's first
+    release_response(bin_quads[3]);
+    step(2);
+    release_response(bin_quads[2]);
+    start = cycle;
+    while (counted(1'b0) < 4 && cycle - start < 40) begin
+      step();
+    end
+
+    // Read bin N's slots in arrival order past bin N+1's older ready slots
+    pack_orders = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1};
+    start = cycle;
+    while ((pack_orders.size() > 0 || reads_due.size() > 0 || tokens.size() > 0) && cycle - start < 60) begin
+      step();
+    end
+    if (pack_orders.size() > 0) begin
+      fail($sformatf("%0d pack requests of bin N and N+1 never had a ready pulse to match", pack_orders.size()));
+      pack_orders.delete();
+    end
+    past_other[0] = reads_past_other_parity[0] - past_other_before[0];
+    past_other[1] = reads_past_other_parity[1] - past_other_before[1];
+    if (past_other[0] < 2 || past_other[1] < 1) begin
+      fail($sformatf("reads past a ready slot of the other parity: %0d of bin N and %0d of bin N+1, expected 2 and 1",
+                     past_other[0], past_other[1]));
+    end
+    if (eob_seen[0] - eob_before[0] != 1 || eob_seen[1] - eob_before[1] != 1) begin
+      fail($sformatf("%0d reports of bin N's end and %0d of bin N+1's, expected one each",
+                     eob_seen[0] - eob_before[0], eob_seen[1] - eob_before[1]));
+    end else begin
+      $display("cycle %0d: each bin end reported once", cycle);
+    end
+
+    // Read bin N+2 and drain
+    auto_pack = 1;
+    drain();
+  endtask
+
   // A core reset while a pack read is on its way: no response during or after the reset, and a quad in the
   // first cycle after the clear takes slot 0 again
   task automatic phase_reset_in_read(int offset);
@@ -777,6 +1029,7 @@ module pwp_slice_tb;
         phase_power_up();
         phase_round_trip();
         phase_credits();
+        phase_bin_end();
         for (int offset = 0; offset < 4; offset++) begin
           phase_reset_in_read(offset);
         end
