@@ -10,10 +10,6 @@ set_thread_count $::env(THREADS)
 apply_tool_settings
 set block [ord::get_db_block]
 
-# Endpoints that sign-off finds short of hold at FF, with the run that found them. The delay cell goes right before
-# the pin, since the flow's estimate of these nets reads a few ps more hold than the sign-off extraction.
-# signoff-top-03: scan_in[33] to u_lane.entry[0][444] SI, -0.066 ps in both modes
-set hold_pins {u_lane.entry[0][444]$_DFFE_PP_/SI}
 set delay_cell HB1xp67_ASAP7_75t_R
 
 # Take the fill out, so the delay cells find room, and open the incremental global route
@@ -61,6 +57,17 @@ foreach corner $timing_corners {
   }
 }
 puts "eco: [llength $slew_loads] loads over $eco_slew_limit ps on the routed wires"
+
+# Find the scan-in ports' endpoints within the ECO hold margin at FF. The flow's extraction of these short port
+# paths reads a few ps more hold than sign-off's: u_lane.entry[0][444] SI read -0.07 ps at sign-off (signoff-top-03),
+# and u_lane.entry[4][203] SI +1.4 ps here against -0.6 ps at sign-off (trial t13).
+set hold_pins {}
+foreach path [find_timing_paths -from [get_ports scan_in*] -path_delay min -corner fast -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+  lappend hold_pins [get_full_name [get_property $path endpoint]]
+  puts "eco: [get_full_name [get_property $path endpoint]] meets hold by [format %.1f [get_property $path slack]] ps at FF"
+}
+set hold_pins [lsort -unique $hold_pins]
 
 # Group the loads by net, so that each net gets one repeater for all its slow loads
 set slew_nets [dict create]

@@ -102,6 +102,9 @@ set routed_slew_margin 20
 # input 10 to 15 ps slower than the flow's own (top-17 and top-18), so the ECO leaves that much below the 320 ps limit
 set eco_slew_limit 290
 
+# Hold slack at FF under which the ECO puts a delay cell before a scan-in port's endpoint (ps)
+set eco_hold_margin 5
+
 # Rounds of repair after the full route, and their hold margin: just under 0 ends the padding of ends that already
 # meet hold, which otherwise adds buffers beside the strips in every round
 set closing_rounds 6
