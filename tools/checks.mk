@@ -66,10 +66,10 @@ FLAT_EAST_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 FOUR_STATE_RTL = rtl/pwp_pkg.sv $(filter-out rtl/pwp_pkg.sv,$(wildcard rtl/*.sv))
 FOUR_STATE_OPTIONS = --top pwp_xcheck_tb -nospecify --threads $(THREADS)
 
-.PHONY: checks checks-faults check-narrow-sustained check-rules check-targets check-flat-timing check-four-state check-four-state-netlist \
+.PHONY: checks checks-faults check-rules check-targets check-flat-timing check-four-state check-four-state-netlist \
   check-scan-shift check-cell-models
 checks: check-rules check-targets check-flat-timing check-four-state check-scan-shift check-narrow-sustained \
-  check-horizontal-sustained
+  check-horizontal-sustained check-narrow-sustained-16 check-horizontal-sustained-16
 
 # Manufacturability rules on the three routed levels
 check-rules:
@@ -281,20 +281,46 @@ define fault_run_bench
 	  grep -h "^ERROR\|^BENCH" ../run.log | head -12
 endef
 
-.PHONY: check-narrow-sustained check-horizontal-sustained
+# Sustained rates over enough bins of 1024 quads for the slice queues to fill, at the package's queue depth and at
+# 16, the bottom of its range. SUSTAINED_RTL_DIR runs them on another copy of the RTL.
+SUSTAINED_BINS ?= 30
+SUSTAINED_RTL_DIR ?= rtl
+SUSTAINED_RTL = $(filter-out $(SUSTAINED_RTL_DIR)/pwp_pkg.sv,$(wildcard $(SUSTAINED_RTL_DIR)/*.sv))
+SMALL_QUEUE_DEPTH = 16
+
+.PHONY: check-narrow-sustained check-horizontal-sustained check-narrow-sustained-16 check-horizontal-sustained-16
 check-narrow-sustained:
-	$(call sustained_run,vertical,narrow,two-pixel-wide vertical)
+	$(call sustained_run,vertical,narrow,two-pixel-wide vertical,$(SUSTAINED_RTL_DIR)/pwp_pkg.sv)
 
 check-horizontal-sustained:
-	$(call sustained_run,horizontal,horizontal,two-pixel-tall horizontal)
+	$(call sustained_run,horizontal,horizontal,two-pixel-tall horizontal,$(SUSTAINED_RTL_DIR)/pwp_pkg.sv)
+
+check-narrow-sustained-16:
+	$(call small_queue_package,narrow_16)
+	$(call sustained_run,vertical,narrow_16,two-pixel-wide vertical,$(CHECKS_DIR)/narrow_16/pwp_pkg.sv)
+
+check-horizontal-sustained-16:
+	$(call small_queue_package,horizontal_16)
+	$(call sustained_run,horizontal,horizontal_16,two-pixel-tall horizontal,$(CHECKS_DIR)/horizontal_16/pwp_pkg.sv)
+
+# Copy of the package with the queue depth at 16 in folder $(1), and a failure when the copy does not set it
+define small_queue_package
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@sed 's/QUAD_QUEUE_DEPTH = [0-9]*;/QUAD_QUEUE_DEPTH = $(SMALL_QUEUE_DEPTH);/' $(SUSTAINED_RTL_DIR)/pwp_pkg.sv \
+	  > $(CHECKS_DIR)/$(1)/pwp_pkg.sv
+	@grep -q "QUAD_QUEUE_DEPTH = $(SMALL_QUEUE_DEPTH);" $(CHECKS_DIR)/$(1)/pwp_pkg.sv \
+	  || (echo "$(1): no QUAD_QUEUE_DEPTH setting in $(SUSTAINED_RTL_DIR)/pwp_pkg.sv"; exit 1)
+endef
 
 # Sustained rate of one primitive with completions returning: $(1) the goal's plusarg value, $(2) the folder, $(3) the
-# primitive
+# primitive, $(4) the package
 define sustained_run
 	@mkdir -p $(CHECKS_DIR)/$(2)
-	@echo "$(2): sustained rate of a $(3) primitive with completions returning"
-	@cd $(CHECKS_DIR)/$(2) && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim $(abspath $(SEQ_MODEL) $(FOUR_STATE_RTL) $(NARROW_BENCH)) \
-	  --top pwp_tb --threads $(THREADS) +test=narrow +sustained_goal=$(1) +period_ns=1.176 > sim.log 2>&1; status=$$?; \
+	@echo "$(2): sustained rate of a $(3) primitive with completions returning over $(SUSTAINED_BINS) bins," \
+	  "$$(grep -o 'QUAD_QUEUE_DEPTH = [0-9]*' $(4)), RTL in $(SUSTAINED_RTL_DIR)"
+	@cd $(CHECKS_DIR)/$(2) && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim $(abspath $(SEQ_MODEL) $(4) $(SUSTAINED_RTL) $(NARROW_BENCH)) \
+	  --top pwp_tb --threads $(THREADS) +test=narrow +sustained_goal=$(1) +sustained_bins=$(SUSTAINED_BINS) \
+	  +period_ns=1.176 > sim.log 2>&1; status=$$?; \
 	  grep -h "^narrow\|^horizontal\|ERROR\|BENCH" sim.log; grep -q "^BENCH PASS" sim.log && [ $$status -eq 0 ]
 endef
 
