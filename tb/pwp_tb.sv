@@ -1131,21 +1131,76 @@ module pwp_tb;
     end
   endtask
 
-  function automatic longint rate(longint quads, longint span);
-    return quads * 1000 / span;
+  function automatic real rate(longint quads, longint span);
+    return real'(quads) * 1000.0 / real'(span);
   endfunction
+
+  // Sustained rate of a narrow primitive in bins of 1024 quads. The window starts after the warm-up bins, because a
+  // bin end costs the rasterizer port nothing until the slice queues have filled.
+  localparam int SUSTAINED_WARMUP_BINS = 2;
+  localparam int SUSTAINED_BINS = 8;
+
+  task automatic sustained_rate(string name, int bin_count, output real figure);
+    longint start_accepted;
+    longint window_cycle;
+    longint window_accepted;
+    longint mark_cycle;
+    longint mark_accepted;
+    start_accepted = accepted;
+    window_cycle = cycle;
+    window_accepted = accepted;
+    fork
+      begin
+        if (name == "horizontal") begin
+          narrow_rows(bin_count, 16);
+        end else begin
+          narrow_columns(bin_count, 16);
+        end
+        flush_driver();
+      end
+      begin
+        mark_cycle = cycle;
+        mark_accepted = accepted;
+        for (int bin = 1; bin <= bin_count; bin++) begin
+          wait (accepted - start_accepted >= 1024 * bin);
+          if (bin == SUSTAINED_WARMUP_BINS) begin
+            window_cycle = cycle;
+            window_accepted = accepted;
+          end
+          // Report every tenth bin
+          if (bin % 10 == 0 && bin < bin_count) begin
+            $display("%s primitive, bins %0d to %0d: %.1f quads per 1000 cycles", name, bin - 9, bin,
+                     rate(accepted - mark_accepted, cycle - mark_cycle));
+            mark_cycle = cycle;
+            mark_accepted = accepted;
+          end
+        end
+      end
+    join
+    figure = rate(accepted - window_accepted, cycle - window_cycle);
+    $display("%s primitive, sustained with completions over bins %0d to %0d (%0d quads in %0d cycles): %.1f quads per 1000 cycles",
+             name, SUSTAINED_WARMUP_BINS + 1, bin_count, accepted - window_accepted, cycle - window_cycle, figure);
+  endtask
 
   task automatic test_narrow();
     longint start_cycle;
     longint start_accepted;
-    longint burst;
-    longint sustained;
+    real burst;
+    real sustained;
+    int bin_count;
     string goal;
 
     // Hold both sustained rates to 1980 quads per 1000 cycles, or only the one that a check names
     goal = "both";
     if ($test$plusargs("sustained_goal") && !$value$plusargs("sustained_goal=%s", goal)) begin
       goal = "vertical";
+    end
+    if (!$value$plusargs("sustained_bins=%d", bin_count)) begin
+      bin_count = SUSTAINED_BINS;
+    end
+    if (bin_count <= SUSTAINED_WARMUP_BINS) begin
+      fail($sformatf("%0d sustained bins leave no window after the %0d warm-up bins", bin_count, SUSTAINED_WARMUP_BINS));
+      return;
     end
 
     // Burst before the first completion returns: request credits alone set the pace
@@ -1161,35 +1216,26 @@ module pwp_tb;
     join
     flush_driver();
     burst = rate(accepted - start_accepted, cycle - start_cycle);
-    $display("narrow primitive, burst: %0d quads per 1000 cycles over %0d cycles", burst, cycle - start_cycle);
-    if (burst < 1980) begin
-      fail($sformatf("narrow primitive runs at %0d quads per 1000 cycles before any completion, below 1980", burst));
+    $display("narrow primitive, burst: %.1f quads per 1000 cycles over %0d cycles", burst, cycle - start_cycle);
+    if (burst < 1980.0) begin
+      fail($sformatf("narrow primitive runs at %.1f quads per 1000 cycles before any completion, below 1980", burst));
     end
     drain();
 
     // Sustained, with completions returning to the same scoreboard banks
     shader_latency_min = 8;
     shader_latency_max = 24;
-    start_accepted = accepted;
-    start_cycle = cycle;
-    narrow_columns(2, 16);
-    flush_driver();
-    sustained = rate(accepted - start_accepted, cycle - start_cycle);
-    $display("narrow primitive, sustained with completions: %0d quads per 1000 cycles", sustained);
-    if (goal != "horizontal" && sustained < 1980) begin
-      fail($sformatf("narrow primitive sustains %0d quads per 1000 cycles with completions returning, below 1980", sustained));
+    sustained_rate("narrow", bin_count, sustained);
+    if (goal != "horizontal" && sustained < 1980.0) begin
+      fail($sformatf("narrow primitive sustains %.1f quads per 1000 cycles with completions returning, below 1980",
+                     sustained));
     end
     drain();
 
     // The same for a horizontal primitive, whose quads alternate banks along the row
-    start_accepted = accepted;
-    start_cycle = cycle;
-    narrow_rows(2, 64);
-    flush_driver();
-    sustained = rate(accepted - start_accepted, cycle - start_cycle);
-    $display("horizontal primitive, sustained with completions: %0d quads per 1000 cycles", sustained);
-    if (goal != "vertical" && sustained < 1980) begin
-      fail($sformatf("horizontal primitive sustains %0d quads per 1000 cycles with completions returning, below 1980",
+    sustained_rate("horizontal", bin_count, sustained);
+    if (goal != "vertical" && sustained < 1980.0) begin
+      fail($sformatf("horizontal primitive sustains %.1f quads per 1000 cycles with completions returning, below 1980",
                      sustained));
     end
     final_registers();
@@ -1803,14 +1849,154 @@ module pwp_tb;
     end
   endtask
 
+  function automatic string register_name(logic [7:0] address);
+    case (address)
+      REG_ERROR: return "ERROR";
+      REG_STATUS: return "STATUS";
+      REG_QUAD_COUNT: return "QUAD_COUNT";
+      REG_WARP_COUNT: return "WARP_COUNT";
+      default: return $sformatf("register 0x%02h", address);
+    endcase
+  endfunction
+
+  // Core register read whose sample falls in cycle e+1 of a core reset (late) or in cycle e. The slave samples a
+  // core value at the clk_axil edge that ends the arready cycle, so the reset is driven from the read's arvalid at
+  // the port: one clk cycle before the arready cycle for e+1, and inside its first clk cycle for e. The heads and
+  // bins set up before the read must read as reset in e+1 and as they were, with bit 8 clear, in e.
+  task automatic reset_sample_step(int slice, logic [7:0] address, bit late);
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    longint start;
+    longint start_cycle;
+    longint reset_cycle;
+    longint ready_cycle;
+    int parity;
+    string name;
+    name = register_name(address);
+
+    // Set an underflow in the slice
+    if (address == REG_ERROR) begin
+      start = bogus_seen;
+      bogus_allowed = 1;
+      shader.inject_bogus(slice, index_of({1'b0, slice_quad(slice, 300)}), 4'hF, 1'b0);
+      start_cycle = cycle;
+      while (bogus_seen == start && cycle - start_cycle < 100) begin
+        @(posedge clk);
+      end
+      bogus_allowed = 0;
+      cycles(8);
+    end
+
+    // Deliver A in a full warp, one quad of each slice, with every write held. The idle timeout is off, so a
+    // full warp is the only way for A to leave before its bin ends.
+    shader_hold = 1;
+    parity = bin_now & 1;
+    start = delivered;
+    for (int pair = 0; pair < 4; pair++) begin
+      send(0, 2'b11, slice_quad(2 * pair, 100), slice_quad(2 * pair + 1, 100));
+    end
+    flush_driver();
+    start_cycle = cycle;
+    while (delivered - start < 8 && cycle - start_cycle < 200) begin
+      @(posedge clk);
+    end
+    if (delivered - start != 8) begin
+      fail($sformatf("%0d of 8 quads of a full warp delivered with the idle timeout at 0", delivered - start));
+    end
+
+    // Block B on A's pixels in the check register, then close the bin
+    send(0, 2'b01, slice_quad(slice, 100), 32'h0);
+    send_eob();
+    flush_driver();
+    cycles(40);
+
+    // Expect the state before the reset in a plain read
+    case (address)
+      REG_STATUS: expected = {20'h0, 2'd1, 1'(parity), 1'b0, 8'(1 << slice)};
+      REG_QUAD_COUNT: expected = 32'(accepted - accepted_base);
+      REG_WARP_COUNT: expected = 32'(warps - warps_base);
+      REG_ERROR: expected = 32'(1 << slice);
+      default: expected = 32'h0;
+    endcase
+    reg_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s reads %h before the core reset with slice %0d blocked and one bin open, expected %h", name,
+                     data, slice, expected));
+    end
+    if (late) begin
+      expected = address == REG_STATUS ? 32'h0000_0100 : 32'h0;
+    end
+
+    // Drive rst_n low against the read's arready cycle
+    reset_cycle = -1;
+    ready_cycle = -1;
+    fork
+      axil.read(address, data, response, done);
+      begin
+        wait (axil_arvalid === 1'b1);
+        if (late) begin
+          @(posedge clk);
+        end else begin
+          @(posedge clk_axil_out);
+        end
+        #(period_ns * 0.3);
+        rst_n = 0;
+        reset_cycle = cycle + 1;
+        cycles(CORE_RESET_CYCLES);
+        #(period_ns * 0.37);
+        rst_n = 1;
+        accepted_base = accepted;
+        warps_base = warps;
+      end
+      begin
+        do begin
+          @(negedge clk);
+        end while (axil_arready !== 1'b1);
+        ready_cycle = cycle;
+      end
+    join
+    shader_hold = 0;
+
+    // Check the alignment, then the value
+    $display("cycle %0d: %s read across a core reset, slice %0d, arready in cycles e%0s and e%0s: %h, expected %h",
+             cycle, name, slice, late ? "" : "-1", late ? "+1" : "", data, expected);
+    if (ready_cycle != reset_cycle - (late ? 0 : 1)) begin
+      fail($sformatf("%s read: arready first high in cycle %0d with rst_n first sampled low at edge %0d, expected from cycle %0d",
+                     name, ready_cycle, reset_cycle, reset_cycle - (late ? 0 : 1)));
+    end
+    if (!done || response !== RESP_OKAY) begin
+      fail($sformatf("%s read across a core reset: done %b response %b", name, done, response));
+    end else if (data !== expected) begin
+      fail($sformatf("%s sampled in cycle e%0s of a core reset reads %h, expected %h (slice %0d blocked, one bin open)",
+                     name, late ? "+1" : "", data, expected, slice));
+    end
+    cycles(CLEAR_CYCLES + 8);
+  endtask
+
   // Core reset alone, in traffic and across a register read
   task automatic test_reset_core();
+    int reset_sample_slices [3] = '{0, 3, 7};
     logic [31:0] data;
     logic [31:0] count_before;
     logic [1:0] response;
     bit done;
     reset_with_warps();
     reset_phase_core();
+
+    // Sample every core register in cycles e+1 and e of a core reset
+    reg_write(REG_IDLE_TIMEOUT, 32'h0);
+    foreach (reset_sample_slices[i]) begin
+      reset_sample_step(reset_sample_slices[i], REG_STATUS, 1);
+      reset_sample_step(reset_sample_slices[i], REG_STATUS, 0);
+    end
+    reset_sample_step(0, REG_QUAD_COUNT, 1);
+    reset_sample_step(0, REG_QUAD_COUNT, 0);
+    reset_sample_step(5, REG_WARP_COUNT, 1);
+    reset_sample_step(5, REG_WARP_COUNT, 0);
+    reset_sample_step(7, REG_ERROR, 1);
+    reset_sample_step(7, REG_ERROR, 0);
     reg_write(REG_IDLE_TIMEOUT, 32'd24);
     discard_pixel_percent = 10;
     shader_latency_min = 1;
