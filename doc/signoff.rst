@@ -48,13 +48,14 @@ as well, as ``make signoff`` does. Every check prints its progress and writes it
      - Every scan chain of the final netlists of ``pwp_slice``, ``pwp_slice_east`` and ``pwp_top`` shifts a pattern
        from ``scan_in`` to ``scan_out`` without a wrong bit, and has the length that the chain file states.
    * - Sustained vertical primitive
-     - ``make check-narrow-sustained``
+     - ``make check-narrow-sustained``, ``make check-narrow-sustained-16``
      - A two-pixel-wide vertical primitive is accepted at 1980 quads per 1000 cycles or more, both in a burst before
-       its first completion returns and with its completions returning.
+       its first completion returns and over 30 bins with its completions returning, at the package's queue depth
+       and at a depth of 16.
    * - Sustained horizontal primitive
-     - ``make check-horizontal-sustained``
-     - A two-pixel-tall horizontal primitive is accepted at 1980 quads per 1000 cycles or more with its completions
-       returning, and the vertical burst as above.
+     - ``make check-horizontal-sustained``, ``make check-horizontal-sustained-16``
+     - A two-pixel-tall horizontal primitive is accepted at 1980 quads per 1000 cycles or more over 30 bins with its
+       completions returning, and the vertical burst as above, at both depths.
 
 Each check reads its inputs as they stand in the build folder and never rebuilds them. It fails when an input is
 missing, a tool stops or runs past ``CHECK_TIMEOUT`` (1800 s), or a line of its input cannot be parsed.
@@ -226,6 +227,14 @@ completions returning. The burst before the first completion must always reach 1
 1980, and ``make check-horizontal-sustained`` (``+sustained_goal=horizontal``) the horizontal one's. Each check passes
 only when the run ends with ``BENCH PASS``, so the testbench's own checks of every run must hold as well. The logs
 are in ``build/checks/narrow`` and ``build/checks/horizontal``.
+
+Each primitive runs for ``SUSTAINED_BINS`` bins of 1024 quads (30 by default), with the bank model's read latency of
+2 to 8 cycles and completions 8 to 24 cycles after delivery. The rate is taken from the end of the second bin to the
+last transfer. A bin end that costs a slice cycles shows only once its quad queue has filled, which takes a few bins,
+so a shorter run can pass where a long one fails. The checks ending in
+``-16`` run the same with a copy of ``rtl/pwp_pkg.sv`` whose ``QUAD_QUEUE_DEPTH`` is 16, the bottom of its range,
+written into their folders ``build/checks/narrow_16`` and ``build/checks/horizontal_16``. ``SUSTAINED_RTL_DIR`` runs
+all four on another copy of the RTL.
 
 
 Fault runs
