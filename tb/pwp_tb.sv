@@ -1960,8 +1960,8 @@ module pwp_tb;
     shader_hold = 0;
 
     // Check the alignment, then the value
-    $display("cycle %0d: %s read across a core reset, slice %0d, arready in cycles e%0s and e%0s: %h, expected %h",
-             cycle, name, slice, late ? "" : "-1", late ? "+1" : "", data, expected);
+    $display("cycle %0d: %s read across a core reset, slice %0d, arready in cycles %s: %h, expected %h", cycle, name,
+             slice, late ? "e and e+1" : "e-1 and e", data, expected);
     if (ready_cycle != reset_cycle - (late ? 0 : 1)) begin
       fail($sformatf("%s read: arready first high in cycle %0d with rst_n first sampled low at edge %0d, expected from cycle %0d",
                      name, ready_cycle, reset_cycle, reset_cycle - (late ? 0 : 1)));
@@ -1969,8 +1969,8 @@ module pwp_tb;
     if (!done || response !== RESP_OKAY) begin
       fail($sformatf("%s read across a core reset: done %b response %b", name, done, response));
     end else if (data !== expected) begin
-      fail($sformatf("%s sampled in cycle e%0s of a core reset reads %h, expected %h (slice %0d blocked, one bin open)",
-                     name, late ? "+1" : "", data, expected, slice));
+      fail($sformatf("%s sampled in cycle %s of a core reset reads %h, expected %h (slice %0d blocked, one bin open)",
+                     name, late ? "e+1" : "e", data, expected, slice));
     end
     cycles(CLEAR_CYCLES + 8);
   endtask
@@ -1997,6 +1997,7 @@ module pwp_tb;
     reset_sample_step(5, REG_WARP_COUNT, 0);
     reset_sample_step(7, REG_ERROR, 1);
     reset_sample_step(7, REG_ERROR, 0);
+
     reg_write(REG_IDLE_TIMEOUT, 32'd24);
     discard_pixel_percent = 10;
     shader_latency_min = 1;
