@@ -5,7 +5,8 @@ Riohacha-PWP design review
 The plan was reviewed before design work, with only the statement of work and the plan as input. Each finding below
 was shown with a concrete failing case, and each fix is in the specification. No fix eases a requirement. A later
 change of the bin and reset rules was reviewed in the same way (R9 to R12), and the protocol models added their own
-findings. The changes of release 1.1 were reviewed in the same way (E1 and E2), and release 1.1 as handed off gave G1 to G4.
+findings. The changes of release 1.1 were reviewed in the same way (E1 and E2), release 1.1 as handed off gave G1 to G4, and
+release 1.2 as handed off gave H1 and H2.
 
 Bench runs are named by their plusarg, so ``test=bins`` is the testbench run with ``+test=bins``.
 
@@ -538,3 +539,42 @@ led to release 1.2, which changes no target and no architecture.
      - low
      - ``make release`` builds and signs off every level with the release bars, then runs the project's checks.
      - the README's commands table; the release run release-1.2
+
+
+Release 1.2 review
+==================
+
+These cases were found in release 1.2 as handed off, at the block's ports with legal input, at queue depths 48 and
+16. They led to release 1.3, which changes no target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 33 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A two-pixel-wide vertical primitive over many bins of 1024 quads fell below 1980 quads per 1000 cycles once
+       its slices' queues had filled (1957.1 at depth 48 and 1953.7 at depth 16 in the bench, bins 3 to 30). An
+       end-of-bin token passed the check register only once every staging slot of its parity had its response, so
+       each busy slice stopped checking for the read latency at every bin end. The two-bin sustained checks hid it.
+     - medium
+     - The token leaves the check register at once, and a register holds the bin end until the slots of its parity
+       are ready, while the next bin's quads check and issue. Staging keeps its ready slots in order per parity, so
+       a pack request returns the oldest ready slot of its own parity. A second token waits while a bin end is held.
+     - ``test=narrow`` (8 bins, measured from bin 3); ``make check-narrow-sustained``,
+       ``check-horizontal-sustained`` and their depth-16 variants (30 bins); the slice port testbench's bin-end step
+       with held responses; run record bins-1.3 (``runs/bins-1.3.rst``)
+   * - H2
+     - A read of STATUS sampled in the first cycle of a core reset returned bit 8 with the old blocked heads and open
+       bins (0x501 for slice 0), and ERROR, QUAD_COUNT and WARP_COUNT their old values, since bit 8 was the
+       synchronized reset itself and the other fields come from registers that take their reset values one edge
+       later.
+     - low
+     - Every core value reads as its reset value while the synchronized reset is asserted, from cycle e+1, which the
+       interface specification's table "Reset at the ports" now gives.
+     - ``test=reset_core``: STATUS of slices 0, 3 and 7 with a blocked head and an open bin, QUAD_COUNT,
+       WARP_COUNT and ERROR, each sampled in cycle e and in cycle e+1; run record bins-1.3

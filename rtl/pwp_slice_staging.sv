@@ -37,11 +37,10 @@ module pwp_slice_staging
   logic [SLOTS-1:0]     free_q;
   logic [SLOTS-1:0]     ready_q;
   logic [QUAD_BITS-1:0] slot_word_q [SLOTS];
-  logic [SLOT_BITS-1:0] ready_order_q [2][SLOTS];
-  logic [SLOT_BITS:0]   order_read_q [2];
-  logic [SLOT_BITS:0]   order_write_q [2];
-  logic [1:0]           oldest_valid_q;
-  logic [SLOT_BITS-1:0] oldest_slot_q [2];
+  logic [SLOT_BITS-1:0] next_slot_q [SLOTS];
+  logic [1:0]           list_valid_q;
+  logic [SLOT_BITS-1:0] head_q [2];
+  logic [SLOT_BITS-1:0] tail_q [2];
   logic                 read_pending_q;
   logic [SLOT_BITS-1:0] read_slot_q;
 
@@ -52,11 +51,10 @@ module pwp_slice_staging
   logic                 request;
   logic                 read;
   logic [SLOT_BITS-1:0] read_slot;
+  logic [SLOT_BITS-1:0] read_next;
   logic [1:0]           arrival;
   logic [1:0]           taken;
-  logic [1:0]           oldest_load;
-  logic [1:0]           order_empty;
-  logic [1:0]           order_push;
+  logic [1:0]           single;
   logic [255:0]         read_data;
 
   // Collect slot parities
@@ -75,58 +73,49 @@ module pwp_slice_staging
   assign slots_waiting[0] = |(waiting & ~slot_parity);
   assign slots_waiting[1] = |(waiting & slot_parity);
 
-  // Keep ready slots in response order per parity, the oldest of each in a register of its own
+  // Keep ready slots in response order per parity, as a list through the slots
+  // Each parity's list runs from its head to its tail through each slot's next-slot field, so both open bins share
+  // one field per slot, and a request reads its parity's head.
   assign response = active && rsp_valid;
   assign response_parity = slot_parity[rsp_tag];
   assign request = active && pack_req;
-  assign read_slot = oldest_slot_q[pack_req_parity];
-  assign read = request && oldest_valid_q[pack_req_parity];
+  assign read_slot = head_q[pack_req_parity];
+  assign read = request && list_valid_q[pack_req_parity];
+  assign read_next = next_slot_q[read_slot];
 
-  for (genvar p = 0; p < 2; p++) begin : g_order
-    logic [SLOT_BITS-1:0] order_entry;
-
+  for (genvar p = 0; p < 2; p++) begin : g_list
     assign arrival[p] = response && response_parity == 1'(p);
     assign taken[p] = read && pack_req_parity == 1'(p);
-    assign oldest_load[p] = !oldest_valid_q[p] || taken[p];
-    assign order_empty[p] = order_read_q[p] == order_write_q[p];
-    assign order_entry = ready_order_q[p][order_read_q[p][SLOT_BITS-1:0]];
-    assign order_push[p] = arrival[p] && !(oldest_load[p] && order_empty[p]);
+    assign single[p] = head_q[p] == tail_q[p];
 
-    // Refill the oldest slot from the order, or straight from a response
+    // Append a response at the tail and take the head on a read; a list of one slot that is read and appended in
+    // the same cycle starts again at the response
     always_ff @(posedge clk) begin
       if (reset) begin
-        oldest_valid_q[p] <= 1'b0;
-      end else if (oldest_load[p]) begin
-        oldest_valid_q[p] <= !order_empty[p] || arrival[p];
+        list_valid_q[p] <= 1'b0;
+      end else if (arrival[p]) begin
+        list_valid_q[p] <= 1'b1;
+      end else if (taken[p] && single[p]) begin
+        list_valid_q[p] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (oldest_load[p]) begin
-        oldest_slot_q[p] <= order_empty[p] ? rsp_tag : order_entry;
+      if (arrival[p]) begin
+        tail_q[p] <= rsp_tag;
+      end
+      if (arrival[p] && (!list_valid_q[p] || (taken[p] && single[p]))) begin
+        head_q[p] <= rsp_tag;
+      end else if (taken[p]) begin
+        head_q[p] <= read_next;
       end
     end
+  end
 
-    // Queue the other responses; the pointers carry a wrap bit
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        order_read_q[p] <= '0;
-        order_write_q[p] <= '0;
-      end else begin
-        if (order_push[p]) begin
-          order_write_q[p] <= order_write_q[p] + (SLOT_BITS + 1)'(1);
-        end
-        if (oldest_load[p] && !order_empty[p]) begin
-          order_read_q[p] <= order_read_q[p] + (SLOT_BITS + 1)'(1);
-        end
-      end
-    end
-
-    // Write every response into both orders at their free place, which only the push of its own parity fills
-    always_ff @(posedge clk) begin
-      if (response) begin
-        ready_order_q[p][order_write_q[p][SLOT_BITS-1:0]] <= rsp_tag;
-      end
+  // Link a response behind its list's tail
+  always_ff @(posedge clk) begin
+    if (response && list_valid_q[response_parity]) begin
+      next_slot_q[tail_q[response_parity]] <= rsp_tag;
     end
   end
 
