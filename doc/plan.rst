@@ -663,7 +663,7 @@ from a report, a review finding or a failing test.
        the notch of 310.32 x 310.32 at the northeast corner
      - 123 737.54 um\ :sup:`2`, in a bounding box of 220 036.05 um\ :sup:`2`
 
-Two changes were made to the RTL after the freeze. The first answers review finding I1. A two-pixel-wide vertical
+Three changes were made to the RTL after the freeze. The first answers review finding I1. A two-pixel-wide vertical
 primitive sustained 1160 quads per 1000 cycles once its completions returned, against the 1980 that the specification
 asks for, and ``make check-narrow-sustained`` failed. With the bank chosen by x[4] alone, all of that primitive's quads
 in a slice used one bank, which had to serve an increment and a decrement for every quad. The bank is now x[4] XOR y[1],
@@ -750,6 +750,15 @@ finding I5), because the eastern layout's transposed outline takes the same plac
 Release 1.2 adds one assertion to the packer, ``response_follows_request`` (review finding G3): a slice may raise
 ``pack_rsp_valid`` only three cycles after the packer's own request to it. It is a check for the testbench, beside the
 packer's other assertions, and synthesis drops it, so the top's synthesized netlist is byte for byte release 1.1's.
+
+The third change, release 1.3, answers review findings H1 and H2. A slice passed an end-of-bin token only once every
+staging slot of its parity had its response, so at every bin end each busy slice stopped checking for the read
+latency. A two-pixel-wide vertical primitive over bins of 1024 quads then fell to 1957 quads per 1000 cycles once its
+queues had filled. The token now leaves the check register at once and its report waits in a register of its own,
+and staging keeps the ready slots of each parity in a list of their own, as the Staging and Bins sections give. The
+lists share one next-slot field per slot, so staging has fewer flops than with the single arrival order of release
+1.2. Every core register also reads as its reset value from the first cycle of the synchronized core reset. Run
+record bins-1.3 (``runs/bins-1.3.rst``) gives the figures before and after.
 
 Floorplan
 =========

@@ -1,44 +1,44 @@
 name,figure,value
 pwp_slice,bench_cycles_per_warp_x100,400
 pwp_slice,bench_quads_per_kcycle,1999
-pwp_slice,cell_area_um2,3374.69
+pwp_slice,cell_area_um2,3320.64
 pwp_slice,core_area_um2,9275.21
 pwp_slice,die_area_um2,9275.21
 pwp_slice,excepted_endpoints,0
 pwp_slice,exceptions,4
-pwp_slice,hold_slack_ns,0.012084
+pwp_slice,hold_slack_ns,0.010951
 pwp_slice,period_ns,1.176
-pwp_slice,power_mw,19.9402
-pwp_slice,setup_slack_ns,0.040914
-pwp_slice,synth_cells,13776
-pwp_slice,timed_endpoints,25430
-pwp_slice,wire_length_um,150276
+pwp_slice,power_mw,19.7666
+pwp_slice,setup_slack_ns,0.080006
+pwp_slice,synth_cells,13674
+pwp_slice,timed_endpoints,25066
+pwp_slice,wire_length_um,143887
 pwp_slice_east,bench_cycles_per_warp_x100,400
 pwp_slice_east,bench_quads_per_kcycle,1999
-pwp_slice_east,cell_area_um2,3384.82
+pwp_slice_east,cell_area_um2,3330.23
 pwp_slice_east,core_area_um2,9275.21
 pwp_slice_east,die_area_um2,9275.21
 pwp_slice_east,excepted_endpoints,0
 pwp_slice_east,exceptions,4
-pwp_slice_east,hold_slack_ns,0.008131
+pwp_slice_east,hold_slack_ns,0.012926
 pwp_slice_east,period_ns,1.176
-pwp_slice_east,power_mw,21.6768
-pwp_slice_east,setup_slack_ns,0.07406
-pwp_slice_east,synth_cells,13776
-pwp_slice_east,timed_endpoints,25430
-pwp_slice_east,wire_length_um,148896
+pwp_slice_east,power_mw,21.6565
+pwp_slice_east,setup_slack_ns,0.133189
+pwp_slice_east,synth_cells,13674
+pwp_slice_east,timed_endpoints,25066
+pwp_slice_east,wire_length_um,144693
 pwp_top,bench_cycles_per_warp_x100,400
 pwp_top,bench_quads_per_kcycle,1999
-pwp_top,cell_area_um2,4791.8
+pwp_top,cell_area_um2,4919.83
 pwp_top,core_area_um2,219977
 pwp_top,die_area_um2,220036
 pwp_top,excepted_endpoints,6
 pwp_top,exceptions,6
-pwp_top,hold_slack_ns,0.008343
+pwp_top,hold_slack_ns,0.008082
 pwp_top,max_delays_ns,1.176
 pwp_top,period_ns,1.176
-pwp_top,power_mw,178.36
-pwp_top,setup_slack_ns,0.073919
-pwp_top,synth_cells,15183
+pwp_top,power_mw,177.348
+pwp_top,setup_slack_ns,0.114427
+pwp_top,synth_cells,15172
 pwp_top,timed_endpoints,31146
-pwp_top,wire_length_um,988164
+pwp_top,wire_length_um,936951
