@@ -67,6 +67,28 @@ foreach path [find_timing_paths -from [get_ports scan_in*] -path_delay min -corn
   lappend hold_pins [get_full_name [get_property $path endpoint]]
   puts "eco: [get_full_name [get_property $path endpoint]] meets hold by [format %.1f [get_property $path slack]] ps at FF"
 }
+
+# Lane outputs that the project's flat timing finds short of hold at FF, with the run that found them. There the
+# ports' reference is a slice register, later in the tree than the top's own registers that launch these bits, so the
+# top's own timing reads them about 33 ps better. The delay cell goes before each port's output buffer.
+# trial t14: lane_quad0[19], [21] to [27] and [30], lane_quad1[0], -2.3 to 0.0 ps in both modes
+set hold_ports {lane_quad0[19] lane_quad0[21] lane_quad0[22] lane_quad0[23] lane_quad0[24] lane_quad0[25]
+  lane_quad0[26] lane_quad0[27] lane_quad0[30] lane_quad1[0]}
+foreach port_name $hold_ports {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port_name in the routed top"
+  }
+  set drivers [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  if {[llength $drivers] != 1} {
+    error "eco: port $port_name has [llength $drivers] drivers"
+  }
+  set inputs [lmap iterm [[[lindex $drivers 0] getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $inputs] != 1} {
+    error "eco: the driver of port $port_name has [llength $inputs] inputs"
+  }
+  lappend hold_pins [[lindex $inputs 0] getName]
+}
 set hold_pins [lsort -unique $hold_pins]
 
 # Group the loads by net, so that each net gets one repeater for all its slow loads
