@@ -436,18 +436,26 @@ module pwp_tb;
     ready_cycles += rast_ready === 1'b1;
   end
 
-  // Watch for a request of one slice with a given tag
+  // Watch for a request of one slice with a given tag, and for its response
   int watch_slice;
   int watch_tag;
   bit watch_seen;
+  int watch_quad;
+  bit watch_answered;
   initial begin
     watch_slice = 0;
     watch_tag = -1;
     watch_seen = 0;
+    watch_quad = 0;
+    watch_answered = 0;
   end
   always @(posedge clk) begin
     if (tbuf_req_valid[watch_slice] === 1'b1 && int'(tbuf_req_tag[6*watch_slice +: 6]) == watch_tag) begin
       watch_seen = 1;
+      watch_quad = int'(tbuf_req_quad[9*watch_slice +: 9]);
+    end
+    if (tbuf_rsp_valid[watch_slice] === 1'b1 && int'(tbuf_rsp_tag[6*watch_slice +: 6]) == watch_tag) begin
+      watch_answered = 1;
     end
   end
 
@@ -2473,6 +2481,87 @@ module pwp_tb;
     drain();
   endtask
 
+  // From the token's handshake to the handshake of the beat that carries the bin's last quad: 6 cycles in the
+  // latency table for the token to reach the head check, as for a quad's request, and 5 from pack_req to lane_valid.
+  // Twice their sum is the limit. Without the bin end the quad waits forever, because the idle timeout is off.
+  localparam int READY_SLOT_LIMIT = 22;
+  localparam int READY_SLOT_WAIT = 300;
+  int ready_slot_worst;
+
+  // One slice holds the response of one slot until every other quad of the bin has been delivered, and the bin's
+  // token follows the response. The slot is ready but unread when the token leaves the head, so the bin end must be
+  // reported at once. Its quad is then alone in the ready pool, which only the bin end can empty.
+  task automatic ready_slot_round(int slice, int ready_slot, int index_base);
+    int sent;
+    int bin;
+    int deliveries;
+    longint start;
+    bin = bin_now;
+    bank_hold_tags[slice] = 64'h1 << ready_slot;
+    watch_slice = slice;
+    watch_tag = ready_slot;
+    watch_seen = 0;
+    watch_answered = 0;
+
+    // Take slots up to the held one while the lane port stalls
+    shader_ready_percent = 0;
+    sent = 0;
+    while (!watch_seen && sent < 120) begin
+      send(0, 2'b01, slice_quad(slice, (index_base + sent) % 512), 32'h0);
+      sent++;
+      wait_for_room(1);
+      @(posedge clk);
+    end
+    cycles(8);
+    if (!watch_seen) begin
+      fail($sformatf("slice %0d never requested slot %0d after %0d quads", slice, ready_slot, sent));
+    end
+
+    // Deliver the other quads, the last of them by the idle timeout
+    shader_ready_percent = 100;
+    start = cycle;
+    while (accepted - delivered > 1 && cycle - start < 600) begin
+      @(posedge clk);
+    end
+    if (accepted - delivered != 1) begin
+      fail($sformatf("slice %0d slot %0d: %0d quads undelivered with one response held, expected 1", slice, ready_slot,
+                     accepted - delivered));
+    end
+
+    // Release the response with the idle timeout off, then end the bin
+    reg_write(REG_IDLE_TIMEOUT, 32'd0);
+    bank_hold_tags[slice] = 64'h0;
+    start = cycle;
+    while (!watch_answered && cycle - start < 100) begin
+      @(posedge clk);
+    end
+    if (!watch_answered) begin
+      fail($sformatf("slice %0d slot %0d: held response not returned within 100 cycles of its release", slice, ready_slot));
+    end
+    cycles(4);
+    deliveries = delivery_count[slice][watch_quad];
+    send_eob();
+    flush_driver();
+    start = cycle;
+    while (delivery_count[slice][watch_quad] == deliveries && cycle - start < READY_SLOT_WAIT) begin
+      @(posedge clk);
+    end
+    if (delivery_count[slice][watch_quad] == deliveries) begin
+      fail($sformatf("slice %0d slot %0d: last quad of bin %0d (parity %0d) not delivered within %0d cycles of the token with the idle timeout off, the bin end waits for the slot's read",
+                     slice, ready_slot, bin, bin & 1, READY_SLOT_WAIT));
+    end else if (cycle - start > READY_SLOT_LIMIT) begin
+      fail($sformatf("slice %0d slot %0d: last quad of bin %0d (parity %0d) delivered %0d cycles after the token, limit %0d",
+                     slice, ready_slot, bin, bin & 1, cycle - start, READY_SLOT_LIMIT));
+    end
+    if (cycle - start > ready_slot_worst) begin
+      ready_slot_worst = int'(cycle - start);
+    end
+
+    // Restore the idle timeout
+    reg_write(REG_IDLE_TIMEOUT, 32'd16);
+    drain();
+  endtask
+
   // Slots of both parities waiting at a bin end, responses out of order, and the empty queue with a stale head
   task automatic test_slots();
     int index_base;
@@ -2490,6 +2579,19 @@ module pwp_tb;
       end
       send_eob();
     end
+
+    // Every slot of slice 0 ready and unread at the bin end, in bins of each parity
+    ready_slot_worst = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      $display("cycle %0d: slice 0, every slot ready at the bin end with the idle timeout off, pass %0d", cycle, pass);
+      for (int slot = 0; slot < 64; slot++) begin
+        ready_slot_round(0, slot, index_base);
+        index_base += 131;
+      end
+      send_eob();
+    end
+    $display("cycle %0d: last quads delivered at most %0d cycles after their token, limit %0d", cycle,
+             ready_slot_worst, READY_SLOT_LIMIT);
 
     // A few late slots in the other slices
     $display("cycle %0d: late slots in slices 1 to 7", cycle);
