@@ -29,7 +29,7 @@ pwp_slice_east,timed_endpoints,25066
 pwp_slice_east,wire_length_um,144693
 pwp_top,bench_cycles_per_warp_x100,400
 pwp_top,bench_quads_per_kcycle,1999
-pwp_top,cell_area_um2,4919.83
+pwp_top,cell_area_um2,4920.41
 pwp_top,core_area_um2,219977
 pwp_top,die_area_um2,220036
 pwp_top,excepted_endpoints,6
@@ -38,7 +38,7 @@ pwp_top,hold_slack_ns,0.008082
 pwp_top,max_delays_ns,1.176
 pwp_top,period_ns,1.176
 pwp_top,power_mw,177.348
-pwp_top,setup_slack_ns,0.114427
+pwp_top,setup_slack_ns,0.114065
 pwp_top,synth_cells,15172
 pwp_top,timed_endpoints,31146
-pwp_top,wire_length_um,936951
+pwp_top,wire_length_um,936963
