@@ -770,6 +770,36 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - 0
      - pass
      - release run of 1.2 with the release bars: SIGNOFF PASS at all three levels, every project check passes; runs/release-1.2.rst
+   * - t13
+     - f7d2597
+     - all
+     - GDS, two order queues per slice, 8 threads; sign-off of every level with --record
+     - +70.7, +116.6, +93.5
+     - 0
+     - +12.7, +11.8, -0.6
+     - 0
+     - pass
+     - scan-in hold miss at the top, slice utilization 54.1% and 54.2% (trial t13b); runs/bins-1.3.rst
+   * - t14
+     - 3ce8e39
+     - all
+     - GDS, ready slots linked per parity, 8 threads; slices' sign-off and the top's without DRC, with --record
+     - +80.0, +133.2, +114.4
+     - 0
+     - +11.0, +12.9, +8.1
+     - 0
+     - --
+     - every check passed but flat hold at FF (-2.3 ps on ten lane outputs); runs/bins-1.3.rst
+   * - t14-eco
+     - 95c9d53
+     - top
+     - ECO and final stage again on t14, the top's sign-off without DRC with --record
+     - +114.1
+     - 0
+     - +8.1
+     - 0
+     - --
+     - flat hold +0.2 ps; runs/signoff.csv renewed from t14 and t14-eco; runs/bins-1.3.rst
 
 The records:
 
@@ -811,3 +841,4 @@ The records:
    function-own-bench
    ports-1.2
    release-1.2
+   bins-1.3

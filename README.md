@@ -88,7 +88,7 @@ release 1.1.
 
 ## RTL freeze and the changes after it
 
-The RTL was frozen at 66de1b9 with the outlines of all levels. Two changes were made after freeze, each with its
+The RTL was frozen at 66de1b9 with the outlines of all levels. Three changes were made after freeze, each with its
 reason from a report or a failing check. The first is the scoreboard bank hash and completion buffer of review
 finding I1 (plan change C2), because `make check-narrow-sustained` read 1160 quads per 1000 cycles against 1980, and
 [runs/function-c2.rst](runs/function-c2.rst) gives its verification. The second gates each register-file port clock
@@ -96,6 +96,11 @@ in the SRAM wrapper (release 1.1, change P1), because the power run of release 1
 pins drawing 27.5 of a slice's 41.0 mW. The specification's section "RTL freeze" gives both, and
 [runs/power-1.1.rst](runs/power-1.1.rst) the second one's runs. Release 1.2 adds one assertion to the packer for the
 testbench (review finding G3), which synthesis drops: the top's synthesized netlist is byte for byte release 1.1's.
+The third change, release 1.3, answers review findings H1 and H2: an end-of-bin token no longer stalls a slice's check
+while its bin's reads are outstanding, because the 30-bin sustained check of a narrow vertical primitive read 1957
+quads per 1000 cycles against 1980, and every core register reads its reset value from the first cycle of a core
+reset, because a STATUS read in that cycle mixed bit 8 with the old fields
+([runs/bins-1.3.rst](runs/bins-1.3.rst)).
 
 ## Using the repository
 
