@@ -111,7 +111,7 @@ models. The build folder `build/` may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: runs `.ci/run`, the continuous-integration run |
+| `make ci` | The test command: runs `.ci/run`, the continuous-integration run. It runs the sign-off command's lock, design, bench, coverage and mutant checks at all three levels, places both slices and the top, proves equivalence and runs the early sign-off of each level. It takes about 46 minutes at 4 threads (2766 s on 95c9d53, beside a release run), past its 20-minute aim, since each level's mutants run there |
 | `make place` | Both slice layouts routed, and the top through placement, with pictures |
 | `make handoff` | All three levels to GDS, with LEF, Liberty, netlists, SPEF and SDC in `build/handoff` |
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
