@@ -826,10 +826,10 @@ at about 52.7%. The routed layouts of both slices measure the real figure agains
 column are from the floorplan stage on commit fc898b8, where the placed slice filled 50% of the core with no negative
 setup slack at placement.
 
-The synthesized slice has 13 776 cells (13 140 before the completion buffer) and the top's own logic about 22 900,
-against 22 000 and 15 000 in the plan. The top holds more, mostly in its lane-port stage and its color-select
-register. With eight slices the block has about 133 000 cells at synthesis, before buffers. The design is not padded
-to the plan's figure.
+The synthesized slice has 13 674 cells (13 140 before the completion buffer, 13 776 before the ready lists of release
+1.3) and the top's own logic about 22 900, against 22 000 and 15 000 in the plan. The top holds more, mostly in its
+lane-port stage and its color-select register. With eight slices the block has about 133 000 cells at synthesis,
+before buffers. The design is not padded to the plan's figure.
 
 Macros
 ------

@@ -800,6 +800,16 @@ each level made with ``signoff run --record``, which writes it, and later runs a
      - 0
      - --
      - flat hold +0.2 ps; runs/signoff.csv renewed from t14 and t14-eco; runs/bins-1.3.rst
+   * - release-1.3
+     - 95c9d53
+     - all
+     - make -j3 release THREADS=8 SIGNOFF_SLICES_TOGETHER=1 from a clean clone, empty build folder, 1 h 45 min
+     - +80.0, +133.2, +114.1
+     - 0
+     - +11.0, +12.9, +8.1
+     - 0
+     - pass
+     - release run of 1.3 with the release bars: SIGNOFF PASS at all three levels, every project check passes; runs/release-1.3.rst
 
 The records:
 
@@ -842,3 +852,4 @@ The records:
    ports-1.2
    release-1.2
    bins-1.3
+   release-1.3
