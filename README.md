@@ -32,7 +32,7 @@ check out the run's commit into an empty folder, give it the sign-off command's 
 | 1.0 | d49d771 | 6113ce9 | [runs/release-1.0.rst](runs/release-1.0.rst) | SIGNOFF PASS at all three levels, all project checks pass |
 | 1.1 | 774e7b5 | c7e403a | [runs/release-1.1.rst](runs/release-1.1.rst), [runs/power-1.1.rst](runs/power-1.1.rst) | SIGNOFF PASS at all three levels with the power goals met, all project checks pass |
 | 1.2 | 5beb0e2 | f3c5d56 | [runs/release-1.2.rst](runs/release-1.2.rst), [runs/ports-1.2.rst](runs/ports-1.2.rst) | SIGNOFF PASS with the release bars at all three levels, all project checks pass |
-| 1.3 | 95c9d53 | RECORDCOMMIT | [runs/release-1.3.rst](runs/release-1.3.rst), [runs/bins-1.3.rst](runs/bins-1.3.rst) | SIGNOFF PASS with the release bars at all three levels, all project checks pass |
+| 1.3 | 95c9d53 | 375e1df | [runs/release-1.3.rst](runs/release-1.3.rst), [runs/bins-1.3.rst](runs/bins-1.3.rst) | SIGNOFF PASS with the release bars at all three levels, all project checks pass |
 
 ![Routed top level](doc/layout.png)
 
